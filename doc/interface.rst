@@ -1,0 +1,432 @@
+Interface of vpc_slice
+======================
+
+The slice applies y = x + Cx to 96 tones of an eight-line G.fast vectoring
+group. Downstream it acts as a precoder and upstream as a crosstalk
+canceller, with a separate coefficient set for each direction. Samples and
+in-band control enter on one 128-bit valid/ready stream and results leave on
+another, both on the link clock. The processing runs on the core clock.
+This document gives everything that is visible at the ports, fully enough to
+verify the block from. The internal structure is in the specification
+(``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 82.5 MHz (12.121 ns)
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock, 100 MHz (10.0 ns), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - link reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``link_clk``
+     - ingress beat offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``link_clk``
+     - ingress beat accepted when high with ``in_valid``
+   * - ``in_data``
+     - in
+     - 128
+     - ``link_clk``
+     - ingress beat
+   * - ``out_valid``
+     - out
+     - 1
+     - ``link_clk``
+     - egress beat offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``link_clk``
+     - egress beat taken when high with ``out_valid``
+   * - ``out_data``
+     - out
+     - 128
+     - ``link_clk``
+     - egress beat
+   * - ``frame_strobe``
+     - in
+     - 1
+     - ``core_clk``
+     - one-cycle pulse at each symbol start
+   * - ``frame_upstream``
+     - in
+     - 1
+     - ``core_clk``
+     - direction of the symbol that starts (1 = upstream), valid with the strobe
+   * - ``frame_symbol``
+     - in
+     - 2
+     - ``core_clk``
+     - symbol count modulo 4 of the symbol that starts, valid with the strobe
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode (reset synchronizers bypassed), 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs, chains 0 to 2 on ``link_clk``, 3 to 15 on ``core_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs
+
+Both streams follow the usual valid/ready rules. A beat transfers on a rising
+edge of ``link_clk`` where valid and ready are both high. ``in_ready``,
+``out_valid`` and ``out_data`` come straight from flops. Once ``out_valid``
+is high it stays high, with ``out_data`` unchanged, until the beat is taken.
+The slice never makes ``in_ready`` depend combinationally on ``in_valid``.
+
+Beat format
+-----------
+
+Every beat has a 32-bit header in bits 127 to 96 and a 96-bit payload in bits
+95 to 0. The type in bits 127 to 126 selects the layout. Header bits not
+listed are ignored on ingress and zero on egress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - header fields
+     - payload
+   * - 0
+     - sample
+     - line [125:123], group [122:118], symbol [117:116]; egress only:
+       direction [115] (1 = upstream)
+     - four tones, tone t in bits 24t+23 to 24t, I in the upper 12 bits and Q
+       in the lower 12, two's complement
+   * - 1
+     - coefficient write
+     - bank [125:123], word address [122:115]
+     - data word in bits 31 to 0
+   * - 2
+     - configuration write
+     - register [125:122]
+     - data in bits 31 to 0
+   * - 3
+     - status
+     - none
+     - ingress: none (a status request); egress: the status report
+
+A sample beat carries line ``line``'s four tones 4k to 4k+3 of group k =
+``group`` (0 to 23) of the symbol whose count modulo 4 is ``symbol``. A
+sample beat with a group of 24 or more, or a configuration write to an
+unknown register, is dropped and counted as a bad beat.
+
+Normal operation
+----------------
+
+Each line sends its 24 sample beats of a symbol in group order, and the
+lines may be skewed against each other by up to 16 groups. The frame strobe
+marks the start of each symbol and gives its direction and count. Beats of a
+symbol may arrive before its strobe.
+
+A group issues once all eight lines' beats of that group have arrived, its
+symbol's strobe has been seen, the egress buffer has room for its eight
+result beats, and no accepted coefficient write that the group would read
+is still waiting to be written. Groups issue in sequence order, at most one
+every 56 core cycles. Each issued group gives eight egress beats, in line
+order 0 to 7, with the group, symbol count and direction in the header.
+Egress beat v carries, for each tone of the group,
+
+    y_v = sat12(round((x_v * 2^9 + sum over d != v of (x_d * m_vd) >> e_vd) / 2^9))
+
+computed separately for the real and imaginary parts of the complex products,
+where
+
+* x_d is line d's complex sample of that tone,
+* m_vd = (4 - t) A_vd(k) + t A_vd(k+1) is the interpolated complex mantissa for
+  tone t of group k (10 bits, -512 to 508 per part), from the 8-bit anchors of
+  victim v and disturber d in the group's direction,
+* the complex product x_d * m_vd is exact (real part xI mI - xQ mQ, imaginary
+  part xI mQ + xQ mI),
+* ``>> e`` is an arithmetic shift right (rounding towards minus infinity) by
+  the 4-bit block exponent e_vd of that victim, disturber and direction,
+* ``round`` adds 2^8 before the arithmetic shift right by 9, and ``sat12``
+  clamps to -2048 to 2047.
+
+The coefficient of a tone is therefore m_vd * 2^-(9 + e_vd), at most 1 in
+magnitude. When the group's direction is disabled in ``CONTROL`` the
+coefficients count as zero and y_v = x_v.
+
+Throughput and latency
+----------------------
+
+In sustained traffic with all lines aligned and ``out_ready`` high, groups
+issue exactly 56 core cycles apart, and the first egress beats of successive
+groups of a symbol are 56 core cycles apart (the figure
+``group_interval_cycles``). Since one symbol period is 1,716 core cycles, 24
+groups take 1,344 cycles of it.
+
+For an uncontended group (the slice idle, the strobe seen, coefficients
+settled, the group's last beat entering an empty ingress FIFO) the time from
+that beat's transfer to the group's first egress beat with ``out_valid``
+high is at most 80 core cycles (the figure ``latency_cycles``). Each earlier
+beat of the same group that is still in the ingress FIFO adds three core
+cycles, because the corner-turn buffer takes a beat in three 32-bit writes.
+
+Coefficient banks
+-----------------
+
+There are eight banks, one for each victim line b, of 256 words. The word
+address is {direction [7], disturber [6:4], pair [3:0]}. For a disturber d
+other than b, word j (0 to 12) holds anchors 2j and 2j+1 of the 25 anchors
+of that victim, disturber and direction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31:24
+     - anchor 2j+1, I
+   * - 23:16
+     - anchor 2j+1, Q
+   * - 15:8
+     - anchor 2j, I
+   * - 7:0
+     - anchor 2j, Q
+
+Anchors are 8-bit two's complement. Anchor k belongs to tone 4k, so anchor
+24 is the first tone of the next slice. Word {direction, b, 0} of bank b
+holds the eight 4-bit block exponents of victim b in that direction,
+disturber d in bits 4d+3 to 4d (the entry d = b is unused). A block exponent
+holds for all tones of its victim, disturber and direction. The other words
+with disturber b, and pairs 13 to 15, are unused and may be written freely.
+
+A coefficient write beat names a bank and a word and carries the 32-bit
+word. The parser accepts it into a write queue of two entries, from which
+words are written to their bank in order. Bank contents survive every reset.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0
+     - ``CONTROL``
+     - [0] ``down_enable``, [1] ``up_enable``
+     - 3
+     - coefficients of that direction take part; with the bit low the group
+       passes unchanged (y = x)
+   * - 1
+     - ``COMMAND``
+     - [0] ``confirm``, [1] ``clear_counters``
+     - (write only)
+     - ``confirm`` clears the sticky flag ``coef_unconfirmed``;
+       ``clear_counters`` sets every status counter to zero
+
+A ``CONTROL`` write takes effect for groups issued from the cycle after the
+parser takes it. The enable used by a group is fixed at its issue.
+
+Status report
+-------------
+
+A status request (an ingress beat of type 3) makes the slice send one status
+beat (egress type 3). Requests that arrive while one is still waiting give
+one beat. Counters saturate at 65,535, except ``groups_issued``, which
+wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload bits
+     - field
+     - meaning
+   * - 15:0
+     - ``late_drops``
+     - sample beats dropped because their group had issued or been
+       discarded, or their line was already present in the group
+   * - 31:16
+     - ``window_drops``
+     - sample beats dropped because they lay beyond the skew window
+   * - 47:32
+     - ``group_drops``
+     - groups discarded, for a lost line or a stale symbol count
+   * - 63:48
+     - ``bad_beats``
+     - beats dropped as malformed
+   * - 79:64
+     - ``groups_issued``
+     - groups issued since reset or the last clear
+   * - 80
+     - ``coef_unconfirmed``
+     - set by every reset, cleared by ``COMMAND.confirm``
+   * - 81
+     - ``strobe_seen``
+     - a frame strobe has arrived since reset
+   * - 83:82
+     - ``symbol``
+     - symbol count of the last strobe
+   * - 84
+     - ``upstream``
+     - direction of the last strobe
+   * - 86:85
+     - ``CONTROL``
+     - the register's two enables
+   * - 95:87
+     - zero
+     -
+
+Skew window and lost beats
+--------------------------
+
+Groups are numbered in sequence, n = 24 s + k for group k of symbol count s,
+modulo 96. The slice holds up to 21 groups that are waiting for lines, from
+the oldest open group h to h + 20, in 21 slots. The distance of a sample
+beat is d = (n - h) modulo 96. When a sample beat reaches the parser:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - first sample beat after reset, or no line of any group held and
+       21 <= d < 48
+     - the window restarts at the beat's group (h = n) and the beat is
+       stored
+   * - d < 21 and the beat's line is already held for that group
+     - dropped, counted in ``late_drops``
+   * - 0 < d < 48 and group h lacks the beat's line
+     - group h can no longer complete, since each line sends its groups in
+       order: it is discarded (``group_drops``), h advances, and the beat is
+       taken again
+   * - d < 21, otherwise
+     - stored
+   * - 21 <= d < 48 and group h holds all eight lines
+     - the beat waits in the ingress FIFO (``in_ready`` may fall) until
+       group h moves on to issue
+   * - 21 <= d < 48, otherwise
+     - dropped, counted in ``window_drops``
+   * - d >= 48 (behind the window)
+     - dropped, counted in ``late_drops``
+
+A skew of up to 16 groups between lines is therefore absorbed without a stall
+or a drop (17 to 20 are too), and a line that runs further ahead loses its
+beats without blocking the other lines or the control beats behind it. A
+group that is complete waits for issue in its slot. When all 21 slots hold
+complete groups, the next beat beyond them waits instead of being dropped.
+
+Frame strobes
+-------------
+
+A strobe with count s and direction u makes s the current symbol. If the
+previous strobe's count was s - 1, that symbol stays known with its own
+direction, otherwise only s is known. Groups issue only when their symbol is
+known, with that symbol's direction, oldest first. At the strobe every group
+held in the slots or waiting for issue whose symbol is s + 2, or is s - 1
+when s - 1 is not known, is discarded and counted in ``group_drops``. Groups
+of s + 1 (lines that run ahead of the strobe) are kept. A group that has
+issued is always delivered, so after a lost, doubled or late strobe, or a
+reset in mid-symbol, at most the groups already issued of the old symbol
+leave, and the output realigns at the next strobe.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a coefficient write to a word that a group in flight will still read
+     - the write waits in the queue until that group's schedule ends; the
+       group uses the old word
+   * - a queued write to anchor k or k+1 of group k's direction or the other
+       one, or to a block-exponent word, when group k is next to issue
+     - group k waits until the write is done, then issues with the new word
+   * - a coefficient write taken by the parser in the cycle before group k's
+       decision
+     - it does not hold that decision; it is written after group k's reads,
+       so group k uses the old word
+   * - a coefficient write beat when both queue entries are full
+     - the beat waits in the ingress FIFO until an entry is written
+   * - two writes to the same word in the queue
+     - written in order, the later one last
+   * - a sample beat for a group that is being copied out for issue
+     - as any beat of a held line: dropped as late if its line is held
+   * - a frame strobe in the cycle of an issue decision
+     - the issue uses the symbols known before the strobe; the strobe takes
+       effect from the next cycle
+   * - a status beat and sample beats for the egress at once
+     - sample beats go first; the status beat enters between groups, never
+       inside a group's eight beats
+   * - a status request while the egress buffer is full
+     - the status beat waits for room, and groups then wait for the status
+       beat's entry
+   * - a configuration write while groups are in flight
+     - groups in flight keep the enables they issued with
+
+Resets
+------
+
+Either reset resets the whole slice, both clock domains. Assertion is
+asynchronous. Each domain leaves reset three edges of its own clock after
+both reset inputs are high, and the ports do not accept or offer beats until
+both domains are out of reset: ``in_ready`` and ``out_valid`` are low while
+either reset is asserted and for up to six edges of ``link_clk`` after the
+later domain leaves reset. A reset clears the ingress FIFO, the slots, the
+group waiting for issue, the lanes, the egress buffer, the write queue, the
+strobe history, the counters and ``CONTROL``, and sets ``coef_unconfirmed``.
+Coefficient writes accepted and not yet written to their bank are lost. Bank
+contents survive.
+
+Asserting ``core_rst_n`` alone or ``link_rst_n`` alone has the same effect as
+asserting both. A beat offered on either stream during reset is neither
+taken nor given. The minimum assertion length of each reset, alone or
+together, is four cycles of ``core_clk`` (48.5 ns), the slower clock.
+Shorter pulses are outside the specification.
+
+Test modes
+----------
+
+In the functional mode ``scan_en`` and ``scan_mode`` are both 0. In the
+shift mode both are 1, both clocks run at 20 MHz (50 ns) and the 16 scan
+chains shift one bit a clock edge from ``scan_in`` to ``scan_out``.
+``scan_mode`` routes the reset inputs past the reset synchronizers, so that a
+tester controls every flop's reset directly, and ``scan_en`` opens every
+clock gate. Chain membership and order are listed by the layout flow.

@@ -1,0 +1,314 @@
+Specification of vpc_slice
+==========================
+
+The slice ``vpc_slice`` computes y = x + Cx for the 96 tones of an eight-line
+G.fast vectoring group (106 MHz profile, TDD). It works as a precoder on
+downstream symbols and as a crosstalk canceller on upstream symbols. A
+distribution-point vectoring chip tiles 22 such slices across the
+subcarriers. The block is one flat level on sky130hd with nine SRAM macros,
+timed at 82.5 MHz at the slow corner (ss, 1.60 V, 100 C). What the ports do
+is given in the interface description (``doc/interface.rst``). This document
+gives the structure that implements it: units, number formats, the lane
+schedule, address maps, clocking, resets, test modes and the floorplan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - rule
+   * - ``LANES``
+     - 4
+     - 2 or 4; 8 would need 49 anchors per disturber and direction, which
+       does not fit a 256-word bank
+   * - victims per lane ``V``
+     - 8 / ``LANES`` = 2
+     -
+   * - tones per slice
+     - 24 ``LANES`` = 96
+     -
+   * - groups per symbol ``G``
+     - 6 ``LANES`` = 24
+     - four tones each
+   * - group interval
+     - 224 / ``LANES`` = 56 core cycles
+     - 1,344 of the 1,716 cycles of a symbol
+   * - anchors per victim, disturber and direction
+     - 6 ``LANES`` + 1 = 25
+     - in 13 words
+   * - slots of the corner-turn buffer
+     - 21
+     - 21 x 24 words of 512
+   * - ``SCAN_CHAINS``
+     - 16
+     - 3 on ``link_clk``, 13 on ``core_clk``, about 500 flops each
+
+The RTL is written for any ``LANES`` of 2 or 4 and is built and verified at
+4.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - contents
+   * - ``u_core_reset``, ``u_link_reset``
+     - ``reset_sync``
+     - each
+     - reset synchronizer of each domain, with the ``scan_mode`` bypass
+   * - ``u_ingress_fifo``
+     - ``ingress_fifo``
+     - link to core
+     - asynchronous FIFO of 8 x 128 bits in flops, Gray pointers
+   * - ``u_ingress_parser``
+     - ``ingress_parser``
+     - core
+     - beat register and decode, coefficient write queue (two entries),
+       configuration registers, status counters
+   * - ``u_corner_turn``
+     - ``corner_turn``
+     - core
+     - 512x32 SRAM, slot window and line presence, staging register (768
+       bits)
+   * - ``u_sample_regfile``
+     - ``sample_regfile``
+     - core
+     - register file of 768 bits loaded at issue, one 32-way disturber select
+       and one victim select for each lane
+   * - ``g_bank[b].u_bank``
+     - ``coef_bank``
+     - core
+     - 256x32 SRAM of victim b, writes on port 0, lane reads on port 1
+   * - ``g_lane[l].u_lane``
+     - ``mac_lane``
+     - core
+     - anchor registers, interpolator, complex multiplier, exponent shift,
+       accumulators for ``V`` victims of four tones, rounding and saturation
+   * - ``u_issue_sequencer``
+     - ``issue_sequencer``
+     - core
+     - frame strobe history, issue decision, lane interval, write hazard
+       check and write commit
+   * - ``u_egress_buffer``
+     - ``egress_buffer``
+     - core to link
+     - result assembly, asynchronous FIFO of 16 x 128 bits in flops
+
+Wrappers keep kit cells out of the units: ``sram_ct`` and ``sram_bank`` wrap
+the two SRAM macros (each as ``u_macro``) and register port 1's read data at
+the macro, ``clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4``, ``sync_bits``
+is a two-flop synchronizer whose first stage is named ``meta``, and
+``reset_sync`` is the reset synchronizer.
+
+Cycle numbering
+---------------
+
+Within the core domain, "cycle c" is the interval after rising edge c. A
+register loaded at edge c is visible during cycle c. An SRAM samples the
+address visible during cycle c at edge c+1, and its read data is captured by
+the register at the macro at edge c+2, visible in cycle c+2. Times below
+count from the decision cycle D of a group, the cycle in which the
+sequencer's ``issue`` is high.
+
+Number formats
+--------------
+
+Samples are 12-bit two's complement I and Q. Anchors are 8-bit two's
+complement I and Q, and a block exponent is a 4-bit unsigned e. For tone t
+(0 to 3) of group k the lane forms the 10-bit mantissa m = 4 A(k) + t (A(k+1)
+- A(k)), which equals (4 - t) A(k) + t A(k+1), for I and Q. The complex
+product p = x m is exact in 23 bits. It is shifted right arithmetically by e,
+and added to a 26-bit accumulator. The first product of a victim and tone
+loads the accumulator with 2^9 x_v plus the shifted product, so no clear is
+needed. The result is (acc + 2^8) >> 9 (arithmetic), saturated to 12 bits.
+A direction whose ``CONTROL`` enable is low gives m = 0.
+
+Lane schedule
+-------------
+
+Lane l serves victims vl + i, i = 0 to V-1, and runs 28 V cycles a group, one
+complex multiply-accumulate a cycle. Step j (0 to 28 V - 1) handles pair n =
+j / 4 and tone t = j mod 4, with victim index i = n / 7 and disturber slot
+q = n mod 7. The disturber d is q if q < v, else q + 1, for victim v (the
+seven others in ascending order). Anchor words come from bank v on port 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - D
+     - ``issue``; the lane takes the group number k, direction and enable
+   * - D+1
+     - register file holds group k; lane reads word A of pair 0 (address
+       visible)
+   * - D+1+4n, D+2+4n
+     - word A {dir, d, k/2} and word B {dir, d, (k+1)/2} of pair n on bank v
+   * - D+3
+     - exponent word {dir, v, 0} on every bank of the lane
+   * - D+1+j
+     - register file disturber select for step j
+   * - D+5+4n
+     - anchor register of pair n loaded from words A and B (k even: A(k) =
+       A[15:0], A(k+1) = A[31:16]; k odd: A(k) = A[31:16], A(k+1) = B[15:0])
+   * - D+5+j
+     - interpolation, mantissa register
+   * - D+6+j
+     - four real products
+   * - D+6+j
+     - victim select for the first pair of each victim (q = 0)
+   * - D+7+j
+     - sum, difference and exponent shift
+   * - D+8+j
+     - accumulate
+   * - D+9+28(i+1)
+     - rounded and saturated result of victim i visible, ``done[i]`` high
+       for one cycle
+
+With ``LANES`` = 4 the results of lines 0, 2, 4 and 6 are visible at D+37 and
+those of lines 1, 3, 5 and 7 at D+65. Each stays visible until the next
+group's result of the same victim, 56 cycles later. Every read of the
+register file for group k falls between D+1 and D+56, before the load of
+group k+1 at the earliest at edge D+57. Port 1 of a bank reads from D+1 to
+D+2+4(7V-1).
+
+Sample register file
+--------------------
+
+The register file holds eight lines of four complex samples. Line L, tone t
+lies in bits 96 L + 24 t + 23 to 96 L + 24 t, I above Q, the same layout as
+the staging register. It is loaded from staging at edge D+1 through eight
+clock gates, one for each line, enabled by ``issue``. A counter started by
+``issue`` drives each lane's 32-way disturber select {d, t} for step j in
+cycle D+1+j and its victim select {v, t} for the first pair of each victim
+in cycle D+6+j. Both selects are registered, and each lane registers them
+again at its input, so that every lane sees the same latency.
+
+Corner-turn buffer
+------------------
+
+The 512x32 SRAM holds 21 slots of 24 words, word slot x 24 + line x 3 + w,
+where word w of a beat holds tones 0 and 1 (w = 0: bits 31 to 0 of the
+payload), and so on up to payload bits 95 to 64 for w = 2. A sample beat
+takes three port 0 writes in consecutive cycles.
+
+The slot window follows the rules of the interface description. The
+window's base h is the oldest group that has not been moved to staging, in
+slot s(h), and group h + d lies in slot (s(h) + d) mod 21. A presence bit per
+slot and line records each stored beat, set in the cycle after its third
+word is written. While staging is free or holds part of group h, a loader
+reads every present line of group h that is not yet staged, three words on
+port 1, into the staging register (24 words of 32 bits, each behind its own
+clock gate). When all eight lines are staged the staging register is full,
+the slot is freed and h advances. ``issue`` empties staging. A discarded
+group frees its slot and clears any partly filled staging. The loader and
+the writer never touch the same word in one cycle, because the loader reads
+only lines whose presence bit is set.
+
+At a strobe the sequencer sends a mask of the symbol counts to drop, visible
+for one cycle (T+1 for a strobe registered at T). Staging is dropped in that
+cycle if its group's symbol is in the mask and ``issue`` is low; from the
+next cycle on the head group is discarded, one a cycle, while its symbol is
+in the mask. The parser's sample beats wait during this flush.
+
+Issue sequencer
+---------------
+
+The frame inputs are registered at the port. A strobe visible in cycle T
+updates the strobe history for cycle T+1: the current symbol s and direction
+u, and whether the previous symbol s - 1 is known with its own direction.
+
+The decision ``issue`` is a flop. Its input is the AND of the conditions in
+the cycle before: staging full, the staged group's symbol known, the egress
+buffer's room flag, the lane interval counter at zero, no queued write that
+hazards the staged group, and ``issue`` low. The decision therefore has no
+logic in front of its fanout, and the loop from ``issue`` back to its own
+input is one cycle. At issue the counter loads 224 / ``LANES`` - 2, so
+decisions are at least 224 / ``LANES`` cycles apart.
+
+A queued write hazards group k in the base revision when it is valid and
+either writes a block-exponent word (disturber equal to the bank, pair 0) or
+writes an anchor word (disturber not equal to the bank) whose pair is k / 2
+or (k+1) / 2, in either direction. The ECO revision adds a direction flop to
+each entry and holds issue only for a write of the staged group's direction.
+
+The sequencer keeps its own copy of the queue's hazard fields (valid, pair,
+exponent word, anchor word), two entries in a shift queue that mirrors the
+parser's, each entry behind its own clock gate. It allows the head entry to
+be written (``commit_ok``) unless a group is in its decision cycle or in the
+55 cycles after it and reads that entry's word: the block-exponent word, or
+an anchor word of pair k / 2 or (k+1) / 2, in either direction.
+
+Write queue
+-----------
+
+The parser takes a coefficient write beat when entry 1 is free. The queue
+shifts: entry 0 is the head, and when it is written entry 1 moves up. A new
+entry goes to the lowest position free after that cycle's shift. In the same
+cycle the parser tells the sequencer of the new entry (``enq`` with pair,
+exponent, anchor and direction). The head's bank, address and data drive the
+banks' port 0 directly, and a bank writes when ``commit_ok`` is high, the
+head is valid and the bank number matches.
+
+Egress buffer
+-------------
+
+At ``issue`` the buffer reserves eight entries of its 16 and keeps the
+group's header. It writes line 0 in the cycle that line 0's result becomes
+visible, and the other lines in order, one a cycle, as their results become
+visible. A status beat is written only when no group is partly written and no
+line 0 is due in that cycle. The room flag given to the sequencer is
+registered and is high when the free entries, less those reserved for
+groups in flight and one for a waiting status beat, number at least eight.
+On the link side an output register offers the oldest entry.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - sinks
+   * - ``core_clk``
+     - 12.121 ns
+     - 50 ns
+     - about 7,500 flops, 18 SRAM clock pins, the clock gates
+   * - ``link_clk``
+     - 10.0 ns
+     - 50 ns
+     - the ingress FIFO's storage and write side at the west edge, the
+       egress FIFO's read side at the east edge
+
+The clocks are asynchronous and meet only in the two FIFOs (Gray pointers
+through ``sync_bits``, FIFO words read under a synchronized pointer) and in
+the reset synchronizers.
+
+Resets
+------
+
+Each domain has one ``reset_sync`` whose asynchronous input is the AND of both
+reset pins, so either pin resets both domains. Assertion is asynchronous and
+release is synchronized by two flops. A flop ``core_alive`` in the core
+domain, set in the first cycle out of reset, is synchronized into the link
+domain, and ``in_ready`` stays low until it arrives. In ``scan_mode`` each
+``reset_sync`` passes the AND of the pins straight through. Data registers
+(FIFO words, staging, register file, lane pipeline) have no reset. Every
+control register has one.
+
+Test modes
+----------
+
+Every flop is a scan flop after the flow's scan insertion. Each chain holds
+flops of one clock, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test
+enable.
