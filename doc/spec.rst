@@ -90,7 +90,8 @@ Units
      - ``mac_lane``
      - core
      - anchor registers, interpolator, complex multiplier, exponent shift,
-       accumulators for ``V`` victims of four tones, rounding and saturation
+       four complex accumulators (one victim at a time), a result register
+       for each of its ``V`` victims, rounding and saturation
    * - ``u_issue_sequencer``
      - ``issue_sequencer``
      - core
@@ -126,9 +127,11 @@ complement I and Q, and a block exponent is a 4-bit unsigned e. For tone t
 - A(k)), which equals (4 - t) A(k) + t A(k+1), for I and Q. The complex
 product p = x m is exact in 23 bits. It is shifted right arithmetically by e,
 and added to a 26-bit accumulator. The first product of a victim and tone
-loads the accumulator with 2^9 x_v plus the shifted product, so no clear is
-needed. The result is (acc + 2^8) >> 9 (arithmetic), saturated to 12 bits.
-A direction whose ``CONTROL`` enable is low gives m = 0.
+loads the accumulator with 2^9 x_v + 2^8 plus the shifted product, so no
+clear is needed and the rounding constant costs no adder of its own. The
+result is acc >> 9 (arithmetic), saturated to 12 bits, which equals the
+interface's (sum + 2^8) >> 9. A direction whose ``CONTROL`` enable is low
+loads zero anchors, which gives m = 0.
 
 Lane schedule
 -------------
@@ -164,6 +167,9 @@ seven others in ascending order). Anchor words come from bank v on port 1.
      - four real products
    * - D+6+j
      - victim select for the first pair of each victim (q = 0)
+   * - D+6+j
+     - exponent nibble of disturber d selected from the exponent register and
+       registered with the products
    * - D+7+j
      - sum, difference and exponent shift
    * - D+8+j
@@ -174,7 +180,9 @@ seven others in ascending order). Anchor words come from bank v on port 1.
 
 With ``LANES`` = 4 the results of lines 0, 2, 4 and 6 are visible at D+37 and
 those of lines 1, 3, 5 and 7 at D+65. Each stays visible until the next
-group's result of the same victim, 56 cycles later. Every read of the
+group's result of the same victim, 56 cycles later. The exponent nibble is
+selected one cycle before the shift, because in sustained traffic the next
+group's exponent register is loaded in D+62, the cycle of the last shift. Every read of the
 register file for group k falls between D+1 and D+56, before the load of
 group k+1 at the earliest at edge D+57. Port 1 of a bank reads from D+1 to
 D+2+4(7V-1).
