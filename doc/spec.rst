@@ -47,7 +47,10 @@ Parameters
      - 3 on ``link_clk``, 13 on ``core_clk``, about 500 flops each
 
 The RTL is written for any ``LANES`` of 2 or 4 and is built and verified at
-4.
+4. The first synthesis gave 25,500 cells at four lanes and 18,997 at two
+(``runs/synth-size.rst``), so the planned size is about 26,000 synthesized
+cells, about 30,000 with scan, the clock tree and repair, with 8,800
+registers.
 
 Units
 -----

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is at ss_100C_1v60 in the
+functional mode, in ns. Hold is the worst hold slack at ff_n40C_1v95 where
+the stage has a clock tree, and is left empty before it. Area is the
+standard-cell area in um2, taps included, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core / link
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``synth-l4``
+     - 8dcc713
+     - synthesis, ``LANES`` = 4
+     - -1.886 (ideal, before repair)
+     - -281.6
+     -
+     -
+     -
+     - 302,543
+   * - ``synth-l2``
+     - 8dcc713
+     - synthesis, ``LANES`` = 2
+     - -1.373 (ideal, before repair)
+     - -40.1
+     -
+     -
+     -
+     - 238,600
+
+Records
+-------
+
+.. toctree::
+
+   synth-size
