@@ -1,0 +1,34 @@
+SYNTH := gatesyn
+PNR := laypnr -exit
+EQCHECK := eqcheck
+SIM := poppy
+
+# synthesis
+synthesize = $(SYNTH) tools/synth.tcl
+reference = $(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
+  --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) -o $(1) $(RTL_FILES)
+synthesis_summary = grep -E 'FLOW-040' $(1)
+
+# place and route
+layout = $(PNR)
+# a constraint that matches nothing is only a warning of the timer, so a stage log that holds one fails the stage
+unmatched = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
+# equivalence of the placed netlist with the RTL
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real folder, inputs one below;
+# scan outputs leave both sides and scan_en is held low, so the function is compared with the chains in place
+EQUIVALENCE := $(BLD)/equivalence/pass
+EQ_DIR = $(shell realpath -m $(BLD))/equivalence
+$(BLD)/equivalence.md5: $(BLD)/placed.v $(BLD)/synth/netlist.v $(RTL_FILES) $(MACRO_LIBS) tools/eqcheck.yaml FORCE
+	$(call stamp,$(RTL_FILES) $(CELL_LIB))
+$(EQUIVALENCE): $(BLD)/equivalence.md5
+	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
+	$(call reference,$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
+	  $(BLD)/placed.v > $(EQ_DIR)/in/placed.v
+	! grep -q "output \[15:0\] scan_out" $(EQ_DIR)/in/placed.v
+	cp -r $(BLD)/synth/stages $(EQ_DIR)/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQ_DIR)/in/
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
+	touch $@
