@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+it. Each reading worked concrete cases through the plan and recomputed its
+budgets. Every fault that could be shown with a failing case is listed
+below with the fix that went into the specification and the test or run
+that covers it. Runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - Groups issue 56 cycles apart. The last product of group g read the
+       register file in the cycle that g+1 was loaded, and the odd victims'
+       own samples were added about eight cycles after the reload, so lines
+       1, 3, 5 and 7 gave x(g+1) + C x(g) in sustained traffic.
+     - The victim's own sample enters with the first product of each victim
+       and tone. Every register file read for g falls in D+1 to D+56, before
+       the load of g+1 (``doc/spec.rst``, Lane schedule).
+     - ``test=workload``: different random samples in every group, checked
+       line by line; assertion in ``sample_regfile`` that no select of g
+       follows D+56.
+   * - R2
+     - high
+     - Block exponents stored per anchor pair. Group 3 interpolated A(3)
+       from pair 1 (exponent 2) and A(4) from pair 2 (exponent 0), so a flat
+       coefficient of 0.125 read 0.078 or 0.31 on odd groups.
+     - One block exponent per victim, disturber and direction, for all
+       tones, in one word per direction.
+     - ``test=coef``: a flat coefficient written with different mantissas
+       and exponents, odd groups at t = 1 to 3.
+   * - R3
+     - medium
+     - Egress held, then released. The decision held at D and D+1, so
+       group 5 issued one cycle after group 4 and copied a staging register
+       that still held group 4.
+     - The decision also needs the lane interval counter at zero and
+       staging full, both registered a cycle ahead; the decision is a flop.
+     - ``test=stall``: egress stall and release; assertions in
+       ``issue_sequencer`` that decisions are 56 cycles apart and staging
+       is full at every issue.
+   * - R4
+     - high
+     - One line 16 groups behind. Sixteen slots held groups k to k+15, the
+       leading beat for k+16 needed k's slot, the parser stalled, and the
+       lagging beat sat behind it in the shared FIFO.
+     - 21 slots of 24 words. The parser never stalls on an incomplete
+       group; beats beyond the window are dropped and counted.
+     - ``test=skew``: one line 15, 16 and 21 groups behind for three
+       symbols; no drop at 15 and 16, counted drops at 21, a coefficient
+       write behind the samples still lands.
+   * - R5
+     - high
+     - A reset in mid-symbol lost group 0 of the next symbol's parity, and
+       every later symbol was processed one period late with the other
+       direction's coefficients. A lost or doubled strobe did the same.
+     - The strobe carries the symbol count modulo 4, the header and egress
+       beats carry it, and groups of stale counts are dropped at the strobe.
+     - ``test=strobe``: resets released mid-symbol at each count, a missing
+       and a doubled strobe, ``out_ready`` low across two strobes.
+   * - R6
+     - medium
+     - The ECO's direction flop on a gated leaf that pulses only at issue
+       kept a stale direction, so a downstream write did not hold the issue.
+     - Each new flop loads with its queue entry and sits on that entry's
+       clock leaf.
+     - ECO bench case with an upstream write, then a downstream write
+       queued in a cycle with no issue; equivalence of the ECO netlist with
+       the patched RTL. Not built yet.
+   * - R7
+     - medium
+     - A reset during a coefficient burst dropped accepted writes while the
+       SRAM kept the new anchors, with no sign to the host.
+     - Accepted writes may be lost at reset, and every reset sets the sticky
+       flag ``coef_unconfirmed`` that ``COMMAND.confirm`` clears.
+     - ``test=reset_core`` and ``test=reset_link``: each reset during a
+       write burst, checking the flag and the bank contents.
+   * - R8
+     - low
+     - The throughput figure as a mean issue interval read 1,716 / 24 = 72
+       at the real strobe spacing.
+     - The figure is the spacing of first egress beats from a symbol's first
+       to its last group.
+     - ``test=workload`` prints ``group_interval_cycles``.
+   * - R9
+     - low
+     - Back-to-back beats add three cycles each, so the port-to-port latency
+       read about 69 cycles.
+     - The figure is taken for a last beat that enters an empty FIFO.
+     - ``test=latency`` prints ``latency_cycles`` and
+       ``burst_latency_cycles``.
+   * - R10
+     - low
+     - The utilization left out tap cells and growth after synthesis.
+     - Utilization counts taps and macros; the core is sized with growth.
+     - The floorplan check at the first floorplan and at placement.
+   * - R11
+     - low
+     - The SRAMs' address and mask pins carry a 0.04 ns slew limit that no
+       cell meets at the slow corner (182 pins).
+     - The pins are listed as macro pins and held to an SDC transition
+       limit.
+     - The electrical check at the slow corner (not run yet).
+   * - R12
+     - high
+     - A lost beat of line 0 for group 0 while line 7 lagged. Group 0 never
+       completed, lines 0 to 6 sent groups beyond the window and were
+       dropped, and after the strobe the next symbol's group 0 lacked seven
+       lines. The window never moved again.
+     - A line that sends a later group while the oldest group lacks it
+       discards that group, so the window moves on.
+     - ``test=lost``: a lost beat while another line lags 16 groups.
+   * - R13
+     - high
+     - A line 16 groups behind, within the required skew. At the next strobe
+       groups 15 to 23 still lacked that line and, being of neither the new
+       symbol nor the next, were dropped: nine groups lost every symbol.
+     - At a strobe the previous symbol stays known with its own direction
+       and its groups issue first. Only older groups are dropped.
+     - ``test=lost``: a line 16 groups behind across a strobe.
+   * - R14
+     - medium
+     - All lines sent a symbol ahead of its strobe. 21 complete groups
+       filled the slots, group 21's first beat lay beyond the window and was
+       dropped, so that group and the rest of the symbol were lost.
+     - A beat beyond the window waits while the oldest group is complete,
+       and is dropped only when that group is incomplete.
+     - ``test=lost``: all slots full of complete groups before the strobe.
+
+Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
+a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,
+egress credits, write-queue progress, FIFO pointer reset with either reset,
+single-clock scan chains, macro area (1.810 mm2), macro pin sides against
+the orientations, the slow-corner paths, hold at the fast corner, SRAM power
+against its budget and the IR-drop estimate.
