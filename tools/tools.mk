@@ -13,6 +13,8 @@ synthesis_summary = grep -E 'FLOW-040' $(1)
 layout = $(PNR)
 # a constraint that matches nothing is only a warning of the timer, so a stage log that holds one fails the stage
 unmatched = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+# global routing reports gcell edges over their adjusted capacity as information only; the last route of a stage counts
+overflow = awk '/\[INFO GRT-9010\]/ { over = 1 } /\[INFO LPN-0001\] global_route:/ { last = over; over = 0 } END { exit !last }' $(1)
 
 # equivalence of the placed netlist with the RTL
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder, inputs one below;
@@ -32,3 +34,9 @@ $(EQUIVALENCE): $(BLD)/equivalence.md5
 	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $@
+
+# simulator runs of the project's own checks, four-state, on the kit's functional cell models
+# every flop and latch of the kit gets a clock-to-output delay of 1 ns, because with zero-delay models a flop behind
+# more clock buffers or a clock gate than the flop before it in a chain could take the new value
+simulate = timeout $(3) $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+  -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(2)
