@@ -7,6 +7,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -22,7 +23,7 @@ STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES) $(M
 
 include tools/*.mk
 
-.PHONY: all synth floorplan pdn place equivalence early fpcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route final equivalence early fpcheck clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when what it covers has changed, so stages follow content, not dates
@@ -53,10 +54,19 @@ $(BLD)/synth/netlist.v: $(BLD)/synth.md5
 # layout stages, each from the checkpoint before it
 STAGE_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) SDC=constraints/flow.sdc \
   LIBS="$(CELL_LIB) $(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" REPORTS=$(BLD)/reports
+# from the clock tree on, a stage loads the fast corner too
+CORNER_ENV = FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)"
+# extraction rules of the kit, max for the slow corner and min for the fast one
+RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RULES_MAX := $(RULES).max.calibre
+RULES_MIN := $(RULES).min.calibre
+RULES_NOM := $(RULES).nom.calibre
+RULES_ENV = RULES_MAX=$(RULES_MAX) RULES_MIN=$(RULES_MIN)
 run_stage = @mkdir -p $(BLD)/logs $(BLD)/reports; \
-  $(STAGE_ENV) IN=$(1) OUT=$(basename $@) $(layout) flow/$(2).tcl > $(BLD)/logs/$(2).log 2>&1 \
-  || { tail -30 $(BLD)/logs/$(2).log; exit 1; }; \
-  if $(call unmatched,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; echo "$(2) done"
+  $(STAGE_ENV) $(3) IN=$(1) OUT=$(basename $@) $(layout) flow/$(2).tcl > $(BLD)/logs/$(2).log 2>&1 \
+  || { tail -30 $(BLD)/logs/$(2).log; rm -f $@; exit 1; }; \
+  if $(call unmatched,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; \
+  if $(call overflow,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; echo "$(2) done"
 
 floorplan: $(BLD)/floorplan.odb
 $(BLD)/floorplan.md5: $(BLD)/synth/netlist.v flow/floorplan.tcl $(STAGE_INPUTS) $(MACRO_LEFS) FORCE
@@ -92,6 +102,89 @@ $(BLD)/placed.odb: $(BLD)/placed.md5
 	$(call run_stage,$(BLD)/stitched.odb,detail_place)
 $(BLD)/placed.def $(BLD)/placed.v: $(BLD)/placed.odb
 
+cts: $(BLD)/cts.odb
+$(BLD)/cts.md5: $(BLD)/placed.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF))
+$(BLD)/cts.odb: $(BLD)/cts.md5
+	$(call run_stage,$(BLD)/placed.odb,cts,$(CORNER_ENV))
+
+groute: $(BLD)/groute.odb
+$(BLD)/groute.md5: $(BLD)/cts.odb flow/groute.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF))
+$(BLD)/groute.odb: $(BLD)/groute.md5
+	$(call run_stage,$(BLD)/cts.odb,groute,$(CORNER_ENV))
+
+route: $(BLD)/route.odb
+$(BLD)/route.md5: $(BLD)/groute.odb flow/route.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF) $(RULES_MAX) $(RULES_MIN))
+$(BLD)/route.odb: $(BLD)/route.md5
+	$(call run_stage,$(BLD)/groute.odb,route,$(CORNER_ENV) $(RULES_ENV))
+$(BLD)/route.def: $(BLD)/route.odb
+
+final: $(BLD)/final/final.gds
+$(BLD)/final.md5: $(BLD)/route.odb flow/final.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF) $(RULES_MAX) $(RULES_MIN))
+$(BLD)/final/final.odb: $(BLD)/final.md5
+	@mkdir -p $(@D)
+	$(call run_stage,$(BLD)/route.odb,final,$(CORNER_ENV) $(RULES_ENV))
+$(BLD)/final/final.def $(BLD)/final/final.v: $(BLD)/final/final.odb
+
+# the GDS: the routed DEF with the cells' and SRAMs' own layouts, pins also on the drawing layers
+# the stage writes its DEF and netlist beside the database, so later targets depend on the database
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+$(BLD)/final/final.gds: $(BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
+	DEF=$(BLD)/final/final.def GDS=$@ LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
+	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(BLD)/logs/gds.log 2>&1 || { tail -20 $(BLD)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(BLD)/logs/gds.log
+
+# layout picture for the documents
+picture: doc/layout.png
+doc/layout.png: $(BLD)/final/final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BLD)/final/final.def IMAGE=$@ WIDTH=800 \
+	openroad -no_init -threads $(THREADS) -exit scripts/layout_image.tcl > $(BLD)/logs/picture.log 2>&1 || { tail -20 $(BLD)/logs/picture.log; exit 1; }
+
+# hand-off views: abstract, timing views and parasitics by corner, netlist, GDS and the constraints of each mode
+HANDOFF := $(BLD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RULES_ss_100C_1v60 := $(RULES_MAX)
+RULES_tt_025C_1v80 := $(RULES_NOM)
+RULES_ff_n40C_1v95 := $(RULES_MIN)
+MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
+  $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef) $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
+.PHONY: handoff picture
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).lef: $(BLD)/final/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) HANDOFF=$(HANDOFF) IN=$< $(layout) flow/abstract.tcl > $(BLD)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(BLD)/logs/abstract.log; rm -f $@; exit 1; }
+$(HANDOFF)/$(DESIGN).v: $(BLD)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(BLD)/final/final.v $@
+$(HANDOFF)/$(DESIGN).gds: $(BLD)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the timing views read the functional constraints without their driving cells
+$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+$(HANDOFF)/$(DESIGN)_%.lib: $(BLD)/final/final.odb flow/handoff.tcl $(SDC_FILES:constraints/%=$(HANDOFF)/constraints/%)
+	$(STAGE_ENV) LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS)" SDC=$(HANDOFF)/constraints/func.sdc \
+	CORNER=$* RULES=$(RULES_$*) HANDOFF=$(HANDOFF) IN=$< $(layout) flow/handoff.tcl > $(BLD)/logs/handoff_$*.log 2>&1 \
+	  || { tail -20 $(BLD)/logs/handoff_$*.log; rm -f $@; exit 1; }
+# the timing view's session writes the parasitics first
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
+	@test -s $@
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BLD)/final/final.odb flow/constraints_out.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(STAGE_ENV) SDC=constraints/$*.sdc MODE=$* HANDOFF=$(HANDOFF) IN=$< $(layout) flow/constraints_out.tcl \
+	  > $(BLD)/logs/constraints_$*.log 2>&1 || { tail -20 $(BLD)/logs/constraints_$*.log; rm -f $@; exit 1; }
+
 # checks of the placed design
 equivalence: $(EQUIVALENCE)
 
@@ -118,3 +211,54 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# own checks of the netlist, the RTL and the layout
+# each takes the latest design that exists, or the one given (CHECK_NETLIST, CHECK_DB, XCHECK_RTL)
+CHECK_THREADS ?= 4
+CHECK_NETLIST ?= $(lastword $(wildcard $(BLD)/placed.v $(BLD)/final/final.v))
+CHECK_DB ?= $(lastword $(wildcard $(BLD)/placed.def $(BLD)/cts.odb $(BLD)/final/final.def))
+# the routed design is timed with the router's own slow-corner extraction, the others with placement estimates
+CHECK_SPEF ?= $(if $(filter %/final/final.def,$(CHECK_DB)),$(wildcard $(BLD)/reports/route_slow.spef))
+SCAN_REPORT ?= $(BLD)/reports/scan_chains.txt
+XCHECK_RTL ?= $(RTL_FILES)
+BENCH_LOGS ?= build/signoff/$(DESIGN)/bench
+TREE ?= 0
+MEASURE_REPORT ?= $(BLD)/reports/measure.txt
+OWN := build/own
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
+.PHONY: scan-sim xcheck measure
+
+# scan shift through every chain, with the chains traced in the netlist against the stitch report
+scan-sim: $(MACRO_LIBS)
+	@test -f "$(CHECK_NETLIST)" || { echo "FAIL scan-sim: no netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@rm -rf $(OWN)/scan; mkdir -p $(OWN)/scan; echo "scan-sim on $(CHECK_NETLIST)"
+	@DESIGN=$(DESIGN) NETLIST=$(CHECK_NETLIST) LIBS="$(CELL_LIB) $(MACRO_LIBS)" STITCH_REPORT=$(SCAN_REPORT) OUT_DIR=$(OWN)/scan \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_chains.tcl > $(OWN)/scan/trace.log 2>&1; trace=$$?; \
+	grep -E '^(PASS|FAIL|  |[0-9]+ scan flops)' $(OWN)/scan/trace.log; \
+	test -f $(OWN)/scan/chains.f || { echo "FAIL scan-sim: no chain lengths, see $(OWN)/scan/trace.log"; exit 1; }; \
+	$(call simulate,scan_shift_tb,-f $(OWN)/scan/chains.f tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(KIT_MODELS),900) \
+	  > $(OWN)/scan/shift.log 2>&1; shift=$$?; \
+	grep -E '^(phase|chain|ERROR|SCAN|FATAL)' $(OWN)/scan/shift.log; \
+	if [ $$trace -ne 0 ] || [ $$shift -ne 0 ] || ! grep -q "^SCAN PASS" $(OWN)/scan/shift.log; then \
+	  echo "FAIL scan-sim (trace $$trace, shift $$shift), see $(OWN)/scan"; exit 1; fi
+
+# four-state run of the RTL from reset, with undefined inputs at X and the coefficient banks unwritten
+xcheck:
+	@rm -rf $(OWN)/xcheck; mkdir -p $(OWN)/xcheck
+	@for file in $(XCHECK_RTL); do test -f $$file || { echo "FAIL xcheck: no RTL file $$file"; exit 1; }; done
+	@$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(KIT_MODELS),300) > $(OWN)/xcheck/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|FATAL)' $(OWN)/xcheck/run.log | head -20; grep -E '^(XCHECK|[0-9]+ (core|beats))' $(OWN)/xcheck/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx "XCHECK PASS" $(OWN)/xcheck/run.log; then \
+	  echo "FAIL xcheck (status $$status), see $(OWN)/xcheck/run.log"; exit 1; fi
+
+# targets that sign-off does not judge, on the latest layout and the last sign-off's bench logs
+measure: $(MACRO_LIBS) $(MACRO_LEFS)
+	@test -f "$(CHECK_DB)" || { echo "FAIL measure: no layout '$(CHECK_DB)'"; exit 1; }
+	@mkdir -p $(dir $(MEASURE_REPORT)) $(OWN)/measure
+	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) TREE=$(TREE) SPEF=$(CHECK_SPEF) LIBS="$(CELL_LIB) $(MACRO_LIBS)" \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  LIMITS=signoff/$(DESIGN).limits.toml BENCH_LOGS=$(BENCH_LOGS) REPORT=$(MEASURE_REPORT) \
+	  $(layout) scripts/measure.tcl > $(OWN)/measure/measure.log 2>&1; status=$$?; \
+	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
+	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi

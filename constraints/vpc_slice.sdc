@@ -102,7 +102,10 @@ if {!$shift} {
   # the raw resets are asynchronous to both clocks and reach only the reset synchronizers and their bypass,
   # so their delay is bounded to one link period
   set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
-  set_false_path -hold -from $reset_ports ;# asynchronous assertion, removal is synchronized
+  # the flow keeps the removal check, so that hold repair pads the reset paths that shift mode times
+  if {$sdc_mode eq "func"} {
+    set_false_path -hold -from $reset_ports ;# asynchronous assertion, removal is synchronized
+  }
 }
 
 # clock crossings

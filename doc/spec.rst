@@ -323,3 +323,56 @@ Every flop is a scan flop after the flow's scan insertion. Each chain holds
 flops of one clock, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable.
+
+Floorplan
+---------
+
+Data flows west to east along the long side. The ingress pins are on the
+west edge, the egress pins on the east edge, and clocks, resets, frame and
+scan pins on the south edge. The core is sized from the macro and cell
+areas at 45% utilization, counted as sign-off counts it (standard cells
+with taps, plus macros, over the core), at an aspect ratio of 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - macro area
+     - 1,810,239 um2
+     - one 683.1 x 416.54 um and eight 479.78 x 397.5 um SRAMs
+   * - cell area allowed
+     - 450,000 um2
+     - the larger of the plan's figure and 1.15 times the synthesized
+       area (305,000 um2), for scan, the tree and repair
+   * - tap share
+     - 1.6% of the rows
+     - one 0.46 um tap every 28 um of row
+   * - core
+     - 3,209.4 x 1,604.8 um
+     - (macros + cells) / 45%, less the taps' share, at 2:1
+   * - die
+     - 3,229.7 x 1,626.6 um
+     - core plus a 10 um margin, on the site grid
+
+Each lane column holds the two banks of its lane: bank 2l in MX against the
+north edge and bank 2l+1 in R0 against the south edge, so that both banks'
+port 1 (top edge in R0) face the lane logic between them. The columns are
+519.8 um apart (a bank's width and a 40 um channel) and end 190 um from the
+east edge, which leaves the egress FIFO 150 um beside the pins. Each bank row
+keeps a channel of 50 um to the core edge for the shared write bus, and
+every bank's top edge lies 0.8 um above a multiple of 6.9 um, where SRAM
+columns have routed clean. The corner-turn SRAM sits in R0 60 um from the
+west edge, centred vertically, with its write port facing the ingress pins
+and its read port facing the staging register and the register file east
+of it, which gives a west region of about 970 um. The 30 um gaps between
+neighbouring banks carry soft placement blockages, so that the placer does
+not fill the channel mouths, and any gap under 14 um, which would give rows
+without taps, is blocked.
+
+The power grid has met1 rails, met4 stripes of 1.6 um at a pitch of
+27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um, which run west to
+east over the SRAMs and join their met4 rings. The met5 straps are the
+block's supply pins, and the static drop is analysed with the supply fed at
+their west and east ends. Signals route on met1 to met4.

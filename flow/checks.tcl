@@ -8,6 +8,18 @@ proc check_design {stage} {
   set channel [open $gaps]
   set text [string trim [read $channel]]
   close $channel
+
+  # once input delays name a reference pin, the router's timer lists inputs that drive nothing as unconstrained
+  # endpoints; such a port has no path, so it is dropped here, and any other line still counts
+  set kept {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} continue
+    lappend kept $line
+  }
+  set text [string trim [join $kept \n]]
   if {$text ne ""} {
     lappend problems "constraints leave gaps, listed in $gaps"
   }

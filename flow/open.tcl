@@ -2,8 +2,19 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# from the clock tree on, setup is repaired at the slow corner and hold at the fast one
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $::env(IN)] eq ".v"} {
@@ -19,7 +30,36 @@ if {[file extension $::env(IN)] eq ".v"} {
 if {![info exists untimed]} {
   read_sdc $::env(SDC)
   set_dont_use $::env(LAYOUT_DONT_USE)
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  if {[info exists ::env(FAST_LIBS)]} {
+    # the platform's wire values are nominal; each corner takes them scaled as the kit's max and min extraction rules
+    # differ from its nominal ones
+    rename set_layer_rc nominal_layer_rc
+    rename set_wire_rc nominal_wire_rc
+    proc set_layer_rc {args} {
+      foreach {corner scale} $::rc_scale {
+        lassign $scale resistance capacitance
+        set values [dict create {*}$args]
+        foreach {key factor} [list -resistance $resistance -capacitance $capacitance] {
+          if {[dict exists $values $key]} {
+            dict set values $key [expr {[dict get $values $key] * $factor}]
+          }
+        }
+        nominal_layer_rc {*}$values -corner $corner
+      }
+    }
+    proc set_wire_rc {args} {
+      foreach corner [dict keys $::rc_scale] {
+        nominal_wire_rc {*}$args -corner $corner
+      }
+    }
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    rename set_layer_rc ""
+    rename set_wire_rc ""
+    rename nominal_layer_rc set_layer_rc
+    rename nominal_wire_rc set_wire_rc
+  } else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  }
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -39,6 +39,31 @@ set clock_layers met3-met4
 set place_density 0.60
 set setup_margin 0.5
 
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.15
+set clock_sink_slew 0.25
+set cts_setup_margin 0.3
+set hold_margin 0.12
+
+# routing
+# the band between the two bank rows carries the crossbar and lane buses, and cuts of 0.45 and 0.35 on met1 and met2
+# overflowed there by some 300 tracks, so the cuts stay small
+set layer_adjustments {met1 0.10 met2 0.10 met3 0.05 met4 0.05}
+set groute_setup_margin 0.1
+set slew_margin 15
+set cap_margin 10
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# corners after the tree
+# resistance and capacitance factors of the kit's max and min extraction rules over its nominal ones, met1 to met4;
+# the max rules raise resistance by a third and leave capacitance about as it is, the min rules lower both
+set rc_scale {slow {1.34 1.0} fast {0.76 0.90}}
+
 # scan
 set scan_chains {link_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_enable_port scan_en

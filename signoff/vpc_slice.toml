@@ -15,6 +15,132 @@ lef = "build/vpc_slice/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/vpc_slice/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# the supply is fed at both ends of every met5 strap, on the west and east edges; the list is written by
+# scripts/power_sources.py from the final DEF
+[power]
+sources.VDD = [
+  ["met5", 0.80, 24.48], ["met5", 3228.86, 24.48],
+  ["met5", 0.80, 51.68], ["met5", 3228.86, 51.68],
+  ["met5", 0.80, 78.88], ["met5", 3228.86, 78.88],
+  ["met5", 0.80, 106.08], ["met5", 3228.86, 106.08],
+  ["met5", 0.80, 133.28], ["met5", 3228.86, 133.28],
+  ["met5", 0.80, 160.48], ["met5", 3228.86, 160.48],
+  ["met5", 0.80, 187.68], ["met5", 3228.86, 187.68],
+  ["met5", 0.80, 214.88], ["met5", 3228.86, 214.88],
+  ["met5", 0.80, 242.08], ["met5", 3228.86, 242.08],
+  ["met5", 0.80, 269.28], ["met5", 3228.86, 269.28],
+  ["met5", 0.80, 296.48], ["met5", 3228.86, 296.48],
+  ["met5", 0.80, 323.68], ["met5", 3228.86, 323.68],
+  ["met5", 0.80, 350.88], ["met5", 3228.86, 350.88],
+  ["met5", 0.80, 378.08], ["met5", 3228.86, 378.08],
+  ["met5", 0.80, 405.28], ["met5", 3228.86, 405.28],
+  ["met5", 0.80, 432.48], ["met5", 3228.86, 432.48],
+  ["met5", 0.80, 459.68], ["met5", 3228.86, 459.68],
+  ["met5", 0.80, 486.88], ["met5", 3228.86, 486.88],
+  ["met5", 0.80, 514.08], ["met5", 3228.86, 514.08],
+  ["met5", 0.80, 541.28], ["met5", 3228.86, 541.28],
+  ["met5", 0.80, 568.48], ["met5", 3228.86, 568.48],
+  ["met5", 0.80, 595.68], ["met5", 3228.86, 595.68],
+  ["met5", 0.80, 622.88], ["met5", 3228.86, 622.88],
+  ["met5", 0.80, 650.08], ["met5", 3228.86, 650.08],
+  ["met5", 0.80, 677.28], ["met5", 3228.86, 677.28],
+  ["met5", 0.80, 704.48], ["met5", 3228.86, 704.48],
+  ["met5", 0.80, 731.68], ["met5", 3228.86, 731.68],
+  ["met5", 0.80, 758.88], ["met5", 3228.86, 758.88],
+  ["met5", 0.80, 786.08], ["met5", 3228.86, 786.08],
+  ["met5", 0.80, 813.28], ["met5", 3228.86, 813.28],
+  ["met5", 0.80, 840.48], ["met5", 3228.86, 840.48],
+  ["met5", 0.80, 867.68], ["met5", 3228.86, 867.68],
+  ["met5", 0.80, 894.88], ["met5", 3228.86, 894.88],
+  ["met5", 0.80, 922.08], ["met5", 3228.86, 922.08],
+  ["met5", 0.80, 949.28], ["met5", 3228.86, 949.28],
+  ["met5", 0.80, 976.48], ["met5", 3228.86, 976.48],
+  ["met5", 0.80, 1003.68], ["met5", 3228.86, 1003.68],
+  ["met5", 0.80, 1030.88], ["met5", 3228.86, 1030.88],
+  ["met5", 0.80, 1058.08], ["met5", 3228.86, 1058.08],
+  ["met5", 0.80, 1085.28], ["met5", 3228.86, 1085.28],
+  ["met5", 0.80, 1112.48], ["met5", 3228.86, 1112.48],
+  ["met5", 0.80, 1139.68], ["met5", 3228.86, 1139.68],
+  ["met5", 0.80, 1166.88], ["met5", 3228.86, 1166.88],
+  ["met5", 0.80, 1194.08], ["met5", 3228.86, 1194.08],
+  ["met5", 0.80, 1221.28], ["met5", 3228.86, 1221.28],
+  ["met5", 0.80, 1248.48], ["met5", 3228.86, 1248.48],
+  ["met5", 0.80, 1275.68], ["met5", 3228.86, 1275.68],
+  ["met5", 0.80, 1302.88], ["met5", 3228.86, 1302.88],
+  ["met5", 0.80, 1330.08], ["met5", 3228.86, 1330.08],
+  ["met5", 0.80, 1357.28], ["met5", 3228.86, 1357.28],
+  ["met5", 0.80, 1384.48], ["met5", 3228.86, 1384.48],
+  ["met5", 0.80, 1411.68], ["met5", 3228.86, 1411.68],
+  ["met5", 0.80, 1438.88], ["met5", 3228.86, 1438.88],
+  ["met5", 0.80, 1466.08], ["met5", 3228.86, 1466.08],
+  ["met5", 0.80, 1493.28], ["met5", 3228.86, 1493.28],
+  ["met5", 0.80, 1520.48], ["met5", 3228.86, 1520.48],
+  ["met5", 0.80, 1547.68], ["met5", 3228.86, 1547.68],
+  ["met5", 0.80, 1574.88], ["met5", 3228.86, 1574.88],
+  ["met5", 0.80, 1602.08], ["met5", 3228.86, 1602.08],
+]
+sources.VSS = [
+  ["met5", 0.80, 38.08], ["met5", 3228.86, 38.08],
+  ["met5", 0.80, 65.28], ["met5", 3228.86, 65.28],
+  ["met5", 0.80, 92.48], ["met5", 3228.86, 92.48],
+  ["met5", 0.80, 119.68], ["met5", 3228.86, 119.68],
+  ["met5", 0.80, 146.88], ["met5", 3228.86, 146.88],
+  ["met5", 0.80, 174.08], ["met5", 3228.86, 174.08],
+  ["met5", 0.80, 201.28], ["met5", 3228.86, 201.28],
+  ["met5", 0.80, 228.48], ["met5", 3228.86, 228.48],
+  ["met5", 0.80, 255.68], ["met5", 3228.86, 255.68],
+  ["met5", 0.80, 282.88], ["met5", 3228.86, 282.88],
+  ["met5", 0.80, 310.08], ["met5", 3228.86, 310.08],
+  ["met5", 0.80, 337.28], ["met5", 3228.86, 337.28],
+  ["met5", 0.80, 364.48], ["met5", 3228.86, 364.48],
+  ["met5", 0.80, 391.68], ["met5", 3228.86, 391.68],
+  ["met5", 0.80, 418.88], ["met5", 3228.86, 418.88],
+  ["met5", 0.80, 446.08], ["met5", 3228.86, 446.08],
+  ["met5", 0.80, 473.28], ["met5", 3228.86, 473.28],
+  ["met5", 0.80, 500.48], ["met5", 3228.86, 500.48],
+  ["met5", 0.80, 527.68], ["met5", 3228.86, 527.68],
+  ["met5", 0.80, 554.88], ["met5", 3228.86, 554.88],
+  ["met5", 0.80, 582.08], ["met5", 3228.86, 582.08],
+  ["met5", 0.80, 609.28], ["met5", 3228.86, 609.28],
+  ["met5", 0.80, 636.48], ["met5", 3228.86, 636.48],
+  ["met5", 0.80, 663.68], ["met5", 3228.86, 663.68],
+  ["met5", 0.80, 690.88], ["met5", 3228.86, 690.88],
+  ["met5", 0.80, 718.08], ["met5", 3228.86, 718.08],
+  ["met5", 0.80, 745.28], ["met5", 3228.86, 745.28],
+  ["met5", 0.80, 772.48], ["met5", 3228.86, 772.48],
+  ["met5", 0.80, 799.68], ["met5", 3228.86, 799.68],
+  ["met5", 0.80, 826.88], ["met5", 3228.86, 826.88],
+  ["met5", 0.80, 854.08], ["met5", 3228.86, 854.08],
+  ["met5", 0.80, 881.28], ["met5", 3228.86, 881.28],
+  ["met5", 0.80, 908.48], ["met5", 3228.86, 908.48],
+  ["met5", 0.80, 935.68], ["met5", 3228.86, 935.68],
+  ["met5", 0.80, 962.88], ["met5", 3228.86, 962.88],
+  ["met5", 0.80, 990.08], ["met5", 3228.86, 990.08],
+  ["met5", 0.80, 1017.28], ["met5", 3228.86, 1017.28],
+  ["met5", 0.80, 1044.48], ["met5", 3228.86, 1044.48],
+  ["met5", 0.80, 1071.68], ["met5", 3228.86, 1071.68],
+  ["met5", 0.80, 1098.88], ["met5", 3228.86, 1098.88],
+  ["met5", 0.80, 1126.08], ["met5", 3228.86, 1126.08],
+  ["met5", 0.80, 1153.28], ["met5", 3228.86, 1153.28],
+  ["met5", 0.80, 1180.48], ["met5", 3228.86, 1180.48],
+  ["met5", 0.80, 1207.68], ["met5", 3228.86, 1207.68],
+  ["met5", 0.80, 1234.88], ["met5", 3228.86, 1234.88],
+  ["met5", 0.80, 1262.08], ["met5", 3228.86, 1262.08],
+  ["met5", 0.80, 1289.28], ["met5", 3228.86, 1289.28],
+  ["met5", 0.80, 1316.48], ["met5", 3228.86, 1316.48],
+  ["met5", 0.80, 1343.68], ["met5", 3228.86, 1343.68],
+  ["met5", 0.80, 1370.88], ["met5", 3228.86, 1370.88],
+  ["met5", 0.80, 1398.08], ["met5", 3228.86, 1398.08],
+  ["met5", 0.80, 1425.28], ["met5", 3228.86, 1425.28],
+  ["met5", 0.80, 1452.48], ["met5", 3228.86, 1452.48],
+  ["met5", 0.80, 1479.68], ["met5", 3228.86, 1479.68],
+  ["met5", 0.80, 1506.88], ["met5", 3228.86, 1506.88],
+  ["met5", 0.80, 1534.08], ["met5", 3228.86, 1534.08],
+  ["met5", 0.80, 1561.28], ["met5", 3228.86, 1561.28],
+  ["met5", 0.80, 1588.48], ["met5", 3228.86, 1588.48],
+  ["met5", 0.80, 1615.68], ["met5", 3228.86, 1615.68],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

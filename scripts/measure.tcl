@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set rows {}
+set misses {}
+proc row {figure target measured {verdict ""}} {
+  global rows misses
+  lappend rows [list $figure $target $measured $verdict]
+  if {$verdict eq "miss"} {
+    lappend misses $figure
+  }
+}
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# bounds of the specification's goals, from its limits
+proc goal_bound {figure} {
+  set channel [open $::env(LIMITS)]
+  set text [read $channel]
+  close $channel
+  if {![regexp "figure = \"$figure\"\\s+max = (\[0-9.\]+)" $text -> bound]} {
+    error "no bound for $figure in $::env(LIMITS)"
+  }
+  return $bound
+}
+
+# figures printed by the bench runs of the last sign-off, by run
+proc bench_figures {name} {
+  set values [dict create]
+  foreach log [lsort [glob -nocomplain -directory $::env(BENCH_LOGS) run.*.log]] {
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+      if {[regexp "^FIGURE $name (\[0-9.\]+)\\s*$" $line -> value]} {
+        dict set values [string range [file rootname [file tail $log]] 4 end] $value
+      }
+    }
+    close $channel
+  }
+  return $values
+}
+
+# the clock tree is built when the clock port drives only buffers and inverters
+proc tree_built {clock} {
+  set net [[$::block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf\w+|diode)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getITerms]] > 0}]
+}
+
+proc span {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  list $low $mean $high
+}
+
+proc measure {} {
+  global block dbu utilization_range aspect_ratio west_pins east_pins
+  set_thread_count $::env(THREADS)
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  if {[file extension $::env(IN)] eq ".def"} {
+    foreach lef $::env(LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(IN)
+  } else {
+    read_db $::env(IN)
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    error "no placed design in $::env(IN)"
+  }
+  set dbu [$block getDefUnits]
+
+  # areas
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set core_width [microns [$core dx]]
+  set core_height [microns [$core dy]]
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set taps [expr {$taps + $area}]
+    } else {
+      # fill and decap cells have supply pins only
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set cells [expr {$cells + $area}]
+          break
+        }
+      }
+    }
+  }
+  set utilization [expr {100.0 * ($cells + $taps + $macros) / ($core_width * $core_height)}]
+  lassign $utilization_range low high
+  row "utilization" [format "%.0f to %.0f %%" [expr {100 * $low}] [expr {100 * $high}]] [format "%.1f %%" $utilization] \
+    [expr {$utilization >= 100 * $low && $utilization <= 100 * $high ? "met" : "miss"}]
+  row "  cells, taps, macros" "" [format "%.0f, %.0f, %.0f um2" $cells $taps $macros]
+  row "core" "" [format "%.1f x %.1f um" $core_width $core_height]
+  row "die" "" [format "%.1f x %.1f um" [microns [$die dx]] [microns [$die dy]]]
+  set aspect [expr {$core_width / $core_height}]
+  row "core aspect ratio" [format "%.1f, within 5 %%" $aspect_ratio] [format "%.3f" $aspect] \
+    [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.05 ? "met" : "miss"}]
+
+  # pin sides
+  set sides [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set group [expr {[string match $west_pins $name] ? $west_pins : [string match $east_pins $name] ? $east_pins : "others"}]
+    set pins [$bterm getBPins]
+    set side none
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+        [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+    }
+    dict incr sides $group,$side
+  }
+  foreach {group wanted} [list $west_pins west $east_pins east others south] {
+    set found {}
+    set wrong 0
+    foreach side {west east south north inside none} {
+      if {[dict exists $sides $group,$side]} {
+        lappend found "[dict get $sides $group,$side] $side"
+        if {$side ne $wanted} {
+          incr wrong
+        }
+      }
+    }
+    row "pins $group" $wanted [expr {[llength $found] ? [join $found ", "] : "none"}] \
+      [expr {$wrong || ![llength $found] ? "miss" : "met"}]
+  }
+
+  # clock arrival at the registers and at the SRAM clock pins, slow corner, without derates
+  set built 1
+  foreach clock {core_clk link_clk} {
+    if {![tree_built $clock]} {
+      set built 0
+    }
+  }
+  if {!$built} {
+    foreach clock {core_clk link_clk} {
+      row "$clock skew, insertion delay" "" "not built" [expr {$::env(TREE) ? "miss" : ""}]
+    }
+  } else {
+    set ::sdc_mode func
+    read_sdc $::env(SDC)
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    if {$::env(SPEF) ne ""} {
+      read_spef $::env(SPEF)
+      set wires "extracted, [file tail $::env(SPEF)]"
+    } else {
+      estimate_parasitics -placement
+      set wires "placement estimate"
+    }
+    foreach clock {core_clk link_clk} {
+      set registers {}
+      set srams {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          error "no clock arrival at [get_full_name $pin]"
+        }
+        if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend srams $arrival
+        } else {
+          lappend registers $arrival
+        }
+      }
+      foreach {what arrivals} [list registers $registers "SRAM clock pins" $srams] {
+        if {![llength $arrivals]} continue
+        lassign [span $arrivals] low mean high
+        row "$clock at [llength $arrivals] $what" "" [format "skew %.3f ns, insertion %.3f to %.3f ns (mean %.3f)" \
+          [expr {$high - $low}] $low $high $mean]
+      }
+      lassign [span [concat $registers $srams]] low mean high
+      row "$clock at all sinks" "" [format "skew %.3f ns ($wires)" [expr {$high - $low}]]
+    }
+  }
+
+  # bench figures
+  set interval [bench_figures group_interval_cycles]
+  set bound [goal_bound bench_group_interval_cycles]
+  if {![dict size $interval]} {
+    row "group interval" "at most $bound core cycles" "not run"
+  } else {
+    set value [expr {[dict exists $interval test=workload] ? [dict get $interval test=workload] : [lindex [dict values $interval] 0]}]
+    row "group interval" "at most $bound core cycles" "$value" [expr {$value <= $bound ? "met" : "miss"}]
+  }
+  set latency [bench_figures latency_cycles]
+  set bound [goal_bound bench_max_latency_cycles]
+  if {![dict size $latency]} {
+    row "latency" "at most $bound core cycles" "not run"
+  } else {
+    set value [tcl::mathfunc::max {*}[dict values $latency]]
+    row "latency" "at most $bound core cycles" "$value (worst of [dict size $latency] runs)" [expr {$value <= $bound ? "met" : "miss"}]
+  }
+}
+
+if {[catch measure message]} {
+  puts "FAIL measure could not run: $message"
+  exit 1
+}
+
+set lines [list "measured on $::env(IN)" [format "%-34s %-24s %-50s %s" figure target measured result]]
+foreach entry $rows {
+  lappend lines [format "%-34s %-24s %-50s %s" {*}$entry]
+}
+set report [open $::env(REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $misses]} {
+  puts "FAIL measure: [join $misses {, }]"
+  exit 1
+}
+puts "PASS measure"
+exit 0
