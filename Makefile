@@ -262,3 +262,70 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	  $(layout) scripts/measure.tcl > $(OWN)/measure/measure.log 2>&1; status=$$?; \
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
+
+# the issue loop's input path, fanout tree and worst load, at placement and on the routed design
+.PHONY: issue-loop
+ISSUE_LOOP_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) LIBS="$(CELL_LIB) $(MACRO_LIBS)" SDC=constraints/func.sdc \
+  LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
+issue-loop: $(BLD)/placed.odb $(BLD)/final/final.gds
+	@$(ISSUE_LOOP_ENV) IN=$(BLD)/placed.odb SPEF= REPORT=$(BLD)/reports/issue_loop_placed.txt \
+	  $(layout) scripts/issue_loop.tcl > $(BLD)/logs/issue_loop_placed.log 2>&1 || { tail -20 $(BLD)/logs/issue_loop_placed.log; exit 1; }
+	@$(ISSUE_LOOP_ENV) IN=$(BLD)/final/final.odb SPEF=$(BLD)/reports/final_slow.spef REPORT=$(BLD)/reports/issue_loop_final.txt \
+	  $(layout) scripts/issue_loop.tcl > $(BLD)/logs/issue_loop_final.log 2>&1 || { tail -20 $(BLD)/logs/issue_loop_final.log; exit 1; }
+	@grep -h -E "^(stage|decision)|slack" $(BLD)/reports/issue_loop_placed.txt $(BLD)/reports/issue_loop_final.txt
+
+# functional ECO: the patched RTL in a copy, synthesized alone, and its changes made by script on the routed base
+ECO_BLD ?= build/$(DESIGN)_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_BLD)/%)
+.PHONY: eco eco-rtl eco-synth eco-equivalence
+eco: $(ECO_BLD)/final/final.gds
+eco-rtl: $(ECO_BLD)/rtl.md5
+eco-synth: $(ECO_BLD)/synth/netlist.v
+
+# the copy is made anew whenever the RTL or a patch changes, and a patch that does not apply stops the build
+$(ECO_BLD)/rtl.md5: $(RTL_FILES) $(ECO_PATCHES) FORCE
+	$(call stamp,$(RTL_FILES) $(ECO_PATCHES))
+$(ECO_BLD)/rtl/.patched: $(ECO_BLD)/rtl.md5
+	rm -rf $(ECO_BLD)/rtl; mkdir -p $(ECO_BLD); cp -r rtl $(ECO_BLD)/rtl
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_BLD) --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+$(ECO_RTL_FILES): $(ECO_BLD)/rtl/.patched
+
+$(ECO_BLD)/synth.md5: $(ECO_BLD)/rtl/.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB))
+$(ECO_BLD)/synth/netlist.v: $(ECO_BLD)/synth.md5
+	@rm -rf $(@D); mkdir -p $(@D)
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=constraints/flow.sdc \
+	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
+	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(@D)/synth.log)
+
+# the ECO edits the base's final database: new cones, new scan flops, sweep, then an incremental route and fill
+ECO_ENV = $(STAGE_ENV) $(CORNER_ENV) $(RULES_ENV) REPORTS=$(ECO_BLD)/reports NETLIST=$(ECO_BLD)/synth/netlist.v \
+  SCAN_REPORT=$(BLD)/reports/scan_chains.txt
+$(ECO_BLD)/final.md5: $(BLD)/final/final.odb $(ECO_BLD)/synth/netlist.v eco/eco.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF) $(RULES_MAX) $(RULES_MIN))
+$(ECO_BLD)/final/final.odb: $(ECO_BLD)/final.md5
+	@mkdir -p $(@D) $(ECO_BLD)/logs $(ECO_BLD)/reports
+	@$(ECO_ENV) IN=$(BLD)/final/final.odb OUT=$(basename $@) $(layout) eco/eco.tcl > $(ECO_BLD)/logs/eco.log 2>&1 \
+	  || { tail -30 $(ECO_BLD)/logs/eco.log; rm -f $@; exit 1; }; \
+	if $(call unmatched,$(ECO_BLD)/logs/eco.log); then rm -f $@; exit 1; fi; \
+	if $(call overflow,$(ECO_BLD)/logs/eco.log); then rm -f $@; exit 1; fi
+	@sed -n '/^ECO of/,+1p; /^ECO, extracted/,+5p' $(ECO_BLD)/logs/eco.log
+$(ECO_BLD)/final/final.def $(ECO_BLD)/final/final.v: $(ECO_BLD)/final/final.odb
+
+$(ECO_BLD)/final/final.gds: $(ECO_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
+	DEF=$(ECO_BLD)/final/final.def GDS=$@ LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
+	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(ECO_BLD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BLD)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(ECO_BLD)/logs/gds.log
+
+# equivalence of the ECO's final netlist with the patched RTL; the checker wants the real folder, not the link
+ECO_EQUIVALENCE := $(ECO_BLD)/equivalence/pass
+eco-equivalence: $(ECO_EQUIVALENCE)
+$(ECO_BLD)/equivalence.md5: $(ECO_BLD)/final/final.v $(ECO_BLD)/synth/netlist.v $(BLD)/synth/netlist.v $(ECO_BLD)/rtl/.patched \
+  $(MACRO_LIBS) tools/eqcheck_eco.yaml FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(CELL_LIB))
+$(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
+	$(call eco_equivalence,$(shell realpath -m $(ECO_BLD))/equivalence,$(ECO_BLD)/final/final.v,$(ECO_RTL_FILES),$(ECO_BLD)/synth/stages,$(BLD)/synth/stages)
+	touch $@
