@@ -202,7 +202,7 @@ clean:
 CI_STEPS := signoff-function place equivalence fpcheck early
 .PHONY: ci signoff-function
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \

@@ -36,8 +36,7 @@ Figures
 ``make issue-loop`` reports the decision flop's input path, its fanout tree
 and its worst load, at placement (ideal clocks, placement estimates) and on
 the routed design (propagated clocks, extracted wires), at ss_100C_1v60.
-The figures below are from commit c168d72 with the reset constraint of the
-next commit, rebuilt at 08:12.
+The figures below are from the build of commit c168d72.
 
 .. list-table::
    :header-rows: 1
