@@ -199,6 +199,7 @@ class vpc_bench;
   group_record current_group = null;
   int current_line = 0;
   bit current_upstream = 0;
+  string current_rules = "";
   result_set candidates [$];
   result_set first_candidate;
   longint groups_delivered = 0;
@@ -207,6 +208,26 @@ class vpc_bench;
   int previous_first_n = -1;
   int status_beats = 0;
   int later_matches = 0;
+
+  // words that a group must read as given, for writes whose timing against the schedule the bench controls
+  typedef struct {
+    int n;
+    int bank;
+    int address;
+    logic [31:0] data;
+    string reason;
+  } required_word_t;
+  required_word_t required_words [$];
+
+  function void require_word(int n, int bank, int address, logic [31:0] data, string reason);
+    required_word_t r;
+    r.n = n;
+    r.bank = bank;
+    r.address = address;
+    r.data = data;
+    r.reason = reason;
+    required_words.push_back(r);
+  endfunction
 
   function string tones_text(tone_set_t tones);
     string text = "";
@@ -262,6 +283,20 @@ class vpc_bench;
         fail($sformatf("bench: group %0d of symbol %0d reads a coefficient word that the bench never wrote",
                        group, symbol));
       model.candidate_images(current_group, images);
+      current_rules = "";
+      for (int r = required_words.size() - 1; r >= 0; r--)
+        if (required_words[r].n == n) begin
+          coef_image matching [$];
+          foreach (images[i])
+            if (images[i].word[required_words[r].bank][required_words[r].address] === required_words[r].data)
+              matching.push_back(images[i]);
+          if (matching.size() == 0)
+            fail($sformatf("bench: no coefficient image of group %0d of symbol %0d holds word %0d of bank %0d as %h",
+                           group, symbol, required_words[r].address, required_words[r].bank, required_words[r].data));
+          images = matching;
+          current_rules = {current_rules, "; ", required_words[r].reason};
+          required_words.delete(r);
+        end
       model.candidate_controls(current_group, controls);
       candidates.delete();
       foreach (controls[c])
@@ -303,7 +338,7 @@ class vpc_bench;
       for (int t = 0; t < TONES; t++)
         if (candidates[0].y[line][t] !== seen[t])
           text = {text, $sformatf(" tone %0d differs", t)};
-      fail(text);
+      fail({text, current_rules});
     end
     candidates = kept;
     current_line++;
@@ -465,6 +500,7 @@ class vpc_bench;
     model.reset($realtime);
     current_group = null;
     candidates.delete();
+    required_words.delete();
     previous_first_beat = -1.0;
     offered = 0;
   endfunction
@@ -1183,6 +1219,138 @@ class vpc_bench;
       wait_core(100);
     end
     check_status();
+
+    // writes timed against groups that their strobe releases together
+    timed_writes(3, 0);
+    check_status();
+    timed_writes(0, 1);
+    check_status();
+  endtask
+
+  // Groups held complete until their strobe issue 56 cycles apart from a known cycle, so that a
+  // write sent at a chosen offset is taken in a known part of a group's schedule. Each case writes
+  // in the flight of group k - 1. Line 7 of later groups follows the writes, except in the third
+  // case, where group k must already be complete.
+
+  function int late_disturber(int victim);
+    return victim == LINES - 1 ? LINES - 2 : LINES - 1;
+  endfunction
+
+  task timed_writes(int symbol, bit upstream);
+    int cases [5] = '{3, 6, 9, 13, 17};
+    int line7_until [5] = '{6, 13, 13, 17, GROUPS};
+    int line7_sent = cases[0];
+    int base = symbol * GROUPS;
+    // the strobe is registered at the port and the decision is a flop
+    int release_cycles = 2;
+    realtime released;
+
+    // small exponents, so that every anchor shows in the results
+    for (int v = 0; v < LINES; v++) begin
+      logic [31:0] exponents = '0;
+      for (int d = 0; d < LINES; d++)
+        exponents[4*d +: 4] = 4'(random_range(0, 1));
+      send_coef(v, coef_address(upstream, v, 0), exponents);
+    end
+
+    // the window's groups, without line 7 from the first case on
+    for (int k = 0; k < SLOTS; k++)
+      for (int line = 0; line < LINES; line++)
+        if (line < LINES - 1 || k < cases[0])
+          send_sample(line, k, symbol, 300, 1);
+    wait_sent();
+    wait_core(60);
+    for (int k = 0; k < GROUPS; k++)
+      group_first_beat[base + k] = -1.0;
+    strobe(symbol, upstream);
+    released = $realtime;
+
+    foreach (cases[c]) begin
+      int k = cases[c];
+      int shift;
+      realtime issued_at;
+      realtime send_at;
+      int bank = random_range(0, LINES - 1);
+      int disturber = (bank + 1 + random_range(0, LINES - 2)) % LINES;
+      int victim = 2 * random_range(0, LINES / 2 - 1) + 1;
+      int address;
+      logic [31:0] word;
+
+      // the holds of earlier cases delay the schedule, as the first beats of group k - 3 show
+      while (group_first_beat[base + k - 3] < 0.0)
+        @(posedge ports.core_clk);
+      shift = $rtoi((group_first_beat[base + k - 3] - group_first_beat[base]) / core_period + 0.5) - 56 * (k - 3);
+      issued_at = released + core_period * (release_cycles + 56 * (k - 1) + shift);
+      send_at = issued_at + core_period * (c == 3 ? -6 : 8);
+      if ($realtime > send_at)
+        fail($sformatf("bench: group %0d of symbol %0d left too late to time the writes of group %0d", k - 3, symbol, k));
+      wait_until_core(send_at);
+      case (c)
+        // words that neither group reads: an unused word of bank b, and the first pair
+        0: send_coef(bank, coef_address(upstream, bank, k / 2), random32());
+        1: send_coef(bank, coef_address(upstream, disturber, 0), random32());
+
+        // a word that group k - 1 reads late in its schedule, then one that only group k reads
+        2: begin
+          address = coef_address(upstream, late_disturber(victim), k / 2);
+          word = model.coef.word[victim][address];
+          require_word(base + k - 1, victim, address, word, "written in the group's flight, so the old word");
+          require_word(base + k, victim, address, word ^ 32'h4040_4040, "written before the group's issue");
+          send_coef(victim, address, word ^ 32'h4040_4040);
+          address = coef_address(upstream, disturber, (k + 1) / 2);
+          word = model.coef.word[bank][address] ^ 32'h4040_4040;
+          require_word(base + k, bank, address, word, "queued behind a held write, before the group's issue");
+          send_coef(bank, address, word);
+        end
+
+        // writes of the other direction, taken one a cycle around the issue of group k - 1 and
+        // written at once, then one to the pair of both groups in a cycle without issue
+        3: begin
+          for (int i = 0; i < 7; i++) begin
+            int other = random_range(0, LINES - 1);
+            send_coef(other, coef_address(!upstream, (other + 1 + random_range(0, LINES - 2)) % LINES, 10), random32());
+          end
+          wait_until_core(issued_at + core_period * 8);
+          address = coef_address(upstream, late_disturber(victim), k / 2);
+          word = model.coef.word[victim][address];
+          require_word(base + k - 1, victim, address, word, "written in the group's flight, so the old word");
+          require_word(base + k, victim, address, word ^ 32'h4040_4040,
+                       "queued while the previous group was in flight, so the group waits for it");
+          send_coef(victim, address, word ^ 32'h4040_4040);
+        end
+
+        // the other direction's write to the pair of group k - 1 first, held, then one behind it
+        default: begin
+          send_coef(bank, coef_address(!upstream, disturber, k / 2), random32());
+          address = coef_address(upstream, late_disturber(victim), (k + 1) / 2);
+          word = model.coef.word[victim][address] ^ 32'h4040_4040;
+          require_word(base + k, victim, address, word, "queued behind a held write, so the group waits for it");
+          send_coef(victim, address, word);
+        end
+      endcase
+      for (int g = line7_sent; g < line7_until[c]; g++)
+        for (int line = 0; line < LINES; line++)
+          if (line == LINES - 1 || g >= SLOTS)
+            send_sample(line, g, symbol, 300, 1);
+      line7_sent = line7_until[c];
+    end
+    drain();
+    if (required_words.size() > 0)
+      fail($sformatf("bench: %0d required words left unchecked", required_words.size()));
+
+    // only the writes that a group reads may hold it, and only until they are written
+    for (int k = 1; k < GROUPS; k++) begin
+      realtime spacing = group_first_beat[base + k] - group_first_beat[base + k - 1];
+      bit held = k == cases[2] || k == cases[3] || k == cases[4];
+      if (group_first_beat[base + k - 1] < 0.0 || group_first_beat[base + k] < 0.0)
+        fail($sformatf("group %0d or %0d of symbol %0d never left", k - 1, k, symbol));
+      if (!held && spacing > 56.0 * core_period + link_period + 0.01)
+        fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, a write that neither reads held issue",
+                       k - 1, k, symbol, spacing));
+      if (held && spacing > 64.0 * core_period + link_period + 0.01)
+        fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, group %0d waited long after its writes",
+                       k - 1, k, symbol, spacing, k));
+    end
   endtask
 
   // malformed and dropped beats, clear and saturation of the counters
