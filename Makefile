@@ -15,9 +15,10 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT := $(BLD)/kit
 MACRO_LIBS := $(SRAMS:%=$(KIT)/%_TT_1p8V_25C.lib)
 MACRO_LEFS := $(SRAMS:%=$(KIT)/%.lef)
+# and2_0 beside a decap cell breaks the kit's npc.2 spacing, which the router's checker does not see
 DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dl* \
-  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
-LAYOUT_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0
+LAYOUT_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES) $(MACRO_LIBS)
 

@@ -4,7 +4,9 @@ Runs
 One row for each run that reached a stage. Slack is at ss_100C_1v60 in the
 functional mode, in ns. Hold is the worst hold slack at ff_n40C_1v95 where
 the stage has a clock tree, and is left empty before it. Area is the
-standard-cell area in um2, taps included, macros excluded.
+standard-cell area in um2 without macros, fill, decap or taps: the
+synthesized area for synthesis rows and sign-off's ``cell_area_um2`` for
+routed rows.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,29 @@ standard-cell area in um2, taps included, macros excluded.
      -
      - 238,600
 
+   * - ``placed``
+     - 1f6c6da
+     - detailed placement, ideal clocks
+     - +1.762 / +2.529
+     - 0
+     -
+     -
+     -
+     - see routed
+   * - ``routed``
+     - c168d72
+     - detailed route, extracted
+     - +0.859 / +1.577
+     - 0
+     - +0.101 / +0.086
+     - 0
+     - 0
+     - 429,552
+
 Records
 -------
 
 .. toctree::
 
    synth-size
+   base-layout
