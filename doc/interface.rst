@@ -260,15 +260,19 @@ Configuration registers
      - ``confirm`` clears the sticky flag ``coef_unconfirmed``;
        ``clear_counters`` sets every status counter to zero
 
-A ``CONTROL`` write takes effect for groups issued from the cycle after the
-parser takes it. The enable used by a group is fixed at its issue.
+A ``CONTROL`` write takes effect for groups whose issue decision falls two
+or more core cycles after the write beat enters the parser. The enable used
+by a group is fixed at its issue.
 
 Status report
 -------------
 
 A status request (an ingress beat of type 3) makes the slice send one status
-beat (egress type 3). Requests that arrive while one is still waiting give
-one beat. Counters saturate at 65,535, except ``groups_issued``, which
+beat (egress type 3). Requests that arrive while one is still waiting, up
+to the cycle in which the waiting beat enters the egress buffer, give one
+beat. The report holds the counters and flags as they stand when the status
+beat enters the egress buffer, so groups that issue after the request may
+be counted in it. Counters saturate at 65,535, except ``groups_issued``, which
 wraps.
 
 .. list-table::
@@ -333,8 +337,8 @@ beat is d = (n - h) modulo 96. When a sample beat reaches the parser:
      - dropped, counted in ``late_drops``
    * - 0 < d < 48 and group h lacks the beat's line
      - group h can no longer complete, since each line sends its groups in
-       order: it is discarded (``group_drops``), h advances, and the beat is
-       taken again
+       order: it is discarded and counted in ``group_drops`` (also when it
+       held no line), h advances, and the beat is taken again
    * - d < 21, otherwise
      - stored
    * - 21 <= d < 48 and group h holds all eight lines
@@ -357,9 +361,14 @@ Frame strobes
 A strobe with count s and direction u makes s the current symbol. If the
 previous strobe's count was s - 1, that symbol stays known with its own
 direction, otherwise only s is known. Groups issue only when their symbol is
-known, with that symbol's direction, oldest first. At the strobe every group
-held in the slots or waiting for issue whose symbol is s + 2, or is s - 1
-when s - 1 is not known, is discarded and counted in ``group_drops``. Groups
+known, with that symbol's direction, oldest first. At the strobe the group
+waiting for issue, and the held groups from the oldest one on, are
+discarded while their symbol is s + 2, or is s - 1 when s - 1 is not known.
+Each discarded group that held at least one line counts in
+``group_drops``; the window moves past empty ones without counting them.
+The discarding stops at the first group of a kept symbol, so a group of a
+dropped symbol behind it (which only a fault of the stream can give) stays
+until a later rule removes it. Groups
 of s + 1 (lines that run ahead of the strobe) are kept. A group that has
 issued is always delivered, so after a lost, doubled or late strobe, or a
 reset in mid-symbol, at most the groups already issued of the old symbol

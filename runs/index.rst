@@ -65,3 +65,4 @@ Records
 
    synth-size
    base-layout
+   own-checks

@@ -1396,6 +1396,33 @@ class vpc_bench;
     check_status();
     send_config(COMMAND_REGISTER, 32'h2);
     check_status();
+
+    // a window restart that crosses the wrap of the group count
+    quiet_strobe(3, 1);
+    if (model.held_groups() != 0 || model.head != 3 * GROUPS)
+      fail($sformatf("bench: window at group %0d with %0d held before the restart", model.head, model.held_groups()));
+    begin
+      int drops = model.group_drops;
+      int late = model.late_drops;
+      int window = model.window_drops;
+      longint delivered = groups_delivered;
+      group_first_beat[20] = -1.0;
+      group_first_beat[21] = -1.0;
+      send_group(0, 20, 1);
+      send_group(0, 21, 1);
+      wait_sent();
+      wait_core(300);
+      if (groups_delivered != delivered)
+        fail("groups left the slice before their strobe");
+      strobe(0, 0);
+      drain();
+      if (group_first_beat[20] < 0.0 || group_first_beat[21] < 0.0)
+        fail("groups 20 and 21 of symbol 0 did not both leave after a restart across the wrap");
+      if (model.group_drops != drops || model.window_drops != window || model.late_drops != late)
+        fail($sformatf("bench: drops after a restart across the wrap: %0d groups, %0d late, %0d window",
+                       model.group_drops - drops, model.late_drops - late, model.window_drops - window));
+    end
+    check_status();
   endtask
 
   task run_test();

@@ -1,0 +1,56 @@
+The project's own checks on good and bad inputs
+===============================================
+
+Each check that the project writes was run on the design and once on an
+input made wrong on purpose (under ``build/own/bad/`` and
+``build/flowdev/bad/``, not committed), to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the design
+     - bad input
+     - result on the bad input
+   * - ``make fpcheck``
+     - ``fpcheck: 8 passed, 0 failed`` on the placed DEF
+     - the placed DEF with bank 2 turned from MX to R0
+     - ``FAIL macro placement and orientation: bank 2 is R0 in the north,
+       not MX in the north``, exit 1; a missing DEF gives ``FAIL fpcheck
+       could not run``
+   * - ``make scan-sim``
+     - ``SCAN PASS: 16 chains``, 8,814 scan flops, chains of 340 to 341
+       (link) and 599 to 600 (core), on the routed netlist, and also on the
+       placed and clock-tree netlists
+     - a netlist copy with the scan inputs of the 300th flop of chains 5
+       and 6 swapped; a copy with that flop's scan input tied to 0
+     - the tracer finds both chains broken (lengths 600 and 599 against
+       599 and 600), the shift shows 226 mismatches; the tied copy stops
+       after 299 flops and leaves 300 flops in no chain
+   * - ``make xcheck``
+     - ``XCHECK PASS``: 2,400 core and 2,910 link edges, 172 beats in and
+       35 out, no unknown on ``in_ready``, ``out_valid`` or ``scan_out``
+       after the resets
+     - an RTL copy whose egress write pointer has no reset
+     - ``out_valid`` unknown 5,510 times, ``XCHECK FAIL``
+   * - ``make measure``
+     - ``PASS measure`` on the routed DEF
+     - a DEF with four SRAMs added, 58.9% utilization; asking for the tree
+       figures on the placed DEF; bench logs with an interval of 57
+     - ``FAIL measure: utilization``; ``not built``; the interval figure
+       fails
+   * - flow stage checks (``flow/checks.tcl`` and the log scan in
+       ``tools/tools.mk``)
+     - every stage passes
+     - a copy of the constraints with an input delay on a port that does
+       not exist; a copy of the floorplan script that moves the corner-turn
+       SRAM onto banks 1 and 3
+     - the floorplan stage stops on ``[WARNING STA-0366] port
+       'no_such_port' not found``; global placement stops on
+       ``g_bank\[1\].u_bank.u_sram.u_macro overlaps
+       u_corner_turn.u_sram.u_macro`` and three more
+
+The X check is lenient on data: in RTL an ``if`` on an unknown takes the
+else branch, so unwritten banks give saturated results rather than unknown
+ones. It runs one seed and one traffic pattern. The scan simulation tests
+shifting alone, not capture.
