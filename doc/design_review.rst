@@ -35,8 +35,8 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        coefficient of 0.125 read 0.078 or 0.31 on odd groups.
      - One block exponent per victim, disturber and direction, for all
        tones, in one word per direction.
-     - ``test=coef``: a flat coefficient written with different mantissas
-       and exponents, odd groups at t = 1 to 3.
+     - ``test=latency``: a flat coefficient written with different
+       mantissas and exponents, odd groups at t = 1 to 3.
    * - R3
      - medium
      - Egress held, then released. The decision held at D and D+1, so
@@ -44,7 +44,7 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        that still held group 4.
      - The decision also needs the lane interval counter at zero and
        staging full, both registered a cycle ahead; the decision is a flop.
-     - ``test=stall``: egress stall and release; assertions in
+     - ``test=strobes``: egress stall and release; assertions in
        ``issue_sequencer`` that decisions are 56 cycles apart and staging
        is full at every issue.
    * - R4
@@ -64,17 +64,19 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        direction's coefficients. A lost or doubled strobe did the same.
      - The strobe carries the symbol count modulo 4, the header and egress
        beats carry it, and groups of stale counts are dropped at the strobe.
-     - ``test=strobe``: resets released mid-symbol at each count, a missing
-       and a doubled strobe, ``out_ready`` low across two strobes.
+     - ``test=reset_core`` and ``test=reset_link``: each reset released
+       mid-symbol at each count; ``test=strobes``: a missing and a doubled
+       strobe, ``out_ready`` low across two strobes.
    * - R6
      - medium
      - The ECO's direction flop on a gated leaf that pulses only at issue
        kept a stale direction, so a downstream write did not hold the issue.
      - Each new flop loads with its queue entry and sits on that entry's
        clock leaf.
-     - ECO bench case with an upstream write, then a downstream write
-       queued in a cycle with no issue; equivalence of the ECO netlist with
-       the patched RTL. Not built yet.
+     - ``test=strobes``: other-direction writes, then a same-direction
+       write queued with no issue while the previous group reads the shared
+       pair; it fails on an ECO copy whose direction flops keep a stale
+       value. Equivalence of the ECO netlist with the patched RTL.
    * - R7
      - medium
      - A reset during a coefficient burst dropped accepted writes while the
@@ -101,14 +103,16 @@ that covers it. Runs are named by their plusargs in ``design.json``.
      - low
      - The utilization left out tap cells and growth after synthesis.
      - Utilization counts taps and macros; the core is sized with growth.
-     - The floorplan check at the first floorplan and at placement.
+     - ``make fpcheck`` on the placed design and ``make measure`` on the
+       routed one (44.5%).
    * - R11
      - low
      - The SRAMs' address and mask pins carry a 0.04 ns slew limit that no
        cell meets at the slow corner (182 pins).
      - The pins are listed as macro pins and held to an SDC transition
        limit.
-     - The electrical check at the slow corner (not run yet).
+     - Sign-off's electrical check at the slow corner: worst 0.456 ns on
+       ``addr0`` against the SDC's 0.75 ns.
    * - R12
      - high
      - A lost beat of line 0 for group 0 while line 7 lagged. Group 0 never
@@ -117,7 +121,7 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        lines. The window never moved again.
      - A line that sends a later group while the oldest group lacks it
        discards that group, so the window moves on.
-     - ``test=lost``: a lost beat while another line lags 16 groups.
+     - ``test=skew``: a lost beat while another line lags 16 groups.
    * - R13
      - high
      - A line 16 groups behind, within the required skew. At the next strobe
@@ -125,7 +129,7 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        symbol nor the next, were dropped: nine groups lost every symbol.
      - At a strobe the previous symbol stays known with its own direction
        and its groups issue first. Only older groups are dropped.
-     - ``test=lost``: a line 16 groups behind across a strobe.
+     - ``test=skew``: a line 16 groups behind across a strobe.
    * - R14
      - medium
      - All lines sent a symbol ahead of its strobe. 21 complete groups
@@ -133,7 +137,7 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        dropped, so that group and the rest of the symbol were lost.
      - A beat beyond the window waits while the oldest group is complete,
        and is dropped only when that group is incomplete.
-     - ``test=lost``: all slots full of complete groups before the strobe.
+     - ``test=skew``: all slots full of complete groups before the strobe.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+The slice is delivered as a hard block with nine SRAM macros inside. The
+chip instantiates 22 copies, one for each range of 96 tones. This note gives
+what chip integration needs beyond the interface description.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/vpc_slice/handoff/``: the GDS,
+a LEF abstract (about 15 MB, because it keeps the detailed obstructions),
+Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the
+final netlist, SPEF for each corner and the SDC of each mode as the timer
+reads it. The Liberty views are written one corner a session from an SDC
+without driving cells, so that the fast view carries fast clock-to-output
+delays. SRAM timing inside the views rests on the SRAMs' typical model with
+a 10% derate, so those arcs are estimates.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_data``
+     - met3
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data``
+     - met3
+   * - south
+     - clocks, resets, ``frame_*``, ``scan_*``
+     - met2
+
+Signals use met1 to met4 only, so the chip may route over the block on
+met5 between the block's straps. The supply pins ``VDD`` and ``VSS`` are the
+met5 straps, 59 of each, which run west to east over the whole block and
+the SRAMs. The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the
+block.
+The chip grid should meet them at both ends of each strap. The static drop
+inside the block is analysed with the supply fed there, and the block's
+share of the chip's drop budget is the specification's 3% per rail, so the
+chip grid above it must keep its own drop within what remains of the chip
+budget.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``link_clk`` enter on the south edge and are buffered inside
+the block. The link clock reaches both the west and the east edge, so its
+insertion delay is the larger of the two. Port budgets count from the mean
+clock arrival at the port registers, as the timing views give it. The two
+clocks are asynchronous and may start and stop independently. Either reset
+pin resets the whole block, and both must be held low for at least four
+``core_clk`` cycles. Both clocks must run during reset release.
+
+Test
+----
+
+``scan_en`` and ``scan_mode`` are held at 0 in the functional mode. In the
+shift mode both are 1 and both clocks run at 20 MHz. The 16 chains are
+ordered by location, three on ``link_clk`` (chains 0 to 2) and thirteen on
+``core_clk``, and the chain lists are written by the layout flow to
+``build/vpc_slice/reports/scan_chains.txt``.
+
+Revisions
+---------
+
+Two revisions are built from the same checkout. The base revision holds a
+group's issue for a queued coefficient write to its anchors in either
+direction. The ECO revision, made from the base layout by a functional ECO,
+holds it only for a write of the group's own direction. The two revisions
+have the same pins, macros, clock tree and floorplan.
