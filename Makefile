@@ -275,7 +275,7 @@ issue-loop: $(BLD)/placed.odb $(BLD)/final/final.gds
 	  $(layout) scripts/issue_loop.tcl > $(BLD)/logs/issue_loop_final.log 2>&1 || { tail -20 $(BLD)/logs/issue_loop_final.log; exit 1; }
 	@grep -h -E "^(stage|decision)|slack" $(BLD)/reports/issue_loop_placed.txt $(BLD)/reports/issue_loop_final.txt
 
-# functional ECO: the patched RTL in a copy, synthesized alone, and its changes made by script on the routed base
+# functional ECO, with the patched RTL in a copy, synthesized alone, and its changes made by script on the routed base
 ECO_BLD ?= build/$(DESIGN)_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_BLD)/%)
@@ -321,7 +321,7 @@ $(ECO_BLD)/final/final.gds: $(ECO_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(ECO_BLD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BLD)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -3 $(ECO_BLD)/logs/gds.log
 
-# equivalence of the ECO's final netlist with the patched RTL; the checker wants the real folder, not the link
+# equivalence of the ECO's final netlist with the patched RTL, in the real folder, since the checker refuses the link
 ECO_EQUIVALENCE := $(ECO_BLD)/equivalence/pass
 eco-equivalence: $(ECO_EQUIVALENCE)
 $(ECO_BLD)/equivalence.md5: $(ECO_BLD)/final/final.v $(ECO_BLD)/synth/netlist.v $(BLD)/synth/netlist.v $(ECO_BLD)/rtl/.patched \
@@ -330,3 +330,14 @@ $(ECO_BLD)/equivalence.md5: $(ECO_BLD)/final/final.v $(ECO_BLD)/synth/netlist.v 
 $(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
 	$(call eco_equivalence,$(shell realpath -m $(ECO_BLD))/equivalence,$(ECO_BLD)/final/final.v,$(ECO_RTL_FILES),$(ECO_BLD)/synth/stages,$(BLD)/synth/stages)
 	touch $@
+
+# the whole sign-off of both revisions, each followed by the project's own checks
+.PHONY: signoff
+signoff: final handoff
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) --no-print-directory scan-sim xcheck measure issue-loop
+	$(MAKE) --no-print-directory eco eco-equivalence
+	signoff run signoff/$(DESIGN)_eco.toml
+	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
+	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt
+	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
