@@ -44,6 +44,7 @@ simulate = timeout $(3) $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS
 # equivalence of the ECO's final netlist with the patched RTL, by the same job as the placed design's
 # $(1) is the job's real folder, $(2) the netlist, $(3) the patched RTL, $(4) and $(5) the stages of its synthesis and
 # of the base's, both only guides of the search
+ECO_EQUIVALENCE_JOB := tools/eqcheck_eco.yaml
 define eco_equivalence
 rm -rf $(1); mkdir -p $(1)/in
 $(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
@@ -54,6 +55,6 @@ sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ outp
 cp -r $(4) $(1)/in/stages
 cp -r $(5) $(1)/in/base_stages
 cp $(CELL_LIB) $(MACRO_LIBS) $(1)/in/
-cp tools/eqcheck_eco.yaml $(1)/job.yaml
+cp $(ECO_EQUIVALENCE_JOB) $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
 endef
