@@ -325,7 +325,7 @@ $(ECO_BLD)/final/final.gds: $(ECO_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 ECO_EQUIVALENCE := $(ECO_BLD)/equivalence/pass
 eco-equivalence: $(ECO_EQUIVALENCE)
 $(ECO_BLD)/equivalence.md5: $(ECO_BLD)/final/final.v $(ECO_BLD)/synth/netlist.v $(BLD)/synth/netlist.v $(ECO_BLD)/rtl/.patched \
-  $(MACRO_LIBS) tools/eqcheck_eco.yaml FORCE
+  $(MACRO_LIBS) $(ECO_EQUIVALENCE_JOB) FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(CELL_LIB))
 $(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
 	$(call eco_equivalence,$(shell realpath -m $(ECO_BLD))/equivalence,$(ECO_BLD)/final/final.v,$(ECO_RTL_FILES),$(ECO_BLD)/synth/stages,$(BLD)/synth/stages)
