@@ -1,0 +1,17 @@
+name,figure,value
+vpc_slice,bench_burst_latency_cycles,69
+vpc_slice,bench_group_interval_cycles,56
+vpc_slice,bench_latency_cycles,53
+vpc_slice,cell_area_um2,430365
+vpc_slice,core_area_um2,5.15048e+06
+vpc_slice,die_area_um2,5.25324e+06
+vpc_slice,excepted_endpoints,956
+vpc_slice,exceptions,14
+vpc_slice,hold_slack_ns,0.059045
+vpc_slice,max_delays_ns,10
+vpc_slice,period_ns,12.121
+vpc_slice,power_mw,99.0466
+vpc_slice,setup_slack_ns,1.235
+vpc_slice,synth_cells,25810
+vpc_slice,timed_endpoints,37976
+vpc_slice,wire_length_um,2.25977e+06
