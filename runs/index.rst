@@ -58,6 +58,34 @@ routed rows.
      - 0
      - 429,552
 
+   * - ``signoff-1``
+     - e465ed1
+     - whole sign-off
+     - +1.238 (worst)
+     - 0
+     - +0.094
+     - 0
+     - 2
+     - 436,200
+   * - ``signoff-2``
+     - 5c82b9d
+     - whole sign-off, PASS
+     - +1.235 (worst)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 430,365
+   * - ``eco``
+     - 6a92df1
+     - ECO on the routed base
+     - +1.235 (worst)
+     - 0
+     - +0.059
+     - 0
+     - not run
+     - 430,750
+
 Records
 -------
 
@@ -66,3 +94,5 @@ Records
    synth-size
    base-layout
    own-checks
+   signoff-base
+   eco
