@@ -78,12 +78,12 @@ routed rows.
      - 430,365
    * - ``eco``
      - 6a92df1
-     - ECO on the routed base
+     - ECO on the routed base, whole sign-off, PASS
      - +1.235 (worst)
      - 0
      - +0.059
      - 0
-     - not run
+     - 0
      - 430,750
 
 Records

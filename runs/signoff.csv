@@ -15,3 +15,20 @@ vpc_slice,setup_slack_ns,1.235
 vpc_slice,synth_cells,25810
 vpc_slice,timed_endpoints,37976
 vpc_slice,wire_length_um,2.25977e+06
+vpc_slice_eco,bench_burst_latency_cycles,69
+vpc_slice_eco,bench_group_interval_cycles,56
+vpc_slice_eco,bench_latency_cycles,53
+vpc_slice_eco,cell_area_um2,430752
+vpc_slice_eco,core_area_um2,5.15048e+06
+vpc_slice_eco,die_area_um2,5.25324e+06
+vpc_slice_eco,eco_cells_changed,119
+vpc_slice_eco,excepted_endpoints,956
+vpc_slice_eco,exceptions,14
+vpc_slice_eco,hold_slack_ns,0.059133
+vpc_slice_eco,max_delays_ns,10
+vpc_slice_eco,period_ns,12.121
+vpc_slice_eco,power_mw,99.0571
+vpc_slice_eco,setup_slack_ns,1.23499
+vpc_slice_eco,synth_cells,26004
+vpc_slice_eco,timed_endpoints,37984
+vpc_slice_eco,wire_length_um,2.26754e+06

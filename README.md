@@ -55,6 +55,10 @@ Closed:
   20 in control logic are caught, and the two left change nothing at the
   ports; lines are 100% and branches 99.6% covered (the one branch left is
   the reset bypass of test mode, which the scan simulation exercises).
+- The ECO revision signs off: `signoff run signoff/vpc_slice_eco.toml` on
+  the ECO build of commit 6a92df1 gave `SIGNOFF PASS vpc_slice_eco: 30
+  passed`, with the frozen check against the base's layout and 119 cells
+  added, none moved (`runs/eco.rst`).
 - The project's own checks pass: scan shift through all 16 chains, the
   four-state reset check, the floorplan and scan check and the measurement
   of the targets that sign-off does not judge. Each was seen to fail on a
@@ -64,10 +68,6 @@ Closed:
 
 Open:
 
-- The ECO revision (`signoff/vpc_slice_eco.toml`) is not yet signed off: its
-  frozen, equivalence, timing, layout, bench, gatesim and mutants checks
-  pass on the ECO build of commit 6a92df1, and its DRC had not finished when
-  this README was written (`runs/eco.rst`).
 - The reference model reproduces results, drops and the issue order
   exactly, but not the issue cycle: the testbench checks the spacing of
   groups at the ports, within one link period, rather than comparing
