@@ -81,3 +81,9 @@ max = 56
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 80
+
+# outline, from RTL freeze: about 2:1 at 45% utilization (cells with taps and the nine macros over the core),
+# core 3,209.4 x 1,604.8 um inside a 10 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 5260000
