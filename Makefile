@@ -244,14 +244,19 @@ scan-sim: $(MACRO_LIBS)
 	if [ $$trace -ne 0 ] || [ $$shift -ne 0 ] || ! grep -q "^SCAN PASS" $(OWN)/scan/shift.log; then \
 	  echo "FAIL scan-sim (trace $$trace, shift $$shift), see $(OWN)/scan"; exit 1; fi
 
-# four-state run of the RTL from reset, with undefined inputs at X and the coefficient banks unwritten
+# four-state runs of the RTL, with undefined inputs at X and the coefficient banks unwritten: one with the resets
+# asserted from time 0, one with both reset pins high from time 0 until they are asserted
+XCHECK_STARTS := reset powerup_high
 xcheck:
 	@rm -rf $(OWN)/xcheck; mkdir -p $(OWN)/xcheck
 	@for file in $(XCHECK_RTL); do test -f $$file || { echo "FAIL xcheck: no RTL file $$file"; exit 1; }; done
-	@$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(KIT_MODELS),300) > $(OWN)/xcheck/run.log 2>&1; status=$$?; \
-	grep -E '^(ERROR|FATAL)' $(OWN)/xcheck/run.log | head -20; grep -E '^(XCHECK|[0-9]+ (core|beats))' $(OWN)/xcheck/run.log; \
-	if [ $$status -ne 0 ] || ! grep -qx "XCHECK PASS" $(OWN)/xcheck/run.log; then \
-	  echo "FAIL xcheck (status $$status), see $(OWN)/xcheck/run.log"; exit 1; fi
+	@failed=0; for start in $(XCHECK_STARTS); do \
+	  log=$(OWN)/xcheck/$$start.log; \
+	  $(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(KIT_MODELS) +$$start,300) > $$log 2>&1; status=$$?; \
+	  echo "start $$start:"; grep -E '^(ERROR|FATAL|%Error|.*[Aa]ssert)' $$log | head -20; \
+	  grep -E '^(XCHECK|[0-9]+ (core|beats))' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "XCHECK PASS" $$log; then echo "FAIL xcheck $$start (status $$status), see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # targets that sign-off does not judge, on the latest layout and the last sign-off's bench logs
 measure: $(MACRO_LIBS) $(MACRO_LEFS)

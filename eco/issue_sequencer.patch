@@ -35,7 +35,7 @@
  
    // issue decision
    // every term comes straight from a register, so issue drives its fanout with no logic in front
-@@ -197,6 +197,7 @@
+@@ -195,6 +195,7 @@
      head_pair <= enq_head ? enq_pair : tail_pair;
      head_exp <= enq_head ? enq_exp : tail_exp;
      head_anchor <= enq_head ? enq_anchor : tail_anchor;
@@ -43,11 +43,11 @@
    end
  
    clock_gate u_tail_gate (
-@@ -210,6 +211,7 @@
+@@ -208,6 +209,7 @@
      tail_pair <= enq_pair;
      tail_exp <= enq_exp;
      tail_anchor <= enq_anchor;
 +    tail_dir <= enq_dir;
    end
  
- endmodule
+   // the checks start after the first reset, because the registers that they read are unknown before it,

@@ -419,9 +419,6 @@ module corner_turn #(
       end else if (issue || staging_drop) begin
         stage_full <= 1'b0;
       end
-      assert (!issue || stage_full);
-      assert (!(wr_en && rd_en && wr_addr == rd_addr));
-      assert (32'(late_drop) + 32'(window_drop) + 32'(group_drop) <= 32'd1);
     end
   end
 
@@ -457,5 +454,20 @@ module corner_turn #(
     .rd_addr(rd_addr),
     .rd_data(rd_data)
   );
+
+  // the checks start after the first reset, because the registers that they read are unknown before it,
+  // whatever level the reset pin shows
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || rst_n === 1'b0;
+    if (reset_seen && rst_n === 1'b1) begin
+      assert (!issue || stage_full);
+      assert (!(wr_en && rd_en && wr_addr == rd_addr));
+      assert (32'(late_drop) + 32'(window_drop) + 32'(group_drop) <= 32'd1);
+    end
+  end
+`endif
 
 endmodule

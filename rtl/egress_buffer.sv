@@ -121,12 +121,6 @@ module egress_buffer #(
       status_pending <= status_pending ? !write_status : status_request;
       write_binary <= write_binary_next;
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
-      assert (line != 3'd0 || visible == '0);
-      assert (!issue || !header_kept[1]);
-      assert (!done[0] || (line == 3'd0 && header_valid[0]));
-      assert (!write_line || header_valid[0]);
-      assert (!write || 5'(write_binary - read_binary_sync) < 5'd16);
-      assert (!finish || done == '0);
     end
   end
 
@@ -213,7 +207,6 @@ module egress_buffer #(
       out_valid <= load || (out_valid && !out_ready);
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
-      assert (5'(write_binary_sync - read_binary) <= 5'd16);
     end
   end
 
@@ -230,5 +223,32 @@ module egress_buffer #(
 
   // type 3 or 0 from one stored bit, unused header bits zero
   assign out_data = {output_word[107], output_word[107:96], 19'b0, output_word[95:0]};
+
+  // the checks start after the first reset, because the registers that they read are unknown before it,
+  // whatever level the reset pin shows
+`ifndef SYNTHESIS
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_reset_seen <= core_reset_seen || core_rst_n === 1'b0;
+    if (core_reset_seen && core_rst_n === 1'b1) begin
+      assert (line != 3'd0 || visible == '0);
+      assert (!issue || !header_kept[1]);
+      assert (!done[0] || (line == 3'd0 && header_valid[0]));
+      assert (!write_line || header_valid[0]);
+      assert (!write || 5'(write_binary - read_binary_sync) < 5'd16);
+      assert (!finish || done == '0);
+    end
+  end
+
+  logic link_reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    link_reset_seen <= link_reset_seen || link_rst_n === 1'b0;
+    if (link_reset_seen && link_rst_n === 1'b1) begin
+      assert (5'(write_binary_sync - read_binary) <= 5'd16);
+    end
+  end
+`endif
 
 endmodule

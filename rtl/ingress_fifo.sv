@@ -45,7 +45,6 @@ module ingress_fifo (
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_gray_next;
-      assert (!push || write_gray != full_gray);
     end
   end
 
@@ -128,8 +127,29 @@ module ingress_fifo (
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // the checks start after the first reset, because the registers that they read are unknown before it,
+  // whatever level the reset pin shows
+`ifndef SYNTHESIS
+  logic link_reset_seen = 1'b0;
+
+  always @(posedge link_clk) begin
+    link_reset_seen <= link_reset_seen || link_rst_n === 1'b0;
+    if (link_reset_seen && link_rst_n === 1'b1) begin
+      assert (!push || write_gray != full_gray);
+    end
+  end
+
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_reset_seen <= core_reset_seen || core_rst_n === 1'b0;
+    if (core_reset_seen && core_rst_n === 1'b1) begin
       assert (4'(write_binary_sync - read_binary) <= 4'd8);
     end
   end
+`endif
 
 endmodule

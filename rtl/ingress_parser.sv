@@ -156,7 +156,6 @@ module ingress_parser #(
     end else begin
       entry_valid[0] <= (commit ? entry_valid[1] : entry_valid[0]) || enq;
       entry_valid[1] <= !commit && (entry_valid[1] || enq_tail);
-      assert (!smp_ready || smp_valid);
     end
   end
 
@@ -244,4 +243,18 @@ module ingress_parser #(
 
   assign status_report = {9'd0, up_enable, down_enable, cur_dir, cur_symbol, strobe_seen, coef_unconfirmed,
                           groups_issued, bad_beats, group_drops, window_drops, late_drops};
+
+  // the checks start after the first reset, because the registers that they read are unknown before it,
+  // whatever level the reset pin shows
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || rst_n === 1'b0;
+    if (reset_seen && rst_n === 1'b1) begin
+      assert (!smp_ready || smp_valid);
+    end
+  end
+`endif
+
 endmodule

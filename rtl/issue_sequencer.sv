@@ -162,7 +162,6 @@ module issue_sequencer #(
         interval <= interval - 7'd1;
       end
       interval_tail <= interval == 7'd1;
-      assert (!issue || (stage_full && interval == '0 && !interval_tail));
     end
   end
 
@@ -182,7 +181,6 @@ module issue_sequencer #(
     end else begin
       entry_valid[0] <= (commit ? entry_valid[1] : entry_valid[0]) || enq;
       entry_valid[1] <= !commit && (entry_valid[1] || enq_tail);
-      assert (!enq || !entry_valid[1]);
     end
   end
 
@@ -211,5 +209,19 @@ module issue_sequencer #(
     tail_exp <= enq_exp;
     tail_anchor <= enq_anchor;
   end
+
+  // the checks start after the first reset, because the registers that they read are unknown before it,
+  // whatever level the reset pin shows
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || rst_n === 1'b0;
+    if (reset_seen && rst_n === 1'b1) begin
+      assert (!issue || (stage_full && interval == '0 && !interval_tail));
+      assert (!enq || !entry_valid[1]);
+    end
+  end
+`endif
 
 endmodule

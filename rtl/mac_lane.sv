@@ -455,10 +455,20 @@ module mac_lane #(
   end
 
   // schedule invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !start || !fetching || fetch_last);
-  assert property (@(posedge clk) disable iff (!rst_n) !anchor_load || !interp_valid || interp_tone == 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) !exponent_load || !multiply_valid || (multiply_last && multiply_victim == VW'(V - 1)));
-  assert property (@(posedge clk) disable iff (!rst_n) !accumulate_valid || scale_valid || (accumulate_last && accumulate_victim == VW'(V - 1)));
-  assert property (@(posedge clk) disable iff (!rst_n) !round_valid || !accumulate_valid || accumulate_first);
+  // they start after the first reset, because the registers that they read are unknown before it, whatever
+  // level the reset pin shows
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || rst_n === 1'b0;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !start || !fetching || fetch_last);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !anchor_load || !interp_valid || interp_tone == 2'd3);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !exponent_load || !multiply_valid || (multiply_last && multiply_victim == VW'(V - 1)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !accumulate_valid || scale_valid || (accumulate_last && accumulate_victim == VW'(V - 1)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !round_valid || !accumulate_valid || accumulate_first);
+`endif
 
 endmodule

@@ -158,7 +158,17 @@ module sample_regfile #(
   end
 
   // every select of a group falls before the next load takes effect
-  assert property (@(posedge clk) disable iff (!rst_n) !load || !active || last);
-  assert property (@(posedge clk) disable iff (!rst_n) !vict_active || active);
+  // they start after the first reset, because the registers that they read are unknown before it, whatever
+  // level the reset pin shows
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || rst_n === 1'b0;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !load || !active || last);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !vict_active || active);
+`endif
 
 endmodule

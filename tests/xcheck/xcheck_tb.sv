@@ -6,6 +6,7 @@ module xcheck_tb;
   localparam real LINK_PERIOD = 10.0;
   localparam real RESET_LENGTH = 4 * CORE_PERIOD;
   localparam int  CORE_CYCLES = 2400;
+  localparam int  POWERUP_CYCLES = 20;
 
   logic         core_clk = 1'b0;
   logic         link_clk = 1'b0;
@@ -187,6 +188,18 @@ module xcheck_tb;
   endtask
 
   initial begin
+    // with +powerup_high both reset pins stand high from time 0, as on a board before the reset is driven, and the
+    // outputs are judged only once the resets have been asserted
+    if ($test$plusargs("powerup_high")) begin
+      core_rst_n = 1'b1;
+      link_rst_n = 1'b1;
+      repeat (POWERUP_CYCLES) @(posedge core_clk);
+      $display("%0d core cycles with both reset pins high from time 0", POWERUP_CYCLES);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      link_rst_n = 1'b0;
+    end
+
     // both resets at the minimum length, with every register unknown
     #1;
     checking = 1'b1;
