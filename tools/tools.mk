@@ -16,12 +16,12 @@ unmatched = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 # global routing reports gcell edges over their adjusted capacity as information only; the last route of a stage counts
 overflow = awk '/\[INFO GRT-9010\]/ { over = 1 } /\[INFO LPN-0001\] global_route:/ { last = over; over = 0 } END { exit !last }' $(1)
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the placed netlist with the RTL, which passes only with every compare point proved
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder, inputs one below;
 # scan outputs leave both sides and scan_en is held low, so the function is compared with the chains in place
 EQUIVALENCE := $(BLD)/equivalence/pass
 EQ_DIR = $(shell realpath -m $(BLD))/equivalence
-$(BLD)/equivalence.md5: $(BLD)/placed.v $(BLD)/synth/netlist.v $(RTL_FILES) $(MACRO_LIBS) tools/eqcheck.yaml FORCE
+$(BLD)/equivalence.md5: $(BLD)/placed.v $(BLD)/synth/netlist.v $(RTL_FILES) $(MACRO_LIBS) tools/eqcheck.yaml tools/eq_points.py FORCE
 	$(call stamp,$(RTL_FILES) $(CELL_LIB))
 $(EQUIVALENCE): $(BLD)/equivalence.md5
 	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
@@ -33,6 +33,7 @@ $(EQUIVALENCE): $(BLD)/equivalence.md5
 	cp $(CELL_LIB) $(MACRO_LIBS) $(EQ_DIR)/in/
 	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
+	python3 tools/eq_points.py $(EQ_DIR)/report.json > $(EQ_DIR)/points.txt; status=$$?; cat $(EQ_DIR)/points.txt; test $$status -eq 0
 	touch $@
 
 # simulator runs of the project's own checks, four-state, on the kit's functional cell models
@@ -57,4 +58,30 @@ cp -r $(5) $(1)/in/base_stages
 cp $(CELL_LIB) $(MACRO_LIBS) $(1)/in/
 cp $(ECO_EQUIVALENCE_JOB) $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; test $$status -eq 0
+python3 tools/eq_points.py $(1)/report.json > $(1)/points.txt; status=$$?; cat $(1)/points.txt; test $$status -eq 0
 endef
+
+# equivalence of each surviving mutant (tests/mutants) with the RTL, both synthesized alone, scan outputs on both sides
+# a mutant that the checker proves equal changes nothing at the ports; any other verdict leaves it open, and the
+# target fails
+MUTANT_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
+MUTANT_DIR = $(shell realpath -m $(OWN))/mutants
+MUTANT_BUDGET ?= 3000
+.PHONY: mutant-equivalence
+mutant-equivalence: $(MACRO_LIBS)
+	@rm -rf $(MUTANT_DIR); mkdir -p $(MUTANT_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) --threads $(CHECK_THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
+	  -o $(MUTANT_DIR)/in/ref.v $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
+	@failed=0; for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; mkdir -p $$dir/in; cp -r rtl $$dir/rtl; \
+	  patch -p1 -d $$dir --batch --no-backup-if-mismatch < $$patch > $$dir/patch.log || exit 1; \
+	  $(MAKE) --no-print-directory synth BLD=$$dir/build THREADS=$(CHECK_THREADS) RTL_FILES="$(RTL_FILES:%=$$dir/%)" \
+	    > $$dir/synth.log 2>&1 || { tail -20 $$dir/synth.log; exit 1; }; \
+	  cp $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/ref.v.boxes $(CELL_LIB) $(MACRO_LIBS) $$dir/in/; \
+	  cp $$dir/build/synth/netlist.v $$dir/in/mutant.v; cp -r $$dir/build/synth/stages $$dir/in/stages; \
+	  sed -e 's#in/placed.v#in/mutant.v#' -e 's/^threads: .*/threads: $(CHECK_THREADS)/' \
+	    -e 's/^budget_wall_s: .*/budget_wall_s: $(MUTANT_BUDGET)/' tools/eqcheck.yaml > $$dir/job.yaml; \
+	  (cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
+	  echo "$$name: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$dir/run.log || echo "no verdict, exit $$status")"; \
+	  test $$status -eq 0 || failed=1; \
+	done; test $$failed -eq 0
