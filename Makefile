@@ -147,44 +147,50 @@ doc/layout.png: $(BLD)/final/final.odb scripts/layout_image.tcl
 	openroad -no_init -threads $(THREADS) -exit scripts/layout_image.tcl > $(BLD)/logs/picture.log 2>&1 || { tail -20 $(BLD)/logs/picture.log; exit 1; }
 
 # hand-off views: abstract, timing views and parasitics by corner, netlist, GDS and the constraints of each mode
-HANDOFF := $(BLD)/handoff
+# each revision gets its own set, built from its final database into its build folder's handoff/
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RULES_ss_100C_1v60 := $(RULES_MAX)
 RULES_tt_025C_1v80 := $(RULES_NOM)
 RULES_ff_n40C_1v95 := $(RULES_MIN)
 MODES := func shift
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds \
-  $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef) $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
+handoff_views = $(1)/handoff/$(DESIGN).lef $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).gds \
+  $(VIEW_CORNERS:%=$(1)/handoff/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(1)/handoff/$(DESIGN)_%.spef) \
+  $(MODES:%=$(1)/handoff/$(DESIGN)_%.sdc)
+HANDOFF_VIEWS := $(call handoff_views,$(BLD))
 .PHONY: handoff picture
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(DESIGN).lef: $(BLD)/final/final.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(STAGE_ENV) HANDOFF=$(HANDOFF) IN=$< $(layout) flow/abstract.tcl > $(BLD)/logs/abstract.log 2>&1 \
-	  || { tail -20 $(BLD)/logs/abstract.log; rm -f $@; exit 1; }
-$(HANDOFF)/$(DESIGN).v: $(BLD)/final/final.odb
-	@mkdir -p $(@D)
-	cp $(BLD)/final/final.v $@
-$(HANDOFF)/$(DESIGN).gds: $(BLD)/final/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# $(1) is the revision's build folder
+define handoff_rules
+$(1)/handoff/$(DESIGN).lef: $(1)/final/final.odb flow/abstract.tcl
+	@mkdir -p $$(@D) $(1)/logs
+	$$(STAGE_ENV) HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/abstract.tcl > $(1)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(1)/logs/abstract.log; rm -f $$@; exit 1; }
+$(1)/handoff/$(DESIGN).v: $(1)/final/final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/final/final.v $$@
+$(1)/handoff/$(DESIGN).gds: $(1)/final/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # the timing views read the functional constraints without their driving cells
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-$(HANDOFF)/$(DESIGN)_%.lib: $(BLD)/final/final.odb flow/handoff.tcl $(SDC_FILES:constraints/%=$(HANDOFF)/constraints/%)
-	$(STAGE_ENV) LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(MACRO_LIBS)" SDC=$(HANDOFF)/constraints/func.sdc \
-	CORNER=$* RULES=$(RULES_$*) HANDOFF=$(HANDOFF) IN=$< $(layout) flow/handoff.tcl > $(BLD)/logs/handoff_$*.log 2>&1 \
-	  || { tail -20 $(BLD)/logs/handoff_$*.log; rm -f $@; exit 1; }
+$(1)/handoff/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+$(1)/handoff/$(DESIGN)_%.lib: $(1)/final/final.odb flow/handoff.tcl $(SDC_FILES:constraints/%=$(1)/handoff/constraints/%)
+	$$(STAGE_ENV) LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib $(MACRO_LIBS)" SDC=$(1)/handoff/constraints/func.sdc \
+	CORNER=$$* RULES=$$(RULES_$$*) HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/handoff.tcl > $(1)/logs/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(1)/logs/handoff_$$*.log; rm -f $$@; exit 1; }
 # the timing view's session writes the parasitics first
-$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
-	@test -s $@
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BLD)/final/final.odb flow/constraints_out.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	$(STAGE_ENV) SDC=constraints/$*.sdc MODE=$* HANDOFF=$(HANDOFF) IN=$< $(layout) flow/constraints_out.tcl \
-	  > $(BLD)/logs/constraints_$*.log 2>&1 || { tail -20 $(BLD)/logs/constraints_$*.log; rm -f $@; exit 1; }
+$(1)/handoff/$(DESIGN)_%.spef: $(1)/handoff/$(DESIGN)_%.lib
+	@test -s $$@
+$(1)/handoff/$(DESIGN)_%.sdc: $(1)/final/final.odb flow/constraints_out.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	$$(STAGE_ENV) SDC=constraints/$$*.sdc MODE=$$* HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/constraints_out.tcl \
+	  > $(1)/logs/constraints_$$*.log 2>&1 || { tail -20 $(1)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call handoff_rules,$(BLD)))
 
 # checks of the placed design
 equivalence: $(EQUIVALENCE)
@@ -269,23 +275,29 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
 
-# the issue loop's input path, fanout tree and worst load, at placement and on the routed design
+# the issue loop's input path, fanout tree and worst load: setup at placement and on the routed design at the slow
+# corner, and hold on the routed design in a session of the fast corner alone
 .PHONY: issue-loop
-ISSUE_LOOP_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) LIBS="$(CELL_LIB) $(MACRO_LIBS)" SDC=constraints/func.sdc \
-  LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME)
+ISSUE_LOOP_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) SDC=constraints/func.sdc LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+  FLOW_HOME=$(FLOW_HOME)
+# $(1) database, $(2) parasitics or empty, $(3) report name, $(4) cell library, $(5) max or min, $(6) build folder
+define issue_loop_run
+@$(ISSUE_LOOP_ENV) LIBS="$(4) $(MACRO_LIBS)" CHECK=$(5) IN=$(1) SPEF=$(2) REPORT=$(6)/reports/issue_loop_$(3).txt \
+  $(layout) scripts/issue_loop.tcl > $(6)/logs/issue_loop_$(3).log 2>&1 || { tail -20 $(6)/logs/issue_loop_$(3).log; exit 1; }
+@grep -h -E "^(stage|decision|worst)|slack" $(6)/reports/issue_loop_$(3).txt
+
+endef
 issue-loop: $(BLD)/placed.odb $(BLD)/final/final.gds
-	@$(ISSUE_LOOP_ENV) IN=$(BLD)/placed.odb SPEF= REPORT=$(BLD)/reports/issue_loop_placed.txt \
-	  $(layout) scripts/issue_loop.tcl > $(BLD)/logs/issue_loop_placed.log 2>&1 || { tail -20 $(BLD)/logs/issue_loop_placed.log; exit 1; }
-	@$(ISSUE_LOOP_ENV) IN=$(BLD)/final/final.odb SPEF=$(BLD)/reports/final_slow.spef REPORT=$(BLD)/reports/issue_loop_final.txt \
-	  $(layout) scripts/issue_loop.tcl > $(BLD)/logs/issue_loop_final.log 2>&1 || { tail -20 $(BLD)/logs/issue_loop_final.log; exit 1; }
-	@grep -h -E "^(stage|decision)|slack" $(BLD)/reports/issue_loop_placed.txt $(BLD)/reports/issue_loop_final.txt
+	$(call issue_loop_run,$(BLD)/placed.odb,,placed,$(CELL_LIB),max,$(BLD))
+	$(call issue_loop_run,$(BLD)/final/final.odb,$(BLD)/reports/final_slow.spef,final,$(CELL_LIB),max,$(BLD))
+	$(call issue_loop_run,$(BLD)/final/final.odb,$(BLD)/reports/final_fast.spef,final_hold,$(FAST_LIB),min,$(BLD))
 
 # functional ECO, with the patched RTL in a copy, synthesized alone, and its changes made by script on the routed base
 ECO_BLD ?= build/$(DESIGN)_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_BLD)/%)
 .PHONY: eco eco-rtl eco-synth eco-equivalence
-eco: $(ECO_BLD)/final/final.gds
+eco: $(ECO_BLD)/final/final.gds $(ECO_BLD)/except.ok
 eco-rtl: $(ECO_BLD)/rtl.md5
 eco-synth: $(ECO_BLD)/synth/netlist.v
 
@@ -319,30 +331,54 @@ $(ECO_BLD)/final/final.odb: $(ECO_BLD)/final.md5
 	if $(call unmatched,$(ECO_BLD)/logs/eco.log); then rm -f $@; exit 1; fi; \
 	if $(call overflow,$(ECO_BLD)/logs/eco.log); then rm -f $@; exit 1; fi
 	@sed -n '/^ECO of/,+1p; /^ECO, extracted/,+5p' $(ECO_BLD)/logs/eco.log
-$(ECO_BLD)/final/final.def $(ECO_BLD)/final/final.v: $(ECO_BLD)/final/final.odb
+$(ECO_BLD)/final/final.def $(ECO_BLD)/final/final.v $(ECO_BLD)/reports/eco_except.txt: $(ECO_BLD)/final/final.odb
+
+# the frozen check's except list in the ECO configuration has to name exactly the new flops and swept cells
+.PHONY: eco-except
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+$(ECO_BLD)/except.ok: $(ECO_BLD)/reports/eco_except.txt $(ECO_CONFIG) scripts/eco_except.py
+	python3 scripts/eco_except.py check $< $(ECO_CONFIG)
+	touch $@
+eco-except: $(ECO_BLD)/reports/eco_except.txt
+	python3 scripts/eco_except.py update $< $(ECO_CONFIG)
 
 $(ECO_BLD)/final/final.gds: $(ECO_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 	DEF=$(ECO_BLD)/final/final.def GDS=$@ LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
 	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(ECO_BLD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BLD)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -3 $(ECO_BLD)/logs/gds.log
 
+# the ECO revision's hand-off views, in its own build folder
+.PHONY: eco-handoff
+$(eval $(call handoff_rules,$(ECO_BLD)))
+eco-handoff: $(call handoff_views,$(ECO_BLD))
+
 # equivalence of the ECO's final netlist with the patched RTL, in the real folder, since the checker refuses the link
 ECO_EQUIVALENCE := $(ECO_BLD)/equivalence/pass
 eco-equivalence: $(ECO_EQUIVALENCE)
 $(ECO_BLD)/equivalence.md5: $(ECO_BLD)/final/final.v $(ECO_BLD)/synth/netlist.v $(BLD)/synth/netlist.v $(ECO_BLD)/rtl/.patched \
-  $(MACRO_LIBS) $(ECO_EQUIVALENCE_JOB) FORCE
+  $(MACRO_LIBS) $(ECO_EQUIVALENCE_JOB) tools/eq_points.py FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(CELL_LIB))
 $(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
 	$(call eco_equivalence,$(shell realpath -m $(ECO_BLD))/equivalence,$(ECO_BLD)/final/final.v,$(ECO_RTL_FILES),$(ECO_BLD)/synth/stages,$(BLD)/synth/stages)
 	touch $@
 
-# the whole sign-off of both revisions, each followed by the project's own checks
+# the whole sign-off of both revisions, each with its hand-off views and followed by the project's own checks
 .PHONY: signoff
 signoff: final handoff
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory scan-sim xcheck measure issue-loop
-	$(MAKE) --no-print-directory eco eco-equivalence
+	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(DESIGN)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
 	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
+	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
+	  BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
+	$(MAKE) --no-print-directory eco-issue-loop
+
+# the issue loop of the ECO revision, on its routed design
+.PHONY: eco-issue-loop
+eco-issue-loop: $(ECO_BLD)/final/final.gds
+	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_slow.spef,final,$(CELL_LIB),max,$(ECO_BLD))
+	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_fast.spef,final_hold,$(FAST_LIB),min,$(ECO_BLD))

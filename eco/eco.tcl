@@ -756,6 +756,11 @@ lappend lines "" "rerouted nets" {*}[lsort $rerouted]
 set report [open $::env(REPORTS)/eco_changes.txt w]
 puts $report [join $lines \n]
 close $report
+
+# cells of the base that the frozen check must excuse: new flops on the base's clock leaves, and every swept cell
+set report [open $::env(REPORTS)/eco_except.txt w]
+puts $report [join [concat $added [lsort [lmap entry $swept { lindex $entry 0 }]]] \n]
+close $report
 puts [join [lrange $lines 0 1] \n]
 
 set physical [concat $decap_masters $fill_masters [list $tap_master]]

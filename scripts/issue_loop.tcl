@@ -53,10 +53,12 @@ while {[llength $frontier] > 0} {
 puts $report "decision flop $flop: $endpoints loads behind $repeaters buffers and inverters in [expr {$level - 1}] levels"
 close $report
 
+# setup at the slow corner, or hold where the session holds the fast corner's views (CHECK=min)
+set check [expr {[info exists ::env(CHECK)] && $::env(CHECK) ne "" ? $::env(CHECK) : "max"}]
 sta::redirect_file_append_begin $::env(REPORT)
-puts "\nworst path into the decision"
-report_checks -path_delay max -to [get_pins $flop/D] -format full_clock_expanded -digits 3 -fields {fanout cap slew}
-puts "\nworst path from the decision"
-report_checks -path_delay max -from [get_pins $flop/CLK] -format full_clock_expanded -digits 3 -fields {fanout cap slew}
+puts "\nworst $check path into the decision"
+report_checks -path_delay $check -to [get_pins $flop/D] -format full_clock_expanded -digits 3 -fields {fanout cap slew}
+puts "\nworst $check path from the decision"
+report_checks -path_delay $check -from [get_pins $flop/CLK] -format full_clock_expanded -digits 3 -fields {fanout cap slew}
 sta::redirect_file_end
 puts "issue loop report in $::env(REPORT)"
