@@ -59,6 +59,25 @@ proc span {values} {
   list $low $mean $high
 }
 
+# a register is gated when its clock net leads back through buffers to a clock gate
+proc behind_gate {pin} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $driver]} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match *dlclkp* $master]} {
+      return 1
+    }
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf\w+)_\d+$} $master]} {
+      return 0
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+}
+
 proc measure {} {
   global block dbu utilization_range aspect_ratio west_pins east_pins
   set_thread_count $::env(THREADS)
@@ -169,29 +188,47 @@ proc measure {} {
       estimate_parasitics -placement
       set wires "placement estimate"
     }
+    set sram_pins [get_pins -of_objects [get_cells -filter "ref_name=~sky130_sram_*"] -filter "is_clock==1"]
+    if {![llength $sram_pins]} {
+      error "no SRAM clock pins found"
+    }
+    set sram_sinks 0
     foreach clock {core_clk link_clk} {
-      set registers {}
-      set srams {}
+      set sinks [dict create registers {} "SRAM clock pins" {} "gated registers" {} "free registers" {}]
       foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
           error "no clock arrival at [get_full_name $pin]"
         }
+        set sink [list $arrival [get_full_name $pin]]
         if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-          lappend srams $arrival
+          dict lappend sinks "SRAM clock pins" $sink
         } else {
-          lappend registers $arrival
+          dict lappend sinks registers $sink
+          dict lappend sinks [expr {[behind_gate $pin] ? "gated registers" : "free registers"}] $sink
         }
       }
-      foreach {what arrivals} [list registers $registers "SRAM clock pins" $srams] {
-        if {![llength $arrivals]} continue
-        lassign [span $arrivals] low mean high
-        row "$clock at [llength $arrivals] $what" "" [format "skew %.3f ns, insertion %.3f to %.3f ns (mean %.3f)" \
-          [expr {$high - $low}] $low $high $mean]
+      if {![llength [dict get $sinks registers]]} {
+        error "no registers on $clock"
       }
-      lassign [span [concat $registers $srams]] low mean high
-      row "$clock at all sinks" "" [format "skew %.3f ns ($wires)" [expr {$high - $low}]]
+      incr sram_sinks [llength [dict get $sinks "SRAM clock pins"]]
+      set all [concat [dict get $sinks registers] [dict get $sinks "SRAM clock pins"]]
+      foreach what [list registers "SRAM clock pins" "gated registers" "free registers" "all sinks"] {
+        set group [expr {$what eq "all sinks" ? $all : [dict get $sinks $what]}]
+        if {![llength $group]} continue
+        set group [lsort -real -index 0 $group]
+        lassign [span [lmap sink $group { lindex $sink 0 }]] low mean high
+        row "$clock at [llength $group] $what" "" [format "skew %.3f ns, arrival %.3f / %.3f / %.3f ns" \
+          [expr {$high - $low}] $low $mean $high]
+        row "  earliest" "" [format "%.3f ns %s" {*}[lindex $group 0]]
+        row "  latest" "" [format "%.3f ns %s" {*}[lindex $group end]]
+      }
     }
+    # every SRAM clock pin must sit on one of the clocks
+    if {$sram_sinks != [llength $sram_pins]} {
+      error "$sram_sinks of [llength $sram_pins] SRAM clock pins have a clock arrival"
+    }
+    row "arrivals" "" "slow corner, no derates, min / mean / max, $wires"
   }
 
   # bench figures
