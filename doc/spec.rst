@@ -304,6 +304,71 @@ The clocks are asynchronous and meet only in the two FIFOs (Gray pointers
 through ``sync_bits``, FIFO words read under a synchronized pointer) and in
 the reset synchronizers.
 
+Each clock has one tree, built with a skew bound of 0.15 ns
+(``clock_max_skew`` in ``flow/settings.tcl``). The routed tree does not
+meet that bound. The table gives the clock arrival at the slow corner,
+without derates, on the router's extraction, as ``make measure`` reports it
+for the layout of ``make final`` at commit 9f60c2c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - ``core_clk`` registers behind clock gates
+     - 5,903
+     - 3.258 ns
+     - 3.448 ns
+     - 3.558 ns
+     - 0.300 ns
+   * - ``core_clk`` registers without a gate
+     - 1,889
+     - 3.258 ns
+     - 3.384 ns
+     - 3.497 ns
+     - 0.239 ns
+   * - ``core_clk`` SRAM clock pins
+     - 18
+     - 3.247 ns
+     - 3.308 ns
+     - 3.421 ns
+     - 0.174 ns
+   * - ``link_clk`` registers
+     - 1,022
+     - 2.748 ns
+     - 2.915 ns
+     - 2.977 ns
+     - 0.230 ns
+
+The latest ``core_clk`` sinks are the gated branches in the middle of the
+die, between the two bank rows: the corner-turn staging words
+(``u_corner_turn.g_stage[*]``, up to 3.558 ns) and the register file lines
+(``u_sample_regfile.g_line[*]``, up to 3.549 ns), which lie at x = 1,570 to
+2,070 um, where the lanes and the register file crowd the cells. Within one
+gate's branch the arrivals spread by 11 ps (median) and 55 ps at most, so
+the skew lies between the gates and the rest of the tree. The earliest sinks
+are the SRAM clock pins of the banks (``g_bank[3]``, 3.247 ns), the bank read
+registers and the egress read synchronizer. In ``link_clk`` the gated
+ingress FIFO entries at the west edge arrive last (2.977 ns) and the free
+reset synchronizer near the middle of the die first (2.748 ns).
+
+The tree builder keeps back about 0.375 ns for what legalizing and routing
+add, which takes up the whole bound, so the bound does not steer the gated
+branches. Two routed runs of ``make final`` with one change each to
+``flow/cts.tcl`` did not lower the skew of the ``core_clk`` registers: no
+useful skew (``-useful_skew 0``) gave the same tree (0.300 ns), and a tree
+built without timing (``-no_timing``) gave 0.431 ns. The tree therefore
+stands as built. The skew costs no closure: sign-off of this layout reads
+0.292 ns of skew and 3.488 ns of mean insertion at the slow corner, setup
+slack of 1.235 ns there and hold slack of 0.059 ns at ff_n40C_1v95, and
+every port register lies within 0.162 ns of its clock's mean arrival. A
+tree that holds the bound would need the gated branches placed away from
+the crowded middle or balanced by hand after the tree is built.
+
 Resets
 ------
 
@@ -358,7 +423,7 @@ with taps, plus macros, over the core), at an aspect ratio of 2.
 
 Each lane column holds the two banks of its lane: bank 2l in MX against the
 north edge and bank 2l+1 in R0 against the south edge, so that both banks'
-port 1 (top edge in R0) face the lane logic between them. The columns are
+port 1 (top edge in R0) face the band between the two bank rows. The columns are
 519.8 um apart (a bank's width and a 40 um channel) and end 190 um from the
 east edge, which leaves the egress FIFO 150 um beside the pins. Each bank row
 keeps a channel of 50 um to the core edge for the shared write bus, and
@@ -370,6 +435,81 @@ of it, which gives a west region of about 970 um. The 30 um gaps between
 neighbouring banks carry soft placement blockages, so that the placer does
 not fill the channel mouths, and any gap under 14 um, which would give rows
 without taps, is blocked.
+
+The standard cells are placed by the timing-driven global placer without
+regions, so the lanes are not held in their columns. The placer gathers the
+register file, the corner-turn staging and the four lanes in the band
+between the bank rows, from about x = 1,340 to 2,730 um. The bank read
+registers lie in the band too, within their own column. The table gives the median cell position
+of each unit and the bank columns in the layout of ``make place`` at commit
+beffdfd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - median x
+     - median y
+     - its bank column (x)
+   * - ``g_lane[0]``
+     - 838
+     - 1,824 um
+     - 620 um
+     - 990 to 1,470 um
+   * - ``g_lane[1]``
+     - 836
+     - 2,034 um
+     - 982 um
+     - 1,510 to 1,990 um
+   * - ``g_lane[2]``
+     - 836
+     - 2,223 um
+     - 919 um
+     - 2,030 to 2,510 um
+   * - ``g_lane[3]``
+     - 836
+     - 2,340 um
+     - 794 um
+     - 2,550 to 3,030 um
+   * - ``u_sample_regfile``
+     - 993
+     - 1,835 um
+     - 811 um
+     -
+   * - ``u_corner_turn``
+     - 1,119
+     - 1,680 um
+     - 737 um
+     -
+   * - ``u_egress_buffer``
+     - 1,930
+     - 2,663 um
+     - 672 um
+     -
+
+The paths between the banks, the register file and the lanes have ample
+slack in this placement (slow corner, placement estimate, ideal clocks), and the total
+wire length after legalization is 1,927,905 um (``logs/detail_place.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst slack at placement
+   * - coefficient read, SRAM to its read register
+     - 4.183 ns
+   * - coefficient word, bank read register to lane
+     - 8.742 ns
+   * - crossbar select, register file to its sample register
+     - 4.237 ns
+   * - sample, register file to lane
+     - 10.139 ns
+   * - whole design (lane 0 accumulator)
+     - 1.793 ns
+
+Because these paths leave several nanoseconds in hand, the lanes are left
+to the placer and are not fenced into their columns.
 
 The power grid has met1 rails, met4 stripes of 1.6 um at a pitch of
 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um, which run west to
