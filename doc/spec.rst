@@ -489,27 +489,39 @@ beffdfd.
      -
 
 The paths between the banks, the register file and the lanes have ample
-slack in this placement (slow corner, placement estimate, ideal clocks), and the total
-wire length after legalization is 1,927,905 um (``logs/detail_place.log``).
+slack in this placement (slow corner, placement estimate, ideal clocks). One
+placement was also made with each lane's cells in an inclusive region over
+its column, between the two bank rows (``make place`` with the regions added
+to ``flow/global_place.tcl``, at commit 3fdfc0f). Every figure became worse,
+so the lanes are left to the placer.
 
 .. list-table::
    :header-rows: 1
 
-   * - paths
-     - worst slack at placement
+   * - figure at placement
+     - as built
+     - lanes in regions
+   * - wire length after legalization (``logs/detail_place.log``)
+     - 1,927,905 um
+     - 3,764,691 um
    * - coefficient read, SRAM to its read register
      - 4.183 ns
+     - 3.191 ns
    * - coefficient word, bank read register to lane
      - 8.742 ns
+     - 7.390 ns
    * - crossbar select, register file to its sample register
      - 4.237 ns
+     - 3.973 ns
    * - sample, register file to lane
      - 10.139 ns
-   * - whole design (lane 0 accumulator)
+     - 8.804 ns
+   * - worst slack of the design, inside a lane
      - 1.793 ns
+     - -1.274 ns
 
-Because these paths leave several nanoseconds in hand, the lanes are left
-to the placer and are not fenced into their columns.
+In the regions the worst paths lie inside the lanes, whose cells then spread
+over their whole column (about 480 by 700 um).
 
 The power grid has met1 rails, met4 stripes of 1.6 um at a pitch of
 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um, which run west to
