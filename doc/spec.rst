@@ -356,18 +356,42 @@ registers and the egress read synchronizer. In ``link_clk`` the gated
 ingress FIFO entries at the west edge arrive last (2.977 ns) and the free
 reset synchronizer near the middle of the die first (2.748 ns).
 
-The tree builder keeps back about 0.375 ns for what legalizing and routing
-add, which takes up the whole bound, so the bound does not steer the gated
-branches. Two routed runs of ``make final`` with one change each to
-``flow/cts.tcl`` did not lower the skew of the ``core_clk`` registers: no
-useful skew (``-useful_skew 0``) gave the same tree (0.300 ns), and a tree
-built without timing (``-no_timing``) gave 0.431 ns. The tree therefore
-stands as built. The skew costs no closure: sign-off of this layout reads
-0.292 ns of skew and 3.488 ns of mean insertion at the slow corner, setup
-slack of 1.235 ns there and hold slack of 0.059 ns at ff_n40C_1v95, and
-every port register lies within 0.162 ns of its clock's mean arrival. A
-tree that holds the bound would need the gated branches placed away from
-the crowded middle or balanced by hand after the tree is built.
+The tree meets the bound on the placement estimate. After the tree is
+built, ``make measure`` on ``cts.odb`` reads 0.132 ns of skew at the
+``core_clk`` registers and 0.060 ns at the ``link_clk`` registers, and the
+same at global route. The skew appears only on the router's extraction,
+where the clock wires in the crowded band between the bank rows come out
+slower than their estimate. Three routed runs of ``make final``, each with
+one change, were compared with the layout above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``core_clk`` registers
+     - ``link_clk`` registers
+   * - none
+     - 0.300 ns
+     - 0.230 ns
+   * - no useful skew (``-useful_skew 0`` in ``flow/cts.tcl``)
+     - 0.300 ns
+     - 0.230 ns
+   * - tree built without timing (``-no_timing`` in ``flow/cts.tcl``)
+     - 0.431 ns
+     - 0.263 ns
+   * - ``repair_clock_tree`` with the bound on the extracted wires, after
+       detailed routing (``flow/route.tcl``)
+     - 0.300 ns
+     - 0.145 ns
+
+The repair of the routed tree undid its ``core_clk`` round, whose skew rose
+by the repair's own count, and kept the ``link_clk`` round. No change
+lowered the ``core_clk`` skew, so the tree stands as built. The skew costs no
+closure: the sign-off slack, electrical and clock checks of this layout
+(commit 9f60c2c) read 0.292 ns of skew and 3.488 ns of mean insertion at the
+slow corner, setup slack of 1.235 ns there and hold slack of 0.059 ns at
+ff_n40C_1v95, and every port register lies within 0.162 ns of its clock's
+mean arrival.
 
 Resets
 ------
