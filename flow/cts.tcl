@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] report.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock trees
-# the skew bound keeps the builder from spending skew on data paths, and it holds the SRAM clock pins, the gated
-# branches and the free flops of each clock to one arrival
+# the skew bound keeps the builder from spending skew on data paths; it holds on placement estimates, and the routed
+# wires of the branches add about 0.15 ns between them
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \

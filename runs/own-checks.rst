@@ -49,6 +49,26 @@ input made wrong on purpose (under ``build/own/bad/`` and
        'no_such_port' not found``; global placement stops on
        ``g_bank\[1\].u_bank.u_sram.u_macro overlaps
        u_corner_turn.u_sram.u_macro`` and three more
+   * - ``make xcheck``, start ``powerup_high``
+     - ``XCHECK PASS`` with both reset pins high for 20 core cycles from
+       time 0 and then asserted (commit 5995c9b)
+     - the RTL of commit beffdfd, whose assertions read registers before
+       the first reset; a copy with the sequencer's issue assertion made
+       ``assert (!issue)``
+     - 21 assertion failures before the first reset, exit 1; the false
+       assertion fails after the reset, exit 1
+   * - ``make eco`` (frozen except list)
+     - ``eco except: 67 names, as in signoff/vpc_slice_eco.toml``
+     - the ECO configuration with ``_18396_`` left out of the list
+     - ``not in signoff/vpc_slice_eco.toml: _18396_`` and ``FAIL eco
+       except``, exit 1
+   * - ``make equivalence`` and ``make eco-equivalence`` (compare points)
+     - 924 of 924 compare points proved, 0 unproved, on the placed base and
+       on the ECO's final netlist
+     - the report of the checker's run on the mutant
+       ``write_sync_without_reset`` (``make mutant-equivalence``)
+     - ``940 comparable, 940 compared, 0 proved, 940 unproved; verdict
+       NOT-EQUIVALENT`` and ``FAIL equivalence points``, exit 1
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
