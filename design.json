@@ -53,8 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +phases=4",
       "+test=random +seed=3 +link_phase_ns=1.9",
       "+test=reset_core",
       "+test=reset_link",
@@ -62,7 +61,8 @@
       "+test=reset_min +seed=2 +link_phase_ns=8.3",
       "+test=skew",
       "+test=strobes",
-      "+test=counters"
+      "+test=counters",
+      "+test=egress_hold"
     ],
     "timescale": "1ns/1ps"
   },

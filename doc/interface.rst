@@ -409,6 +409,18 @@ Where requests meet
        beat's entry
    * - a configuration write while groups are in flight
      - groups in flight keep the enables they issued with
+   * - ``out_ready`` held low while the fourth of an issued group's eight
+       result beats is offered, across one strobe or two
+     - ``out_valid`` stays high and ``out_data`` unchanged until the beat is
+       taken, and all eight beats carry the group's own group number, symbol
+       count and direction. Behind the stalled group the buffer has room for
+       one more group, which issues, and later groups wait complete in
+       staging and in the slots. Across one strobe the old symbol stays
+       known, so its waiting groups issue once the beats drain. The second
+       strobe makes the old symbol stale, so its waiting groups are
+       discarded and counted in ``group_drops``, while the two groups
+       already issued are delivered. Groups of the new symbol issue once
+       the buffer has room.
 
 Resets
 ------

@@ -147,6 +147,13 @@ class vpc_bench;
   bit ready_hold_low = 0;
   realtime last_ready_low = 0.0;
 
+  // out_ready held low while one chosen result beat is offered
+  int hold_line = -1;
+  int hold_group = 0;
+  int hold_symbol = 0;
+  bit hold_engaged = 0;
+  int hold_beats = 0;
+
   // frame strobes
 
   bit frame_request = 0;
@@ -258,11 +265,16 @@ class vpc_bench;
     if (beat[114:96] !== '0)
       fail($sformatf("egress header bits 114:96 not zero: %h", beat));
 
+    if (current_group != null && current_group.k == hold_group && current_group.symbol == hold_symbol
+        && symbol == hold_symbol && group == hold_group)
+      hold_beats++;
     if (current_group == null) begin
       int n = symbol * GROUPS + group;
       int position;
       coef_image images [$];
       bit [1:0] controls [$];
+      if (group == hold_group && symbol == hold_symbol)
+        hold_beats = 1;
       if (line != 0)
         fail($sformatf("group %0d of symbol %0d starts with line %0d", group, symbol, line));
       if (group >= GROUPS)
@@ -859,6 +871,7 @@ class vpc_bench;
   // random traffic with line skew, backpressure and coefficient writes
 
   bit stall_pulses = 0;
+  int random_phases = 2;
 
   task ready_stalls();
     while (stall_pulses) begin
@@ -874,7 +887,7 @@ class vpc_bench;
   task test_random();
     bit upstream [] = new[3];
     start(1, 1);
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < random_phases; phase++) begin
       clear_lags();
       foreach (lag[l])
         lag[l] = random_range(0, 12);
@@ -1353,6 +1366,72 @@ class vpc_bench;
     end
   endtask
 
+  // a group stalled at its fourth result beat across one strobe or two
+
+  task hold_watch(int cycles, logic [127:0] held);
+    repeat (cycles) begin
+      @(posedge ports.link_clk);
+      if (ports.out_valid !== 1'b1 || ports.out_data !== held)
+        fail($sformatf("held beat not kept: out_valid %b out_data %h, held %h", ports.out_valid, ports.out_data,
+                       held));
+    end
+  endtask
+
+  task hold_case(int symbol, bit upstream, int strobes);
+    longint delivered = groups_delivered;
+    longint start = link_cycle;
+    logic [127:0] held;
+    strobe(symbol, upstream);
+    hold_group = 0;
+    hold_symbol = symbol;
+    hold_engaged = 0;
+    hold_beats = 0;
+    hold_line = 3;
+    for (int k = 0; k < 6; k++)
+      send_group(symbol, k, 2);
+    while (!hold_engaged) begin
+      @(posedge ports.link_clk);
+      if (link_cycle - start > 5000)
+        fail($sformatf("line 3 of group 0 of symbol %0d never offered", symbol));
+    end
+    @(posedge ports.link_clk);
+    held = ports.out_data;
+    hold_watch(400, held);
+    for (int s = 1; s <= strobes; s++) begin
+      strobe((symbol + s) % 4, s % 2 ? !upstream : upstream);
+      hold_watch(400, held);
+    end
+    hold_line = -1;
+    drain();
+    if (hold_beats != LINES)
+      fail($sformatf("group 0 of symbol %0d gave %0d beats with its own symbol count", symbol, hold_beats));
+
+    // one more group fits the buffer behind the stalled one, the rest wait for room
+    if (strobes == 1 && groups_delivered - delivered != 6)
+      fail($sformatf("%0d groups of symbol %0d left after a stall across one strobe, expected 6",
+                     groups_delivered - delivered, symbol));
+    if (strobes == 2 && groups_delivered - delivered != 2)
+      fail($sformatf("%0d groups of symbol %0d left after a stall across two strobes, expected the 2 issued",
+                     groups_delivered - delivered, symbol));
+    check_status();
+
+    // later groups of the symbol now current
+    delivered = groups_delivered;
+    for (int k = 0; k < 3; k++)
+      send_group((symbol + strobes) % 4, k, 2);
+    drain();
+    if (groups_delivered - delivered != 3)
+      fail($sformatf("%0d of 3 groups of symbol %0d left after the stall", groups_delivered - delivered,
+                     (symbol + strobes) % 4));
+    check_status();
+  endtask
+
+  task test_egress_hold();
+    start(1, 1);
+    hold_case(0, random_direction(), 1);
+    hold_case(2, random_direction(), 2);
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
@@ -1436,6 +1515,7 @@ class vpc_bench;
       "skew": test_skew();
       "strobes": test_strobes();
       "counters": test_counters();
+      "egress_hold": test_egress_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1474,6 +1554,12 @@ class vpc_bench;
   function logic ready_value();
     if (ready_hold_low)
       return 1'b0;
+    if (hold_line >= 0 && ports.out_valid === 1'b1 && ports.out_data[127:126] === 2'(SAMPLE_BEAT)
+        && ports.out_data[125:123] === 3'(hold_line) && ports.out_data[122:118] === 5'(hold_group)
+        && ports.out_data[117:116] === 2'(hold_symbol)) begin
+      hold_engaged = 1;
+      return 1'b0;
+    end
     return chance(ready_percent);
   endfunction
 
@@ -1546,6 +1632,7 @@ class vpc_bench;
       watchdog_ns = value;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phases=%d", random_phases));
     // three edges of each clock for the synchronizers, six link edges after the later one, one of margin
     release_limit_ns = 3.0 * core_period + 7.0 * link_period + 0.5;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
