@@ -51,18 +51,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=random +seed=1 +phases=4",
-      "+test=random +seed=3 +link_phase_ns=1.9",
-      "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_min",
-      "+test=reset_min +seed=2 +link_phase_ns=8.3",
-      "+test=skew",
-      "+test=strobes",
-      "+test=counters",
-      "+test=egress_hold"
+      "+test=workload +revision=eco",
+      "+test=latency +revision=eco",
+      "+test=random +seed=1 +phases=4 +revision=eco",
+      "+test=random +seed=3 +link_phase_ns=1.9 +revision=eco",
+      "+test=reset_core +revision=eco",
+      "+test=reset_link +revision=eco",
+      "+test=reset_min +revision=eco",
+      "+test=reset_min +seed=2 +link_phase_ns=8.3 +revision=eco",
+      "+test=skew +revision=eco",
+      "+test=strobes +revision=eco",
+      "+test=counters +revision=eco",
+      "+test=egress_hold +revision=eco"
     ],
     "timescale": "1ns/1ps"
   },

@@ -716,4 +716,383 @@ package vpc_model;
     endfunction
   endclass
 
+  // the core domain, cycle by cycle, from the ingress FIFO's read side, the registered strobe and
+  // the synchronized read pointer of the egress FIFO
+
+  typedef struct {
+    bit ready;
+    bit issue;
+    bit late;
+    bit window;
+    bit discard;
+    bit flush_discard;
+    bit staging_drop;
+    bit write_line;
+    int line;
+    bit write_status;
+  } core_events_t;
+
+  class core_model;
+    bit eco;
+    int first_result;
+    int second_result;
+
+    bit beat_valid;
+    logic [127:0] beat;
+    bit [1:0] entry_valid;
+    int entry_bank [2];
+    int entry_address [2];
+
+    bit anchored;
+    int head;
+    bit [7:0] presence [SEQUENCE];
+    int held;
+    bit write_busy;
+    int write_word;
+    bit write_restart;
+    int write_n;
+    int write_line;
+    bit discard_pending;
+    bit flush_active;
+    bit [3:0] flush_mask;
+    bit load_busy;
+    int load_line;
+    int load_word;
+    bit [7:0] requested;
+    bit fetch_valid;
+    int fetch_line;
+    int fetch_word;
+    bit land_valid;
+    int land_line;
+    int land_word;
+    bit [7:0] staged;
+    bit stage_full;
+    int stage_symbol;
+    int stage_group;
+
+    bit strobe_seen;
+    int symbol;
+    bit upstream;
+    bit previous_known;
+    bit previous_upstream;
+    bit drop_valid;
+    bit [3:0] drop_mask;
+    bit issue;
+    int issue_group;
+    int interval;
+    bit interval_tail;
+
+    int line;
+    bit [1:0] visible;
+    int reserved;
+    bit status_pending;
+    int write_pointer;
+    int used;
+    bit status_room;
+    bit egress_room;
+    longint decisions [$];
+    longint cycle;
+
+    function new(bit eco_revision);
+      eco = eco_revision;
+      first_result = 37;
+      second_result = 65;
+      reset();
+    endfunction
+
+    function void reset();
+      beat_valid = 0;
+      beat = '0;
+      entry_valid = '0;
+      anchored = 0;
+      head = 0;
+      foreach (presence[n])
+        presence[n] = '0;
+      held = 0;
+      write_busy = 0;
+      write_word = 0;
+      write_restart = 0;
+      discard_pending = 0;
+      flush_active = 0;
+      flush_mask = '0;
+      load_busy = 0;
+      load_word = 0;
+      requested = '0;
+      fetch_valid = 0;
+      land_valid = 0;
+      staged = '0;
+      stage_full = 0;
+      stage_symbol = 0;
+      stage_group = 0;
+      strobe_seen = 0;
+      symbol = 0;
+      upstream = 0;
+      previous_known = 0;
+      previous_upstream = 0;
+      drop_valid = 0;
+      drop_mask = '0;
+      issue = 0;
+      issue_group = 0;
+      interval = 0;
+      interval_tail = 0;
+      line = 0;
+      visible = '0;
+      reserved = 0;
+      status_pending = 0;
+      write_pointer = 0;
+      used = 0;
+      status_room = 0;
+      egress_room = 0;
+      decisions.delete();
+    endfunction
+
+    // whether a queued write changes a word that group k reads
+    function bit reads(int i, int k);
+      int bank = entry_bank[i];
+      int address = entry_address[i];
+      int pair = address % 16;
+      int disturber = (address / 16) % 8;
+      if (disturber == bank && pair == 0)
+        return 1;
+      return disturber != bank && (pair == k / 2 || pair == k / 2 + k % 2);
+    endfunction
+
+    function bit holds(int i, int k, bit direction);
+      if (!entry_valid[i] || !reads(i, k))
+        return 0;
+      return !eco || bit'(entry_address[i] / 128) == direction;
+    endfunction
+
+    function int lowest(bit [7:0] lines);
+      for (int l = 0; l < LINES; l++)
+        if (lines[l])
+          return l;
+      return 0;
+    endfunction
+
+    function void step(bit fifo_valid, logic [127:0] fifo_data, bit strobe, int strobe_symbol, bit strobe_upstream,
+                       int read_pointer, output core_events_t e);
+      int kind, beat_line, beat_group, beat_symbol, n, d, head_symbol;
+      bit sample, smp_valid, coefficient, status_request, enq, enq_head, enq_tail;
+      bit current, previous, eligible, stage_upstream, hazard, decide, in_flight, commit;
+      bit near, in_range, mid, ahead, restart, flushing, beat_new, store;
+      bit [3:0] active_mask;
+      bit discard, complete, advance, write_last, load_start;
+      bit [7:0] head_row, candidates;
+      bit [1:0] done;
+      bit write, status_new, finish;
+      int committed, next_pointer;
+
+      // parser
+      kind = int'(beat[127:126]);
+      beat_line = int'(beat[125:123]);
+      beat_group = int'(beat[122:118]);
+      beat_symbol = int'(beat[117:116]);
+      sample = beat_valid && kind == SAMPLE_BEAT;
+      smp_valid = sample && beat_group < GROUPS;
+      coefficient = beat_valid && kind == COEF_BEAT;
+      status_request = beat_valid && kind == STATUS_BEAT;
+      enq = coefficient && !entry_valid[1];
+
+      // decision and write commit
+      current = stage_symbol == symbol;
+      previous = previous_known && stage_symbol == (symbol + 3) % 4;
+      eligible = strobe_seen && (current || previous);
+      stage_upstream = current ? upstream : previous_upstream;
+      hazard = holds(0, stage_group, stage_upstream) || holds(1, stage_group, stage_upstream);
+      decide = stage_full && eligible && egress_room && interval == 0 && !hazard && !issue;
+      in_flight = issue || interval != 0 || interval_tail;
+      commit = entry_valid[0] && !(in_flight && reads(0, issue_group));
+
+      // window rules
+      n = beat_symbol * GROUPS + beat_group;
+      d = (n - head + SEQUENCE) % SEQUENCE;
+      near = d < SLOTS;
+      in_range = d < BEHIND;
+      mid = !near && in_range;
+      ahead = d != 0 && in_range;
+      head_row = presence[head];
+      restart = !anchored || (held == 0 && mid);
+      flushing = drop_valid || flush_active;
+      beat_new = smp_valid && !write_busy && !flushing && !discard_pending;
+      store = 0;
+      e = '{default: 0};
+      if (beat_new) begin
+        if (restart)
+          store = 1;
+        else if (near && presence[n][beat_line])
+          e.late = 1;
+        else if (ahead && !head_row[beat_line])
+          e.discard = 1;
+        else if (near)
+          store = 1;
+        else if (mid)
+          e.window = !(&head_row);
+        else
+          e.late = 1;
+      end
+
+      // strobe flush and loader
+      head_symbol = head / GROUPS;
+      active_mask = drop_valid ? drop_mask : flush_mask;
+      e.staging_drop = flushing && stage_full && active_mask[stage_symbol] && !issue && !discard_pending;
+      e.flush_discard = flush_active && !drop_valid && !write_busy && !e.staging_drop && flush_mask[head_symbol];
+      discard = discard_pending || e.flush_discard;
+      complete = land_valid && land_word == 2 && (staged | (8'd1 << land_line)) == 8'hff && !discard;
+      advance = discard || complete;
+      write_last = write_busy && write_word == 2;
+      candidates = head_row & ~requested;
+      load_start = !stage_full && candidates != 0 && (!load_busy || load_word == 2);
+
+      e.ready = !beat_valid || (smp_valid ? (e.late || e.window || write_last) : (!coefficient || !entry_valid[1]));
+      e.issue = issue;
+
+      // egress writes
+      while (decisions.size() > 0 && decisions[0] < cycle - second_result)
+        void'(decisions.pop_front());
+      done = '0;
+      foreach (decisions[i]) begin
+        if (decisions[i] + first_result == cycle)
+          done[0] = 1;
+        if (decisions[i] + second_result == cycle)
+          done[1] = 1;
+      end
+      e.line = line;
+      e.write_line = visible[line % 2] || done[line % 2];
+      e.write_status = status_pending && status_room && line == 0 && !done[0];
+      finish = e.write_line && line == LINES - 1;
+      write = e.write_line || e.write_status;
+      status_new = status_request && !status_pending;
+      committed = used + reserved + int'(status_pending);
+
+      // next state: egress
+      if (issue)
+        decisions.push_back(cycle);
+      next_pointer = (write_pointer + int'(write)) % 32;
+      if (issue)
+        egress_room = committed == 0 && !status_new;
+      else
+        egress_room = committed + int'(status_new) <= 8;
+      status_room = used + reserved + (issue ? 8 : 0) < 16;
+      used = (next_pointer - read_pointer + 32) % 32;
+      write_pointer = next_pointer;
+      status_pending = status_pending ? !e.write_status : status_request;
+      reserved = reserved + (issue ? 8 : 0) - int'(e.write_line);
+      visible = finish ? 2'b00 : visible | done;
+      line = (line + int'(e.write_line)) % LINES;
+
+      // corner turn
+      if (decide)
+        issue_group = stage_group;
+      if (complete) begin
+        stage_symbol = head_symbol;
+        stage_group = head % GROUPS;
+      end
+      stage_full = complete ? 1'b1 : (issue || e.staging_drop) ? 1'b0 : stage_full;
+      if (discard || complete)
+        staged = '0;
+      else if (land_valid && land_word == 2)
+        staged[land_line] = 1;
+      land_valid = fetch_valid && !discard;
+      land_line = fetch_line;
+      land_word = fetch_word;
+      fetch_valid = load_busy && !discard;
+      fetch_line = load_line;
+      fetch_word = load_word;
+      if (discard || complete) begin
+        load_busy = 0;
+        requested = '0;
+      end else if (load_start) begin
+        load_busy = 1;
+        load_line = lowest(candidates);
+        load_word = 0;
+        requested[load_line] = 1;
+      end else if (load_busy) begin
+        load_busy = load_word != 2;
+        load_word = (load_word + 1) % 4;
+      end
+      if (advance && presence[head] != 0) begin
+        presence[head] = '0;
+        held--;
+      end
+      if (write_last) begin
+        if (presence[write_n] == 0)
+          held++;
+        presence[write_n][write_line] = 1;
+      end
+      if (write_restart) begin
+        anchored = 1;
+        head = write_n;
+      end else if (advance) begin
+        head = (head + 1) % SEQUENCE;
+      end
+      if (drop_valid) begin
+        flush_active = 1;
+        flush_mask = drop_mask;
+      end else if (flush_active && !write_busy && !e.staging_drop && !flush_mask[head_symbol]) begin
+        flush_active = 0;
+      end
+      if (store) begin
+        write_busy = 1;
+        write_restart = restart;
+        write_word = 1;
+        write_n = n;
+        write_line = beat_line;
+      end else if (write_busy) begin
+        write_busy = !write_last;
+        write_restart = 0;
+        write_word = (write_word + 1) % 4;
+      end
+      discard_pending = e.discard;
+
+      // sequencer
+      interval_tail = interval == 1;
+      if (issue)
+        interval = 224 / 4 - 2;
+      else if (interval != 0)
+        interval--;
+      issue = decide;
+      drop_valid = strobe;
+      if (strobe) begin
+        bit follows = strobe_seen && strobe_symbol == (symbol + 1) % 4;
+        drop_mask = (4'd1 << ((strobe_symbol + 2) % 4)) | (follows ? 4'd0 : 4'd1 << ((strobe_symbol + 3) % 4));
+        previous_known = follows;
+        previous_upstream = upstream;
+        strobe_seen = 1;
+        symbol = strobe_symbol;
+        upstream = strobe_upstream;
+      end
+
+      // write queue
+      enq_head = enq && (!entry_valid[0] || (commit && !entry_valid[1]));
+      enq_tail = enq && !enq_head;
+      if (enq_head) begin
+        entry_bank[0] = beat_line;
+        entry_address[0] = int'(beat[122:115]);
+      end else if (commit && entry_valid[1]) begin
+        entry_bank[0] = entry_bank[1];
+        entry_address[0] = entry_address[1];
+      end
+      if (enq_tail) begin
+        entry_bank[1] = beat_line;
+        entry_address[1] = int'(beat[122:115]);
+      end
+      entry_valid = {!commit && (entry_valid[1] || enq_tail), (commit ? entry_valid[1] : entry_valid[0]) || enq};
+
+      // beat register
+      if (e.ready) begin
+        beat_valid = fifo_valid;
+        if (fifo_valid)
+          beat = fifo_data;
+      end
+      cycle++;
+    endfunction
+
+    function string state_text();
+      return $sformatf("head %0d held %0d staged %b stage_full %0d group %0d symbol %0d, strobe %0d/%0d/%0d known prev %0d, interval %0d, room %0d, queue %b, line %0d reserved %0d used %0d status %0d",
+                       head, held, staged, stage_full, stage_group, stage_symbol, strobe_seen, symbol, upstream,
+                       previous_known, interval, egress_room, entry_valid, line, reserved, used, status_pending);
+    endfunction
+  endclass
+
 endpackage

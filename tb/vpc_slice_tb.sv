@@ -53,6 +53,50 @@ class vpc_bench;
   longint link_cycle = 0;
   realtime last_link_edge = 0.0;
 
+  // cycle model of the core domain
+
+  core_model cycle_model;
+  string revision = "base";
+
+  function void cycle_miss(string what, int seen, int expected);
+    fail($sformatf("cycle model, %s revision, core cycle %0d: %s, DUT %0d model %0d (model state: %s)", revision,
+                   core_cycle, what, seen, expected, cycle_model.state_text()));
+  endfunction
+
+  function void core_step(logic reset_n, logic fifo_valid, logic fifo_ready, logic [127:0] fifo_data,
+                          logic strobe, logic [1:0] strobe_symbol, logic strobe_upstream, logic [4:0] read_pointer,
+                          logic issue, logic late, logic window, logic discard, logic flush_discard,
+                          logic staging_drop, logic write_line, logic [2:0] line, logic write_status);
+    core_events_t e;
+    if (reset_n !== 1'b1) begin
+      cycle_model.reset();
+      return;
+    end
+    cycle_model.cycle = core_cycle;
+    cycle_model.step(fifo_valid === 1'b1, fifo_data, strobe === 1'b1, int'(strobe_symbol), strobe_upstream === 1'b1,
+                     int'(read_pointer), e);
+    if (fifo_valid === 1'b1 && fifo_ready !== e.ready)
+      cycle_miss("beat read from the ingress FIFO", fifo_ready, e.ready);
+    if (issue !== e.issue)
+      cycle_miss("issue decision", issue, e.issue);
+    if (late !== e.late)
+      cycle_miss("late drop", late, e.late);
+    if (window !== e.window)
+      cycle_miss("window drop", window, e.window);
+    if (discard !== e.discard)
+      cycle_miss("discard of the head group for a lost line", discard, e.discard);
+    if (flush_discard !== e.flush_discard)
+      cycle_miss("strobe flush of the head group", flush_discard, e.flush_discard);
+    if (staging_drop !== e.staging_drop)
+      cycle_miss("staging drop", staging_drop, e.staging_drop);
+    if (write_line !== e.write_line)
+      cycle_miss($sformatf("egress write of line %0d", e.line), write_line, e.write_line);
+    if (write_line === 1'b1 && int'(line) != e.line)
+      cycle_miss("line of the egress write", int'(line), e.line);
+    if (write_status !== e.write_status)
+      cycle_miss("egress write of the status beat", write_status, e.write_status);
+  endfunction
+
   // failures
 
   int errors = 0;
@@ -1638,7 +1682,12 @@ class vpc_bench;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     for (int i = 0; i < 8; i++)
       void'(random32());
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "base" && revision != "eco")
+      fail($sformatf("unknown revision %s", revision));
     model = new();
+    cycle_model = new(revision == "eco");
+    void'($value$plusargs("first_result=%d", cycle_model.first_result));
     clear_lags();
     foreach (group_first_beat[n])
       group_first_beat[n] = -1.0;
@@ -1780,6 +1829,16 @@ module vpc_slice_tb;
     ports.frame_upstream <= upstream_value;
     ports.frame_symbol <= symbol_value;
   end
+
+  // the core domain's view of its neighbours, and the events that the cycle model predicts
+  always @(negedge ports.core_clk)
+    if (bench != null)
+      bench.core_step(dut.core_reset_n, dut.fifo_valid, dut.fifo_ready, dut.fifo_data, dut.u_issue_sequencer.strobe,
+                      dut.u_issue_sequencer.strobe_symbol, dut.u_issue_sequencer.strobe_upstream,
+                      dut.u_egress_buffer.read_binary_sync, dut.issue, dut.u_corner_turn.beat_late,
+                      dut.u_corner_turn.beat_window, dut.u_corner_turn.beat_discard,
+                      dut.u_corner_turn.flush_discard, dut.u_corner_turn.staging_drop,
+                      dut.u_egress_buffer.write_line, dut.u_egress_buffer.line, dut.u_egress_buffer.write_status);
 
   // clocks and cycle counts
 
