@@ -1474,6 +1474,24 @@ class vpc_bench;
     start(1, 1);
     hold_case(0, random_direction(), 1);
     hold_case(2, random_direction(), 2);
+    cross_write(1, random_direction());
+  endtask
+
+  // a write of the other direction to pair 0, taken in the flight of group 0, waits in the queue
+  // for that flight to end, and only the base revision holds group 1 for it
+  task cross_write(int symbol, bit upstream);
+    realtime released;
+    int bank = random_range(0, LINES - 1);
+    int disturber = (bank + 1 + random_range(0, LINES - 2)) % LINES;
+    for (int k = 0; k < 4; k++)
+      send_group(symbol, k, 1);
+    wait_sent();
+    wait_core(60);
+    strobe(symbol, upstream);
+    released = $realtime;
+    wait_until_core(released + core_period * 10);
+    send_coef(bank, coef_address(!upstream, disturber, 0), random32());
+    check_status();
   endtask
 
   // malformed and dropped beats, clear and saturation of the counters
