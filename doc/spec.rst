@@ -223,11 +223,32 @@ group frees its slot and clears any partly filled staging. The loader and
 the writer never touch the same word in one cycle, because the loader reads
 only lines whose presence bit is set.
 
+The window rules are applied to a sample beat in a cycle where the writer
+is idle, no flush is under way or starting, and no discard is pending, so
+a stored beat is examined three cycles after its predecessor at the
+earliest. A stored beat is written in cycles c, c+1 and c+2 and its
+presence bit is set from c+3. A discard for a lost line is decided in
+cycle c, the head moves at edge c+2 and the beat is examined again from
+c+2. A restart moves the head at edge c+2 as well, to the beat's group.
+
+The loader starts a line in a cycle where staging is not full, the head
+group has a present line that it has not yet requested, and it is idle or
+reading the last word of the line before. It takes the lowest such line
+and reads its three words in consecutive cycles, and each word lands in
+staging two cycles after its read. The group is complete, staging is full
+and the head advances in the cycle in which the last word of the eighth
+line lands. A discard stops the loader and clears a partly filled staging
+register.
+
 At a strobe the sequencer sends a mask of the symbol counts to drop, visible
 for one cycle (T+1 for a strobe registered at T). Staging is dropped in that
 cycle if its group's symbol is in the mask and ``issue`` is low; from the
 next cycle on the head group is discarded, one a cycle, while its symbol is
-in the mask. The parser's sample beats wait during this flush.
+in the mask. A staged group of a masked symbol is also dropped in any later
+cycle of the flush. A discard waits while the writer is busy, and the
+flush ends in the first cycle where the writer is idle, no staging drop
+occurs and the head's symbol is not in the mask. Empty groups are
+discarded in the same way, without being counted. The parser's sample beats wait during this flush.
 
 Issue sequencer
 ---------------
@@ -257,6 +278,24 @@ be written (``commit_ok``) unless a group is in its decision cycle or in the
 55 cycles after it and reads that entry's word: the block-exponent word, or
 an anchor word of pair k / 2 or (k+1) / 2, in either direction.
 
+The counter is at zero from D+55, and a second flop (``interval_tail``)
+keeps the group in flight for that one cycle, so a group that is not held
+decides in D+55 and issues in D+56, while a write held by the group in
+flight is written in D+56 at the earliest. A group held by a queued write
+therefore decides in the cycle after the write, and with a second write
+queued behind it, in the cycle after that one.
+
+Ingress parser
+--------------
+
+The parser has one beat register. It reads a beat from the ingress FIFO in
+a cycle where the register is empty or its beat finishes. A sample beat
+finishes in the cycle in which it is dropped as late or out of the window,
+or in the cycle of its third write. A coefficient write beat finishes in
+the cycle in which it enters the queue, and any other beat in its first
+cycle in the register. A beat read in cycle c is in the register from
+c+1.
+
 Write queue
 -----------
 
@@ -272,12 +311,34 @@ Egress buffer
 -------------
 
 At ``issue`` the buffer reserves eight entries of its 16 and keeps the
-group's header. It writes line 0 in the cycle that line 0's result becomes
+group's header. Line l is written in the cycle in which the result of
+victim index l mod ``V`` is visible, or later, in line order, so with
+``LANES`` = 4 line 0 is written in D+37 and lines 1 to 7 in D+65 to
+D+71. It writes line 0 in the cycle that line 0's result becomes
 visible, and the other lines in order, one a cycle, as their results become
 visible. A status beat is written only when no group is partly written and no
 line 0 is due in that cycle. The room flag given to the sequencer is
 registered and is high when the free entries, less those reserved for
 groups in flight and one for a waiting status beat, number at least eight.
+The buffer counts its used entries as the write pointer after each cycle's
+write less the synchronized read pointer, registered. With ``committed``
+the sum of used, reserved and waiting status entries, the room flag is
+loaded with ``committed`` = 0 and no new status request in a cycle of
+``issue``, and otherwise with ``committed`` plus a new status request being
+at most eight. The flag that admits a status beat is loaded with used plus
+reserved entries, plus eight in a cycle of ``issue``, being below 16.
+
+Reference model boundary
+------------------------
+
+The reference model follows the core domain cycle by cycle. Its inputs
+are the read side of the ingress FIFO (``fifo_valid`` and the beat), the
+registered frame inputs, the synchronized read pointer of the egress FIFO
+and the synchronized core reset. From these it gives, for every core
+cycle, the FIFO read (``fifo_ready``), ``issue``, each late, window,
+lost-line, flush and staging drop, and each write of a line or a status
+beat into the egress buffer. The base and ECO revisions differ only in
+the hazard rule above.
 On the link side an output register offers the oldest entry.
 
 Clocks
