@@ -53,6 +53,50 @@ class vpc_bench;
   longint link_cycle = 0;
   realtime last_link_edge = 0.0;
 
+  // cycle model of the core domain
+
+  core_model cycle_model;
+  string revision = "base";
+
+  function void cycle_miss(string what, int seen, int expected);
+    fail($sformatf("cycle model, %s revision, core cycle %0d: %s, DUT %0d model %0d (model state: %s)", revision,
+                   core_cycle, what, seen, expected, cycle_model.state_text()));
+  endfunction
+
+  function void core_step(logic reset_n, logic fifo_valid, logic fifo_ready, logic [127:0] fifo_data,
+                          logic strobe, logic [1:0] strobe_symbol, logic strobe_upstream, logic [4:0] read_pointer,
+                          logic issue, logic late, logic window, logic discard, logic flush_discard,
+                          logic staging_drop, logic write_line, logic [2:0] line, logic write_status);
+    core_events_t e;
+    if (reset_n !== 1'b1) begin
+      cycle_model.reset();
+      return;
+    end
+    cycle_model.cycle = core_cycle;
+    cycle_model.step(fifo_valid === 1'b1, fifo_data, strobe === 1'b1, int'(strobe_symbol), strobe_upstream === 1'b1,
+                     int'(read_pointer), e);
+    if (fifo_valid === 1'b1 && fifo_ready !== e.ready)
+      cycle_miss("beat read from the ingress FIFO", fifo_ready, e.ready);
+    if (issue !== e.issue)
+      cycle_miss("issue decision", issue, e.issue);
+    if (late !== e.late)
+      cycle_miss("late drop", late, e.late);
+    if (window !== e.window)
+      cycle_miss("window drop", window, e.window);
+    if (discard !== e.discard)
+      cycle_miss("discard of the head group for a lost line", discard, e.discard);
+    if (flush_discard !== e.flush_discard)
+      cycle_miss("strobe flush of the head group", flush_discard, e.flush_discard);
+    if (staging_drop !== e.staging_drop)
+      cycle_miss("staging drop", staging_drop, e.staging_drop);
+    if (write_line !== e.write_line)
+      cycle_miss($sformatf("egress write of line %0d", e.line), write_line, e.write_line);
+    if (write_line === 1'b1 && int'(line) != e.line)
+      cycle_miss("line of the egress write", int'(line), e.line);
+    if (write_status !== e.write_status)
+      cycle_miss("egress write of the status beat", write_status, e.write_status);
+  endfunction
+
   // failures
 
   int errors = 0;
@@ -146,6 +190,13 @@ class vpc_bench;
   int ready_percent = 100;
   bit ready_hold_low = 0;
   realtime last_ready_low = 0.0;
+
+  // out_ready held low while one chosen result beat is offered
+  int hold_line = -1;
+  int hold_group = 0;
+  int hold_symbol = 0;
+  bit hold_engaged = 0;
+  int hold_beats = 0;
 
   // frame strobes
 
@@ -258,11 +309,16 @@ class vpc_bench;
     if (beat[114:96] !== '0)
       fail($sformatf("egress header bits 114:96 not zero: %h", beat));
 
+    if (current_group != null && current_group.k == hold_group && current_group.symbol == hold_symbol
+        && symbol == hold_symbol && group == hold_group)
+      hold_beats++;
     if (current_group == null) begin
       int n = symbol * GROUPS + group;
       int position;
       coef_image images [$];
       bit [1:0] controls [$];
+      if (group == hold_group && symbol == hold_symbol)
+        hold_beats = 1;
       if (line != 0)
         fail($sformatf("group %0d of symbol %0d starts with line %0d", group, symbol, line));
       if (group >= GROUPS)
@@ -859,6 +915,7 @@ class vpc_bench;
   // random traffic with line skew, backpressure and coefficient writes
 
   bit stall_pulses = 0;
+  int random_phases = 2;
 
   task ready_stalls();
     while (stall_pulses) begin
@@ -874,7 +931,7 @@ class vpc_bench;
   task test_random();
     bit upstream [] = new[3];
     start(1, 1);
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < random_phases; phase++) begin
       clear_lags();
       foreach (lag[l])
         lag[l] = random_range(0, 12);
@@ -1353,6 +1410,90 @@ class vpc_bench;
     end
   endtask
 
+  // a group stalled at its fourth result beat across one strobe or two
+
+  task hold_watch(int cycles, logic [127:0] held);
+    repeat (cycles) begin
+      @(posedge ports.link_clk);
+      if (ports.out_valid !== 1'b1 || ports.out_data !== held)
+        fail($sformatf("held beat not kept: out_valid %b out_data %h, held %h", ports.out_valid, ports.out_data,
+                       held));
+    end
+  endtask
+
+  task hold_case(int symbol, bit upstream, int strobes);
+    longint delivered = groups_delivered;
+    longint start = link_cycle;
+    logic [127:0] held;
+    strobe(symbol, upstream);
+    hold_group = 0;
+    hold_symbol = symbol;
+    hold_engaged = 0;
+    hold_beats = 0;
+    hold_line = 3;
+    for (int k = 0; k < 6; k++)
+      send_group(symbol, k, 2);
+    while (!hold_engaged) begin
+      @(posedge ports.link_clk);
+      if (link_cycle - start > 5000)
+        fail($sformatf("line 3 of group 0 of symbol %0d never offered", symbol));
+    end
+    @(posedge ports.link_clk);
+    held = ports.out_data;
+    hold_watch(400, held);
+    for (int s = 1; s <= strobes; s++) begin
+      strobe((symbol + s) % 4, s % 2 ? !upstream : upstream);
+      hold_watch(400, held);
+    end
+    hold_line = -1;
+    drain();
+    if (hold_beats != LINES)
+      fail($sformatf("group 0 of symbol %0d gave %0d beats with its own symbol count", symbol, hold_beats));
+
+    // one more group fits the buffer behind the stalled one, the rest wait for room
+    if (strobes == 1 && groups_delivered - delivered != 6)
+      fail($sformatf("%0d groups of symbol %0d left after a stall across one strobe, expected 6",
+                     groups_delivered - delivered, symbol));
+    if (strobes == 2 && groups_delivered - delivered != 2)
+      fail($sformatf("%0d groups of symbol %0d left after a stall across two strobes, expected the 2 issued",
+                     groups_delivered - delivered, symbol));
+    check_status();
+
+    // later groups of the symbol now current
+    delivered = groups_delivered;
+    for (int k = 0; k < 3; k++)
+      send_group((symbol + strobes) % 4, k, 2);
+    drain();
+    if (groups_delivered - delivered != 3)
+      fail($sformatf("%0d of 3 groups of symbol %0d left after the stall", groups_delivered - delivered,
+                     (symbol + strobes) % 4));
+    check_status();
+  endtask
+
+  task test_egress_hold();
+    start(1, 1);
+    hold_case(0, random_direction(), 1);
+    hold_case(2, random_direction(), 2);
+    cross_write(1, random_direction());
+  endtask
+
+  // a write of the other direction to pair 0, taken in the flight of group 0, waits in the queue
+  // for that flight to end, and only the base revision holds group 1 for it
+  task cross_write(int symbol, bit upstream);
+    realtime released;
+    int bank = random_range(0, LINES - 1);
+    int disturber = (bank + 1 + random_range(0, LINES - 2)) % LINES;
+    for (int k = 0; k < 4; k++)
+      send_group(symbol, k, 1);
+    wait_sent();
+    wait_core(60);
+    strobe(symbol, upstream);
+    released = $realtime;
+    wait_until_core(released + core_period * 10);
+    send_coef(bank, coef_address(!upstream, disturber, 0), random32());
+    check_status();
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
@@ -1436,6 +1577,7 @@ class vpc_bench;
       "skew": test_skew();
       "strobes": test_strobes();
       "counters": test_counters();
+      "egress_hold": test_egress_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1474,6 +1616,12 @@ class vpc_bench;
   function logic ready_value();
     if (ready_hold_low)
       return 1'b0;
+    if (hold_line >= 0 && ports.out_valid === 1'b1 && ports.out_data[127:126] === 2'(SAMPLE_BEAT)
+        && ports.out_data[125:123] === 3'(hold_line) && ports.out_data[122:118] === 5'(hold_group)
+        && ports.out_data[117:116] === 2'(hold_symbol)) begin
+      hold_engaged = 1;
+      return 1'b0;
+    end
     return chance(ready_percent);
   endfunction
 
@@ -1546,12 +1694,18 @@ class vpc_bench;
       watchdog_ns = value;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phases=%d", random_phases));
     // three edges of each clock for the synchronizers, six link edges after the later one, one of margin
     release_limit_ns = 3.0 * core_period + 7.0 * link_period + 0.5;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     for (int i = 0; i < 8; i++)
       void'(random32());
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "base" && revision != "eco")
+      fail($sformatf("unknown revision %s", revision));
     model = new();
+    cycle_model = new(revision == "eco");
+    void'($value$plusargs("first_result=%d", cycle_model.first_result));
     clear_lags();
     foreach (group_first_beat[n])
       group_first_beat[n] = -1.0;
@@ -1693,6 +1847,16 @@ module vpc_slice_tb;
     ports.frame_upstream <= upstream_value;
     ports.frame_symbol <= symbol_value;
   end
+
+  // the core domain's view of its neighbours, and the events that the cycle model predicts
+  always @(negedge ports.core_clk)
+    if (bench != null)
+      bench.core_step(dut.core_reset_n, dut.fifo_valid, dut.fifo_ready, dut.fifo_data, dut.u_issue_sequencer.strobe,
+                      dut.u_issue_sequencer.strobe_symbol, dut.u_issue_sequencer.strobe_upstream,
+                      dut.u_egress_buffer.read_binary_sync, dut.issue, dut.u_corner_turn.beat_late,
+                      dut.u_corner_turn.beat_window, dut.u_corner_turn.beat_discard,
+                      dut.u_corner_turn.flush_discard, dut.u_corner_turn.staging_drop,
+                      dut.u_egress_buffer.write_line, dut.u_egress_buffer.line, dut.u_egress_buffer.write_status);
 
   // clocks and cycle counts
 
