@@ -85,3 +85,8 @@ mutant-equivalence: $(MACRO_LIBS)
 	  echo "$$name: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$dir/run.log || echo "no verdict, exit $$status")"; \
 	  test $$status -eq 0 || failed=1; \
 	done; test $$failed -eq 0
+
+# the testbench in the simulator, as a project check with the cycle model's probe bound in, in four states
+# $(1) top, $(2) files and plusargs
+bench_sim = timeout 120 $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+  -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(2)
