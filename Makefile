@@ -205,8 +205,8 @@ early: $(BLD)/placed.def
 clean:
 	rm -rf $(BLD)
 
-# continuous integration: sign-off's function checks, the flow through placement and its own checks
-CI_STEPS := signoff-function place equivalence fpcheck early
+# continuous integration: sign-off's function checks, the cycle check, the flow through placement and its own checks
+CI_STEPS := signoff-function cycle-check place equivalence fpcheck early
 .PHONY: ci signoff-function
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
@@ -264,6 +264,26 @@ xcheck:
 	  if [ $$status -ne 0 ] || ! grep -qx "XCHECK PASS" $$log; then echo "FAIL xcheck $$start (status $$status), see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0
 
+# the cycle model against the slice in the core domain, cycle for cycle, in every bench run of both revisions
+# sign-off's bench stays at the ports, so this check binds the probe of tb/cycle_probe.sv into the same bench
+.PHONY: cycle-check
+bench_runs = $(shell python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | tr ' ' ',')
+BENCH_FILES := model/vpc_model.sv tb/vpc_slice_tb.sv tb/cycle_probe.sv
+define cycle_check_revision
+@mkdir -p $(OWN)/cycle/$(1)
+@for file in $(2); do test -f $$file || { echo "FAIL cycle-check: no RTL file $$file"; exit 1; }; done
+@failed=0; for run in $(call bench_runs,$(3)); do \
+  log=$(OWN)/cycle/$(1)/$$(echo $$run | tr '=+,' '-_.').log; \
+  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=12.121) > $$log 2>&1; \
+  status=$$?; compared=$$(sed -n 's/^CYCLE MODEL compared \([0-9]*\) core cycles$$/\1/p' $$log); \
+  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && [ "$${compared:-0}" -gt 0 ]; then \
+    echo "pass $(1) $$run: $$compared core cycles compared"; \
+  else \
+    echo "FAIL $(1) $$run (status $$status, $${compared:-no} cycles compared), see $$log"; grep -m 3 -E "MISMATCH|FAIL" $$log; failed=1; \
+  fi; \
+done; test $$failed -eq 0
+
+endef
 # targets that sign-off does not judge, on the latest layout and the last sign-off's bench logs
 measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	@test -f "$(CHECK_DB)" || { echo "FAIL measure: no layout '$(CHECK_DB)'"; exit 1; }
@@ -298,7 +318,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_BLD)/%)
 .PHONY: eco eco-rtl eco-synth eco-equivalence
 eco: $(ECO_BLD)/final/final.gds $(ECO_BLD)/except.ok
-eco-rtl: $(ECO_BLD)/rtl.md5
+eco-rtl: $(ECO_BLD)/rtl/.patched
 eco-synth: $(ECO_BLD)/synth/netlist.v
 
 # the copy is made anew whenever the RTL or a patch changes, and a patch that does not apply stops the build
@@ -362,11 +382,17 @@ $(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
 	$(call eco_equivalence,$(shell realpath -m $(ECO_BLD))/equivalence,$(ECO_BLD)/final/final.v,$(ECO_RTL_FILES),$(ECO_BLD)/synth/stages,$(BLD)/synth/stages)
 	touch $@
 
+# the cycle check of both revisions, with the ECO's patched copy of the RTL
+cycle-check: $(ECO_BLD)/rtl/.patched
+	@rm -rf $(OWN)/cycle
+	$(call cycle_check_revision,base,$(RTL_FILES),design.json)
+	$(call cycle_check_revision,eco,$(ECO_RTL_FILES),designs/$(DESIGN)_eco.json)
+
 # the whole sign-off of both revisions, each with its hand-off views and followed by the project's own checks
 .PHONY: signoff
 signoff: final handoff
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) --no-print-directory scan-sim xcheck measure issue-loop
+	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure issue-loop
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(DESIGN)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \

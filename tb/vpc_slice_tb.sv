@@ -1848,16 +1848,6 @@ module vpc_slice_tb;
     ports.frame_symbol <= symbol_value;
   end
 
-  // the core domain's view of its neighbours, and the events that the cycle model predicts
-  always @(negedge ports.core_clk)
-    if (bench != null)
-      bench.core_step(dut.core_reset_n, dut.fifo_valid, dut.fifo_ready, dut.fifo_data, dut.u_issue_sequencer.strobe,
-                      dut.u_issue_sequencer.strobe_symbol, dut.u_issue_sequencer.strobe_upstream,
-                      dut.u_egress_buffer.read_binary_sync, dut.issue, dut.u_corner_turn.beat_late,
-                      dut.u_corner_turn.beat_window, dut.u_corner_turn.beat_discard,
-                      dut.u_corner_turn.flush_discard, dut.u_corner_turn.staging_drop,
-                      dut.u_egress_buffer.write_line, dut.u_egress_buffer.line, dut.u_egress_buffer.write_status);
-
   // clocks and cycle counts
 
   always @(posedge ports.core_clk)

@@ -1,0 +1,75 @@
+Surviving mutants
+=================
+
+Sign-off's mutant check (``signoff run signoff/vpc_slice.toml --only
+mutants``) draws 30 mutants over all modules and 20 in control logic from
+the synthesized RTL. The bench catches 28 of 30 and 20 of 20, at commit
+e2ed742 and at the commit of the whole sign-off run. The two that survive
+are below. Each is also written as an RTL patch in ``tests/mutants/``, so
+that it can be simulated and checked for equivalence on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutated line
+     - outcome
+   * - 1, ``round_valid_stuck_high``
+     - ``rtl/mac_lane.sv:433``, in lane 2, victim 1:
+       ``.enable(round_valid && round_victim == VW'(victim))`` with
+       ``round_valid`` stuck at 1
+     - killed by ``make cycle-check``; the equivalence run was undecided
+   * - 6, ``write_sync_without_reset``
+     - ``rtl/sync_bits.sv:13``, in ``u_ingress_fifo.u_write_sync``: the
+       second stage ``sync`` loses its reset
+     - survives; not equivalent, but only for a reset shorter than the
+       interface allows
+
+Mutant 1
+--------
+
+The enable of the result register's clock gate loses ``round_valid``. The
+register of lane 2, victim 1 then loads the rounding stage in every cycle
+in which ``round_victim`` is 1, not only in the cycle after the victim's
+last product. After a group's last round ``round_victim`` stays at 1, so
+the register follows the accumulator chain once the next group starts to
+accumulate. The egress buffer has written that line by then (line 5 at
+D+69, spec, Egress buffer), so the ports see no difference, and the
+sign-off bench, which stays at the ports, cannot see it. The
+specification says that each result stays visible until the next group's
+result of the same victim.
+
+``make cycle-check`` now checks that property: the probe in
+``tb/cycle_probe.sv`` fails a run when a lane's result changes in a cycle
+without its done flag. On the mutant's RTL the workload run fails with
+``result of lane 2, victim 1 changed at core cycle 2051 without its done
+flag``, and on the RTL all 24 runs pass.
+
+The equivalence run of the mutant against the RTL (``make
+mutant-equivalence``, 1,500 s budget, four threads) ended ``INCONCLUSIVE
+(exit 2)``: no trace in which the designs part was found, and no relation
+between the registers was proved. The checker also compares the clock
+gate's enable pin as a point of its own, and that pin does differ.
+
+The ``round_valid`` term serves the function. Without it the 96 flops of
+each result register are clocked in about half of all cycles instead of
+once a group, and the register no longer holds its result for the 56
+cycles that the specification gives.
+
+Mutant 6
+--------
+
+The second stage of the write-pointer synchronizer into the core domain
+loses its asynchronous reset. The equivalence run against the RTL (``make
+mutant-equivalence``) found the designs not equivalent (``NOT-EQUIVALENT
+(exit 1)``, first difference at the corner-turn SRAM's port 0 select after
+24 frames, with an incomplete witness). The checker leaves the reset
+inputs free after the initial reset. By the RTL, the two designs differ
+only when ``core_rst_n`` rises again before the next core clock edge: the
+original stage is then 0, the mutant's keeps the old write pointer, and
+the FIFO offers a stale beat. A reset that lasts over one core edge loads
+the stage from the reset first stage in either design. The interface
+requires resets of at least four core cycles, so no legal input kills the
+mutant, and it remains a survivor. The reset on this stage serves only a
+reset pulse shorter than one core cycle, which the interface excludes. The
+RTL keeps it, as it is frozen.
