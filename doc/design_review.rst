@@ -138,6 +138,88 @@ that covers it. Runs are named by their plusargs in ``design.json``.
      - A beat beyond the window waits while the oldest group is complete,
        and is dropped only when that group is incomplete.
      - ``test=skew``: all slots full of complete groups before the strobe.
+   * - R15
+     - high
+     - The reference model matched results, drops and order, and the bench
+       checked group spacing at the ports within one link period, so an
+       issue decision one core cycle late passed every run, although the
+       line DSPs schedule against the cycle-exact behaviour.
+     - A cycle model of the core domain from its boundary (beats read from
+       the ingress FIFO, registered strobes, the egress read pointer as the
+       core domain sees it) gives every issue decision, drop and egress
+       write, with the base and ECO hazard rules (``doc/spec.rst``,
+       Reference model boundary).
+     - ``make cycle-check``: all twelve runs of each revision compared
+       cycle for cycle. The base RTL under the ECO model fails on the issue
+       decision at core cycle 3722 of ``test=random``.
+   * - R16
+     - medium
+     - An issued group with ``out_ready`` held low while its fourth of eight
+       beats is offered, across one strobe and across two.
+     - None needed in the RTL. The beat holds until accepted, all eight
+       carry the group's own symbol count, and the interface states what
+       becomes of the groups behind it (Where requests meet).
+     - ``test=egress_hold``: both variants, with ``out_valid`` and
+       ``out_data`` checked stable while held.
+   * - R17
+     - medium
+     - The ECO revision had no hand-off views and no issue-loop record of
+       its own.
+     - ``make eco-handoff`` builds its GDS, LEF, Liberty at three corners,
+       netlist, SPEF and SDC by mode into ``build/vpc_slice_eco/handoff``.
+       ``make signoff`` runs the measurement and the issue loop on it.
+     - ``make signoff`` (``runs/release-1.0.rst``); ``doc/issue_loop.rst``.
+   * - R18
+     - medium
+     - The frozen check's except list was typed by hand from synthesis
+       names, so a base rebuilt with other names left it stale.
+     - The ECO script writes the cells that it adds and sweeps, and
+       ``make eco`` fails when the configuration's generated list differs.
+     - ``make eco``, seen to fail with one name left out
+       (``runs/own-checks.rst``).
+   * - R19
+     - low
+     - Two mutants survived the bench without a name or a reason.
+     - Named with their lines. Mutant 1 is killed by the result-stability
+       check of the cycle check. Mutant 6 differs only after a reset
+       shorter than one core cycle and stays a survivor.
+     - ``make cycle-check`` on the patch of mutant 1; ``make
+       mutant-equivalence`` (``runs/mutants.rst``).
+   * - R20
+     - low
+     - With both reset pins high from time 0, the reset synchronizers
+       release without a reset and 21 assertions fired on unknown
+       registers.
+     - Every assertion waits for the first reset, by a simulation-only flag
+       in its module. The synthesized netlist is unchanged.
+     - ``make xcheck``, start ``powerup_high``.
+   * - R21
+     - low
+     - Clock skew of 0.292 ns at the slow corner against the tree's own
+       bound of 0.15 ns, with hold at +0.059 ns.
+     - None. The tree meets the bound on placement estimates (0.132 ns);
+       the skew lies between gated branches once wires are extracted, and
+       no routed trial lowered it (``doc/spec.rst``, Clocks).
+     - ``make measure``, per clock, registers and SRAM clock pins apart.
+   * - R22
+     - low
+     - The floorplan section placed the lanes in columns between their
+       banks; the placer gathers them in the middle band.
+     - The specification describes what is built. Lanes held in regions
+       over their columns doubled the wire length and missed setup by
+       1.274 ns at placement (``doc/spec.rst``, Floorplan).
+     - one placement run with regions, against ``make place``.
+   * - R23
+     - low
+     - Sign-off's RTL check rests the lanes' 288 product registers on
+       random cycles; whether the equivalence proof of the placed netlist
+       covers every point was not recorded.
+     - The proof compares all 924 points, among them 130 outputs and 515
+       macro pins, with registers free, so the product registers are covered
+       through what they reach. ``make equivalence`` now fails on any
+       unproved point.
+     - ``make equivalence`` and ``make eco-equivalence``: 924 of 924
+       proved, 0 unproved.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,
