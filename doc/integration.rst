@@ -8,14 +8,17 @@ what chip integration needs beyond the interface description.
 Views
 -----
 
-``make handoff`` writes the views into ``build/vpc_slice/handoff/``: the GDS,
+``make handoff`` writes the base revision's views into
+``build/vpc_slice/handoff/`` and ``make eco-handoff`` the ECO revision's into
+``build/vpc_slice_eco/handoff/``, by the same rules: the GDS,
 a LEF abstract (about 15 MB, because it keeps the detailed obstructions),
 Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the
 final netlist, SPEF for each corner and the SDC of each mode as the timer
 reads it. The Liberty views are written one corner a session from an SDC
 without driving cells, so that the fast view carries fast clock-to-output
 delays. SRAM timing inside the views rests on the SRAMs' typical model with
-a 10% derate, so those arcs are estimates.
+a 10% derate, so those arcs are estimates. The release notes
+(``doc/release.rst``) list what each revision of release 1.0 contains.
 
 Pins and supplies
 -----------------

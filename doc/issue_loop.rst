@@ -33,46 +33,75 @@ Future" describe on slide 11 (Verification).
 Figures
 -------
 
-``make issue-loop`` reports the decision flop's input path, its fanout tree
-and its worst load, at placement (ideal clocks, placement estimates) and on
-the routed design (propagated clocks, extracted wires), at ss_100C_1v60.
-The figures below are from the build of commit c168d72.
+``make issue-loop`` reports the decision flop's fanout tree and its worst
+setup paths in and out at placement (ideal clocks, placement estimates) and
+on the routed design (propagated clocks, extracted wires) at ss_100C_1v60,
+and its worst hold paths on the routed design at ff_n40C_1v95, in a session
+that holds the fast corner alone. No derate is applied. ``make
+eco-issue-loop`` does the same for the ECO revision on its routed design.
+The figures below are from the release run of ``make signoff`` on a clean
+checkout of commit 95a0931 (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - revision and stage
+     - check
      - path into the decision
      - slack
      - path out of the decision
      - slack
-     - fanout tree
-   * - placed
-     - ``interval[1]`` to ``issue``, 14 cells
-     - +5.312 ns
+   * - base, placed
+     - setup
+     - ``issue`` to ``issue``
+     - +5.604 ns
+     - ``issue`` to ``g_bank[6]`` SRAM
+     - +3.632 ns
+   * - base, routed
+     - setup
+     - ``issue`` to ``issue``
+     - +5.432 ns
      - ``issue`` to ``g_lane[3].u_lane.rd_en[1]``
-     - +3.182 ns
-     - 99 loads, 23 repeaters, 12 levels
-   * - routed
-     - ``interval[1]`` to ``issue``, 14 cells, 5.57 ns of data path
-     - +4.986 ns
+     - +2.984 ns
+   * - base, routed
+     - hold
+     - ``tail_exp`` to ``issue``
+     - +0.706 ns
+     - ``issue`` to ``g_lane[0].u_lane.dist_pipe[2][7]``
+     - +0.324 ns
+   * - ECO, routed
+     - setup
+     - ``interval[3]`` to ``issue``
+     - +3.903 ns
      - ``issue`` to ``g_lane[3].u_lane.rd_en[1]``
-     - +3.185 ns
-     - 99 loads, 22 repeaters, 13 levels
+     - +2.991 ns
+   * - ECO, routed
+     - hold
+     - ``previous_known`` to ``issue``
+     - +0.830 ns
+     - ``issue`` to ``g_lane[0].u_lane.dist_pipe[2][7]``
+     - +0.323 ns
 
-The routed input path, from the report::
+.. list-table::
+   :header-rows: 1
 
-    u_issue_sequencer.interval[1]$_DFFE_PP0P_/CLK   3.850
-    ..._DFFE_PP0P_/Q (sdfrtp_1)                     4.707
-    _18779_/X (or4_4)                               7.754
-    _24352_/X (and3_2)                              9.765
-    u_issue_sequencer.issue$_DFF_PP0_/D            10.275
-    slack (MET)                                     4.986
+   * - revision
+     - fanout tree of the decision
+   * - base
+     - 96 loads behind 25 buffers and inverters in 11 levels
+   * - ECO
+     - 97 loads behind 27 buffers and inverters in 11 levels
 
-The worst load of the decision is the first bank read enable of the last
-lane, 2.3 mm east of the sequencer: the decision crosses the die through
-its buffer tree (about 3.2 ns) and then the lane's read schedule logic. The
-99 loads are the clock-gate enables of the register file, the lanes' start
-logic, the staging release and the egress reservation. The register file's
-768 flops sit behind the eight line gates, so the decision reaches about a
-thousand flops without driving them directly.
+The worst load of the decision in both revisions is the first bank read
+enable of the last lane, about 2.3 mm east of the sequencer: the decision
+crosses the die through its buffer tree and then the lane's read schedule
+logic. The loads are the clock-gate enables of the register file, the lanes'
+start logic, the staging release and the egress reservation. The register
+file's 768 flops sit behind the eight line gates, so the decision reaches
+about a thousand flops without driving them directly.
+
+The ECO's new cone adds the direction compare in front of the decision. Its
+worst input path starts at the lane interval counter and keeps 3.903 ns of
+setup slack, 1.529 ns less than the base's worst input path, and the paths
+out of the decision are unchanged within 7 ps. The ECO's loop closes in one
+cycle as the base's does.

@@ -85,6 +85,15 @@ routed rows.
      - 0
      - 0
      - 430,750
+   * - ``release-1.0``
+     - 95a0931
+     - clean checkout, both revisions, ``make signoff``, PASS and PASS
+     - +1.235 (worst, both)
+     - 0
+     - +0.059 / +0.059
+     - 0
+     - 0
+     - 430,365 / 430,752
 
 Records
 -------
@@ -96,3 +105,5 @@ Records
    own-checks
    signoff-base
    eco
+   mutants
+   release-1.0
