@@ -1,0 +1,88 @@
+# vectoring slice, 100 MHz speed grade: the specification's limits, with the core clock at 100 MHz
+
+kind = "block"
+kit = "sky130hd"
+cells = 70000    # ceiling: twice the planned 35,000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power.macro_mw]
+sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
+sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
+
+# corners
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+rc = "min"
+
+# clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["link_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# ports
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["frame_*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# throughput and latency
+[[goal]]
+figure = "bench_group_interval_cycles"
+max = 56
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 80
+
+# outline as released: about 2:1 at 45% utilization, so that the grade drops into the same place on the chip
+[[goal]]
+figure = "die_area_um2"
+max = 5260000
