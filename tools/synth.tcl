@@ -16,7 +16,7 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$::env(SYNTH_OPTIONS)
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 write_netlist $out/netlist.v

@@ -5,6 +5,10 @@ SIM := poppy
 
 # synthesis
 synthesize = $(SYNTH) tools/synth.tcl
+# options of synthesis by grade
+SYNTH_OPTIONS_vpc_slice :=
+SYNTH_OPTIONS_vpc_slice_100mhz :=
+SYNTH_OPTIONS = $(SYNTH_OPTIONS_$(NAME))
 reference = $(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
   --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) -o $(1) $(RTL_FILES)
 synthesis_summary = grep -E 'FLOW-040' $(1)
