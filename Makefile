@@ -1,5 +1,10 @@
 DESIGN := vpc_slice
-BLD ?= build/$(DESIGN)
+# speed grade: empty for the 82.5 MHz grade of release 1.0, 100mhz for the 100 MHz grade
+GRADE ?=
+GRADE_SUFFIX := $(GRADE:%=_%)
+NAME := $(DESIGN)$(GRADE_SUFFIX)
+BLD ?= build/$(NAME)
+DESIGN_FILE := $(if $(GRADE),designs/$(NAME).json,design.json)
 THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -19,8 +24,15 @@ MACRO_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dl* \
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0
 LAYOUT_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
-SDC_FILES := $(wildcard constraints/*.sdc)
-STAGE_INPUTS := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES) $(MACRO_LIBS)
+# constraints by mode; each grade sets its core period and uncertainty in its own core_clock file
+MODES := func shift
+SDC_FILES := constraints/vpc_slice.sdc constraints/core_clock$(GRADE_SUFFIX).sdc \
+  $(MODES:%=constraints/%$(GRADE_SUFFIX).sdc) constraints/flow$(GRADE_SUFFIX).sdc
+FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+# a grade's own flow settings, read after flow/settings.tcl
+GRADE_SETTINGS := $(if $(GRADE),flow/$(NAME).tcl)
+STAGE_INPUTS := flow/settings.tcl $(GRADE_SETTINGS) flow/open.tcl flow/checks.tcl $(SDC_FILES) $(MACRO_LIBS)
 
 include tools/*.mk
 
@@ -44,16 +56,17 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 # synthesis
 synth: $(BLD)/synth/netlist.v
 $(BLD)/synth.md5: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
-	$(call stamp,$(RTL_FILES) $(DONT_USE) $(CELL_LIB))
+	$(call stamp,$(RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
 $(BLD)/synth/netlist.v: $(BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=constraints/flow.sdc \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
 
 # layout stages, each from the checkpoint before it
-STAGE_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) SDC=constraints/flow.sdc \
+STAGE_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) SDC=$(FLOW_SDC) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) \
   LIBS="$(CELL_LIB) $(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" REPORTS=$(BLD)/reports
 # from the clock tree on, a stage loads the fast corner too
 CORNER_ENV = FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)"
@@ -153,7 +166,6 @@ CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RULES_ss_100C_1v60 := $(RULES_MAX)
 RULES_tt_025C_1v80 := $(RULES_NOM)
 RULES_ff_n40C_1v95 := $(RULES_MIN)
-MODES := func shift
 handoff_views = $(1)/handoff/$(DESIGN).lef $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).gds \
   $(VIEW_CORNERS:%=$(1)/handoff/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(1)/handoff/$(DESIGN)_%.spef) \
   $(MODES:%=$(1)/handoff/$(DESIGN)_%.sdc)
@@ -179,7 +191,7 @@ $(1)/handoff/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 $(1)/handoff/$(DESIGN)_%.lib: $(1)/final/final.odb flow/handoff.tcl $(SDC_FILES:constraints/%=$(1)/handoff/constraints/%)
-	$$(STAGE_ENV) LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib $(MACRO_LIBS)" SDC=$(1)/handoff/constraints/func.sdc \
+	$$(STAGE_ENV) LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib $(MACRO_LIBS)" SDC=$(1)/handoff/$(FUNC_SDC) \
 	CORNER=$$* RULES=$$(RULES_$$*) HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/handoff.tcl > $(1)/logs/handoff_$$*.log 2>&1 \
 	  || { tail -20 $(1)/logs/handoff_$$*.log; rm -f $$@; exit 1; }
 # the timing view's session writes the parasitics first
@@ -187,7 +199,7 @@ $(1)/handoff/$(DESIGN)_%.spef: $(1)/handoff/$(DESIGN)_%.lib
 	@test -s $$@
 $(1)/handoff/$(DESIGN)_%.sdc: $(1)/final/final.odb flow/constraints_out.tcl $(SDC_FILES)
 	@mkdir -p $$(@D)
-	$$(STAGE_ENV) SDC=constraints/$$*.sdc MODE=$$* HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/constraints_out.tcl \
+	$$(STAGE_ENV) SDC=constraints/$$*$(GRADE_SUFFIX).sdc MODE=$$* HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/constraints_out.tcl \
 	  > $(1)/logs/constraints_$$*.log 2>&1 || { tail -20 $(1)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
 endef
 $(eval $(call handoff_rules,$(BLD)))
@@ -196,11 +208,11 @@ $(eval $(call handoff_rules,$(BLD)))
 equivalence: $(EQUIVALENCE)
 
 fpcheck: $(BLD)/placed.def
-	THREADS=$(THREADS) IN=$(BLD)/placed.def LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	THREADS=$(THREADS) GRADE_SETTINGS=$(GRADE_SETTINGS) IN=$(BLD)/placed.def LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	openroad -no_init -exit scripts/fpcheck.tcl
 
 early: $(BLD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BLD)/placed.def
+	signoff run signoff/$(NAME).toml --early $(BLD)/placed.def
 
 clean:
 	rm -rf $(BLD)
@@ -209,7 +221,7 @@ clean:
 CI_STEPS := signoff-function cycle-check place equivalence fpcheck early
 .PHONY: ci signoff-function
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage
 
 ci:
 	@passed=0; failed=0; \
@@ -228,10 +240,10 @@ CHECK_DB ?= $(lastword $(wildcard $(BLD)/placed.def $(BLD)/cts.odb $(BLD)/final/
 CHECK_SPEF ?= $(if $(filter %/final/final.def,$(CHECK_DB)),$(wildcard $(BLD)/reports/route_slow.spef))
 SCAN_REPORT ?= $(BLD)/reports/scan_chains.txt
 XCHECK_RTL ?= $(RTL_FILES)
-BENCH_LOGS ?= build/signoff/$(DESIGN)/bench
+BENCH_LOGS ?= build/signoff/$(NAME)/bench
 TREE ?= 0
 MEASURE_REPORT ?= $(BLD)/reports/measure.txt
-OWN := build/own
+OWN := build/own$(GRADE_SUFFIX)
 KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
 .PHONY: scan-sim xcheck measure
@@ -240,7 +252,7 @@ KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 scan-sim: $(MACRO_LIBS)
 	@test -f "$(CHECK_NETLIST)" || { echo "FAIL scan-sim: no netlist '$(CHECK_NETLIST)'"; exit 1; }
 	@rm -rf $(OWN)/scan; mkdir -p $(OWN)/scan; echo "scan-sim on $(CHECK_NETLIST)"
-	@DESIGN=$(DESIGN) NETLIST=$(CHECK_NETLIST) LIBS="$(CELL_LIB) $(MACRO_LIBS)" STITCH_REPORT=$(SCAN_REPORT) OUT_DIR=$(OWN)/scan \
+	@DESIGN=$(DESIGN) GRADE_SETTINGS=$(GRADE_SETTINGS) NETLIST=$(CHECK_NETLIST) LIBS="$(CELL_LIB) $(MACRO_LIBS)" STITCH_REPORT=$(SCAN_REPORT) OUT_DIR=$(OWN)/scan \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_chains.tcl > $(OWN)/scan/trace.log 2>&1; trace=$$?; \
 	grep -E '^(PASS|FAIL|  |[0-9]+ scan flops)' $(OWN)/scan/trace.log; \
 	test -f $(OWN)/scan/chains.f || { echo "FAIL scan-sim: no chain lengths, see $(OWN)/scan/trace.log"; exit 1; }; \
@@ -267,6 +279,7 @@ xcheck:
 # the cycle model against the slice in the core domain, cycle for cycle, in every bench run of both revisions
 # sign-off's bench stays at the ports, so this check binds the probe of tb/cycle_probe.sv into the same bench
 .PHONY: cycle-check
+core_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
 bench_runs = $(shell python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | tr ' ' ',')
 BENCH_FILES := model/vpc_model.sv tb/vpc_slice_tb.sv tb/cycle_probe.sv
 define cycle_check_revision
@@ -274,7 +287,7 @@ define cycle_check_revision
 @for file in $(2); do test -f $$file || { echo "FAIL cycle-check: no RTL file $$file"; exit 1; }; done
 @failed=0; for run in $(call bench_runs,$(3)); do \
   log=$(OWN)/cycle/$(1)/$$(echo $$run | tr '=+,' '-_.').log; \
-  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=12.121) > $$log 2>&1; \
+  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(call core_period,$(3))) > $$log 2>&1; \
   status=$$?; compared=$$(sed -n 's/^CYCLE MODEL compared \([0-9]*\) core cycles$$/\1/p' $$log); \
   if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && [ "$${compared:-0}" -gt 0 ]; then \
     echo "pass $(1) $$run: $$compared core cycles compared"; \
@@ -289,8 +302,8 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	@test -f "$(CHECK_DB)" || { echo "FAIL measure: no layout '$(CHECK_DB)'"; exit 1; }
 	@mkdir -p $(dir $(MEASURE_REPORT)) $(OWN)/measure
 	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) TREE=$(TREE) SPEF=$(CHECK_SPEF) LIBS="$(CELL_LIB) $(MACRO_LIBS)" \
-	  LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	  LIMITS=signoff/$(DESIGN).limits.toml BENCH_LOGS=$(BENCH_LOGS) REPORT=$(MEASURE_REPORT) \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  LIMITS=signoff/$(NAME).limits.toml GRADE_SETTINGS=$(GRADE_SETTINGS) BENCH_LOGS=$(BENCH_LOGS) REPORT=$(MEASURE_REPORT) \
 	  $(layout) scripts/measure.tcl > $(OWN)/measure/measure.log 2>&1; status=$$?; \
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
@@ -298,7 +311,7 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 # the issue loop's input path, fanout tree and worst load: setup at placement and on the routed design at the slow
 # corner, and hold on the routed design in a session of the fast corner alone
 .PHONY: issue-loop
-ISSUE_LOOP_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) SDC=constraints/func.sdc LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+ISSUE_LOOP_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) SDC=$(FUNC_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
   FLOW_HOME=$(FLOW_HOME)
 # $(1) database, $(2) parasitics or empty, $(3) report name, $(4) cell library, $(5) max or min, $(6) build folder
 define issue_loop_run
@@ -313,7 +326,7 @@ issue-loop: $(BLD)/placed.odb $(BLD)/final/final.gds
 	$(call issue_loop_run,$(BLD)/final/final.odb,$(BLD)/reports/final_fast.spef,final_hold,$(FAST_LIB),min,$(BLD))
 
 # functional ECO, with the patched RTL in a copy, synthesized alone, and its changes made by script on the routed base
-ECO_BLD ?= build/$(DESIGN)_eco
+ECO_BLD ?= build/$(NAME)_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_BLD)/%)
 .PHONY: eco eco-rtl eco-synth eco-equivalence
@@ -331,10 +344,10 @@ $(ECO_BLD)/rtl/.patched: $(ECO_BLD)/rtl.md5
 $(ECO_RTL_FILES): $(ECO_BLD)/rtl/.patched
 
 $(ECO_BLD)/synth.md5: $(ECO_BLD)/rtl/.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB))
+	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
 $(ECO_BLD)/synth/netlist.v: $(ECO_BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=constraints/flow.sdc \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(FLOW_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
@@ -355,7 +368,7 @@ $(ECO_BLD)/final/final.def $(ECO_BLD)/final/final.v $(ECO_BLD)/reports/eco_excep
 
 # the frozen check's except list in the ECO configuration has to name exactly the new flops and swept cells
 .PHONY: eco-except
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_CONFIG := signoff/$(NAME)_eco.toml
 $(ECO_BLD)/except.ok: $(ECO_BLD)/reports/eco_except.txt $(ECO_CONFIG) scripts/eco_except.py
 	python3 scripts/eco_except.py check $< $(ECO_CONFIG)
 	touch $@
@@ -385,23 +398,33 @@ $(ECO_EQUIVALENCE): $(ECO_BLD)/equivalence.md5
 # the cycle check of both revisions, with the ECO's patched copy of the RTL
 cycle-check: $(ECO_BLD)/rtl/.patched
 	@rm -rf $(OWN)/cycle
-	$(call cycle_check_revision,base,$(RTL_FILES),design.json)
-	$(call cycle_check_revision,eco,$(ECO_RTL_FILES),designs/$(DESIGN)_eco.json)
+	$(call cycle_check_revision,base,$(RTL_FILES),$(DESIGN_FILE))
+	$(call cycle_check_revision,eco,$(ECO_RTL_FILES),designs/$(NAME)_eco.json)
 
-# the whole sign-off of both revisions, each with its hand-off views and followed by the project's own checks
-.PHONY: signoff
-signoff: final handoff
-	signoff run signoff/$(DESIGN).toml
+# the whole sign-off of both revisions of the grade, each with its hand-off views and followed by the project's own checks
+.PHONY: signoff signoff-grade
+signoff-grade: final handoff
+	signoff run signoff/$(NAME).toml
 	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure issue-loop
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
-	signoff run signoff/$(DESIGN)_eco.toml
+	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
 	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
 	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
-	  BENCH_LOGS=build/signoff/$(DESIGN)_eco/bench
+	  BENCH_LOGS=build/signoff/$(NAME)_eco/bench
 	$(MAKE) --no-print-directory eco-issue-loop
+
+# every grade, one after the other; a grade that fails does not stop the next
+GRADES := 82p5mhz 100mhz
+signoff:
+	@failed=""; for grade in $(GRADES); do \
+	  echo "== grade $$grade"; \
+	  value=$$([ $$grade = 82p5mhz ] || echo $$grade); \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$value || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed grades:$$failed"; exit 1; fi
 
 # the issue loop of the ECO revision, on its routed design
 .PHONY: eco-issue-loop

@@ -1,2 +1,3 @@
 set sdc_mode flow
+source [file join [file dirname [info script]] core_clock.sdc]
 source [file join [file dirname [info script]] vpc_slice.sdc]

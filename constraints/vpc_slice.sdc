@@ -16,8 +16,8 @@ for {set chain 3} {$chain < 16} {incr chain} {
 }
 
 # core_clk
-create_clock -name core_clk -period [expr {$shift ? 50.0 : 12.121}] [get_ports core_clk]
-set_clock_uncertainty -setup [expr {$shift ? 1.5 : 0.364}] [get_clocks core_clk]
+create_clock -name core_clk -period [expr {$shift ? 50.0 : $core_period}] [get_ports core_clk]
+set_clock_uncertainty -setup [expr {$shift ? 1.5 : $core_setup_uncertainty}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # link_clk

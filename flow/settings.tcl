@@ -74,3 +74,8 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # checks of the placed design
 set utilization_range {0.40 0.50}
 set chain_length_spread 0.10
+
+# a speed grade's own settings replace the ones above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
