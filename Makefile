@@ -27,8 +27,10 @@ LAYOUT_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_
 # constraints by mode; each grade sets its core period and uncertainty in its own core_clock file
 MODES := func shift
 SDC_FILES := constraints/vpc_slice.sdc constraints/core_clock$(GRADE_SUFFIX).sdc \
-  $(MODES:%=constraints/%$(GRADE_SUFFIX).sdc) constraints/flow$(GRADE_SUFFIX).sdc
+  $(MODES:%=constraints/%$(GRADE_SUFFIX).sdc) constraints/flow$(GRADE_SUFFIX).sdc $(wildcard constraints/synth$(GRADE_SUFFIX).sdc)
 FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
+# a grade may give synthesis constraints of its own
+SYNTH_SDC := $(or $(wildcard constraints/synth$(GRADE_SUFFIX).sdc),$(FLOW_SDC))
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 # a grade's own flow settings, read after flow/settings.tcl
 GRADE_SETTINGS := $(if $(GRADE),flow/$(NAME).tcl)
@@ -59,7 +61,7 @@ $(BLD)/synth.md5: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
 	$(call stamp,$(RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
 $(BLD)/synth/netlist.v: $(BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
@@ -347,7 +349,7 @@ $(ECO_BLD)/synth.md5: $(ECO_BLD)/rtl/.patched tools/synth.tcl $(SDC_FILES) $(MAC
 	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
 $(ECO_BLD)/synth/netlist.v: $(ECO_BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(FLOW_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
