@@ -84,11 +84,18 @@ run_stage = @mkdir -p $(BLD)/logs $(BLD)/reports; \
   if $(call unmatched,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; \
   if $(call overflow,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; echo "$(2) done"
 
+# the 100 MHz grade takes its pin positions from the placed layout of the 82.5 MHz grade
+PIN_DEF := $(if $(GRADE),build/$(DESIGN)/placed.def)
+ifneq ($(GRADE),)
+$(PIN_DEF): FORCE
+	@$(MAKE) --no-print-directory GRADE= THREADS=$(THREADS) place
+endif
+
 floorplan: $(BLD)/floorplan.odb
-$(BLD)/floorplan.md5: $(BLD)/synth/netlist.v flow/floorplan.tcl $(STAGE_INPUTS) $(MACRO_LEFS) FORCE
+$(BLD)/floorplan.md5: $(BLD)/synth/netlist.v flow/floorplan.tcl $(STAGE_INPUTS) $(MACRO_LEFS) $(PIN_DEF) FORCE
 	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(TECH_LEF) $(CELL_LEF))
 $(BLD)/floorplan.odb: $(BLD)/floorplan.md5
-	$(call run_stage,$(BLD)/synth/netlist.v,floorplan)
+	$(call run_stage,$(BLD)/synth/netlist.v,floorplan,PIN_DEF=$(PIN_DEF))
 
 pdn: $(BLD)/pdn.odb
 $(BLD)/pdn.md5: $(BLD)/floorplan.odb flow/pdn.tcl $(STAGE_INPUTS) FORCE
@@ -433,3 +440,10 @@ signoff:
 eco-issue-loop: $(ECO_BLD)/final/final.gds
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_slow.spef,final,$(CELL_LIB),max,$(ECO_BLD))
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_fast.spef,final_hold,$(FAST_LIB),min,$(ECO_BLD))
+
+# the outline and pins of a grade's abstract against those of the 82.5 MHz grade, so that it takes the same place
+.PHONY: pin-compare
+pin-compare: $(BLD)/handoff/$(DESIGN).lef scripts/lef_pins.py
+	@test -n "$(GRADE)" || { echo "FAIL pin-compare: give the GRADE to compare with the 82.5 MHz grade"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE= THREADS=$(THREADS) build/$(DESIGN)/handoff/$(DESIGN).lef
+	python3 scripts/lef_pins.py build/$(DESIGN)/handoff/$(DESIGN).lef $<

@@ -135,10 +135,40 @@ foreach bterm [$block getBTerms] {
     lappend south $name
   }
 }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists ::env(PIN_DEF)] || $::env(PIN_DEF) eq ""} {
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # another grade of the block takes the pin shapes of the placed DEF that it is given, so that it drops into the
+  # same place on the chip
+  set tech [[ord::get_db] getTech]
+  set channel [open $::env(PIN_DEF)]
+  set text [read $channel]
+  close $channel
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section
+  set placed 0
+  foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $section] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+        $entry -> name layer lx ly ux uy x y]} {
+      error "pin entry not read from $::env(PIN_DEF): $entry"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(PIN_DEF) is not a port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  if {$placed != [llength [concat $west $east $south]]} {
+    error "$placed pins read from $::env(PIN_DEF) for [llength [concat $west $east $south]] ports"
+  }
+  puts "$placed pins placed as in $::env(PIN_DEF)"
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
