@@ -431,3 +431,21 @@ signoff:
 eco-issue-loop: $(ECO_BLD)/final/final.gds
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_slow.spef,final,$(CELL_LIB),max,$(ECO_BLD))
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_fast.spef,final_hold,$(FAST_LIB),min,$(ECO_BLD))
+
+# one mutant of tests/mutants, patched into a copy of the RTL, under the cycle check of the base revision
+# the target fails when every run passes, and also when no run reached a bench failure, so that a patch that
+# breaks the build does not count as caught
+MUTANT ?=
+MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/$(basename $(notdir $(MUTANT)))
+.PHONY: mutant-cycle-check mutant-cycle-runs
+mutant-cycle-check:
+	@test -f "$(MUTANT)" || { echo "FAIL mutant-cycle-check: no patch '$(MUTANT)'"; exit 1; }
+	@rm -rf $(MUTANT_BLD); mkdir -p $(MUTANT_BLD); cp -r rtl $(MUTANT_BLD)/rtl
+	@patch -p1 -d $(MUTANT_BLD) --batch --no-backup-if-mismatch < $(MUTANT)
+	@$(MAKE) --no-print-directory mutant-cycle-runs MUTANT=$(MUTANT) OWN=$(MUTANT_BLD); status=$$?; \
+	caught=$$(grep -l -x "BENCH FAIL" $(MUTANT_BLD)/cycle/mutant/*.log 2>/dev/null | wc -l); \
+	if [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then echo "FAIL mutant-cycle-check: $(MUTANT) not caught"; exit 1; fi; \
+	echo "caught $(MUTANT): $$caught runs failed"
+
+mutant-cycle-runs:
+	$(call cycle_check_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)/%),$(DESIGN_FILE))
