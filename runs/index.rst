@@ -107,3 +107,4 @@ Records
    eco
    mutants
    release-1.0
+   bench-100mhz

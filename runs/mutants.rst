@@ -6,7 +6,9 @@ mutants``) draws 30 mutants over all modules and 20 in control logic from
 the synthesized RTL. The bench catches 28 of 30 and 20 of 20, at commit
 e2ed742 and at the commit of the whole sign-off run. The two that survive
 are below. Each is also written as an RTL patch in ``tests/mutants/``, so
-that it can be simulated and checked for equivalence on its own.
+that it can be simulated and checked for equivalence on its own. The third
+row is not drawn by sign-off. It is written for row S2 of the design review
+and also survives the port-level bench.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +26,12 @@ that it can be simulated and checked for equivalence on its own.
        second stage ``sync`` loses its reset
      - survives; not equivalent, but only for a reset shorter than the
        interface allows
+   * - written, ``hazard_hold_extra_cycle``
+     - ``rtl/issue_sequencer.sv:134``: ``decide`` also waits on a new
+       register ``hazard_hold``, set when the hazard alone held a ready
+       decision
+     - passes the port-level bench at both grades; killed by ``make
+       mutant-cycle-check`` at both
 
 Mutant 1
 --------
@@ -73,3 +81,22 @@ requires resets of at least four core cycles, so no legal input kills the
 mutant, and it remains a survivor. The reset on this stage serves only a
 reset pulse shorter than one core cycle, which the interface excludes. The
 RTL keeps it, as it is frozen.
+
+Mutant hazard_hold_extra_cycle
+------------------------------
+
+A pending coefficient write to the staged group's anchors holds the issue
+decision until the write commits. In the mutant each such hold lasts one
+core cycle longer, and everything else is as in the RTL. The group then
+issues one cycle late, and so do the groups behind it.
+
+The bench on the mutant's RTL without the probe, in the simulator with each
+design file's plusargs, passes all 12 runs at 100 MHz (link at 10.07 and
+9.93 ns) and at 82.5 MHz. Its spacing check gives a held group up to 64
+core cycles plus one link period, so one more cycle of hold is not seen at
+the ports. ``make GRADE=100mhz mutant-cycle-check
+MUTANT=tests/mutants/hazard_hold_extra_cycle.patch`` fails 3 of 12 runs on
+the issue decision (``test=random,seed=1,phases=4`` at core cycle 4680,
+``test=strobes``, ``test=egress_hold``), and the same target at 82.5 MHz
+fails 4 of 12. The runs are recorded in ``runs/bench-100mhz.rst``. Its
+equivalence run was not made.

@@ -69,6 +69,13 @@ input made wrong on purpose (under ``build/own/bad/`` and
        ``write_sync_without_reset`` (``make mutant-equivalence``)
      - ``940 comparable, 940 compared, 0 proved, 940 unproved; verdict
        NOT-EQUIVALENT`` and ``FAIL equivalence points``, exit 1
+   * - ``make mutant-cycle-check``
+     - ``caught tests/mutants/hazard_hold_extra_cycle.patch: 3 runs
+       failed`` at 100 MHz, 4 at 82.5 MHz (commit 00f5fa4)
+     - ``MUTANT=tests/mutants/write_sync_without_reset.patch``, which no
+       legal run kills
+     - all 12 runs pass and ``FAIL mutant-cycle-check: ... not caught``,
+       exit 2
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
