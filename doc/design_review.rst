@@ -5,7 +5,10 @@ The plan was read against the requirements by readers who had no part in
 it. Each reading worked concrete cases through the plan and recomputed its
 budgets. Every fault that could be shown with a failing case is listed
 below with the fix that went into the specification and the test or run
-that covers it. Runs are named by their plusargs in ``design.json``.
+that covers it. Runs are named by their plusargs in ``design.json``, and
+for rows S1 to S3 in ``designs/vpc_slice_100mhz.json``. Rows S1 to S3 come
+from a reading of the 100 MHz speed grade against its budgets and at the
+mode changes, with the timing reports and bench of release 1.0 at hand.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +223,45 @@ that covers it. Runs are named by their plusargs in ``design.json``.
        unproved point.
      - ``make equivalence`` and ``make eco-equivalence``: 924 of 924
        proved, 0 unproved.
+   * - S1
+     - high
+     - Both clocks at 10.0 ns with a fixed phase (3.7 ns) keep one order of
+       edges for a whole run. The core never sees a pointer move by two
+       between its edges, a core faster than the link is never simulated,
+       and each reset meets one point of a transfer between clocks.
+     - The grade's design files run the link at 10.07 ns in some runs and
+       9.93 ns in others, within 1% of its period, so the phase sweeps
+       every 143 core cycles. The workload keeps the link slower, at
+       10.07 ns, for the power check.
+     - The grade's bench under sign-off, 12 of 12 runs passing, six with
+       the link at each period; ``make GRADE=100mhz cycle-check``, every
+       core cycle of 24 runs equal to the model
+       (``runs/bench-100mhz.rst``).
+   * - S2
+     - medium
+     - The spacing checks allow one link period of quantization, a whole
+       core cycle at 10/10 ns. A group held one cycle too long reads
+       570.000 ns against a limit of 570.01 ns, and a 55-cycle spacing
+       550.000 ns against 549.99 ns.
+     - The cycle check compares every issue and egress write with the model
+       at the grade. The port checks alone do not catch a hold that is one
+       cycle long, because a held group is allowed 64 cycles, whatever the
+       phase.
+     - ``make GRADE=100mhz mutant-cycle-check
+       MUTANT=tests/mutants/hazard_hold_extra_cycle.patch``: 3 of 12 runs
+       fail on the issue decision, first ``test=random,seed=1,phases=4`` at
+       core cycle 4680. The bench without the probe passes the mutant in
+       12 of 12 runs at both grades (``runs/mutants.rst``).
+   * - S3
+     - low
+     - The latency of 53 was read at one clock relation. Port to port it
+       is the core-side count plus two crossings, so at 10/10 ns it reads
+       N + 3 at one phase and up to N + 4, 55, at the worst.
+     - The grade's figure is 52 to 55 cycles (limit 80), and the same-cycle
+       rule is stated at the core-side boundary.
+     - ``test=latency`` with the link at 10.07 ns: 54 in each of four
+       groups, burst latency 68. No run with the link at 9.93 ns measures
+       latency.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,
