@@ -129,7 +129,7 @@ detailed placement, the equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check and sign-off's early run on the placed
 design. Other targets: `make route` and `make final` (layout to GDS),
 `make handoff` and `make eco-handoff` (views for chip integration), `make scan-sim`, `make xcheck`
-`make measure`, `make issue-loop` and `make cycle-check` (the project's own checks), `make mutant-equivalence` (the surviving mutants against the RTL), and `make eco` and `make eco-equivalence` (the ECO revision), and
+`make measure`, `make issue-loop` and `make cycle-check` (the project's own checks), `make mutant-equivalence` (the surviving mutants against the RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle check on one mutant, failing when no run catches it), and `make eco` and `make eco-equivalence` (the ECO revision), and
 `make signoff` (both revisions from a clean checkout to GDS, each with a
 whole sign-off run and the project's own checks).
 
