@@ -221,22 +221,27 @@ fpcheck: $(BLD)/placed.def
 	openroad -no_init -exit scripts/fpcheck.tcl
 
 early: $(BLD)/placed.def
-	signoff run signoff/$(NAME).toml --early $(BLD)/placed.def
+	signoff run signoff/$(NAME).toml --early $(BLD)/placed.def --out build/signoff_early/$(NAME)
 
 clean:
 	rm -rf $(BLD)
 
 # continuous integration: sign-off's function checks, the cycle check, the flow through placement and its own checks
+# the 100 MHz grade adds its bench and its flow through placement
 CI_STEPS := signoff-function cycle-check place equivalence fpcheck early
-.PHONY: ci signoff-function
+CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
+.PHONY: ci signoff-function signoff-bench
 signoff-function:
-	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$(NAME)
+signoff-bench:
+	signoff run signoff/$(NAME).toml --only lock,design,bench --out build/signoff_bench/$(NAME)
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(CI_GRADE_STEPS:%=%@100mhz); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  grade=$$(echo $$step | sed -n 's/.*@//p'); \
+	  if $(MAKE) --no-print-directory GRADE=$$grade $${step%@*}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
