@@ -95,6 +95,35 @@ routed rows.
      - 0
      - 430,365 / 430,752
 
+   * - ``grade-100mhz-tree-stock``
+     - 1403acb
+     - 100 MHz grade, detailed route, extracted, stock clock tree
+     - +0.691 / +1.782
+     - 0
+     - +0.109 / +0.122
+     - 0
+     - 0
+     - not read
+   * - ``grade-100mhz-tree-trunk``
+     - 1403acb, trial options
+     - 100 MHz grade, detailed route, trunk rule over 200 um, tree kept
+     - +0.635 / +1.904
+     - 0
+     - +0.095 / +0.134
+     - 0
+     - 0
+     - not read
+   * - ``grade-100mhz-tree-gates``
+     - 1403acb, trial options
+     - 100 MHz grade, detailed route, clock gate copies
+     - +0.396 / +1.665
+     - 0
+     - +0.085 / +0.114
+     - 1 gcell edge at global route
+     - 0
+     - not read
+
+
 Records
 -------
 
@@ -107,3 +136,4 @@ Records
    eco
    mutants
    release-1.0
+   clock-tree-100mhz
