@@ -247,7 +247,8 @@ except = [
   "_20454_", "_20455_", "_20457_", "_20458_", "_20459_", "_20460_", "_20461_", "_20462_", "_20463_", "_20464_",
   "_20465_", "_20466_", "_20467_", "_20468_", "_20469_", "_20471_", "_25068_", "_25069_", "_25070_", "_25071_",
   "_25072_", "_25073_", "_25074_", "_25075_", "_36511_", "_36512_", "_36513_", "_36514_", "_36876_", "_36877_",
-  "load_slew8931", "rebuffer3785", "rebuffer3786", "rebuffer3796", "rebuffer5349", "rebuffer5352", "rebuffer938"
+  "rebuffer5124", "rebuffer5125", "rebuffer5126", "rebuffer7727", "rebuffer7728", "rebuffer7747", "rebuffer7775",
+  "rebuffer951"
 ]
 reason = "the two direction flops are new sinks of the head and tail clock gates' leaves, and the cells listed after them are the base's issue decision cone, which the new cone replaces and the sweep takes out"
 
