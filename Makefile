@@ -419,7 +419,7 @@ cycle-check: $(ECO_BLD)/rtl/.patched
 .PHONY: signoff signoff-grade
 signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
-	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure issue-loop
+	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure issue-loop $(if $(GRADE),pin-compare)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
@@ -431,7 +431,8 @@ signoff-grade: final handoff
 	$(MAKE) --no-print-directory eco-issue-loop
 
 # every grade, one after the other; a grade that fails does not stop the next
-GRADES := 82p5mhz 100mhz
+# the new grade first, so that its sign-off is known early
+GRADES := 100mhz 82p5mhz
 signoff:
 	@failed=""; for grade in $(GRADES); do \
 	  echo "== grade $$grade"; \

@@ -105,3 +105,58 @@ worst input path starts at the lane interval counter and keeps 3.903 ns of
 setup slack, 1.529 ns less than the base's worst input path, and the paths
 out of the decision are unchanged within 7 ps. The ECO's loop closes in one
 cycle as the base's does.
+
+Speed grade 100 MHz
+-------------------
+
+The 100 MHz grade has the same RTL and so the same loop, which has to close
+in one cycle at 10.0 ns. ``make GRADE=100mhz issue-loop`` and ``make
+GRADE=100mhz eco-issue-loop`` report it as above. The figures are from the
+grade's build of commit 201a0cb, whose layout the release run rebuilds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and stage
+     - check
+     - path into the decision
+     - slack
+     - path out of the decision
+     - slack
+   * - base, placed
+     - setup
+     - ``issue`` to ``issue``
+     - +4.640 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
+     - +3.021 ns
+   * - base, routed
+     - setup
+     - ``issue`` to ``issue``
+     - +4.444 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
+     - +2.415 ns
+   * - base, routed
+     - hold
+     - ``head_exp`` to ``issue``
+     - +0.463 ns
+     - ``issue`` to ``issue_dir``
+     - +0.271 ns
+   * - ECO, routed
+     - setup
+     - ``u_corner_turn.stage_group[2]`` to ``issue``
+     - +2.619 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
+     - +1.974 ns
+   * - ECO, routed
+     - hold
+     - ``entry_valid[0]`` to ``issue``
+     - +0.685 ns
+     - ``issue`` to ``issue_dir``
+     - +0.400 ns
+
+The decision drives 96 loads behind 23 buffers and inverters in 11 levels
+in the base revision, and 97 loads behind 27 in 11 levels in the ECO
+revision. The worst load is again in the last lane's read schedule. The
+ECO's direction compare takes 1.825 ns of the input path's slack, and its
+incremental route lengthens the worst path out by 0.441 ns, so the ECO's
+loop keeps 1.974 ns at 10.0 ns and closes in one cycle, as the base's does.
