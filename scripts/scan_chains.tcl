@@ -12,9 +12,12 @@ proc cell_of {pin} {
   get_property [get_cells -of_objects $pin] ref_name
 }
 
+# a flop with both outputs may leave one of them open
 proc output_pin {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-    return $pin
+    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+      return $pin
+    }
   }
   return ""
 }
@@ -28,6 +31,10 @@ proc loads_of {net} {
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set master [cell_of $pin]
+      # antenna repair leaves some gates with an open output on long nets
+      if {[output_pin [get_cells -of_objects $pin]] eq ""} {
+        continue
+      }
       if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} $master]} {
         lappend pending [list [get_nets -of_objects [output_pin [get_cells -of_objects $pin]]] $inverted]
       } elseif {[regexp {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
