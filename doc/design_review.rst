@@ -9,6 +9,8 @@ that covers it. Runs are named by their plusargs in ``design.json``, and
 for rows S1 to S3 in ``designs/vpc_slice_100mhz.json``. Rows S1 to S3 come
 from a reading of the 100 MHz speed grade against its budgets and at the
 mode changes, with the timing reports and bench of release 1.0 at hand.
+Rows C1 to C6 are the faults that the grade's timing closure showed, each
+with the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +264,68 @@ mode changes, with the timing reports and bench of release 1.0 at hand.
      - ``test=latency`` with the link at 10.07 ns: 54 in each of four
        groups, burst latency 68. No run with the link at 9.93 ns measures
        latency.
+   * - C1
+     - high
+     - Release 1.0's layout at 10 ns: 119 lane endpoints at -0.82 ns (about
+       ten full adders in series in the products and accumulator chains)
+       and 9 from the parser's header decode at -0.53 ns. Synthesis at the
+       grade's period met its own estimate by 0.19 ns, but the first global
+       route after the tree read -0.245 ns on the same parser path and
+       -0.227 ns on the lane products, because synthesis times with ideal
+       clocks.
+     - The grade's synthesis constraints keep 0.45 ns of the core period
+       for the tree's skew and derate, so the lanes and the parser's decode
+       are built for depth. No RTL change.
+     - ``runs/closure-100mhz.rst``, runs g1 and g2: global route +0.112 to
+       +0.500 ns; final g8 +0.992 ns, sign-off +1.121 ns.
+   * - C2
+     - medium
+     - The lanes in regions over whole bank columns (doc/spec.rst,
+       Floorplan) doubled wire length at 82.5 MHz. At 10 ns a trial with
+       regions sized to each lane was planned, should the lane or crossbar
+       paths limit.
+     - With C1 the lane paths keep +1.16 ns and the crossbar +1.35 ns after
+       routing, so they do not limit, and the placement stays as released.
+     - ``runs/closure-100mhz.rst``, Result: path classes of g8.
+   * - C3
+     - medium
+     - The core tree has 10 to 12 buffers on every path at the grade, and
+       0.286 ns of register skew against the flow's 0.15 ns bound. The
+       builder keeps its whole skew bound in reserve for routing and
+       balances the free branches to the gated ones, whose registers lie
+       spread among other gates' registers.
+     - Sink clusters derived from the leaf load, a shorter buffer distance,
+       wide and spaced trunk wires and copies of the clock gates were
+       built. None lowered skew without losing setup slack, so the stock
+       tree stands, with every timing check met. Open.
+     - ``runs/clock-tree-100mhz.rst``; ``make GRADE=100mhz measure``.
+   * - C4
+     - high
+     - The flow placed pins from the netlist, so the grade's own synthesis
+       moved 263 of 304 pins and the grade would not take the 82.5 MHz
+       grade's place on the chip.
+     - The grade's floorplan takes every pin shape from the 82.5 MHz
+       grade's placed DEF.
+     - ``make GRADE=100mhz pin-compare``: outline and 304 pins with 656
+       shapes equal; failed on the earlier layout and on a copy with one pin
+       moved.
+   * - C5
+     - medium
+     - One spot of the band between the bank rows (x 1850 um, y 850 um)
+       kept one to three gcell edges over capacity at every placement
+       density tried, with the grade's larger arithmetic, its hold buffers
+       and the clock trunk there.
+     - Smaller global-route reserves for the grade (0.05 on met1 and met2,
+       none above), with 12% of the tracks in use over the die.
+     - ``runs/closure-100mhz.rst``, runs g4 to g8; detailed routing without
+       a violation.
+   * - C6
+     - medium
+     - The scan trace stopped on the grade's netlist at a repeater that
+       antenna repair had left with an open output on a scan net.
+     - ``scripts/scan_chains.tcl`` skips such gates and takes a flop's
+       connected output.
+     - ``make GRADE=100mhz scan-sim``: 16 chains traced and shifted.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,
