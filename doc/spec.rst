@@ -6,7 +6,8 @@ G.fast vectoring group (106 MHz profile, TDD). It works as a precoder on
 downstream symbols and as a crosstalk canceller on upstream symbols. A
 distribution-point vectoring chip tiles 22 such slices across the
 subcarriers. The block is one flat level on sky130hd with nine SRAM macros,
-timed at 82.5 MHz at the slow corner (ss, 1.60 V, 100 C). What the ports do
+timed at 82.5 MHz at the slow corner (ss, 1.60 V, 100 C), and in a second
+speed grade at 100 MHz (Speed grades, below). What the ports do
 is given in the interface description (``doc/interface.rst``). This document
 gives the structure that implements it: units, number formats, the lane
 schedule, address maps, clocking, resets, test modes and the floorplan.
@@ -352,7 +353,7 @@ Clocks
      - shift period
      - sinks
    * - ``core_clk``
-     - 12.121 ns
+     - 12.121 ns, 10.0 ns in the 100 MHz grade
      - 50 ns
      - about 7,500 flops, 18 SRAM clock pins, the clock gates
    * - ``link_clk``
@@ -468,6 +469,51 @@ compared (``runs/clock-tree-100mhz.rst``). None lowered the skew without
 losing setup slack, so the grade keeps the tree as built. Sign-off's slack
 and clock checks of that layout read 0.309 ns of skew and 4.255 ns of
 insertion, setup slack of 0.887 ns and hold slack of 0.090 ns.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. Every register
+and the cycle of every result are the same in both, so, counted from the
+reference model's boundary, every issue decision, drop and egress write
+falls on the same core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - name
+     - core clock
+     - setup uncertainty
+     - constraints
+   * - 82.5 MHz
+     - ``vpc_slice``, ``vpc_slice_eco``
+     - 12.121 ns
+     - 0.364 ns
+     - ``constraints/func.sdc``, ``shift.sdc``
+   * - 100 MHz
+     - ``vpc_slice_100mhz``, ``vpc_slice_100mhz_eco``
+     - 10.0 ns
+     - 0.300 ns
+     - ``constraints/func_100mhz.sdc``, ``shift_100mhz.sdc``
+
+Each grade gives its core period and uncertainty once, in
+``constraints/core_clock.sdc`` and ``constraints/core_clock_100mhz.sdc``,
+and the rest of the constraints are shared. The link clock, port budgets,
+modes, corners, outline, macro places, pin positions, power grid and supply
+feeds are the same, so the 100 MHz grade takes the 82.5 MHz grade's place
+on the chip. Its floorplan copies every pin shape from the 82.5 MHz grade's
+placed layout, and ``make GRADE=100mhz pin-compare`` fails if the two
+abstracts differ in outline or pins. The 100 MHz grade differs in its
+synthesis constraints, which keep 0.45 ns of the core period for the clock
+tree, and in smaller global-route reserves
+(``flow/vpc_slice_100mhz.tcl``), as ``runs/closure-100mhz.rst`` explains.
+
+Port to port, the uncontended latency is the core-side count plus the two
+crossings, whose cycles depend on the phase between the clocks. With both
+clocks at 10.0 ns it reads 52 to 55 core cycles by phase (limit 80). The
+100 MHz grade's bench runs the link at 10.07 ns or 9.93 ns, so that the
+phase sweeps every 143 cycles, and its latency run reads 54.
 
 Resets
 ------
