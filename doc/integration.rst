@@ -18,7 +18,15 @@ reads it. The Liberty views are written one corner a session from an SDC
 without driving cells, so that the fast view carries fast clock-to-output
 delays. SRAM timing inside the views rests on the SRAMs' typical model with
 a 10% derate, so those arcs are estimates. The release notes
-(``doc/release.rst``) list what each revision of release 1.0 contains.
+(``doc/release.rst``) list what each revision of releases 1.0 and 1.1
+contains.
+
+The 100 MHz grade's views are written the same way by ``make GRADE=100mhz
+handoff`` and ``make GRADE=100mhz eco-handoff`` into
+``build/vpc_slice_100mhz/handoff/`` and ``build/vpc_slice_100mhz_eco/handoff/``.
+Its abstract has the outline, pins and supply straps of the 82.5 MHz
+grade, so either grade takes the same place on the chip, with
+``core_clk`` at 10.0 ns for the 100 MHz grade.
 
 Pins and supplies
 -----------------

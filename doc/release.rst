@@ -1,12 +1,51 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a 100 MHz speed grade of the slice, ``vpc_slice_100mhz``,
+with its ECO revision, and keeps the 82.5 MHz revisions of release 1.0 as
+they were. All four are built from one checkout by ``make signoff``, which
+is recorded in ``runs/release-1.1.rst``.
+
+The 100 MHz grade is the same RTL, cycle for cycle, laid out for a core
+clock of 10.0 ns with 0.300 ns of setup uncertainty. Its outline, pins,
+macro places, power grid and supply feeds equal those of the 82.5 MHz
+grade, and ``make GRADE=100mhz pin-compare`` checks the abstracts. For
+integration the grade differs only in its core clock: the chip gives
+``core_clk`` a period of 10.0 ns and reads the grade's own views, whose
+arcs follow from its own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - built by
+     - views in
+   * - 100 MHz base
+     - ``make GRADE=100mhz final handoff``
+     - ``build/vpc_slice_100mhz/handoff/``
+   * - 100 MHz ECO, the same patch and script as the 82.5 MHz ECO
+     - ``make GRADE=100mhz eco eco-handoff``
+     - ``build/vpc_slice_100mhz_eco/handoff/``
+
+The views are the same set as below, named after the top module, and the
+grade's SDC files carry its core period. At the workload the grade draws
+an estimated 113.5 mW against 99.0 mW at 82.5 MHz (sign-off's power check,
+typical corner, typical SRAM model), so the chip's supply analysis takes
+the grade's figure where it is used. The release notes of 1.0 below hold
+for both grades.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``vpc_slice`` holds two revisions of the slice, built from
 one checkout of commit 95a0931 by ``make signoff``. Both sign off; the
 run is recorded in ``runs/release-1.0.rst``.
 
 Revisions
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +68,7 @@ Revisions
      - ``build/vpc_slice_eco/handoff/``
 
 Views
------
+~~~~~
 
 Each revision's folder holds the same set, named after the top module.
 
@@ -63,7 +102,7 @@ setup arcs carry no input slew of the block's own choosing. The shift mode
 timed by sign-off at all three corners, but has no timing view.
 
 Estimates and limits
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have a typical model only. Their arcs in every view are the
   typical ones with a 10% derate, so SRAM timing and power are estimates.
