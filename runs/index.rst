@@ -94,7 +94,69 @@ routed rows.
      - 0
      - 0
      - 430,365 / 430,752
-
+   * - ``g1``
+     - a31cc2f
+     - 100 MHz grade, global route, released flow
+     - +0.112 / +1.168
+     - 0
+     - +0.108 (fast, estimate)
+     - 3 edges
+     - -
+     - not read
+   * - ``g2``
+     - a31cc2f, trial constraints
+     - 100 MHz grade, global route, synthesis margin 0.45 ns
+     - +0.500 / +1.260
+     - 0
+     - +0.121 (fast, estimate)
+     - 1 edge
+     - -
+     - not read
+   * - ``g5``
+     - 1403acb
+     - 100 MHz grade, detailed route, extracted, density 0.50
+     - +0.691 / +1.782
+     - 0
+     - +0.109 / +0.122
+     - 0
+     - 0
+     - not read
+   * - ``g6``
+     - 957f336
+     - 100 MHz grade, global route, pins of the 82.5 MHz grade
+     - +0.768 / +1.151
+     - 0
+     - +0.120 (fast, estimate)
+     - 1 edge
+     - -
+     - not read
+   * - ``g8``
+     - 201a0cb
+     - 100 MHz grade, detailed route, extracted, smaller reserves
+     - +0.992 / +1.684
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - not read
+   * - ``rec-100mhz``
+     - e5564c7
+     - 100 MHz base, sign-off function, logic, timing and layout groups, PASS
+     - +1.121
+     - 0
+     - +0.091
+     - 0
+     - 0 (router)
+     - 442,013
+   * - ``rec-100mhz-eco``
+     - e5564c7
+     - 100 MHz ECO, the same groups, PASS
+     - +1.118
+     - 0
+     - +0.091
+     - 0
+     - 0 (router)
+     - 442,349
    * - ``grade-100mhz-tree-stock``
      - 1403acb
      - 100 MHz grade, detailed route, extracted, stock clock tree
@@ -122,7 +184,6 @@ routed rows.
      - 1 gcell edge at global route
      - 0
      - not read
-
 
 Records
 -------

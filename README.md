@@ -4,7 +4,7 @@
 to 96 tones of an eight-line vectoring group, as a precoder downstream and a
 crosstalk canceller upstream. Samples and in-band control arrive on a
 128-bit valid/ready stream on a 100 MHz link clock, the arithmetic runs on an
-82.5 MHz core clock, and results leave on a second stream. The block is one
+82.5 MHz core clock (100 MHz in the second speed grade), and results leave on a second stream. The block is one
 flat level on sky130hd with nine SRAM macros (one 512x32 corner-turn buffer
 and eight 256x32 coefficient banks), about 26,000 synthesized cells.
 
@@ -15,71 +15,85 @@ density: the corner-turn SRAM on the west side, the eight coefficient banks
 in four lane columns along the north and south edges, and the logic between
 them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 95a0931. One `make signoff` on a clean checkout of it,
-with an empty build folder, built both revisions to GDS with their hand-off
-views and gave `SIGNOFF PASS vpc_slice: 30 passed` and `SIGNOFF PASS
-vpc_slice_eco: 31 passed`, with the project's own checks passing, in 93
-minutes (`runs/release-1.0.rst`). The release notes for integration are in
-`doc/release.rst`. Later commits change documents only.
+Release 1.1 adds a 100 MHz speed grade, `vpc_slice_100mhz`, with its ECO
+revision, to the two 82.5 MHz revisions of release 1.0. It is the same RTL,
+cycle for cycle, on the same outline, pins, macro places and power grid,
+laid out for a 10.0 ns core clock (`doc/spec.rst`, Speed grades). One
+`make signoff` on a clean checkout builds all four revisions to GDS with
+their hand-off views, runs each one's whole sign-off and the project's own
+checks, and is recorded in `runs/release-1.1.rst`. Release notes for
+integration are in `doc/release.rst`. Release 1.0 is commit 95a0931
+(`runs/release-1.0.rst`).
+
+RELEASE_STATUS
 
 ## Targets and results
 
-Figures are from that run's sign-off of the base revision, at ss_100C_1v60
-for setup and ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV,
-unless the row says otherwise. The ECO revision's figures agree within the
-last digit given except where the row says so.
+Figures are from sign-off of the base revision of each grade, at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted parasitics
+and 5% OCV, unless the row says otherwise; the ECO revisions agree within
+the last digit given except where the row says so. The 82.5 MHz column is
+the release 1.0 run of commit 95a0931, whose layout the release 1.1 run
+rebuilds byte for byte. FIGURES_100
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns), 3% setup uncertainty | setup slack +1.235 ns, hold slack +0.059 ns (worst of both clocks and both modes), both revisions | sign-off slack |
-| link clock | 100 MHz (10.0 ns), asynchronous | met, crossings bounded to 10 ns | sign-off slack, crossings |
-| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met from the mean clock arrival; port skew 0.162 ns | sign-off sdc, clocks |
-| modes | functional, scan shift at 20 MHz | both timed at three corners | sign-off slack |
-| scan and clock gating | full scan, gating throughout | 8,814 scan flops in 16 chains; 93 clock gates | `make scan-sim`, synthesis |
-| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core (2.000), 44.6%; die 5,253,430 um2 | sign-off placement and goals, `make measure` |
-| pins | ingress west, egress east, rest south | as specified | `make fpcheck`, `make measure` |
-| layers | signals met1 to met4, grid met4 and met5 | as specified | sign-off routing, `make fpcheck` |
-| static IR drop | 3% per rail | 0.40% (7.1 mV), fed at both ends of the met5 straps | sign-off ir (estimate: typical SRAM model) |
-| latency | at most 80 core cycles | 53 (uncontended), 69 with the group's beats back to back | bench |
-| throughput | one group every 56 core cycles | 56 | bench workload |
-| cycle-exact model | the model gives every issue, drop and egress write cycle | equal in every core cycle of all 12 runs, both revisions | `make cycle-check` |
-| size | about 35,000 cells planned | 25,810 synthesized, 34,590 placed (ECO 34,644) | sign-off size, placement |
-| power | (budget for IR: 4 mW a bank, 6 mW the corner turn) | 99.0 mW at the workload (ECO 99.1 mW), 68.0 mW in the SRAMs | sign-off power (estimate) |
-| DRC and LVS | clean | no DRC marker; LVS clean, SRAMs as the kit's black boxes; density not checked | sign-off drc, lvs |
-| ECO | functional change by script on the routed base | 119 cells added, 65 swept, 0 moved; equivalent to the patched RTL (924 of 924 points) | sign-off frozen, `make eco-equivalence` |
+| target | specification | 82.5 MHz grade | 100 MHz grade | source |
+|---|---|---|---|---|
+| core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.235 ns, hold +0.059 ns | setup +1.121 ns (ECO +1.118), hold +0.091 ns | sign-off slack |
+| link clock | 100 MHz (10.0 ns), asynchronous | met, crossings bounded to 10 ns | met, crossings bounded to 10 ns | sign-off slack, crossings |
+| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met; port skew 0.162 ns | met; port skew 0.189 ns (ECO 0.174) | sign-off sdc, clocks |
+| modes | functional, scan shift at 20 MHz | both timed at three corners | both timed at three corners | sign-off slack |
+| scan and clock gating | full scan, gating throughout | 8,814 scan flops in 16 chains; 93 clock gates | the same | `make scan-sim`, synthesis |
+| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core, 44.6%; die 5,253,430 um2 | the same outline, 44.8% | sign-off placement and goals, `make measure` |
+| pins | ingress west, egress east, rest south | as specified | equal to the 82.5 MHz grade's, 304 pins | `make fpcheck`, `make GRADE=100mhz pin-compare` |
+| layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | sign-off routing, `make fpcheck` |
+| static IR drop | 3% per rail | 0.40% (7.1 mV) | 0.44% (8.0 mV) | sign-off ir (estimate: typical SRAM model) |
+| latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting (52 to 55 by phase), 68 back to back | bench |
+| throughput | one group every 56 core cycles | 56 | 56 | bench workload |
+| cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs, both revisions | equal in all 12 runs, both revisions | `make cycle-check` |
+| size | about 35,000 cells planned | 25,810 synthesized, 34,590 placed (ECO 34,644) | 26,718 synthesized, 35,875 placed (ECO 35,929) | sign-off size, placement |
+| power | (budget for IR: 4 mW a bank, 6 mW the corner turn) | 99.0 mW at the workload | 113.5 mW at the workload | sign-off power (estimate) |
+| DRC and LVS | clean | no marker; LVS clean; density not checked | DRC_100 | sign-off drc, lvs |
+| ECO | functional change by script on the routed base, at most 300 cells | 119 added, 65 swept, 0 moved; 924 of 924 points proved | 115 added, 61 swept, 0 moved; 924 of 924 points proved | sign-off frozen, `make eco-equivalence` |
 
 ## Status
 
 The RTL is frozen at commit 8dcc713. Since then only its assertions changed
-(commit 5995c9b, which leaves the synthesized netlist identical).
+(commit 5995c9b, which leaves the synthesized netlist identical). Release
+1.1 did not change it.
 
 Closed:
 
-- Both revisions sign off from a clean checkout, and the layout rebuilds
-  byte for byte (`runs/release-1.0.rst`). Each revision's hand-off views
-  (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode) build
-  by `make handoff` and `make eco-handoff`.
+- The 82.5 MHz revisions sign off from a clean checkout and their layout
+  rebuilds byte for byte (`runs/release-1.0.rst`). Each revision's
+  hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
+  mode) build by `make handoff` and `make eco-handoff`, with `GRADE=100mhz`
+  for the 100 MHz grade.
+- The 100 MHz grade closes at 10 ns without an RTL change: its synthesis
+  keeps room for the clock tree, and its global route has smaller reserves
+  (`runs/closure-100mhz.rst`). Its pins and outline equal the 82.5 MHz
+  grade's (`make GRADE=100mhz pin-compare`).
 - The reference model is cycle-exact in the core domain: `make
   cycle-check` compares every issue decision, drop and egress write with
-  the slice in all twelve bench runs of both revisions. Sign-off's bench
-  stays at the ports, as its rules require, so the comparison runs with a
-  probe bound in from `tb/cycle_probe.sv`.
-- The testbench's twelve runs pass in sign-off at both revisions; 28 of 30
+  the slice in all twelve bench runs of both revisions of each grade. The
+  100 MHz grade's runs drift the link clock against the core clock, and the
+  cycle check catches a hold one cycle too long that the port-level bench
+  passes (`runs/bench-100mhz.rst`).
+- The testbench's twelve runs pass in sign-off at every revision; 28 of 30
   mutants over all modules and 20 of 20 in control logic are caught by the
-  sign-off bench; lines are 100% and branches 99.6% covered.
+  sign-off bench at 82.5 MHz; lines are 100% and branches 99.6% covered.
 - Assertions start after the first reset, and the four-state check passes
-  from both starts, resets asserted at time 0 and reset pins high at time 0.
-- The equivalence proofs of the placed base and of the ECO's final netlist
-  prove every compare point (924 of 924).
-- The ECO's frozen except list is generated, and `make eco` fails when the
-  configuration differs from it.
+  from both starts.
+- The equivalence proofs of the placed designs and of the ECOs' final
+  netlists prove every compare point (924 of 924).
+- The ECOs' frozen except lists are generated, and `make eco` fails when a
+  configuration differs from its list.
 - The project's own checks pass, and each was seen to fail on a bad input
   (`runs/own-checks.rst`).
-- The design review findings are rows R1 to R23 of `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout with an empty HOME in about
-  seven minutes.
+- The design review findings are rows R1 to R23, S1 to S3 and C1 to C6 of
+  `doc/design_review.rst`.
+- CI (`make ci`) passes on a clean checkout with an empty HOME in CI_TIME.
 
 Open:
 
@@ -91,10 +105,12 @@ Open:
   run was undecided.
 - SRAM timing and power rest on the macros' typical model with a 10%
   derate, so those figures and the Liberty views' SRAM arcs are estimates.
-- The clock tree meets its 0.15 ns skew bound on placement estimates but
-  reads 0.292 ns on extracted wires, between gated branches in the middle
-  band; no routed trial lowered it (`doc/spec.rst`, Clocks). Every timing
-  check passes with it.
+- The clock trees are the builder's own. Core skew reads 0.292 ns at 82.5
+  MHz and 0.315 ns at 100 MHz on extracted wires, against the flow's 0.15
+  ns bound. The builder balances every branch to the deep gated ones, and
+  none of the sink clusters, buffer distances, wide trunk wires or gate
+  copies tried at 100 MHz lowered skew without losing setup slack
+  (`runs/clock-tree-100mhz.rst`). Every timing check passes with it.
 - Sign-off's DRC does not check density.
 
 ## Layout of the repository
@@ -106,11 +122,12 @@ Open:
 | `model/` | the reference model and the core domain's cycle model, used by the testbench |
 | `tb/` | the self-checking top-level testbench, and the probe that the cycle check binds into it |
 | `tests/` | benches of the project's own checks (scan shift, four-state reset check) and the surviving mutants as patches |
-| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own mode |
-| `flow/` | one layout script per stage and the settings by stage |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own mode, for each grade, with each grade's core clock in one file |
+| `flow/` | one layout script per stage, the settings by stage, and the 100 MHz grade's own settings |
 | `scripts/` | the floorplan and scan check, the scan chain tracer, the measurement of targets that sign-off does not judge |
 | `eco/` | the functional ECO: the RTL patch and its scripts |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configuration of each revision and grade, and the locked limits |
+| `designs/` | the design files of the ECO revision and of the 100 MHz grade (`design.json` is the 82.5 MHz base) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -124,13 +141,21 @@ kit in `$PDK_ROOT`. The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, mutants,
-coverage), the cycle check of both revisions, the flow through
-detailed placement, the equivalence proof of the placed netlist against the
-RTL, the floorplan and scan check and sign-off's early run on the placed
-design. Other targets: `make route` and `make final` (layout to GDS),
-`make handoff` and `make eco-handoff` (views for chip integration), `make scan-sim`, `make xcheck`
-`make measure`, `make issue-loop` and `make cycle-check` (the project's own checks), `make mutant-equivalence` (the surviving mutants against the RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle check on one mutant, failing when no run catches it), and `make eco` and `make eco-equivalence` (the ECO revision), and
-`make signoff` (both revisions from a clean checkout to GDS, each with a
-whole sign-off run and the project's own checks).
+coverage), the cycle check of both revisions, the flow through detailed
+placement, the equivalence proof of the placed netlist against the RTL, the
+floorplan and scan check and sign-off's early run on the placed design; and,
+for the 100 MHz grade, sign-off's lock, design and bench checks and the same
+flow, proof, floorplan check and early run. Every target takes
+`GRADE=100mhz` for the 100 MHz grade. Other targets: `make route` and
+`make final` (layout to GDS), `make handoff` and `make eco-handoff` (views
+for chip integration), `make scan-sim`, `make xcheck`, `make measure`,
+`make issue-loop` and `make cycle-check` (the project's own checks), `make
+GRADE=100mhz pin-compare` (the grade's outline and pins against the 82.5
+MHz grade's), `make mutant-equivalence` (the surviving mutants against the
+RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle
+check on one mutant, failing when no run catches it), `make eco` and `make
+eco-equivalence` (the ECO revision), and `make signoff` (every revision of
+both grades from a clean checkout to GDS, each with a whole sign-off run and
+the project's own checks).
 
 `build/` holds every output; it may be a link to a cache folder.
