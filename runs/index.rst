@@ -133,9 +133,9 @@ routed rows.
    * - ``g8``
      - 201a0cb
      - 100 MHz grade, detailed route, extracted, smaller reserves
-     - +0.992 / +1.684
+     - +0.992 / +1.683
      - 0
-     - +0.100
+     - +0.100 / +0.113
      - 0
      - 0
      - not read
