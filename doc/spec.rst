@@ -460,15 +460,16 @@ The 100 MHz grade builds its trees with the same settings. Its
 builder keeps its whole skew bound in reserve for routing, balances the
 free branches to the gated ones (whose registers lie spread among those of
 other gates) and pads them with single-load buffers. On the router's
-extraction of ``make GRADE=100mhz final`` at commit 1403acb, as ``make
-measure`` reads it, the ``core_clk`` registers arrive at 3.973 to 4.259 ns
-(mean 4.161 ns, skew 0.286 ns) and the ``link_clk`` registers at 3.281 to
-3.436 ns. Sink clusters of other sizes, a shorter buffer distance, wide
-and spaced trunk wires and copies of the clock gates were built and
-compared (``runs/clock-tree-100mhz.rst``). None lowered the skew without
-losing setup slack, so the grade keeps the tree as built. Sign-off's slack
-and clock checks of that layout read 0.309 ns of skew and 4.255 ns of
-insertion, setup slack of 0.887 ns and hold slack of 0.090 ns.
+extraction of the grade's layout at commit 201a0cb, as ``make GRADE=100mhz
+measure`` reads it, the ``core_clk`` registers arrive at 3.419 to 3.737 ns
+(mean 3.601 ns, skew 0.317 ns), its SRAM clock pins within 0.216 ns, and
+the ``link_clk`` registers at 2.580 to 2.786 ns. Sink clusters of other
+sizes, a shorter buffer distance, wide and spaced trunk wires and copies of
+the clock gates were built and compared on an earlier layout of the grade
+(``runs/clock-tree-100mhz.rst``). None lowered the skew without losing
+setup slack, so the grade keeps the tree as built. Sign-off's clock check
+of the layout reads 0.315 ns of skew and 3.672 ns of mean insertion, with
+setup slack of 1.121 ns and hold slack of 0.091 ns.
 
 Speed grades
 ------------
