@@ -76,6 +76,21 @@ input made wrong on purpose (under ``build/own/bad/`` and
        legal run kills
      - all 12 runs pass and ``FAIL mutant-cycle-check: ... not caught``,
        exit 2
+   * - ``make GRADE=100mhz pin-compare``
+     - ``lef pins: outline and 304 pins with 656 shapes equal`` (commit
+       201a0cb)
+     - the grade's abstract of commit 1403acb, whose pins the flow had
+       placed from its own netlist, and a copy of the released abstract
+       with ``core_clk`` moved by 1 um
+     - ``FAIL lef pins: 263 differences`` and ``FAIL lef pins: 1
+       differences`` with the pin named, exit 1
+   * - ``make GRADE=100mhz scan-sim``
+     - ``SCAN PASS: 16 chains`` on the grade's final netlist (commit
+       a57aa21)
+     - the grade's final netlist with the trace of commit e5564c7, which
+       followed a repeater that antenna repair had left with an open output
+     - ``FAIL scan chains could not be traced``, exit 1; this was a fault of
+       the trace, not of the chains, and the trace was mended
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
