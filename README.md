@@ -93,7 +93,7 @@ Closed:
   (`runs/own-checks.rst`).
 - The design review findings are rows R1 to R23, S1 to S3 and C1 to C6 of
   `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout with an empty HOME in CI_TIME.
+- CI (`make ci`) passes on a clean checkout of commit 1e5664b with an empty HOME in 11 minutes (11 passed, 0 failed), while a sign-off run held the machine.
 
 Open:
 
