@@ -37,6 +37,7 @@ vpc_slice_100mhz_eco,bench_latency_cycles,54
 vpc_slice_100mhz_eco,cell_area_um2,442349
 vpc_slice_100mhz_eco,core_area_um2,5.15048e+06
 vpc_slice_100mhz_eco,die_area_um2,5.25324e+06
+vpc_slice_100mhz_eco,eco_cells_changed,115
 vpc_slice_100mhz_eco,excepted_endpoints,956
 vpc_slice_100mhz_eco,exceptions,14
 vpc_slice_100mhz_eco,hold_slack_ns,0.090997
