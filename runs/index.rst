@@ -157,6 +157,16 @@ routed rows.
      - 0
      - 0 (router)
      - 442,349
+   * - ``release-1.1``
+     - a57aa21
+     - clean checkout, four revisions, ``make signoff``: PASS, FAIL on
+       record only (100 MHz ECO), PASS, PASS
+     - +1.121 / +1.118 / +1.235 / +1.235 (worst)
+     - 0
+     - +0.091 / +0.091 / +0.059 / +0.059
+     - 0
+     - 0
+     - 442,013 / 442,349 / 430,365 / 430,752
    * - ``grade-100mhz-tree-stock``
      - 1403acb
      - 100 MHz grade, detailed route, extracted, stock clock tree
@@ -198,5 +208,6 @@ Records
    mutants
    release-1.0
    bench-100mhz
+   release-1.1
    closure-100mhz
    clock-tree-100mhz

@@ -27,7 +27,14 @@ checks, and is recorded in `runs/release-1.1.rst`. Release notes for
 integration are in `doc/release.rst`. Release 1.0 is commit 95a0931
 (`runs/release-1.0.rst`).
 
-RELEASE_STATUS
+The release run of commit a57aa21 (`runs/release-1.1.rst`) gave `SIGNOFF
+PASS vpc_slice_100mhz: 30 passed`, `SIGNOFF PASS vpc_slice: 30 passed` and
+`SIGNOFF PASS vpc_slice_eco: 31 passed`, with the own checks passing, and
+rebuilt the 82.5 MHz layouts byte for byte. The 100 MHz ECO passed 30
+checks and failed `record`, because its goal figure was missing from
+`runs/signoff.csv`; the figure is now recorded (commit 615e8f8), its own
+checks passed, and its whole sign-off is being run again. Until that run
+passes, the 100 MHz ECO revision is not signed off.
 
 ## Targets and results
 
@@ -36,7 +43,7 @@ ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted parasitics
 and 5% OCV, unless the row says otherwise; the ECO revisions agree within
 the last digit given except where the row says so. The 82.5 MHz column is
 the release 1.0 run of commit 95a0931, whose layout the release 1.1 run
-rebuilds byte for byte. FIGURES_100
+rebuilds byte for byte. The 100 MHz column is the release 1.1 run of commit a57aa21.
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
@@ -54,7 +61,7 @@ rebuilds byte for byte. FIGURES_100
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs, both revisions | equal in all 12 runs, both revisions | `make cycle-check` |
 | size | about 35,000 cells planned | 25,810 synthesized, 34,590 placed (ECO 34,644) | 26,718 synthesized, 35,875 placed (ECO 35,929) | sign-off size, placement |
 | power | (budget for IR: 4 mW a bank, 6 mW the corner turn) | 99.0 mW at the workload | 113.5 mW at the workload | sign-off power (estimate) |
-| DRC and LVS | clean | no marker; LVS clean; density not checked | DRC_100 | sign-off drc, lvs |
+| DRC and LVS | clean | no marker; LVS clean; density not checked | no marker; LVS clean; density not checked | sign-off drc, lvs |
 | ECO | functional change by script on the routed base, at most 300 cells | 119 added, 65 swept, 0 moved; 924 of 924 points proved | 115 added, 61 swept, 0 moved; 924 of 924 points proved | sign-off frozen, `make eco-equivalence` |
 
 ## Status
