@@ -131,6 +131,12 @@ estimates.
 Second run of the 100 MHz ECO's sign-off
 ----------------------------------------
 
-The run started at 01:30 in the release folder and had not ended when
-this record was committed. Until it ends with SIGNOFF PASS, the 100 MHz
-ECO revision is not signed off.
+The run started at 01:30 in the release folder and ended with exit 0
+after 60 minutes (DRC 3,573 s)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vpc_slice_100mhz_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+So every revision of both grades has a whole sign-off run that passed on
+the release build, but not within one ``make signoff``. One clean run of
+all four with the committed record is still to be made.

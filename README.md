@@ -32,9 +32,10 @@ PASS vpc_slice_100mhz: 30 passed`, `SIGNOFF PASS vpc_slice: 30 passed` and
 `SIGNOFF PASS vpc_slice_eco: 31 passed`, with the own checks passing, and
 rebuilt the 82.5 MHz layouts byte for byte. The 100 MHz ECO passed 30
 checks and failed `record`, because its goal figure was missing from
-`runs/signoff.csv`; the figure is now recorded (commit 615e8f8), its own
-checks passed, and its whole sign-off is being run again. Until that run
-passes, the 100 MHz ECO revision is not signed off.
+`runs/signoff.csv`. With the figure recorded (commit 615e8f8) its own checks
+passed and a second whole run in the same folder gave `SIGNOFF PASS
+vpc_slice_100mhz_eco: 31 passed`. One clean `make signoff` giving all four
+verdicts in a single run is still open.
 
 ## Targets and results
 
