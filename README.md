@@ -105,6 +105,7 @@ Closed:
 
 Open:
 
+- Release 1.1 has no single clean `make signoff` in which all four revisions pass. The 100 MHz ECO passed in a second run of its own (`runs/release-1.1.rst`).
 - Mutant 6 of sign-off's draw (the write-pointer synchronizer's second
   stage without reset) survives. It differs from the RTL only after a core
   reset shorter than one core cycle, which the interface excludes, so no
