@@ -253,6 +253,7 @@ CHECK_DB ?= $(lastword $(wildcard $(BLD)/placed.def $(BLD)/cts.odb $(BLD)/final/
 # the routed design is timed with the router's own slow-corner extraction, the others with placement estimates
 CHECK_SPEF ?= $(if $(filter %/final/final.def,$(CHECK_DB)),$(wildcard $(BLD)/reports/route_slow.spef))
 SCAN_REPORT ?= $(BLD)/reports/scan_chains.txt
+RESET_REFERENCE ?= $(BLD)/synth/netlist.v
 XCHECK_RTL ?= $(RTL_FILES)
 BENCH_LOGS ?= build/signoff/$(NAME)/bench
 TREE ?= 0
@@ -266,13 +267,13 @@ KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 scan-sim: $(MACRO_LIBS)
 	@test -f "$(CHECK_NETLIST)" || { echo "FAIL scan-sim: no netlist '$(CHECK_NETLIST)'"; exit 1; }
 	@rm -rf $(OWN)/scan; mkdir -p $(OWN)/scan; echo "scan-sim on $(CHECK_NETLIST)"
-	@DESIGN=$(DESIGN) GRADE_SETTINGS=$(GRADE_SETTINGS) NETLIST=$(CHECK_NETLIST) LIBS="$(CELL_LIB) $(MACRO_LIBS)" STITCH_REPORT=$(SCAN_REPORT) OUT_DIR=$(OWN)/scan \
+	@DESIGN=$(DESIGN) GRADE_SETTINGS=$(GRADE_SETTINGS) NETLIST=$(CHECK_NETLIST) LIBS="$(CELL_LIB) $(MACRO_LIBS)" STITCH_REPORT=$(SCAN_REPORT) RESET_REFERENCE=$(RESET_REFERENCE) OUT_DIR=$(OWN)/scan \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_chains.tcl > $(OWN)/scan/trace.log 2>&1; trace=$$?; \
-	grep -E '^(PASS|FAIL|  |[0-9]+ scan flops)' $(OWN)/scan/trace.log; \
+	grep -E '^(PASS|FAIL|  |[0-9]+ scan flops|reset values)' $(OWN)/scan/trace.log; \
 	test -f $(OWN)/scan/chains.f || { echo "FAIL scan-sim: no chain lengths, see $(OWN)/scan/trace.log"; exit 1; }; \
 	$(call simulate,scan_shift_tb,-f $(OWN)/scan/chains.f tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(KIT_MODELS),900) \
 	  > $(OWN)/scan/shift.log 2>&1; shift=$$?; \
-	grep -E '^(phase|chain|ERROR|SCAN|FATAL)' $(OWN)/scan/shift.log; \
+	grep -E '^(phase|reset|chain|ERROR|SCAN|FATAL)' $(OWN)/scan/shift.log; \
 	if [ $$trace -ne 0 ] || [ $$shift -ne 0 ] || ! grep -q "^SCAN PASS" $(OWN)/scan/shift.log; then \
 	  echo "FAIL scan-sim (trace $$trace, shift $$shift), see $(OWN)/scan"; exit 1; fi
 
@@ -423,7 +424,7 @@ signoff-grade: final handoff
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
-	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt
+	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt RESET_REFERENCE=$(ECO_BLD)/synth/netlist.v
 	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
 	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
@@ -471,3 +472,19 @@ mutant-cycle-check:
 
 mutant-cycle-runs:
 	$(call cycle_check_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)/%),$(DESIGN_FILE))
+
+# one mutant of tests/mutants, laid out through placement and scan stitching, under scan-sim with the reset values of
+# the unchanged RTL's synthesis; the target fails when scan-sim passes, and also when its bench did not run to a verdict
+.PHONY: mutant-scan-sim
+mutant-scan-sim: $(BLD)/synth/netlist.v
+	@test -f "$(MUTANT)" || { echo "FAIL mutant-scan-sim: no patch '$(MUTANT)'"; exit 1; }
+	@rm -rf $(MUTANT_BLD)_scan; mkdir -p $(MUTANT_BLD)_scan; cp -r rtl $(MUTANT_BLD)_scan/rtl
+	@patch -p1 -d $(MUTANT_BLD)_scan --batch --no-backup-if-mismatch < $(MUTANT)
+	@$(MAKE) --no-print-directory place BLD=$(MUTANT_BLD)_scan/build THREADS=$(CHECK_THREADS) \
+	  RTL_FILES="$(RTL_FILES:%=$(MUTANT_BLD)_scan/%)" > $(MUTANT_BLD)_scan/place.log 2>&1 \
+	  || { tail -20 $(MUTANT_BLD)_scan/place.log; echo "FAIL mutant-scan-sim: the mutant did not reach placement"; exit 1; }
+	@$(MAKE) --no-print-directory scan-sim OWN=$(MUTANT_BLD)_scan CHECK_NETLIST=$(MUTANT_BLD)_scan/build/placed.v \
+	  SCAN_REPORT=$(MUTANT_BLD)_scan/build/reports/scan_chains.txt RESET_REFERENCE=$(BLD)/synth/netlist.v; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^SCAN FAIL" $(MUTANT_BLD)_scan/scan/shift.log; then \
+	  echo "FAIL mutant-scan-sim: $(MUTANT) not caught"; exit 1; fi; \
+	echo "caught $(MUTANT): $$(grep -c '^ERROR' $(MUTANT_BLD)_scan/scan/shift.log) mismatches shown"

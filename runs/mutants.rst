@@ -24,8 +24,7 @@ and also survives the port-level bench.
    * - 6, ``write_sync_without_reset``
      - ``rtl/sync_bits.sv:13``, in ``u_ingress_fifo.u_write_sync``: the
        second stage ``sync`` loses its reset
-     - survives; not equivalent, but only for a reset shorter than the
-       interface allows
+     - survives sign-off's bench; killed by ``make mutant-scan-sim``
    * - written, ``hazard_hold_extra_cycle``
      - ``rtl/issue_sequencer.sv:134``: ``decide`` also waits on a new
        register ``hazard_hold``, set when the hazard alone held a ready
@@ -72,15 +71,38 @@ loses its asynchronous reset. The equivalence run against the RTL (``make
 mutant-equivalence``) found the designs not equivalent (``NOT-EQUIVALENT
 (exit 1)``, first difference at the corner-turn SRAM's port 0 select after
 24 frames, with an incomplete witness). The checker leaves the reset
-inputs free after the initial reset. By the RTL, the two designs differ
-only when ``core_rst_n`` rises again before the next core clock edge: the
-original stage is then 0, the mutant's keeps the old write pointer, and
-the FIFO offers a stale beat. A reset that lasts over one core edge loads
-the stage from the reset first stage in either design. The interface
-requires resets of at least four core cycles, so no legal input kills the
-mutant, and it remains a survivor. The reset on this stage serves only a
-reset pulse shorter than one core cycle, which the interface excludes. The
-RTL keeps it, as it is frozen.
+inputs free after the initial reset.
+
+In the functional mode the mutant cannot be told apart from the RTL. The
+stage's reset comes from the core domain's ``reset_sync``, whose release
+waits for two core clock edges, so the reset always spans a clock edge and
+the stage loads the reset first stage in either design. The sign-off bench
+runs in the functional mode only, so the mutant survives it.
+
+In ``scan_mode`` the reset synchronizers are bypassed, and the interface
+(Test modes) states that a tester then controls every flop's reset
+directly. The mutant breaks that for four flops. ``make scan-sim`` now
+checks it: with the chains filled with ones, and then with zeros, it
+pulses ``core_rst_n`` and then ``link_rst_n`` for 10 ns with both clocks
+idle, and unloads every chain. Every flop whose register has an
+asynchronous reset in the synthesized RTL must show its reset value, and
+every other flop the bit that it held. The reset values are taken by
+register name from the synthesis of the unchanged RTL, not from the
+netlist under test.
+
+``make mutant-scan-sim MUTANT=tests/mutants/write_sync_without_reset.patch``
+lays the mutant's RTL out through placement and scan stitching and runs
+that check on its placed netlist. It fails with four mismatches, the four
+bits of ``u_ingress_fifo.u_write_sync.sync`` still at 1 after the
+``core_rst_n`` pulse::
+
+    ERROR chain 3 at 122045.0 ns: shift 1906 shows 1, expected bit 1307 of its pattern, 0
+    SCAN FAIL: 4 mismatches
+    caught tests/mutants/write_sync_without_reset.patch: 4 mismatches shown
+
+The placed netlist of the RTL passes the same check, with 685 flops reset
+to 0 and 5 set to 1 at each pulse (commit of this change, on the placed
+design of the 82.5 MHz base).
 
 Mutant hazard_hold_extra_cycle
 ------------------------------

@@ -21,12 +21,16 @@ input made wrong on purpose (under ``build/own/bad/`` and
    * - ``make scan-sim``
      - ``SCAN PASS: 16 chains``, 8,814 scan flops, chains of 340 to 341
        (link) and 599 to 600 (core), on the routed netlist, and also on the
-       placed and clock-tree netlists
+       placed and clock-tree netlists; since the test-mode reset phase,
+       685 flops reset to 0 and 5 set to 1 by each reset pin
      - a netlist copy with the scan inputs of the 300th flop of chains 5
-       and 6 swapped; a copy with that flop's scan input tied to 0
+       and 6 swapped; a copy with that flop's scan input tied to 0; the
+       placed netlist of mutant 6, whose write-pointer synchronizer's
+       second stage has no reset (``make mutant-scan-sim``)
      - the tracer finds both chains broken (lengths 600 and 599 against
        599 and 600), the shift shows 226 mismatches; the tied copy stops
-       after 299 flops and leaves 300 flops in no chain
+       after 299 flops and leaves 300 flops in no chain; the mutant gives
+       ``SCAN FAIL: 4 mismatches`` after the ``core_rst_n`` pulse
    * - ``make xcheck``
      - ``XCHECK PASS``: 2,400 core and 2,910 link edges, 172 beats in and
        35 out, no unknown on ``in_ready``, ``out_valid`` or ``scan_out``
@@ -95,4 +99,4 @@ input made wrong on purpose (under ``build/own/bad/`` and
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
 ones. It runs one seed and one traffic pattern. The scan simulation tests
-shifting alone, not capture.
+shifting and the test-mode reset, not capture.

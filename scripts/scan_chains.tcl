@@ -87,6 +87,42 @@ proc clock_root {net} {
   return $root
 }
 
+# reset value of each register bit in the reference netlist: 0, 1, or h where the flop has no asynchronous reset
+proc reference_resets {file} {
+  set resets [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*sky130_fd_sc_hd__(\w+)_\d+\s+\\?(\S+)\s} $line -> master name]} continue
+    if {![regexp {^s?e?df(\w)} $master -> kind]} continue
+    switch -- $kind {
+      r {set value 0}
+      s {set value 1}
+      x {set value h}
+      default {
+        close $channel
+        error "flop $name in $file is a $master, whose reset value is not known"
+      }
+    }
+    set register [register_of $name]
+    if {[dict exists $resets $register] && [dict get $resets $register] ne $value} {
+      close $channel
+      error "register $register has flops of two reset values in $file"
+    }
+    dict set resets $register $value
+  }
+  close $channel
+  if {![dict size $resets]} {
+    error "no flops in $file"
+  }
+  return $resets
+}
+
+# synthesis names each flop after its register bit, with a suffix for its kind
+proc register_of {name} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {} register
+  return $register
+}
+
 proc trace_chains {} {
   global scan_chains
   foreach lib $::env(LIBS) {
@@ -199,13 +235,38 @@ proc trace_chains {} {
   }
   close $order
 
+  # reset value at each position of each chain, taken from the reference netlist by register name
+  set resets [reference_resets $::env(RESET_REFERENCE)]
+  set expected [dict create]
+  set counts [dict create 0 0 1 0 h 0]
+  dict for {chain members} $orders {
+    set values ""
+    foreach name $members {
+      set register [register_of $name]
+      if {![dict exists $resets $register]} {
+        lappend problems "$name has no register $register in the reference netlist"
+        append values h
+        continue
+      }
+      set value [dict get $resets $register]
+      dict incr counts $value
+      append values $value
+    }
+    dict set expected $chain $values
+  }
+
   # the shift bench takes the stitched lengths, so that it also runs where the trace disagrees
   set plusargs [open $::env(OUT_DIR)/chains.f w]
   dict for {chain entry} $stitched {
     lassign $entry clock length
     puts $plusargs "+length_$chain=$length +link_$chain=[expr {$clock eq "link_clk"}]"
+    if {[dict exists $expected $chain]} {
+      puts $plusargs "+reset_$chain=[dict get $expected $chain]"
+    }
   }
   close $plusargs
+  puts "reset values from $::env(RESET_REFERENCE): [dict get $counts 0] flops to 0,\
+    [dict get $counts 1] to 1, [dict get $counts h] without reset"
   puts "$flops scan flops, [dict size $seen] in [llength $table] chains"
   return $problems
 }

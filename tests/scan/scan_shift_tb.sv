@@ -9,6 +9,8 @@ module scan_shift_tb;
 
   logic              core_clk = 1'b0;
   logic              link_clk = 1'b0;
+  logic              core_rst_n = 1'b1;
+  logic              link_rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   wire               in_ready;
@@ -18,8 +20,8 @@ module scan_shift_tb;
   vpc_slice dut (
     .core_clk(core_clk),
     .link_clk(link_clk),
-    .core_rst_n(1'b1),
-    .link_rst_n(1'b1),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
     .in_valid(1'b0),
     .in_ready(in_ready),
     .in_data(128'b0),
@@ -54,6 +56,9 @@ module scan_shift_tb;
   int   held [CHAINS];
   logic [CHAINS-1:0] last;
   bit   driven [CHAINS][$];
+  string reset_values [CHAINS];
+  int   reset_checked [CHAINS];
+  int   fill = -1;
   int   errors = 0;
 
   // a distinct pseudo-random sequence for each chain
@@ -78,7 +83,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern(chain + CHAINS, int'($time / PERIOD));
       if ((on_link[chain] && link) || (!on_link[chain] && core)) begin
-        scan_in[chain] = pattern(chain, shifts[chain]);
+        scan_in[chain] = fill < 0 ? pattern(chain, shifts[chain]) : 1'(fill);
       end
     end
     #(PERIOD * 0.4);
@@ -117,9 +122,37 @@ module scan_shift_tb;
     repeat (cycles) cycle(core, link);
   endtask
 
+  // a reset pin pulsed with both clocks idle, shorter than one core cycle
+  // in scan_mode the pin reaches every flop's reset directly, so each flop with a reset value takes it at once
+  task automatic reset_pulse(string pin);
+    $display("reset pulse on %s with both clocks idle", pin);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 1; position <= length[chain]; position++) begin
+        byte value = reset_values[chain][position - 1];
+        if (value != "h") begin
+          driven[chain][shifts[chain] - position] = value == "1";
+          reset_checked[chain]++;
+        end
+      end
+    end
+    #(PERIOD * 0.2);
+    if (pin == "core_rst_n") begin
+      core_rst_n = 1'b0;
+    end else begin
+      link_rst_n = 1'b0;
+    end
+    #(PERIOD * 0.2);
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    #(PERIOD * 0.1);
+    last = scan_out;
+  endtask
+
   initial begin
     int longest_link;
     int longest_core;
+    int longest;
+    int resets;
 
     // chains as traced in the netlist
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -129,8 +162,14 @@ module scan_shift_tb;
         $fatal(1, "no length or clock given for chain %0d", chain);
       end
       on_link[chain] = value != 0;
+      if (!$value$plusargs($sformatf("reset_%0d=%%s", chain), reset_values[chain])) begin
+        $fatal(1, "no reset values given for chain %0d", chain);
+      end
       if (length[chain] < 1) begin
         $fatal(1, "chain %0d has length %0d", chain, length[chain]);
+      end
+      if (reset_values[chain].len() != length[chain]) begin
+        $fatal(1, "chain %0d has length %0d and %0d reset values", chain, length[chain], reset_values[chain].len());
       end
       if (on_link[chain]) begin
         longest_link = length[chain] > longest_link ? length[chain] : longest_link;
@@ -150,12 +189,31 @@ module scan_shift_tb;
     phase("link alone", 1'b0, 1'b1, 2 * MARGIN);
     phase("both clocks", 1'b1, 1'b1, 2 * MARGIN);
 
+    // reset through each pin in test mode, from chains of ones and then of zeros
+    longest = longest_core > longest_link ? longest_core : longest_link;
+    fill = 1;
+    phase("ones fill", 1'b1, 1'b1, longest + MARGIN);
+    reset_pulse("core_rst_n");
+    fill = -1;
+    phase("unload after reset", 1'b1, 1'b1, longest + MARGIN);
+    fill = 0;
+    phase("zeros fill", 1'b1, 1'b1, longest + MARGIN);
+    reset_pulse("link_rst_n");
+    fill = -1;
+    phase("unload after reset", 1'b1, 1'b1, longest + MARGIN);
+
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %2d %s length %3d: %4d bits compared, %4d idle cycles held", chain,
-        on_link[chain] ? "link_clk" : "core_clk", length[chain], compared[chain], held[chain]);
+      $display("chain %2d %s length %3d: %4d bits compared, %4d idle cycles held, %3d reset values", chain,
+        on_link[chain] ? "link_clk" : "core_clk", length[chain], compared[chain], held[chain], reset_checked[chain]);
       if (compared[chain] < 2 * MARGIN || held[chain] < MARGIN) begin
         report(chain, "too few bits compared or held");
       end
+    end
+    foreach (reset_checked[chain]) begin
+      resets += reset_checked[chain];
+    end
+    if (!resets) begin
+      report(0, "no flop has a reset value");
     end
     if (errors) begin
       $display("SCAN FAIL: %0d mismatches", errors);

@@ -91,6 +91,12 @@ Closed:
 - The testbench's twelve runs pass in sign-off at every revision; 28 of 30
   mutants over all modules and 20 of 20 in control logic are caught by the
   sign-off bench at 82.5 MHz; lines are 100% and branches 99.6% covered.
+- The two mutants that survive sign-off's bench are killed by the
+  project's own checks (`runs/mutants.rst`): mutant 1 (a result register
+  clocked without its done flag) by `make cycle-check`, and mutant 6 (the
+  write-pointer synchronizer's second stage without reset) by the test-mode
+  reset phase of `make scan-sim`, run on the mutant by `make
+  mutant-scan-sim`.
 - Assertions start after the first reset, and the four-state check passes
   from both starts.
 - The equivalence proofs of the placed designs and of the ECOs' final
@@ -106,12 +112,6 @@ Closed:
 Open:
 
 - Release 1.1 has no single clean `make signoff` in which all four revisions pass. The 100 MHz ECO passed in a second run of its own (`runs/release-1.1.rst`).
-- Mutant 6 of sign-off's draw (the write-pointer synchronizer's second
-  stage without reset) survives. It differs from the RTL only after a core
-  reset shorter than one core cycle, which the interface excludes, so no
-  legal test kills it (`runs/mutants.rst`). Mutant 1 survives sign-off's
-  port-level bench and is killed by `make cycle-check`; its equivalence
-  run was undecided.
 - SRAM timing and power rest on the macros' typical model with a 10%
   derate, so those figures and the Liberty views' SRAM arcs are estimates.
 - The clock trees are the builder's own. Core skew reads 0.292 ns at 82.5
