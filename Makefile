@@ -323,6 +323,20 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
 
+# the kit's density deck, whose rules sign-off's DRC leaves out: at most 60% of the die covered on li1 to met4, 76% on
+# met5; minimum density, which fill gives, is left to the chip
+DENSITY_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+CHECK_GDS ?= $(BLD)/final/final.gds
+.PHONY: density
+density:
+	@test -f "$(CHECK_GDS)" || { echo "FAIL density: no GDS '$(CHECK_GDS)'"; exit 1; }
+	@test -f "$(DENSITY_DECK)" || { echo "FAIL density: no deck '$(DENSITY_DECK)'"; exit 1; }
+	@rm -rf $(OWN)/density; mkdir -p $(OWN)/density; echo "density on $(CHECK_GDS)"
+	@klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(CHECK_GDS)) -rd top_cell=$(DESIGN) \
+	  -rd report=$(abspath $(OWN))/density/density.lyrdb > $(OWN)/density/density.log 2>&1 \
+	  || { tail -20 $(OWN)/density/density.log; echo "FAIL density: the deck stopped"; exit 1; }
+	@python3 scripts/density.py $(OWN)/density/density.log $(OWN)/density/density.lyrdb
+
 # the issue loop's input path, fanout tree and worst load: setup at placement and on the routed design at the slow
 # corner, and hold on the routed design in a session of the fast corner alone
 .PHONY: issue-loop
@@ -420,7 +434,7 @@ cycle-check: $(ECO_BLD)/rtl/.patched
 .PHONY: signoff signoff-grade
 signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
-	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure issue-loop $(if $(GRADE),pin-compare)
+	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop $(if $(GRADE),pin-compare)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
@@ -429,6 +443,7 @@ signoff-grade: final handoff
 	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
 	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
 	  BENCH_LOGS=build/signoff/$(NAME)_eco/bench
+	$(MAKE) --no-print-directory density OWN=$(ECO_BLD)/own CHECK_GDS=$(ECO_BLD)/final/final.gds
 	$(MAKE) --no-print-directory eco-issue-loop
 
 # every grade, one after the other; a grade that fails does not stop the next

@@ -120,7 +120,9 @@ Open:
   none of the sink clusters, buffer distances, wide trunk wires or gate
   copies tried at 100 MHz lowered skew without losing setup slack
   (`runs/clock-tree-100mhz.rst`). Every timing check passes with it.
-- Sign-off's DRC does not check density.
+- Sign-off's DRC does not check density. The kit's density deck, which
+  limits how much of the die each layer covers, passes on the GDS (`make
+  density`); minimum density is left to the chip's fill.
 
 ## Layout of the repository
 
