@@ -63,8 +63,9 @@ Density and fill
 
 The GDS holds no metal fill. It meets the kit's density deck, which limits
 the share of the die that each layer from li1 to met5 may cover (``make
-density``). The tightest layer is li1, with 43.6% of the die clear against
-the deck's minimum of 40% (100 MHz base, release 1.1 build). The minimum
+density``). The tightest layer is li1, with 43.5% of the die clear at 82.5
+MHz and 43.6% at 100 MHz, against the deck's minimum of 40% (release 1.1
+build). The minimum
 density of each layer is left to the chip's fill.
 
 Clocks and resets

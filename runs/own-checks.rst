@@ -38,9 +38,9 @@ input made wrong on purpose (under ``build/own/bad/`` and
      - an RTL copy whose egress write pointer has no reset
      - ``out_valid`` unknown 5,510 times, ``XCHECK FAIL``
    * - ``make density``
-     - ``PASS density`` on the 100 MHz base GDS of the release 1.1 build
-       (commit b393c98): clear area li1 43.6%, met1 80.0%, met2 91.5%,
-       met3 94.0%, met4 90.1%, met5 88.4%, no marker
+     - ``PASS density`` on the four GDS files of the release 1.1 build
+       (commit b393c98); on the 100 MHz base, clear area li1 43.6%, met1
+       80.0%, met2 91.5%, met3 94.0%, met4 90.1%, met5 88.4%, no marker
      - a copy of that GDS with a sheet of li1 over the western fifth of
        the die; an empty log
      - ``li1 clear area 37.2%, at least 40% FAIL``, 391 markers, ``FAIL

@@ -1,54 +1,27 @@
 Release 1.1: four revisions from a clean checkout
 ================================================
 
-``make signoff`` ran once on a fresh clone of commit a57aa21 with an empty
-build folder, on 15 cores with ``THREADS=8``, from 21:03. It built the 100
-MHz grade first and then the 82.5 MHz grade, each with the base from
-synthesis to GDS, its hand-off views, the base's whole sign-off run, the
-cycle check, scan shift, the four-state check, the measurement, the issue
-loop and the pin comparison; then the ECO on the base's routed database,
-its hand-off views, its equivalence proof, the ECO's whole sign-off run and
-the same own checks on the ECO. Each whole sign-off run took 46 to 48
-minutes, most of it in DRC (2,702 to 2,832 s) and LVS. The run ended after
-210 minutes with exit 2, because the 100 MHz ECO's sign-off failed on one
-check, as below.
+``make signoff`` ran on a fresh clone of commit b393c98 with an empty build
+folder, on 15 cores with ``THREADS=8``, from 02:59 on 2026-12-24. It built
+the 100 MHz grade first and then the 82.5 MHz grade, each with the base
+from synthesis to GDS, its hand-off views, the base's whole sign-off run,
+the cycle check, scan shift, the four-state check, the measurement, the
+issue loop and, for the 100 MHz grade, the pin comparison; then the ECO on
+the base's routed database, its hand-off views, its equivalence proof, the
+ECO's whole sign-off run and the same own checks on the ECO. The run ended
+with exit 0 after 6,943 s (116 minutes). Each whole sign-off run took 25
+to 29 minutes, most of it in DRC (1,526 to 1,678 s) and LVS (768 to 944
+s)::
+
+    SIGNOFF PASS vpc_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vpc_slice_100mhz_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vpc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vpc_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The final DEFs of the 82.5 MHz revisions are byte for byte those of
 release 1.0 (MD5 ``f143c7ad`` for the base, ``d89c877a`` for the ECO). The
-100 MHz grade's DEFs equal those of the working build of the same commit
+100 MHz grade's DEFs are those of the earlier release run of commit a57aa21
 (``c3d8d57a`` and ``b0d20aa7``).
-
-What failed
------------
-
-The 100 MHz ECO's run failed one check::
-
-    FAIL  record       17 of 18 items passed, 0 s
-            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells_changed
-    SIGNOFF FAIL vpc_slice_100mhz_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-
-The grade's rows of ``runs/signoff.csv`` had been written by runs of the
-function, logic, timing and layout groups, which leave out the goals
-check, so the ECO's goal figure was missing. Every other check of the run
-passed, among them DRC, LVS, frozen and goals (115 cells changed). The
-figure was recorded by ``signoff run signoff/vpc_slice_100mhz_eco.toml
---only frozen,goals --record`` on the working build, whose ECO DEF is the
-release build's, and committed (commit 615e8f8). Since ``make signoff``
-stops a grade at a failed sign-off, the ECO's own checks then ran by their
-make targets in the release folder, with the arguments that ``make
-signoff`` gives them: scan shift through 16 chains, the four-state check
-from both starts on the patched RTL, the measurement and the issue loop,
-all passing. The ECO's whole sign-off then ran again in the same folder
-with the committed record (``signoff run
-signoff/vpc_slice_100mhz_eco.toml`` at commit 615e8f8, which changes no
-build input); its verdict is given at the end of this record.
-
-Verdicts::
-
-    SIGNOFF PASS vpc_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL vpc_slice_100mhz_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS vpc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS vpc_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Figures of the runs:
 
@@ -112,24 +85,89 @@ Figures of the runs:
      - 56, 53, 69
 
 The 82.5 MHz figures equal release 1.0's (``runs/release-1.0.rst``). The
-100 MHz grade's clock skew reads 0.315 ns and its port skew 0.189 ns
-(0.174 ns for the ECO); its static IR drop is 0.44% (8.0 mV).
+100 MHz grade's clock skew reads 0.315 ns (0.314 ns for the ECO) and its
+port skew 0.189 ns (0.174 ns); its static IR drop is 0.44% (8.0 mV). The
+82.5 MHz grade's skew reads 0.292 ns.
 
 The project's own checks in the same run, all passing: the cycle check of
-both revisions at each grade (24 runs each, 8,325 to 138,964 core cycles a
-run, with the 100 MHz grade's link at 10.07 ns or 9.93 ns), scan shift
-through 16 chains, the four-state check from both starts, the measurement
-(interval 56, latency 54 at 100 MHz and 53 at 82.5 MHz), the issue loop
-(closing in one cycle in every revision; ``doc/issue_loop.rst``), the
-equivalence proofs of both ECOs (924 of 924 points) and, for the 100 MHz
-grade, the pin comparison (outline and 304 pins with 656 shapes equal).
+both revisions at each grade (24 runs a grade, with the 100 MHz grade's
+link at 10.07 ns or 9.93 ns), scan shift through 16 chains, the four-state
+check from both starts, the measurement (interval 56, latency 54 at 100 MHz
+and 53 at 82.5 MHz), the issue loop (setup out of the decision +1.974 ns
+and hold +0.400 ns for the 100 MHz ECO, +2.991 ns and +0.323 ns for the 82.5
+MHz ECO; ``doc/issue_loop.rst``), the equivalence proofs of both ECOs (924
+of 924 points) and the pin comparison (outline and 304 pins with 656 shapes
+equal).
 
-Not checked by sign-off: layout density (DRC runs without the density
-rules). SRAM timing and power rest on the typical SRAM model and are
-estimates.
+The Liberty views are written one corner a session. In the 100 MHz base's
+views the clock-to-output of ``out_valid`` at the smallest load reads
+4.035 ns at ss_100C_1v60, 2.165 ns at tt_025C_1v80 and 1.412 ns at
+ff_n40C_1v95, so each view carries its own corner's delays.
+
+Checks added after the run
+--------------------------
+
+Two own checks were added after commit b393c98 and were run by their make
+targets on the release build's four revisions, at commit 5a6adce, which
+changes no build input:
+
+- Scan shift with the test-mode reset phase (``runs/mutants.rst``):
+  ``SCAN PASS: 16 chains`` on all four final netlists, 685 flops reset to 0
+  and 5 set to 1 by each reset pin.
+- ``make density``, the kit's density deck: ``PASS density`` on all four
+  GDS files. The tightest layer is li1, with 43.5% of the die clear at 82.5
+  MHz and 43.6% at 100 MHz, against at least 40%. met1 to met5 read 80.0%,
+  91.5%, 94.0%, 90.1 to 90.2% and 88.4% clear.
+
+``make signoff`` runs both from commit 5a6adce on.
+
+Not checked by sign-off: layout density, which sign-off's DRC leaves out
+and ``make density`` now covers for the kit's maximum-density rules;
+minimum density is left to the chip's fill. SRAM timing and power rest on
+the typical SRAM model and are estimates.
+
+Earlier run of commit a57aa21
+-----------------------------
+
+The first release run, on a fresh clone of commit a57aa21 from 21:03 on
+2026-12-23, took 210 minutes and ended with exit 2. It gave the same
+layouts and figures as the run above. Each whole sign-off run took 46 to
+48 minutes, most of it in DRC (2,702 to 2,832 s).
+
+The 100 MHz ECO's run failed one check::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells_changed
+    SIGNOFF FAIL vpc_slice_100mhz_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The grade's rows of ``runs/signoff.csv`` had been written by runs of the
+function, logic, timing and layout groups, which leave out the goals
+check, so the ECO's goal figure was missing. Every other check of the run
+passed, among them DRC, LVS, frozen and goals (115 cells changed). The
+figure was recorded by ``signoff run signoff/vpc_slice_100mhz_eco.toml
+--only frozen,goals --record`` on the working build, whose ECO DEF is the
+release build's, and committed (commit 615e8f8). Since ``make signoff``
+stops a grade at a failed sign-off, the ECO's own checks then ran by their
+make targets in the release folder, with the arguments that ``make
+signoff`` gives them: scan shift through 16 chains, the four-state check
+from both starts on the patched RTL, the measurement and the issue loop,
+all passing. The ECO's whole sign-off then ran again in the same folder
+with the committed record (``signoff run
+signoff/vpc_slice_100mhz_eco.toml`` at commit 615e8f8, which changes no
+build input); its verdict is given at the end of this record.
+
+Verdicts::
+
+    SIGNOFF PASS vpc_slice_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL vpc_slice_100mhz_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vpc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vpc_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The layouts, sign-off figures and own checks equal those of the run of
+commit b393c98 above.
 
 Second run of the 100 MHz ECO's sign-off
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run started at 01:30 in the release folder and ended with exit 0
 after 60 minutes (DRC 3,573 s)::
@@ -137,6 +175,6 @@ after 60 minutes (DRC 3,573 s)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vpc_slice_100mhz_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-So every revision of both grades has a whole sign-off run that passed on
-the release build, but not within one ``make signoff``. One clean run of
-all four with the committed record is still to be made.
+Every revision then had a whole sign-off run that passed on that build,
+but not within one ``make signoff``. The run of commit b393c98 above gave
+all four verdicts in one ``make signoff``.

@@ -27,15 +27,19 @@ checks, and is recorded in `runs/release-1.1.rst`. Release notes for
 integration are in `doc/release.rst`. Release 1.0 is commit 95a0931
 (`runs/release-1.0.rst`).
 
-The release run of commit a57aa21 (`runs/release-1.1.rst`) gave `SIGNOFF
-PASS vpc_slice_100mhz: 30 passed`, `SIGNOFF PASS vpc_slice: 30 passed` and
-`SIGNOFF PASS vpc_slice_eco: 31 passed`, with the own checks passing, and
-rebuilt the 82.5 MHz layouts byte for byte. The 100 MHz ECO passed 30
-checks and failed `record`, because its goal figure was missing from
-`runs/signoff.csv`. With the figure recorded (commit 615e8f8) its own checks
-passed and a second whole run in the same folder gave `SIGNOFF PASS
-vpc_slice_100mhz_eco: 31 passed`. One clean `make signoff` giving all four
-verdicts in a single run is still open.
+The release run of commit b393c98 (`runs/release-1.1.rst`), `make signoff`
+on a fresh clone with an empty build folder, ended with exit 0 after 116
+minutes:
+
+    SIGNOFF PASS vpc_slice_100mhz: 30 passed
+    SIGNOFF PASS vpc_slice_100mhz_eco: 31 passed
+    SIGNOFF PASS vpc_slice: 30 passed
+    SIGNOFF PASS vpc_slice_eco: 31 passed
+
+Every own check passed in the same run, and the 82.5 MHz layouts are byte
+for byte those of release 1.0. Release 1.1 is signed off. Two own checks
+added since (the test-mode reset in `make scan-sim`, and `make density`)
+were run on that build's four revisions and pass.
 
 ## Targets and results
 
@@ -44,7 +48,7 @@ ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted parasitics
 and 5% OCV, unless the row says otherwise; the ECO revisions agree within
 the last digit given except where the row says so. The 82.5 MHz column is
 the release 1.0 run of commit 95a0931, whose layout the release 1.1 run
-rebuilds byte for byte. The 100 MHz column is the release 1.1 run of commit a57aa21.
+rebuilds byte for byte. The 100 MHz column is the release 1.1 run of commit b393c98.
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
@@ -62,7 +66,7 @@ rebuilds byte for byte. The 100 MHz column is the release 1.1 run of commit a57a
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs, both revisions | equal in all 12 runs, both revisions | `make cycle-check` |
 | size | about 35,000 cells planned | 25,810 synthesized, 34,590 placed (ECO 34,644) | 26,718 synthesized, 35,875 placed (ECO 35,929) | sign-off size, placement |
 | power | (budget for IR: 4 mW a bank, 6 mW the corner turn) | 99.0 mW at the workload | 113.5 mW at the workload | sign-off power (estimate) |
-| DRC and LVS | clean | no marker; LVS clean; density not checked | no marker; LVS clean; density not checked | sign-off drc, lvs |
+| DRC and LVS | clean | no marker; LVS clean; kit density deck passes, li1 43.5% clear (at least 40%) | no marker; LVS clean; kit density deck passes, li1 43.6% clear | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 119 added, 65 swept, 0 moved; 924 of 924 points proved | 115 added, 61 swept, 0 moved; 924 of 924 points proved | sign-off frozen, `make eco-equivalence` |
 
 ## Status
@@ -73,6 +77,12 @@ The RTL is frozen at commit 8dcc713. Since then only its assertions changed
 
 Closed:
 
+- All four revisions of release 1.1 sign off in one `make signoff` from a
+  clean checkout of commit b393c98 (`runs/release-1.1.rst`).
+- Sign-off's DRC leaves out density. The kit's density deck, which limits
+  how much of the die each layer covers, passes on every revision's GDS
+  (`make density`); minimum density is left to the chip's fill, since the
+  block holds no fill.
 - The 82.5 MHz revisions sign off from a clean checkout and their layout
   rebuilds byte for byte (`runs/release-1.0.rst`). Each revision's
   hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
@@ -111,7 +121,6 @@ Closed:
 
 Open:
 
-- Release 1.1 has no single clean `make signoff` in which all four revisions pass. The 100 MHz ECO passed in a second run of its own (`runs/release-1.1.rst`).
 - SRAM timing and power rest on the macros' typical model with a 10%
   derate, so those figures and the Liberty views' SRAM arcs are estimates.
 - The clock trees are the builder's own. Core skew reads 0.292 ns at 82.5
@@ -120,9 +129,6 @@ Open:
   none of the sink clusters, buffer distances, wide trunk wires or gate
   copies tried at 100 MHz lowered skew without losing setup slack
   (`runs/clock-tree-100mhz.rst`). Every timing check passes with it.
-- Sign-off's DRC does not check density. The kit's density deck, which
-  limits how much of the die each layer covers, passes on the GDS (`make
-  density`); minimum density is left to the chip's fill.
 
 ## Layout of the repository
 
