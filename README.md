@@ -166,11 +166,14 @@ flow, proof, floorplan check and early run. Every target takes
 `GRADE=100mhz` for the 100 MHz grade. Other targets: `make route` and
 `make final` (layout to GDS), `make handoff` and `make eco-handoff` (views
 for chip integration), `make scan-sim`, `make xcheck`, `make measure`,
-`make issue-loop` and `make cycle-check` (the project's own checks), `make
+`make density`, `make issue-loop` and `make cycle-check` (the project's
+own checks), `make
 GRADE=100mhz pin-compare` (the grade's outline and pins against the 82.5
 MHz grade's), `make mutant-equivalence` (the surviving mutants against the
 RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle
-check on one mutant, failing when no run catches it), `make eco` and `make
+check on one mutant, failing when no run catches it), `make
+mutant-scan-sim MUTANT=tests/mutants/NAME.patch` (scan shift and the
+test-mode reset on one mutant laid out through placement), `make eco` and `make
 eco-equivalence` (the ECO revision), and `make signoff` (every revision of
 both grades from a clean checkout to GDS, each with a whole sign-off run and
 the project's own checks).
