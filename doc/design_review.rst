@@ -186,9 +186,12 @@ with the run that showed it.
      - low
      - Two mutants survived the bench without a name or a reason.
      - Named with their lines. Mutant 1 is killed by the result-stability
-       check of the cycle check. Mutant 6 differs only after a reset
-       shorter than one core cycle and stays a survivor.
+       check of the cycle check. Mutant 6 cannot be seen in the functional
+       mode, whose reset always spans a core clock edge, and is killed by
+       the test-mode reset phase of the scan simulation, in which each
+       reset pin reaches every flop directly.
      - ``make cycle-check`` on the patch of mutant 1; ``make
+       mutant-scan-sim`` on the patch of mutant 6; ``make
        mutant-equivalence`` (``runs/mutants.rst``).
    * - R20
      - low
