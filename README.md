@@ -117,7 +117,9 @@ Closed:
   (`runs/own-checks.rst`).
 - The design review findings are rows R1 to R23, S1 to S3 and C1 to C6 of
   `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout of commit 1e5664b with an empty HOME in 11 minutes (11 passed, 0 failed), while a sign-off run held the machine.
+- CI (`make ci`) passes on a clean checkout of commit 9d3e84f with an
+  empty HOME and `THREADS=4` in 7.3 minutes (11 passed, 0 failed), while a
+  release run held eight cores.
 
 Open:
 
