@@ -177,6 +177,17 @@ routed rows.
      - 0
      - 0
      - 442,013 / 442,349 / 430,365 / 430,752
+   * - ``release-1.1-checks``
+     - 9d3e84f
+     - clean checkout, four revisions, ``make signoff`` with the density
+       check and the test-mode reset: PASS, PASS, PASS, PASS, exit 0 in
+       126 minutes
+     - +1.121 / +1.118 / +1.235 / +1.235 (worst)
+     - 0
+     - +0.091 / +0.091 / +0.059 / +0.059
+     - 0
+     - 0
+     - 442,013 / 442,349 / 430,365 / 430,752
    * - ``grade-100mhz-tree-stock``
      - 1403acb
      - 100 MHz grade, detailed route, extracted, stock clock tree

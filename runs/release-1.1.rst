@@ -119,7 +119,13 @@ changes no build input:
   MHz and 43.6% at 100 MHz, against at least 40%. met1 to met5 read 80.0%,
   91.5%, 94.0%, 90.1 to 90.2% and 88.4% clear.
 
-``make signoff`` runs both from commit 5a6adce on.
+``make signoff`` runs both from commit 5a6adce on. A second ``make
+signoff`` on a fresh clone of commit 9d3e84f with an empty build folder,
+from 05:03, ended with exit 0 after 7,532 s (126 minutes), with the same
+four verdicts, the same four final DEFs (MD5 as above) and every own check
+passing, the two new ones included (``SCAN PASS: 16 chains`` and ``PASS
+density`` at each revision). Its DRC took 1,471 to 1,734 s and LVS 816 to
+972 s.
 
 Not checked by sign-off: layout density, which sign-off's DRC leaves out
 and ``make density`` now covers for the kit's maximum-density rules;

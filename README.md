@@ -39,7 +39,9 @@ minutes:
 Every own check passed in the same run, and the 82.5 MHz layouts are byte
 for byte those of release 1.0. Release 1.1 is signed off. Two own checks
 added since (the test-mode reset in `make scan-sim`, and `make density`)
-were run on that build's four revisions and pass.
+pass on that build's four revisions, and a second clean `make signoff` of
+commit 9d3e84f, which runs them, gave the same four verdicts and layouts
+with every own check passing.
 
 ## Targets and results
 
