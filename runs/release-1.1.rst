@@ -1,5 +1,5 @@
 Release 1.1: four revisions from a clean checkout
-================================================
+=================================================
 
 ``make signoff`` ran on a fresh clone of commit b393c98 with an empty build
 folder, on 15 cores with ``THREADS=8``, from 02:59 on 2026-12-24. It built
