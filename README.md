@@ -119,9 +119,8 @@ Closed:
   (`runs/own-checks.rst`).
 - The design review findings are rows R1 to R23, S1 to S3 and C1 to C6 of
   `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout of commit 9d3e84f with an
-  empty HOME and `THREADS=4` in 7.3 minutes (11 passed, 0 failed), while a
-  release run held eight cores.
+- CI (`make ci`) passes on a clean checkout of commit d34dff4 with an
+  empty HOME in 6.3 minutes (11 passed, 0 failed).
 
 Open:
 
