@@ -87,3 +87,14 @@ max = 80
 [[goal]]
 figure = "die_area_um2"
 max = 5260000
+
+# power at the workload, from release 1.2: the total, and the logic without the macros, whose figure carries the
+# SRAM budgets above
+[[goal]]
+figure = "power_mw"
+max = 74.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.0
