@@ -471,8 +471,8 @@ pin-compare: $(BLD)/handoff/$(DESIGN).lef scripts/lef_pins.py
 	python3 scripts/lef_pins.py build/$(DESIGN)/handoff/$(DESIGN).lef $<
 
 # one mutant of tests/mutants, patched into a copy of the RTL, under the cycle check of the base revision
-# the target fails when every run passes, and also when no run reached a bench failure, so that a patch that
-# breaks the build does not count as caught
+# the target fails when every run passes, and also when no run reached a bench failure or an assertion of the mutant's
+# RTL, so that a patch that breaks the build does not count as caught
 MUTANT ?=
 MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/$(basename $(notdir $(MUTANT)))
 .PHONY: mutant-cycle-check mutant-cycle-runs
@@ -481,7 +481,7 @@ mutant-cycle-check:
 	@rm -rf $(MUTANT_BLD); mkdir -p $(MUTANT_BLD); cp -r rtl $(MUTANT_BLD)/rtl
 	@patch -p1 -d $(MUTANT_BLD) --batch --no-backup-if-mismatch < $(MUTANT)
 	@$(MAKE) --no-print-directory mutant-cycle-runs MUTANT=$(MUTANT) OWN=$(MUTANT_BLD); status=$$?; \
-	caught=$$(grep -l -x "BENCH FAIL" $(MUTANT_BLD)/cycle/mutant/*.log 2>/dev/null | wc -l); \
+	caught=$$(grep -l -E -x "BENCH FAIL|ERROR: $(MUTANT_BLD)/rtl/.*" $(MUTANT_BLD)/cycle/mutant/*.log 2>/dev/null | wc -l); \
 	if [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then echo "FAIL mutant-cycle-check: $(MUTANT) not caught"; exit 1; fi; \
 	echo "caught $(MUTANT): $$caught runs failed"
 

@@ -2,6 +2,7 @@ module coef_bank #(
   parameter int BANK = 0
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        wr_en,
   input  logic [2:0]  wr_bank,
@@ -18,7 +19,8 @@ module coef_bank #(
 
   sram_bank u_sram (
     .clk(clk),
-    .scan_en(scan_en),
+    // the wrapper's gates stand open in shift and while the reset is asserted
+    .scan_en(scan_en || !rst_n),
     .wr_en(write),
     .wr_addr(wr_addr),
     .wr_data(wr_data),

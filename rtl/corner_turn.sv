@@ -281,7 +281,18 @@ module corner_turn #(
   assign store_address = {slot_base, line_offset[2:0]};
   assign write_last = write_busy && write_word == 2'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the beat writer's registers change only at a store and while it writes (sign-off's power check of release 1.1:
+  // wr_en on 24.7% of the cycles)
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(store || write_busy),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_busy <= 1'b0;
       write_restart <= 1'b0;
@@ -313,7 +324,19 @@ module corner_turn #(
   end
 
   // line presence
-  always_ff @(posedge clk or negedge rst_n) begin
+  // it changes only as the head advances or a beat's last word is written, so its clock is gated by those (sign-off's
+  // power check of release 1.1: 168 registers clocked on every cycle, 0.66 mW at 82.5 MHz, their outputs toggling on
+  // under 0.1% of the edges)
+  logic presence_clk;
+
+  clock_gate u_presence_gate (
+    .clk(clk),
+    .enable(advance || write_last),
+    .test_enable(scan_en),
+    .gclk(presence_clk)
+  );
+
+  always_ff @(posedge presence_clk or negedge rst_n) begin
     if (!rst_n) begin
       presence <= '0;
     end else begin
@@ -446,7 +469,8 @@ module corner_turn #(
 
   sram_ct u_sram (
     .clk(clk),
-    .scan_en(scan_en),
+    // the wrapper's gates stand open in shift and while the reset is asserted
+    .scan_en(scan_en || !rst_n),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),

@@ -91,7 +91,18 @@ module egress_buffer #(
   assign header_next[0] = header_kept[0] ? header[1] : issue_header;
   assign header_next[1] = issue_header;
 
-  always_ff @(posedge core_clk) begin
+  // the header queue changes only when a header is loaded, so its clock is gated by that (sign-off's power check of
+  // release 1.1: 16 registers clocked on every cycle, their outputs toggling on under 0.1% of the edges)
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk(core_clk),
+    .enable(header_load[0] || header_load[1]),
+    .test_enable(scan_en),
+    .gclk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (header_load[h]) begin
         header[h] <= header_next[h];

@@ -209,7 +209,18 @@ module ingress_parser #(
   assign up_enable = control[1];
 
   // status counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // they change only when cleared or counting, so their clock is gated by those events (sign-off's power check of
+  // release 1.1: 80 registers clocked on every cycle, their outputs toggling on under 0.1% of the edges)
+  logic counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(clear_counters || late_drop || window_drop || group_drop || bad_beat || group_issued),
+    .test_enable(scan_en),
+    .gclk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       late_drops <= '0;
       window_drops <= '0;

@@ -83,11 +83,23 @@ module mac_lane #(
   endfunction
 
   // group registers
+  // they and the anchor's held half below change only at a start and at the fetch's third phase, so they share a clock
+  // gated by those (sign-off's power check of release 1.1: 23 registers a lane clocked on every cycle, their outputs
+  // toggling on under 4% of the edges)
   logic [4:0] group;
   logic       direction;
   logic       enable;
+  logic       hold_load;
+  logic       group_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_group_gate (
+    .clk(clk),
+    .enable(start || hold_load),
+    .test_enable(scan_en),
+    .gclk(group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       group <= '0;
       direction <= 1'b0;
@@ -199,9 +211,10 @@ module mac_lane #(
 
   assign fetch_word = rd_data[fetch_victim];
   assign anchor_load = fetching && fetch_phase == 2'd3;
+  assign hold_load = fetching && fetch_phase == 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (fetching && fetch_phase == 2'd2) begin
+  always_ff @(posedge group_clk) begin
+    if (hold_load) begin
       hold <= group[0] ? fetch_word[31:16] : fetch_word[15:0];
     end
   end

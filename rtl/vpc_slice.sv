@@ -218,6 +218,7 @@ module vpc_slice #(
   for (genvar b = 0; b < 8; b++) begin : g_bank
     coef_bank #(.BANK(b)) u_bank (
       .clk(core_clk),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .wr_en(wr_en),
       .wr_bank(wr_bank),
