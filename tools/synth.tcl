@@ -13,7 +13,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
+# a proof may ask for modules to stay black boxes (READ_OPTIONS: -blackbox NAME ...)
+set read_options [expr {[info exists ::env(READ_OPTIONS)] ? $::env(READ_OPTIONS) : ""}]
+read_rtl -top $::env(DESIGN) {*}$read_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 synthesize -stages $out/stages {*}$::env(SYNTH_OPTIONS)
