@@ -3,12 +3,13 @@ source [file join [file dirname [info script]] report.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock trees
-# the skew bound keeps the builder from spending skew on data paths; it holds on placement estimates, and the routed
-# wires of the branches add about 0.15 ns between them
+# the skew bound keeps the builder from spending skew on data paths, and the leaf clusters set how many buffers the
+# free clock drives (flow/settings.tcl)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_sink_slew $clock_sink_slew
+  -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
 # port budgets against the built tree
 set ::clock_tree_built 1

@@ -42,15 +42,23 @@ set setup_margin 0.5
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.15
+# leaf clusters of up to 30 registers within 100 um, and a skew bound that lets the builder balance the gated branches
+# without padding the free ones: with the stock clusters and a bound of 0.15 ns it padded the free branches to the depth
+# of the gated ones, 409 buffers on the free clock at 82.5 MHz (7.8 mW by the placement estimate), against 377 (5.9 mW)
+# with these (runs/power-recovery.rst)
+set clock_max_skew 0.4
+set clock_cluster_size 30
+set clock_cluster_diameter 100
 set clock_sink_slew 0.25
 set cts_setup_margin 0.3
 set hold_margin 0.12
 
 # routing
 # the band between the two bank rows carries the crossbar and lane buses, and cuts of 0.45 and 0.35 on met1 and met2
-# overflowed there by some 300 tracks, so the cuts stay small
-set layer_adjustments {met1 0.10 met2 0.10 met3 0.05 met4 0.05}
+# overflowed there by some 300 tracks, so the cuts stay small; with the clock gates of release 1.2 the 82.5 MHz grade
+# kept one gcell edge of that band (x 2229 um, y 718 um) one track over capacity at cuts of 0.10 and 0.05, as the 100 MHz
+# grade did before, and takes its cuts
+set layer_adjustments {met1 0.05 met2 0.05 met3 0.0 met4 0.0}
 set groute_setup_margin 0.1
 set slew_margin 15
 set cap_margin 10
