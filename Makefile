@@ -226,9 +226,10 @@ early: $(BLD)/placed.def
 clean:
 	rm -rf $(BLD)
 
-# continuous integration: sign-off's function checks, the cycle check, the flow through placement and its own checks
+# continuous integration: sign-off's function checks, the cycle check, the proof against the released RTL, the port
+# gates' mutants, the flow through placement and its own checks
 # the 100 MHz grade adds its bench and its flow through placement
-CI_STEPS := signoff-function cycle-check place equivalence fpcheck early
+CI_STEPS := signoff-function cycle-check release-equivalence power-mutants place equivalence fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
 signoff-function:
@@ -434,7 +435,8 @@ cycle-check: $(ECO_BLD)/rtl/.patched
 .PHONY: signoff signoff-grade
 signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
-	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop $(if $(GRADE),pin-compare)
+	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop release-equivalence \
+	  $(if $(GRADE),pin-compare,power-mutants)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
@@ -487,6 +489,12 @@ mutant-cycle-check:
 
 mutant-cycle-runs:
 	$(call cycle_check_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)/%),$(DESIGN_FILE))
+
+# the written mutants of the SRAM port gates, each of which has to be caught
+POWER_MUTANTS := tests/mutants/sram_write_gate_late.patch tests/mutants/sram_read_gate_no_after.patch
+.PHONY: power-mutants
+power-mutants:
+	@for mutant in $(POWER_MUTANTS); do $(MAKE) --no-print-directory mutant-cycle-check MUTANT=$$mutant || exit 1; done
 
 # one mutant of tests/mutants, laid out through placement and scan stitching, under scan-sim with the reset values of
 # the unchanged RTL's synthesis; the target fails when scan-sim passes, and also when its bench did not run to a verdict
