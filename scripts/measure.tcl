@@ -59,6 +59,44 @@ proc span {values} {
   list $low $mean $high
 }
 
+# the tree's structure from the clock port: buffers and inverters on the free clock and behind clock gates, and the
+# buffer levels from the port to each register, counted through the gates
+proc tree_structure {clock} {
+  set counts [dict create free 0 gated 0 gates 0]
+  set levels {}
+  set todo [list [list [[$::block findBTerm $clock] getNet] 0 free]]
+  while {[llength $todo]} {
+    lassign [lindex $todo end] net depth side
+    set todo [lrange $todo 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf\w+)_\d+$} $master]} {
+        dict incr counts $side
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [list [$output getNet] [expr {$depth + 1}] $side]
+          }
+        }
+      } elseif {[string match *dlclkp* $master]} {
+        dict incr counts gates
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend todo [list $output $depth gated]
+        }
+      } elseif {![[$inst getMaster] isBlock] && [string match *CLK* [[$iterm getMTerm] getName]]} {
+        lappend levels $depth
+      }
+    }
+  }
+  if {![llength $levels]} {
+    error "no register found below $clock"
+  }
+  list [dict get $counts free] [dict get $counts gated] [dict get $counts gates] \
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]
+}
+
 # a register is gated when its clock net leads back through buffers to a clock gate
 proc behind_gate {pin} {
   while {1} {
@@ -223,6 +261,11 @@ proc measure {} {
         row "  earliest" "" [format "%.3f ns %s" {*}[lindex $group 0]]
         row "  latest" "" [format "%.3f ns %s" {*}[lindex $group end]]
       }
+    }
+    foreach clock {core_clk link_clk} {
+      lassign [tree_structure $clock] free gated gates low high
+      row "$clock tree" "" [format "%d buffers, %d free and %d behind %d gates; %d to %d levels" \
+        [expr {$free + $gated}] $free $gated $gates $low $high]
     }
     # every SRAM clock pin must sit on one of the clocks
     if {$sram_sinks != [llength $sram_pins]} {
