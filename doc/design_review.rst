@@ -10,7 +10,11 @@ for rows S1 to S3 in ``designs/vpc_slice_100mhz.json``. Rows S1 to S3 come
 from a reading of the 100 MHz speed grade against its budgets and at the
 mode changes, with the timing reports and bench of release 1.0 at hand.
 Rows C1 to C6 are the faults that the grade's timing closure showed, each
-with the run that showed it.
+with the run that showed it. Rows P1 to P3 come from a reading of the
+power recovery of release 1.2 (``doc/spec.rst``, Power) with the released
+RTL, the macros' behavioural model, Liberty and netlist, and sign-off's
+power check at hand; rows P4 to P7 are faults that the work itself showed
+(``runs/power-recovery.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +333,84 @@ with the run that showed it.
      - ``scripts/scan_chains.tcl`` skips such gates and takes a flop's
        connected output.
      - ``make GRADE=100mhz scan-sim``: 16 chains traced and shifted.
+   * - P1
+     - high
+     - A port's clock gated to its accesses alone: after a bank read at
+       word w the port registers itself selected, its clock then stays low,
+       and the macro keeps row w's word line on for tens of cycles (some
+       370 between symbols), while a coefficient write to w may commit on
+       port 0. The same follows each write, after power-up and after the
+       last shift edge. No simulation model shows it.
+     - Each port's gate is enabled in the cycle of an access and in the
+       cycle after it, so an edge deselects the port after every access.
+       The wrapper's ``scan_en``, raised by the parent during the core
+       reset, opens the gates, so the edges within any reset deselect both
+       ports.
+     - Assertion in ``sram_bank`` and ``sram_ct`` that a port registered as
+       selected gets the next edge; ``tests/mutants/sram_read_gate_no_after.patch``
+       (the gate without the second cycle) fails it in all 12 runs of
+       ``make power-mutants``; bench and ``make cycle-check`` on the RTL
+       and, in sign-off, on the final netlists.
+   * - P2
+     - medium
+     - A proof against the released RTL with the macros as black boxes
+       fails on the 18 clock pins, which lack the released edges in cycles
+       without an access; registers moved behind new gates need options
+       that the plan did not name.
+     - The proof takes the SRAM wrappers, whose ports stay as released, as
+       black boxes, and the new gates as enables (``clock_gates:
+       as_enables``, named by the pass line). No cloned gates were needed.
+     - ``make release-equivalence``: 868 of 868 points proved; it fails on
+       an RTL whose presence gate lacks ``write_last`` (NOT-EQUIVALENT, the
+       gate named). ``tests/mutants/sram_write_gate_late.patch`` (the write
+       port's gate enabled a cycle late) fails the bench's checks in 12 of
+       12 runs.
+   * - P3
+     - low
+     - The ECO revisions are held to the same goals; an ECO adds power on a
+       frozen tree and can't win it back.
+     - Each base keeps its ECO's increment below each goal, read in the
+       same loop as the ECO's timing.
+     - ``signoff run ... --only power,goals`` of each ECO: +0.010 mW
+       (82.5 MHz) and +0.021 mW (100 MHz) on the development layouts of
+       commit 832ad4f; sign-off of both ECO revisions in the release run.
+   * - P4
+     - medium
+     - The corner turn's window head behind a gate enabled by
+       ``write_restart || advance`` passed the simulator's 24 cycle-check
+       runs, but sign-off's bench, built by Verilator, failed 8 of 12 runs
+       with the slice no longer issuing. The cause in that simulator was not
+       found.
+     - The window head stays on the free clock (0.19 mW at 82.5 MHz).
+     - Sign-off's bench on the committed RTL, 16 of 16 items.
+   * - P5
+     - medium
+     - A reset pin on the SRAM wrappers, for the flag that reset sets: the
+       equivalence checker refuses a black box with a pin that the released
+       box lacks, so the proof of P2 could not run.
+     - The reset reaches the gates through the wrapper's ``scan_en``
+       (``scan_en || !rst_n`` in the parent); the proof's reference takes
+       the same change at the boxes' pins
+       (``tests/equivalence/released_wrapper_reset.patch``).
+     - ``make release-equivalence``; ``make xcheck`` from both starts; the
+       bench's reset runs.
+   * - P6
+     - medium
+     - With the 26 new shallow gated branches the stock tree grew three
+       levels deeper and put 409 buffers on the free clock, so the logic's
+       power rose by 0.30 mW at 82.5 MHz instead of falling.
+     - Leaf clusters of 30 within 100 um and a skew bound of 0.4 ns: 378
+       free buffers and 1.47 mW less clock power at 82.5 MHz. Register skew
+       rose to 0.49 ns (82.5 MHz) and 0.52 ns (100 MHz). Open as a
+       weakness: the skew is over the builder's bound on its estimate.
+     - ``runs/power-recovery.rst``, Step 2; ``make measure``; sign-off's
+       slack and clock checks.
+   * - P7
+     - low
+     - With the kept tree the 82.5 MHz global route left one gcell edge of
+       the band between the bank rows one track over capacity.
+     - The grade takes the 100 MHz grade's global-route reserves.
+     - The flow's overflow check; detailed routing and DRC in sign-off.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the power of all four revisions (82.5 MHz and 100 MHz,
+base and ECO) and keeps everything else that the chip sees. All four are
+built from one checkout by ``make signoff``, recorded in
+``runs/release-1.2.rst``.
+
+Unchanged for integration: the outline, every pin and its shape, the macro
+places and orientations, the power grid and supply feeds (``make
+GRADE=100mhz pin-compare`` compares the grade's abstract with the 82.5 MHz
+grade's, both rebuilt), the port budgets and modes, the function cycle for
+cycle (the same bench and cycle model), and the views' names and set.
+
+Changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - power at the workload, 82.5 MHz (sign-off's power check, tt corner,
+       typical SRAM model, with 38.0 mW of SRAM access budget)
+     - 99.0 mW, of which logic 31.0 mW
+     - 71.8 mW, of which logic 29.0 mW (ECO 71.8 / 29.0)
+   * - the same at 100 MHz
+     - 113.5 mW, of which logic 39.1 mW
+     - 79.3 mW, of which logic 35.6 mW (ECO 79.3 / 35.6)
+   * - SRAM clock pins
+     - clocked on every core edge
+     - each port clocked in the cycles of its accesses, the cycle after
+       each, and during reset and shift
+   * - core clock tree
+     - register skew 0.300 / 0.317 ns (82.5 / 100 MHz)
+     - 0.486 / 0.521 ns; every timing check passes
+   * - timing arcs of the views
+     - as built
+     - rebuilt from the new layouts; the port budgets are met as before
+
+The Liberty views carry timing only: they declare a leakage unit and no
+power tables, so the chip's power and supply analysis takes the figures
+above (and the SRAM budgets of the specification), not the views. The
+SRAM ports are deselected by the core clock edges within each reset, which
+the interface's minimum reset (four ``core_clk`` cycles, ``doc/interface.rst``,
+Resets) and the synchronizer's release after it provide; a chip that leaves
+scan test resets the block in the functional mode, with the clocks running,
+before use.
+
 Release 1.1
 -----------
 

@@ -366,11 +366,14 @@ The clocks are asynchronous and meet only in the two FIFOs (Gray pointers
 through ``sync_bits``, FIFO words read under a synchronized pointer) and in
 the reset synchronizers.
 
-Each clock has one tree, built with a skew bound of 0.15 ns
-(``clock_max_skew`` in ``flow/settings.tcl``). The routed tree does not
-meet that bound. The table gives the clock arrival at the slow corner,
-without derates, on the router's extraction, as ``make measure`` reports it
-for the layout of ``make final`` at commit 9f60c2c.
+Each clock has one tree. In releases 1.0 and 1.1 it was built with a skew
+bound of 0.15 ns, which the routed tree did not meet; release 1.2 builds it
+with a bound of 0.4 ns and leaf clusters of 30 registers within 100 um
+(``flow/settings.tcl``), for power (see Power, and
+``runs/power-recovery.rst`` for its arrivals). The table gives the clock
+arrival of release 1.1 at the slow corner, without derates, on the router's
+extraction, as ``make measure`` reports it for the layout of ``make final``
+at commit 9f60c2c.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +472,9 @@ the clock gates were built and compared on an earlier layout of the grade
 (``runs/clock-tree-100mhz.rst``). None lowered the skew without losing
 setup slack, so the grade keeps the tree as built. Sign-off's clock check
 of the layout reads 0.315 ns of skew and 3.672 ns of mean insertion, with
-setup slack of 1.121 ns and hold slack of 0.091 ns.
+setup slack of 1.121 ns and hold slack of 0.091 ns. That describes release
+1.1; release 1.2 builds the tree with other clusters and bound, for power
+(see Power).
 
 Speed grades
 ------------
@@ -515,6 +520,91 @@ crossings, whose cycles depend on the phase between the clocks. With both
 clocks at 10.0 ns it reads 52 to 55 core cycles by phase (limit 80). The
 100 MHz grade's bench runs the link at 10.07 ns or 9.93 ns, so that the
 phase sweeps every 143 cycles, and its latency run reads 54.
+
+Power
+-----
+
+Release 1.2 limits the power that sign-off's power check reads in the
+workload run of the bench at tt_025C_1v80, with extracted parasitics, as
+goals of both locked limits files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``power_mw`` at most
+     - ``logic_power_mw`` (``power_mw`` less ``macro_power_mw``) at most
+     - release 1.1
+   * - 82.5 MHz (``vpc_slice``, ``vpc_slice_eco``)
+     - 74.0 mW
+     - 30.0 mW
+     - 99.05 / 31.03 mW
+   * - 100 MHz (``vpc_slice_100mhz``, ``vpc_slice_100mhz_eco``)
+     - 83.0 mW
+     - 37.5 mW
+     - 113.49 / 39.12 mW
+
+Derivation. ``macro_power_mw`` holds the specification's SRAM budgets (4
+mW a bank, 6 mW the corner turn, 38.0 mW in all), which the configuration
+adds to the macros for the IR analysis, and the macros' own Liberty power,
+which is all clock power: 9.59 pJ (256x32) and 13.81 pJ (512x32) on every
+edge of each port's clock, selected or not. In release 1.1 that was 30.02
+and 36.37 mW with both ports of all nine macros clocked on every cycle,
+while the workload selects a bank's write port on 2.0% of the cycles, its
+read port on 15.4% and the corner turn's ports on 24.7%. Gated to the
+cycles of an access and the cycle after it, the macros come to about 42.9
+and 44.0 mW with the budgets. The logic goals ask about 1 mW (82.5 MHz)
+and 1.6 mW (100 MHz) below release 1.1 net of the new gates, and the
+totals then come to about 72.9 and 81.5 mW, under 74.0 and 83.0. The ECO
+revisions are held to the same goals, so each base keeps its ECO's
+increment below them (release 1.1: about 0.1 mW).
+
+SRAM port clocks. Each port of each macro has its own clock gate in its
+wrapper (``sram_bank``, ``sram_ct``). The macro registers its select at the
+rising edge and keeps the selected row's word line on while its clock is
+low, so a port whose clock stops after an access would keep that row open
+while the other port may write it. Each gate is therefore enabled in the
+cycle of an access and in the cycle after it: the edge after every access
+registers the port as not selected, or as selected again. The read port
+takes its second cycle from the read data register's capture flag, which
+is the read select a cycle later; the write port has a flag of its own.
+The wrappers' ports are those of release 1.1. Their ``scan_en`` opens
+every gate of the wrapper, and the parent drives it with ``scan_en`` or the
+asserted core reset, so the edges within any reset (at least four core
+cycles at the pins, ``doc/interface.rst``, Resets, and the synchronizer's
+release after them) register both ports as not selected,
+whatever they held after power-up or the last shift edge. An assertion in
+each wrapper checks that a port registered as selected at an edge of its
+clock gets the next edge of the core clock.
+
+Register clocking. Registers that hold their value on most cycles sit
+behind gates enabled by their own load conditions, so every register has
+its release 1.1 value on every cycle: the corner turn's line presence
+(``advance || write_last``) and beat writer (``store || write_busy``), the
+ingress parser's status counters (a clear or any count), each lane's group
+registers and held anchor half (``start`` or the fetch's third phase), and
+the egress buffer's header queue (a header load). The window head of the
+corner turn and the lanes' sample copies stay on the free clock
+(``runs/power-recovery.rst``).
+
+Clock tree. The builder makes leaf clusters of up to 30 registers within
+100 um and has a skew bound of 0.4 ns (``flow/settings.tcl``). With the
+stock clusters and a bound of 0.15 ns it padded the free branches to the
+depth of the gated ones, which put 409 buffers on the free clock at 82.5
+MHz; with these it puts 378. Register skew is 0.49 ns (82.5 MHz) and 0.52
+ns (100 MHz) on the router's extraction, against 0.30 and 0.32 ns in
+release 1.1, and every timing check of sign-off passes with it.
+
+Equivalence with release 1.1. ``make release-equivalence`` proves the RTL
+against rtl/ of commit 5995c9b, with the two SRAM wrappers as black boxes
+on both sides, since a black box's clock pin can't be proved against a
+gated copy of its clock. The one change at the boxes' pins, ``scan_en``
+raised during the core reset, is applied to the reference first
+(``tests/equivalence/released_wrapper_reset.patch``). The RTL is
+synthesized with the wrappers as black boxes, the new gates are taken as
+enables of their registers, and every compare point has to be proved. The
+wrappers' inside is covered by the bench, ``make cycle-check`` and the two
+written mutants of the port gates (``make power-mutants``).
 
 Resets
 ------

@@ -215,6 +215,50 @@ routed rows.
      - 1 gcell edge at global route
      - 0
      - not read
+   * - ``power-release-1.1``
+     - 11f3789
+     - both grades rebuilt to GDS (DEFs f143c7ad, c3d8d57a), sign-off's
+       power and goals: power 99.047 / 113.485 mW, logic 31.027 / 39.114
+       mW, both goals failed (``runs/power-recovery.rst``)
+     - as release 1.1
+     -
+     -
+     -
+     -
+     - not read
+   * - ``power-step1``
+     - aeb8537
+     - both grades, final, flow's extracted timing; power 74.089 / 82.377
+       mW, logic 31.323 / 38.644 mW (82.5 / 100 MHz)
+     - +0.816 / +1.833 (82.5), +0.809 / +1.776 (100)
+     - 0
+     - +0.075 / +0.092
+     - 0
+     - not run
+     - not read
+   * - ``cts-trials``
+     - aeb8537, trial options
+     - tree builder alone on the step 1 placements, 11 option sets at 82.5
+       MHz and 6 at 100 MHz (``runs/power-recovery.rst``, Step 2)
+     - not timed
+     -
+     -
+     -
+     -
+     - not read
+   * - ``power-step2``
+     - 832ad4f
+     - both grades and both ECOs, final, flow's extracted timing; power
+       71.800 / 71.811 / 79.295 / 79.316 mW, logic 29.032 / 29.042 /
+       35.553 / 35.574 mW (82.5 base, ECO, 100 base, ECO); 100 MHz base
+       sign-off's slack, clocks, electrical, gatesim, structure, crossings,
+       sdc, equiv, rtl all PASS
+     - +0.841 / +1.821 (82.5), +0.892 / +1.793 (100)
+     - 0
+     - +0.110 / +0.081
+     - 0 (82.5 MHz: 1 gcell edge before the reserves were cut)
+     - not run
+     - not read
 
 Records
 -------
@@ -232,3 +276,4 @@ Records
    release-1.1
    closure-100mhz
    clock-tree-100mhz
+   power-recovery

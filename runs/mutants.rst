@@ -32,6 +32,44 @@ and also survives the port-level bench.
      - passes the port-level bench at both grades; killed by ``make
        mutant-cycle-check`` at both
 
+Release 1.2
+-----------
+
+The RTL of release 1.2 (commit aeb8537) changes sign-off's draw. The bench
+catches 27 of 30 and 20 of 20 (``signoff run signoff/vpc_slice.toml
+--only mutants,coverage``, working tree of commit 3b6d489). Two survivors
+are mutants 1 and 6 above under the new numbering (0 and 6). The third is
+new; five more are set aside by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutated line
+     - outcome
+   * - 31, ``accumulate_valid_without_reset``
+     - ``rtl/mac_lane.sv:298``, in lane 3: ``accumulate_valid`` loses its
+       reset
+     - survives sign-off's bench and ``make mutant-cycle-check`` (12 runs
+       pass: within any legal reset the register loads the reset
+       ``scale_valid`` at an edge); killed by ``make mutant-scan-sim``
+       (``SCAN FAIL``, 1 mismatch at the test-mode reset)
+   * - written, ``sram_write_gate_late``
+     - ``rtl/sram_bank.sv``: the write port's gate enabled by
+       ``wr_after`` alone, a cycle late (design review P2)
+     - killed by ``make power-mutants``: 12 of 12 runs fail, the banks read
+       unwritten words
+   * - written, ``sram_read_gate_no_after``
+     - ``rtl/sram_bank.sv``: the read port's gate enabled by ``rd_en``
+       alone, without the cycle after an access (design review P1)
+     - killed by ``make power-mutants``: 12 of 12 runs fail on the
+       wrapper's assertion; no bench check sees it, since no model shows
+       the open word line
+
+Sign-off sets aside, among others, the write port's flag stuck at 0
+(mutants 94 and 98, the case of ``sram_read_gate_no_after`` on the write
+port) and a gate enable stuck at 1 (mutant 12, which only costs power).
+
 Mutant 1
 --------
 

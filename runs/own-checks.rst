@@ -89,6 +89,27 @@ input made wrong on purpose (under ``build/own/bad/`` and
        legal run kills
      - all 12 runs pass and ``FAIL mutant-cycle-check: ... not caught``,
        exit 2
+   * - ``make release-equivalence``
+     - ``868 comparable, 868 compared, 868 proved, 0 unproved``, verdict
+       EQUIVALENT with ``clock_gates: as_enables`` named (commit 7ecf5c4)
+     - a copy of that RTL whose presence gate is enabled by ``advance``
+       alone; and, while the change was being built, an RTL whose wrappers
+       had a new reset pin
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, with
+       ``u_corner_turn.u_presence_gate.u_cell`` as the suspect; and
+       ``INCONCLUSIVE (exit 2): unmatched-free-variables``; both exit 2
+       from make
+   * - ``make power-mutants`` (``make mutant-cycle-check`` on the two port
+       gate mutants)
+     - ``caught tests/mutants/sram_write_gate_late.patch: 12 runs failed``
+       (bench mismatches) and ``caught
+       tests/mutants/sram_read_gate_no_after.patch: 12 runs failed``
+       (assertion ``the read port stayed selected while its clock was
+       held``), commit aeb8537
+     - the read port mutant before the target counted an assertion of the
+       mutant's RTL as caught
+     - ``FAIL mutant-cycle-check: ... not caught``, exit 2, although every
+       run had failed on the assertion; the target now counts such runs
    * - ``make GRADE=100mhz pin-compare``
      - ``lef pins: outline and 304 pins with 656 shapes equal`` (commit
        201a0cb)
