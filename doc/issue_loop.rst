@@ -39,8 +39,13 @@ on the routed design (propagated clocks, extracted wires) at ss_100C_1v60,
 and its worst hold paths on the routed design at ff_n40C_1v95, in a session
 that holds the fast corner alone. No derate is applied. ``make
 eco-issue-loop`` does the same for the ECO revision on its routed design.
-The figures below are from the release run of ``make signoff`` on a clean
-checkout of commit 95a0931 (``runs/release-1.0.rst``).
+The figures below are from release 1.2: ``make issue-loop`` and ``make
+eco-issue-loop`` at both grades on the layouts of commit ce21b25, whose
+final DEFs (ca0d509a, 5ca91774, c9316835, c4f22f96) the release run of
+``make signoff`` rebuilds (``runs/release-1.2.rst``). Path names are those
+of ``u_issue_sequencer`` unless given in full; the write port gate of a
+bank is the clock gate cell of its SRAM's write port, whose enable the
+decision reaches through the bank's write request.
 
 .. list-table::
    :header-rows: 1
@@ -53,34 +58,34 @@ checkout of commit 95a0931 (``runs/release-1.0.rst``).
      - slack
    * - base, placed
      - setup
-     - ``issue`` to ``issue``
-     - +5.604 ns
-     - ``issue`` to ``g_bank[6]`` SRAM
-     - +3.632 ns
+     - ``interval[0]`` to ``issue``
+     - +5.930 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_disturber[3]``
+     - +4.400 ns
    * - base, routed
      - setup
-     - ``issue`` to ``issue``
-     - +5.432 ns
-     - ``issue`` to ``g_lane[3].u_lane.rd_en[1]``
-     - +2.984 ns
+     - ``interval[0]`` to ``issue``
+     - +5.641 ns
+     - ``issue`` to the write port gate of ``g_bank[7]``
+     - +3.664 ns
    * - base, routed
      - hold
-     - ``tail_exp`` to ``issue``
-     - +0.706 ns
-     - ``issue`` to ``g_lane[0].u_lane.dist_pipe[2][7]``
-     - +0.324 ns
+     - ``entry_valid[0]`` to ``issue``
+     - +0.580 ns
+     - ``issue`` to ``issue_dir``
+     - +0.332 ns
    * - ECO, routed
      - setup
      - ``interval[3]`` to ``issue``
-     - +3.903 ns
-     - ``issue`` to ``g_lane[3].u_lane.rd_en[1]``
-     - +2.991 ns
+     - +1.919 ns
+     - ``issue`` to the write port gate of ``g_bank[7]``
+     - +3.496 ns
    * - ECO, routed
      - hold
-     - ``previous_known`` to ``issue``
-     - +0.830 ns
-     - ``issue`` to ``g_lane[0].u_lane.dist_pipe[2][7]``
-     - +0.323 ns
+     - ``entry_valid[1]`` to ``issue``
+     - +1.233 ns
+     - ``issue`` to ``interval[1]``
+     - +0.384 ns
 
 .. list-table::
    :header-rows: 1
@@ -88,31 +93,35 @@ checkout of commit 95a0931 (``runs/release-1.0.rst``).
    * - revision
      - fanout tree of the decision
    * - base
-     - 96 loads behind 25 buffers and inverters in 11 levels
+     - 98 loads behind 23 buffers and inverters in 10 levels
    * - ECO
-     - 97 loads behind 27 buffers and inverters in 11 levels
+     - 99 loads behind 24 buffers and inverters in 10 levels
 
-The worst load of the decision in both revisions is the first bank read
-enable of the last lane, about 2.3 mm east of the sequencer: the decision
-crosses the die through its buffer tree and then the lane's read schedule
-logic. The loads are the clock-gate enables of the register file, the lanes'
-start logic, the staging release and the egress reservation. The register
-file's 768 flops sit behind the eight line gates, so the decision reaches
-about a thousand flops without driving them directly.
+Release 1.2 adds two loads to the decision: the enables of the SRAM port
+clock gates follow the banks' access requests, and the worst path out of
+the routed decision now ends at the write port gate of the last bank,
+about 2.3 mm east of the sequencer, in place of the last lane's read
+schedule in release 1.0 (+2.984 ns); it keeps 3.664 ns. The loads are otherwise the clock-gate enables of the
+register file, the lanes' start logic, the staging release and the egress
+reservation. The register file's 768 flops sit behind the eight line gates,
+so the decision reaches about a thousand flops without driving them
+directly.
 
 The ECO's new cone adds the direction compare in front of the decision. Its
-worst input path starts at the lane interval counter and keeps 3.903 ns of
-setup slack, 1.529 ns less than the base's worst input path, and the paths
-out of the decision are unchanged within 7 ps. The ECO's loop closes in one
-cycle as the base's does.
+worst input path starts at the lane interval counter and keeps 1.919 ns of
+setup slack, 3.722 ns less than the base's worst input path (release 1.0:
+3.903 ns, 1.529 ns less). Why the same cone loses more on the release 1.2
+base was not traced path by path. The paths out of the
+decision lose 0.168 ns. The ECO's loop closes in one cycle as the base's
+does.
 
 Speed grade 100 MHz
 -------------------
 
 The 100 MHz grade has the same RTL and so the same loop, which has to close
 in one cycle at 10.0 ns. ``make GRADE=100mhz issue-loop`` and ``make
-GRADE=100mhz eco-issue-loop`` report it as above. The figures are from the
-grade's build of commit 201a0cb, whose layout the release run rebuilds.
+GRADE=100mhz eco-issue-loop`` report it as above, on the same commit's
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -126,37 +135,47 @@ grade's build of commit 201a0cb, whose layout the release run rebuilds.
    * - base, placed
      - setup
      - ``issue`` to ``issue``
-     - +4.640 ns
-     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
-     - +3.021 ns
+     - +3.012 ns
+     - ``issue`` to ``issue_group[1]``
+     - +2.603 ns
    * - base, routed
      - setup
      - ``issue`` to ``issue``
-     - +4.444 ns
-     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
-     - +2.415 ns
+     - +2.394 ns
+     - ``issue`` to ``issue_dir``
+     - +1.843 ns
    * - base, routed
      - hold
      - ``head_exp`` to ``issue``
-     - +0.463 ns
-     - ``issue`` to ``issue_dir``
-     - +0.271 ns
+     - +0.672 ns
+     - ``issue`` to ``u_sample_regfile.tone[1]``
+     - +0.309 ns
    * - ECO, routed
      - setup
      - ``u_corner_turn.stage_group[2]`` to ``issue``
-     - +2.619 ns
-     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
-     - +1.974 ns
+     - +1.051 ns
+     - ``issue`` to the write port gate of ``g_bank[7]``
+     - +1.445 ns
    * - ECO, routed
      - hold
-     - ``entry_valid[0]`` to ``issue``
-     - +0.685 ns
-     - ``issue`` to ``issue_dir``
-     - +0.400 ns
+     - ``head_dir`` to ``issue``
+     - +0.974 ns
+     - ``issue`` to ``u_sample_regfile.tone[1]``
+     - +0.506 ns
 
-The decision drives 96 loads behind 23 buffers and inverters in 11 levels
-in the base revision, and 97 loads behind 27 in 11 levels in the ECO
-revision. The worst load is again in the last lane's read schedule. The
-ECO's direction compare takes 1.825 ns of the input path's slack, and its
-incremental route lengthens the worst path out by 0.441 ns, so the ECO's
-loop keeps 1.974 ns at 10.0 ns and closes in one cycle, as the base's does.
+The decision drives 98 loads behind 30 buffers and inverters in 8 levels
+in the base revision, and 100 loads behind 33 in 8 levels in the ECO
+revision. The ECO's direction compare takes 1.343 ns of the input path's
+slack, and the worst path out moves to the last bank's write port gate
+after the ECO's incremental route, keeping 1.445 ns, so the ECO's loop
+closes in one cycle at 10.0 ns, as the base's does (release 1.1: +2.619 ns
+in, +1.974 ns out).
+
+The ECO's worst path in the whole 100 MHz ECO revision is not in the loop:
+sign-off reads +0.177 ns of setup (base +1.041 ns) from
+``u_ingress_parser.header[11]`` to ``u_ingress_parser.bad_beats[15]``. The
+ECO's new cone reads ``header[11]``, whose single-strength scan flop then
+drives a long wire that the ECO stage's repair buffers (81 fF at the flop,
+0.71 ns of slew). The ECO stage's own extraction reads that path at -0.139
+ns (``reports/eco.txt``), sign-off's at +0.177 ns; the stage has no timing
+repair, and the release keeps the ECO script unchanged across the bases.
