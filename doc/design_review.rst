@@ -13,7 +13,7 @@ Rows C1 to C6 are the faults that the grade's timing closure showed, each
 with the run that showed it. Rows P1 to P3 come from a reading of the
 power recovery of release 1.2 (``doc/spec.rst``, Power) with the released
 RTL, the macros' behavioural model, Liberty and netlist, and sign-off's
-power check at hand; rows P4 to P7 are faults that the work itself showed
+power check at hand; rows P4 to P8 are faults that the work itself showed
 (``runs/power-recovery.rst``).
 
 .. list-table::
@@ -411,6 +411,28 @@ power check at hand; rows P4 to P7 are faults that the work itself showed
        the band between the bank rows one track over capacity.
      - The grade takes the 100 MHz grade's global-route reserves.
      - The flow's overflow check; detailed routing and DRC in sign-off.
+   * - P8
+     - high
+     - On the release 1.2 base at 100 MHz the ECO's new cone read
+       ``u_ingress_parser.header[11]``, a single-strength scan flop, 375 um
+       away, and the ECO's repair buffered the whole net from the far end:
+       sign-off's electrical check of ``vpc_slice_100mhz_eco`` failed in the
+       first release run of commit 58ad3ad (slew 1.193 ns at the flop's
+       output, at most 0.75 ns), and the revision's worst setup path
+       (``header[11]`` to ``bad_beats[15]``) kept only +0.177 ns. The ECO
+       stage's own table had read the slew (1.31 ns) and -0.139 ns of setup
+       and did not stop.
+     - The ECO script gives each base driver whose net gains new gates more
+       than 50 um away a buffer beside it that drives the new gates alone,
+       repairs the new nets to a slew margin of 40% and a capacitance margin
+       of 30% (the flow's are 15% and 10%), and stops on any slew or
+       capacitance violation at a pin that it made or rewired. The same
+       script serves both bases.
+     - ``make eco`` at both grades: 0 violations at the ECO's pins, ECO
+       stage setup +0.873 ns (100 MHz) and +0.787 ns (82.5 MHz); the script
+       with the separation turned off fails the stage on the 100 MHz base
+       (5 pins, ``runs/own-checks.rst``); sign-off's electrical and slack
+       checks in the release run (``runs/release-1.2.rst``).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

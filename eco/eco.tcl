@@ -534,6 +534,59 @@ foreach inst [dict values $copies] {
 }
 puts "moved $tapped inputs of new gates to nearer buffers"
 
+# separate loads
+# a base driver whose net gains new gates far from it gets a buffer beside it that drives the new gates alone, so that
+# the base's own loads keep their wire and the driver, which is held, hangs no long wire: on the 100 MHz base the cone
+# read a single-strength header flop 375 um away, whose output then broke the slew limit at sign-off
+set separate_um 50.0
+set separate_master sky130_fd_sc_hd__buf_4
+set separated 0
+set separate_distance [expr {$separate_um * $dbu}]
+set read_nets [dict create]
+foreach inst [dict values $copies] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL"} {
+      dict set read_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $read_nets] {
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } elseif {[dict exists $made [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "" || [dict exists $made [$driver getName]] || ![llength $new_loads]} continue
+  set box [$driver getBBox]
+  set far 0
+  foreach iterm $new_loads {
+    lassign [dict get $target [$iterm getInst]] x y
+    if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > $separate_distance} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  incr separated
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $separate_master] eco_separate_$separated]
+  set out [odb::dbNet_create $block eco_separate_net_$separated]
+  connect [$buffer findITerm A] $net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    connect $iterm $out
+  }
+  connect [$buffer findITerm X] $out
+  lappend created $buffer
+  dict set made [$buffer getName] 1
+  dict set target $buffer [list [$box xCenter] [$box yCenter]]
+}
+global_connect
+puts "separated the new loads of $separated base nets behind buffers"
+
 # room for the new cells
 # each new cell takes the run of abutting decoupling and fill cells nearest its target that is wide enough for it,
 # and what is left of the run is filled again after routing
@@ -649,7 +702,12 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# the repair reads placement estimates of wires that the incremental router then lays around the routed base: on the
+# 100 MHz base a new gate's output estimated within the flow's margin came out at 0.80 ns of slew (limit 0.75 ns) on
+# extracted wires, so the ECO repairs to a wider margin than the flow
+set eco_slew_margin 40
+set eco_cap_margin 30
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach object $kept {
   $object setDoNotTouch 0
 }
@@ -780,3 +838,40 @@ foreach corner {slow fast} {
 }
 timing_table eco "ECO, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# the stage stops on a slew or capacitance violation at a pin that it made or rewired; this extraction reads some
+# nets of the base over the limit that sign-off's own passes (a fifo data net at 0.81 ns of 0.75 on the 82.5 MHz
+# base), and those stay the base's, judged by sign-off
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/eco_limits.txt
+set ours {}
+set base_only 0
+set is_rerouted [dict create]
+foreach name $rerouted {
+  dict set is_rerouted $name 1
+}
+set channel [open $::env(REPORTS)/eco_limits.txt]
+foreach line [split [read $channel] \n] {
+  if {[string first "(VIOLATED)" $line] < 0} continue
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    lappend ours [lindex $line 0]
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name, which eco_limits.txt names"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {[dict exists $made [$inst getName]] || ($net ne "NULL" && [dict exists $is_rerouted [$net getName]])} {
+    lappend ours "$inst_name/$pin_name"
+  } else {
+    incr base_only
+  }
+}
+close $channel
+puts "limit violations: [llength $ours] at pins that the ECO made or rewired, $base_only at pins of the base"
+if {[llength $ours]} {
+  error "[llength $ours] pins that the ECO made or rewired are over their slew or capacitance limit, such as [lindex $ours 0]"
+}
