@@ -40,9 +40,10 @@ and its worst hold paths on the routed design at ff_n40C_1v95, in a session
 that holds the fast corner alone. No derate is applied. ``make
 eco-issue-loop`` does the same for the ECO revision on its routed design.
 The figures below are from release 1.2: ``make issue-loop`` and ``make
-eco-issue-loop`` at both grades on the layouts of commit ce21b25, whose
-final DEFs (ca0d509a, 5ca91774, c9316835, c4f22f96) the release run of
-``make signoff`` rebuilds (``runs/release-1.2.rst``). Path names are those
+eco-issue-loop`` at both grades on the bases of commit ce21b25 and the
+ECOs of commit 29ccf84, whose final DEFs (82.5 MHz base ca0d509a and ECO
+7ce5b0fb, 100 MHz base c9316835 and ECO bd664568) the release run of ``make
+signoff`` rebuilds (``runs/release-1.2.rst``). Path names are those
 of ``u_issue_sequencer`` unless given in full; the write port gate of a
 bank is the clock gate cell of its SRAM's write port, whose enable the
 decision reaches through the bank's write request.
@@ -76,16 +77,16 @@ decision reaches through the bank's write request.
      - +0.332 ns
    * - ECO, routed
      - setup
-     - ``interval[3]`` to ``issue``
-     - +1.919 ns
+     - ``u_corner_turn.stage_symbol[1]`` to ``issue``
+     - +2.713 ns
      - ``issue`` to the write port gate of ``g_bank[7]``
-     - +3.496 ns
+     - +3.491 ns
    * - ECO, routed
      - hold
-     - ``entry_valid[1]`` to ``issue``
-     - +1.233 ns
+     - ``head_dir`` to ``issue``
+     - +1.076 ns
      - ``issue`` to ``interval[1]``
-     - +0.384 ns
+     - +0.382 ns
 
 .. list-table::
    :header-rows: 1
@@ -108,12 +109,14 @@ so the decision reaches about a thousand flops without driving them
 directly.
 
 The ECO's new cone adds the direction compare in front of the decision. Its
-worst input path starts at the lane interval counter and keeps 1.919 ns of
-setup slack, 3.722 ns less than the base's worst input path (release 1.0:
-3.903 ns, 1.529 ns less). Why the same cone loses more on the release 1.2
-base was not traced path by path. The paths out of the
-decision lose 0.168 ns. The ECO's loop closes in one cycle as the base's
-does.
+worst input path starts at the corner turn's staged symbol and keeps 2.713
+ns of setup slack, 2.928 ns less than the base's worst input path (release
+1.0: 3.903 ns, 1.529 ns less). The ECO reads base registers through
+buffers set beside them where its gates lie far away (``doc/design_review.rst``,
+P8), which can put a buffer's delay on the input path; the path was not
+read stage by stage against the base's. The paths out
+of the decision lose 0.173 ns. The ECO's loop closes in one cycle as the
+base's does.
 
 Speed grade 100 MHz
 -------------------
@@ -152,30 +155,26 @@ layouts.
      - +0.309 ns
    * - ECO, routed
      - setup
-     - ``u_corner_turn.stage_group[2]`` to ``issue``
-     - +1.051 ns
+     - ``u_corner_turn.stage_group[1]`` to ``issue``
+     - +1.448 ns
      - ``issue`` to the write port gate of ``g_bank[7]``
-     - +1.445 ns
+     - +2.024 ns
    * - ECO, routed
      - hold
      - ``head_dir`` to ``issue``
-     - +0.974 ns
+     - +0.997 ns
      - ``issue`` to ``u_sample_regfile.tone[1]``
-     - +0.506 ns
+     - +0.339 ns
 
 The decision drives 98 loads behind 30 buffers and inverters in 8 levels
-in the base revision, and 100 loads behind 33 in 8 levels in the ECO
-revision. The ECO's direction compare takes 1.343 ns of the input path's
+in the base revision, and 100 loads behind 34 in 8 levels in the ECO
+revision. The ECO's direction compare takes 0.946 ns of the input path's
 slack, and the worst path out moves to the last bank's write port gate
-after the ECO's incremental route, keeping 1.445 ns, so the ECO's loop
+after the ECO's incremental route, keeping 2.024 ns, so the ECO's loop
 closes in one cycle at 10.0 ns, as the base's does (release 1.1: +2.619 ns
 in, +1.974 ns out).
 
-The ECO's worst path in the whole 100 MHz ECO revision is not in the loop:
-sign-off reads +0.177 ns of setup (base +1.041 ns) from
-``u_ingress_parser.header[11]`` to ``u_ingress_parser.bad_beats[15]``. The
-ECO's new cone reads ``header[11]``, whose single-strength scan flop then
-drives a long wire that the ECO stage's repair buffers (81 fF at the flop,
-0.71 ns of slew). The ECO stage's own extraction reads that path at -0.139
-ns (``reports/eco.txt``), sign-off's at +0.177 ns; the stage has no timing
-repair, and the release keeps the ECO script unchanged across the bases.
+The first ECO script of release 1.2 left the 100 MHz ECO revision's worst
+path, outside the loop, at +0.177 ns and one net over the slew limit
+(``doc/design_review.rst``, P8); the figures above are from the script as
+corrected, at commit 29ccf84.
