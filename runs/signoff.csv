@@ -36,36 +36,36 @@ vpc_slice_100mhz,wire_length_um,2.34643e+06
 vpc_slice_100mhz_eco,bench_burst_latency_cycles,68
 vpc_slice_100mhz_eco,bench_group_interval_cycles,56
 vpc_slice_100mhz_eco,bench_latency_cycles,54
-vpc_slice_100mhz_eco,cell_area_um2,438881
+vpc_slice_100mhz_eco,cell_area_um2,439140
 vpc_slice_100mhz_eco,core_area_um2,5.15048e+06
 vpc_slice_100mhz_eco,die_area_um2,5.25324e+06
-vpc_slice_100mhz_eco,eco_cells_changed,130
+vpc_slice_100mhz_eco,eco_cells_changed,169
 vpc_slice_100mhz_eco,excepted_endpoints,956
 vpc_slice_100mhz_eco,exceptions,14
-vpc_slice_100mhz_eco,hold_slack_ns,0.078292
+vpc_slice_100mhz_eco,hold_slack_ns,0.077836
 vpc_slice_100mhz_eco,logic_power_mw,35.5739
 vpc_slice_100mhz_eco,max_delays_ns,10
 vpc_slice_100mhz_eco,period_ns,10
 vpc_slice_100mhz_eco,power_mw,79.3157
-vpc_slice_100mhz_eco,setup_slack_ns,0.176929
+vpc_slice_100mhz_eco,setup_slack_ns,1.02029
 vpc_slice_100mhz_eco,synth_cells,26761
 vpc_slice_100mhz_eco,timed_endpoints,38099
-vpc_slice_100mhz_eco,wire_length_um,2.35833e+06
+vpc_slice_100mhz_eco,wire_length_um,2.3566e+06
 vpc_slice_eco,bench_burst_latency_cycles,69
 vpc_slice_eco,bench_group_interval_cycles,56
 vpc_slice_eco,bench_latency_cycles,53
-vpc_slice_eco,cell_area_um2,423157
+vpc_slice_eco,cell_area_um2,423430
 vpc_slice_eco,core_area_um2,5.15048e+06
 vpc_slice_eco,die_area_um2,5.25324e+06
-vpc_slice_eco,eco_cells_changed,118
+vpc_slice_eco,eco_cells_changed,158
 vpc_slice_eco,excepted_endpoints,956
 vpc_slice_eco,exceptions,14
 vpc_slice_eco,hold_slack_ns,0.095588
-vpc_slice_eco,logic_power_mw,29.0423
+vpc_slice_eco,logic_power_mw,29.0454
 vpc_slice_eco,max_delays_ns,10
 vpc_slice_eco,period_ns,12.121
-vpc_slice_eco,power_mw,71.8109
+vpc_slice_eco,power_mw,71.814
 vpc_slice_eco,setup_slack_ns,1.07144
 vpc_slice_eco,synth_cells,26104
 vpc_slice_eco,timed_endpoints,38099
-vpc_slice_eco,wire_length_um,2.29625e+06
+vpc_slice_eco,wire_length_um,2.29735e+06
