@@ -189,3 +189,62 @@ direction case of the strobes run. A control run of the equivalence job on
 the base's final netlist against the patched RTL had found no difference
 after 32 minutes and was stopped, so a wrong netlist may use the whole hour
 of the job's budget and end with no answer rather than fail at once.
+
+Release 1.2: new gates far from the base's drivers
+--------------------------------------------------
+
+On the release 1.2 base at 100 MHz (commit ce21b25) the copied cone read
+``u_ingress_parser.header[11]``, a single-strength scan flop whose net had
+no repeater tree to tap, about 375 um from the cone. The ECO's repair
+buffered the whole net from the cone's end (``wire13750``, 855 um east of
+the flop at 481 um), so the flop drove the long wire alone. The stage's
+own table read 1.31 ns of slew at the flop and -0.139 ns of setup, and the
+stage went on; sign-off passed the revision's slack at +0.177 ns in a
+record run and failed its electrical check in the first release run of
+commit 58ad3ad::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst wire13750/A 1.194 ns (at most 0.75), u_ingress_parser.header[11]$_DFF_P_/Q 1.193 ns (at most 0.75)
+
+The script, at commit 29ccf84, now gives each base driver whose net gains
+a new gate more than 50 um from it a ``buf_4`` beside it, which drives the
+new gates alone, so the base's loads keep their wire (31 nets at 100 MHz,
+29 at 82.5 MHz). Repair of the new nets runs to a slew margin of 40% and a
+capacitance margin of 30%, since its placement estimates came out short of
+the routed wires (a new gate's output at 0.80 ns with the flow's 15%). The
+stage then stops on any slew or capacitance violation at a pin that it
+made or rewired; with the separation turned off it stops on the 100 MHz
+base at 5 pins (``runs/own-checks.rst``). Its extraction also reads 9 pins
+of one fifo data net of the 82.5 MHz base at 0.81 ns, a net that the ECO
+does not touch and that sign-off's electrical check passes on the base
+(19 of 19 items, run on the build of commit ce21b25); the stage counts
+these apart and leaves them to sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (commit 29ccf84)
+     - 82.5 MHz ECO
+     - 100 MHz ECO
+   * - cells added (new flops, copied gates, separation and repair buffers)
+     - 158
+     - 169
+   * - cells swept
+     - 57
+     - 67
+   * - ECO stage, core_clk setup at the slow corner
+     - +0.787 ns (before: +0.781)
+     - +0.873 ns (before: -0.139)
+   * - sign-off setup slack
+     - +1.071 ns
+     - +1.020 ns (before: +0.177)
+   * - sign-off electrical
+     - 19 of 19 items
+     - 19 of 19 items
+   * - equivalence to the patched RTL
+     - 1,002 of 1,002 points proved
+     - 1,002 of 1,002 points proved
+
+The sign-off figures are from ``signoff run ... --only
+bench,size,placement,routing,power,slack,electrical,constrained,exceptions,frozen,goals,record
+--record`` on the build of commit 29ccf84; the whole sign-off of each ECO is
+in ``runs/release-1.2.rst``.

@@ -259,6 +259,50 @@ routed rows.
      - 0 (82.5 MHz: 1 gcell edge before the reserves were cut)
      - not run
      - not read
+   * - ``release-1.2-try1``
+     - 3b6d489
+     - clean checkout, ``make signoff``: 100 MHz base FAIL on record only
+       (power and wire length against release 1.1's rows, logic power not
+       recorded), 28 passed; stopped
+     - +1.041
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 438,467
+   * - ``rec-1.2``
+     - ce21b25
+     - all four configurations, sign-off's groups bench, size, placement,
+       routing, power, slack, constrained, exceptions, frozen, goals with
+       ``--record`` (commit e7483a9); PASS
+     - +1.041 / +0.177 / +1.071 / +1.071 (worst; 100 base, ECO, 82.5
+       base, ECO)
+     - 0
+     - +0.070 / +0.078 / +0.096 / +0.096
+     - 0
+     - not run
+     - 438,467 / 438,881 / 422,779 / 423,157
+   * - ``release-1.2-try2``
+     - 58ad3ad
+     - clean checkout, ``make signoff``: 100 MHz base PASS (29 passed), 100
+       MHz ECO FAIL on electrical (slew at ``header[11]``, design review
+       P8); stopped
+     - +1.041 / +0.177
+     - 0
+     - +0.070 / +0.078
+     - 0
+     - not reached
+     - 438,467 / 438,881
+   * - ``eco-distant-reads``
+     - 29ccf84
+     - both ECOs on the corrected script, sign-off's groups as in
+       ``rec-1.2`` and electrical, with ``--record`` (commit 6aa271c); PASS
+     - +1.020 / +1.071 (100 MHz, 82.5 MHz)
+     - 0
+     - +0.078 / +0.096
+     - 0
+     - 0 (ECO stage's router)
+     - 439,140 / 423,430
 
 Records
 -------

@@ -125,6 +125,17 @@ input made wrong on purpose (under ``build/own/bad/`` and
        followed a repeater that antenna repair had left with an open output
      - ``FAIL scan chains could not be traced``, exit 1; this was a fault of
        the trace, not of the chains, and the trace was mended
+   * - the ECO stage's stop on limit violations (``make eco``,
+       ``eco/eco.tcl``), commit 29ccf84
+     - ``limit violations: 0 at pins that the ECO made or rewired`` at
+       both grades (9 at pins of the 82.5 MHz base, a fifo data net that
+       the stage's extraction reads at 0.81 ns and sign-off's electrical
+       check passes)
+     - the same script with the separation of new loads turned off
+       (``separate_um`` 1e9, a scratch copy outside the repository) on the
+       100 MHz base of commit ce21b25
+     - ``5 pins that the ECO made or rewired are over their slew or
+       capacitance limit, such as wire13798/A``, exit 1
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown

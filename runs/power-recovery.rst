@@ -380,6 +380,17 @@ Runs that failed or were dropped
   MHz, over the goal.
 - Step 1 at 82.5 MHz with the kept tree: global route one track over on
   one gcell edge (above).
+- The first release run (clean checkout of commit 3b6d489) failed sign-off's
+  record check at the 100 MHz base, whose every other check passed:
+  ``runs/signoff.csv`` still held release 1.1's power and wire length and
+  no logic power. The rows of all four configurations were recorded again
+  (commit e7483a9).
+- The second release run (commit 58ad3ad) failed sign-off's electrical
+  check at the 100 MHz ECO: the ECO's cone read a distant header flop, whose
+  output then broke the slew limit (design review P8, ``runs/eco.rst``).
+  The ECO script was corrected at commit 29ccf84 for both grades; ECO power
+  is 71.814 mW (logic 29.045 mW) at 82.5 MHz and 79.316 mW (logic 35.574
+  mW) at 100 MHz on the corrected ECOs.
 
 What was not checked
 --------------------
