@@ -84,12 +84,14 @@ run_stage = @mkdir -p $(BLD)/logs $(BLD)/reports; \
   if $(call unmatched,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; \
   if $(call overflow,$(BLD)/logs/$(2).log); then rm -f $@; exit 1; fi; echo "$(2) done"
 
-# the 100 MHz grade takes its pin positions from the placed layout of the 82.5 MHz grade
-PIN_DEF := $(if $(GRADE),build/$(DESIGN)/placed.def)
-ifneq ($(GRADE),)
-$(PIN_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= THREADS=$(THREADS) place
-endif
+# both grades take their pin positions from release 1.1's layout, so that each release drops into the same place on
+# the chip; flow/vpc_slice_pins.def is written by scripts/pin_def.py from release 1.1's final DEF (make pin-def
+# RELEASED_DEF=build/vpc_slice/final/final.def of a build of commit b393c98)
+PIN_DEF := flow/vpc_slice_pins.def
+RELEASED_DEF ?= build/release-1.1/final.def
+.PHONY: pin-def
+pin-def:
+	python3 scripts/pin_def.py $(RELEASED_DEF) $(PIN_DEF) "the final DEF of release 1.1 at 82.5 MHz (commit b393c98, MD5 f143c7ad)"
 
 floorplan: $(BLD)/floorplan.odb
 $(BLD)/floorplan.md5: $(BLD)/synth/netlist.v flow/floorplan.tcl $(STAGE_INPUTS) $(MACRO_LEFS) $(PIN_DEF) FORCE
@@ -437,7 +439,7 @@ signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
 	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop release-equivalence \
 	  $(if $(GRADE),pin-compare,power-mutants)
-	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
+	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence pin-release
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
 	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt RESET_REFERENCE=$(ECO_BLD)/synth/netlist.v
@@ -466,6 +468,12 @@ eco-issue-loop: $(ECO_BLD)/final/final.gds
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_fast.spef,final_hold,$(FAST_LIB),min,$(ECO_BLD))
 
 # the outline and pins of a grade's abstract against those of the 82.5 MHz grade, so that it takes the same place
+# the pins of the routed layout, and of the ECO's where it exists, against release 1.1's
+.PHONY: pin-release
+pin-release: $(BLD)/final/final.def scripts/pin_def.py
+	python3 scripts/pin_def.py compare $(PIN_DEF) $(BLD)/final/final.def
+	@if [ -f $(ECO_BLD)/final/final.def ]; then python3 scripts/pin_def.py compare $(PIN_DEF) $(ECO_BLD)/final/final.def; fi
+
 .PHONY: pin-compare
 pin-compare: $(BLD)/handoff/$(DESIGN).lef scripts/lef_pins.py
 	@test -n "$(GRADE)" || { echo "FAIL pin-compare: give the GRADE to compare with the 82.5 MHz grade"; exit 1; }

@@ -141,8 +141,8 @@ if {![info exists ::env(PIN_DEF)] || $::env(PIN_DEF) eq ""} {
   set_io_pin_constraint -pin_names $south -region bottom:*
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 } else {
-  # another grade of the block takes the pin shapes of the placed DEF that it is given, so that it drops into the
-  # same place on the chip
+  # each grade takes the pin shapes of the DEF that it is given, release 1.1's pins, so that every release drops into
+  # the same place on the chip
   set tech [[ord::get_db] getTech]
   set channel [open $::env(PIN_DEF)]
   set text [read $channel]

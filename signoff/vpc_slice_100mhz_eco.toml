@@ -245,11 +245,9 @@ except = [
   "_25122_", "_25123_", "_25124_", "_25125_", "_25126_", "_25127_", "_25128_", "_25129_", "_25130_", "_25131_",
   "_25132_", "_25133_", "_25134_", "_25135_", "_25136_", "_25137_", "_25138_", "_25139_", "_25140_", "_25141_",
   "_25142_", "_25143_", "_25144_", "_25145_", "_25146_", "_25148_", "_25149_", "_25150_", "_25151_", "_25152_",
-  "_25154_", "_25156_", "_25157_", "_25158_", "_25159_", "_25160_", "_25163_", "_25164_", "_25165_", "_25166_",
-  "_36642_", "_36643_", "_36989_", "_36990_", "_36991_", "rebuffer5200", "rebuffer5201", "rebuffer641", "rebuffer642",
-  "rebuffer7399", "rebuffer9258", "rebuffer9260", "rebuffer9543", "rebuffer9544", "rebuffer9545", "rebuffer9616",
-  "rebuffer9617", "rebuffer9696", "rebuffer9697", "remap10841", "remap10842", "remap10996", "remap10997",
-  "remap11188"
+  "_25153_", "_25154_", "_25155_", "_25156_", "_25157_", "_25158_", "_25159_", "_25160_", "_25163_", "_25164_",
+  "_25165_", "_25166_", "_36642_", "_36643_", "_36989_", "_36990_", "_36991_", "load_slew8875", "rebuffer5205",
+  "rebuffer5206", "rebuffer5207", "rebuffer632", "rebuffer638", "rebuffer639", "rebuffer7946", "remap10603"
 ]
 reason = "the two direction flops are new sinks of the head and tail clock gates' leaves, and the cells listed after them are the base's issue decision cone, which the new cone replaces and the sweep takes out"
 

@@ -246,8 +246,8 @@ except = [
   "_24673_", "_24674_", "_24677_", "_24678_", "_24679_", "_24680_", "_24681_", "_24682_", "_24683_", "_24684_",
   "_24685_", "_24686_", "_24687_", "_24688_", "_24689_", "_24690_", "_24691_", "_24692_", "_24693_", "_24694_",
   "_24695_", "_24696_", "_24697_", "_24698_", "_24699_", "_24700_", "_24701_", "_24702_", "_24703_", "_24704_",
-  "_24705_", "_24706_", "_35051_", "_35052_", "_35053_", "_35054_", "_35393_", "_35394_", "rebuffer7231",
-  "rebuffer7232", "rebuffer7766", "rebuffer7767", "rebuffer7955", "remap10120"
+  "_24705_", "_24706_", "_35051_", "_35052_", "_35053_", "_35054_", "_35393_", "_35394_", "rebuffer4222",
+  "rebuffer627", "rebuffer629", "rebuffer7206", "rebuffer7207", "rebuffer8186", "rebuffer8187", "remap9996"
 ]
 reason = "the two direction flops are new sinks of the head and tail clock gates' leaves, and the cells listed after them are the base's issue decision cone, which the new cone replaces and the sweep takes out"
 
