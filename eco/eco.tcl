@@ -407,8 +407,35 @@ foreach inst $created {
 foreach inst $created {
   dict set target $inst [list [expr {$fixed_x / $fixed}] [expr {$fixed_y / $fixed}]]
 }
+# a new flop sits among the other sinks of its clock net, which is often a clock gate's output without buffers, so
+# that the gate drives no long wire: on the 100 MHz base with release 1.1's pins the tail direction flop, placed by
+# its data neighbours 240 um from its gate's flops, left that gate's 14 sinks at 331 ps of clock slew (at most 150)
+set anchored [dict create]
+foreach name $added {
+  set inst [$block findInst $name]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    error "$name has no clock"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$clock getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [lsearch -exact $created $other] >= 0 || [$iterm getIoType] ne "INPUT"} continue
+    set box [$other getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+    incr sinks
+  }
+  if {$sinks} {
+    dict set target $inst [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+    dict set anchored $inst 1
+  }
+}
 for {set round 0} {$round < 50} {incr round} {
   foreach inst $created {
+    if {[dict exists $anchored $inst]} continue
     set sum_x 0.0
     set sum_y 0.0
     set weight 0
