@@ -13,7 +13,7 @@ Rows C1 to C6 are the faults that the grade's timing closure showed, each
 with the run that showed it. Rows P1 to P3 come from a reading of the
 power recovery of release 1.2 (``doc/spec.rst``, Power) with the released
 RTL, the macros' behavioural model, Liberty and netlist, and sign-off's
-power check at hand; rows P4 to P8 are faults that the work itself showed
+power check at hand; rows P4 to P10 are faults that the work itself showed
 (``runs/power-recovery.rst``).
 
 .. list-table::
@@ -433,6 +433,28 @@ power check at hand; rows P4 to P8 are faults that the work itself showed
        with the separation turned off fails the stage on the 100 MHz base
        (5 pins, ``runs/own-checks.rst``); sign-off's electrical and slack
        checks in the release run (``runs/release-1.2.rst``).
+   * - P9
+     - high
+     - Release 1.2's floorplan placed the pins anew from the changed
+       netlist: 265 of 304 pins of both grades stood elsewhere than in
+       release 1.1, against the specification's unchanged pins. The
+       comparison of the two grades of one build could not show it, and
+       the clean run of commit 6aa271c passed every check.
+     - Both grades place their pins from release 1.1's PINS section
+       (``flow/vpc_slice_pins.def``, written by ``scripts/pin_def.py``).
+     - ``make pin-release`` in ``make signoff``: fails on the layouts of
+       commit 6aa271c (265 of 304 differ), passes on release 1.1's DEF and
+       on the four layouts of commit b000b74 (304 equal).
+   * - P10
+     - medium
+     - With release 1.1's pins the 100 MHz ECO's new tail direction flop,
+       placed by its data neighbours, stood 240 um from the other flops of
+       its clock gate, whose output has no buffer: 14 sinks at 331 ps of
+       clock slew (at most 150 ps) in sign-off's clock check.
+     - The ECO script places each new flop among the other sinks of its
+       clock net (commit b000b74).
+     - Sign-off's clock check of both ECOs on the build of commit b000b74
+       (16 of 16 items; ``runs/release-1.2.rst``).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

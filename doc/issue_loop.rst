@@ -40,13 +40,11 @@ and its worst hold paths on the routed design at ff_n40C_1v95, in a session
 that holds the fast corner alone. No derate is applied. ``make
 eco-issue-loop`` does the same for the ECO revision on its routed design.
 The figures below are from release 1.2: ``make issue-loop`` and ``make
-eco-issue-loop`` at both grades on the bases of commit ce21b25 and the
-ECOs of commit 29ccf84, whose final DEFs (82.5 MHz base ca0d509a and ECO
-7ce5b0fb, 100 MHz base c9316835 and ECO bd664568) the release run of ``make
-signoff`` rebuilds (``runs/release-1.2.rst``). Path names are those
-of ``u_issue_sequencer`` unless given in full; the write port gate of a
-bank is the clock gate cell of its SRAM's write port, whose enable the
-decision reaches through the bank's write request.
+eco-issue-loop`` at both grades on the bases of commit 95da621 and the
+ECOs of commit b000b74, whose layouts take release 1.1's pins (final DEFs:
+82.5 MHz base f46ff078 and ECO 1dc39a1a, 100 MHz base 260fb926 and ECO
+0a7d236f). Path names are
+those of ``u_issue_sequencer`` unless given in full.
 
 .. list-table::
    :header-rows: 1
@@ -60,33 +58,33 @@ decision reaches through the bank's write request.
    * - base, placed
      - setup
      - ``interval[0]`` to ``issue``
-     - +5.930 ns
-     - ``issue`` to ``g_lane[3].u_lane.read_disturber[3]``
-     - +4.400 ns
+     - +5.449 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_disturber[5]``
+     - +3.696 ns
    * - base, routed
      - setup
      - ``interval[0]`` to ``issue``
-     - +5.641 ns
-     - ``issue`` to the write port gate of ``g_bank[7]``
-     - +3.664 ns
+     - +5.053 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_disturber[5]``
+     - +2.024 ns
    * - base, routed
      - hold
      - ``entry_valid[0]`` to ``issue``
-     - +0.580 ns
-     - ``issue`` to ``issue_dir``
-     - +0.332 ns
+     - +0.527 ns
+     - ``issue`` to ``g_lane[0].u_lane.exponent[8]``
+     - +0.208 ns
    * - ECO, routed
      - setup
-     - ``u_corner_turn.stage_symbol[1]`` to ``issue``
-     - +2.713 ns
-     - ``issue`` to the write port gate of ``g_bank[7]``
-     - +3.491 ns
+     - ``u_corner_turn.stage_group[0]`` to ``issue``
+     - +4.460 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_disturber[5]``
+     - +1.920 ns
    * - ECO, routed
      - hold
-     - ``head_dir`` to ``issue``
-     - +1.076 ns
-     - ``issue`` to ``interval[1]``
-     - +0.382 ns
+     - ``previous_known`` to ``issue``
+     - +0.871 ns
+     - ``issue`` to ``g_lane[0].u_lane.exponent[8]``
+     - +0.259 ns
 
 .. list-table::
    :header-rows: 1
@@ -94,37 +92,32 @@ decision reaches through the bank's write request.
    * - revision
      - fanout tree of the decision
    * - base
-     - 98 loads behind 23 buffers and inverters in 10 levels
+     - 98 loads behind 24 buffers and inverters in 15 levels
    * - ECO
-     - 99 loads behind 24 buffers and inverters in 10 levels
+     - 99 loads behind 25 buffers and inverters in 15 levels
 
-Release 1.2 adds two loads to the decision: the enables of the SRAM port
-clock gates follow the banks' access requests, and the worst path out of
-the routed decision now ends at the write port gate of the last bank,
-about 2.3 mm east of the sequencer, in place of the last lane's read
-schedule in release 1.0 (+2.984 ns); it keeps 3.664 ns. The loads are otherwise the clock-gate enables of the
-register file, the lanes' start logic, the staging release and the egress
+Release 1.2 adds two loads to the decision, the enables of the SRAM port
+clock gates, which follow the banks' access requests. The worst load is
+again in the last lane's read schedule, about 2.3 mm east of the
+sequencer. The loads are otherwise the clock-gate enables of the register
+file, the lanes' start logic, the staging release and the egress
 reservation. The register file's 768 flops sit behind the eight line gates,
 so the decision reaches about a thousand flops without driving them
-directly.
+directly. The tree has 15 levels on this layout against 11 in release 1.0;
+it was not restructured, and its slack out is +2.024 ns.
 
 The ECO's new cone adds the direction compare in front of the decision. Its
-worst input path starts at the corner turn's staged symbol and keeps 2.713
-ns of setup slack, 2.928 ns less than the base's worst input path (release
-1.0: 3.903 ns, 1.529 ns less). The ECO reads base registers through
-buffers set beside them where its gates lie far away (``doc/design_review.rst``,
-P8), which can put a buffer's delay on the input path; the path was not
-read stage by stage against the base's. The paths out
-of the decision lose 0.173 ns. The ECO's loop closes in one cycle as the
-base's does.
+worst input path starts at the corner turn's staged group and keeps 4.460
+ns of setup slack, 0.593 ns less than the base's worst input path (release
+1.0: 1.529 ns less). The paths out of the decision lose 0.104 ns. The ECO's
+loop closes in one cycle as the base's does.
 
 Speed grade 100 MHz
 -------------------
 
 The 100 MHz grade has the same RTL and so the same loop, which has to close
 in one cycle at 10.0 ns. ``make GRADE=100mhz issue-loop`` and ``make
-GRADE=100mhz eco-issue-loop`` report it as above, on the same commit's
-layouts.
+GRADE=100mhz eco-issue-loop`` report it as above, on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -138,43 +131,43 @@ layouts.
    * - base, placed
      - setup
      - ``issue`` to ``issue``
-     - +3.012 ns
-     - ``issue`` to ``issue_group[1]``
-     - +2.603 ns
+     - +3.403 ns
+     - ``issue`` to ``u_corner_turn.head_sequence[0]``
+     - +2.633 ns
    * - base, routed
      - setup
      - ``issue`` to ``issue``
-     - +2.394 ns
-     - ``issue`` to ``issue_dir``
-     - +1.843 ns
+     - +2.696 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
+     - +1.471 ns
    * - base, routed
      - hold
-     - ``head_exp`` to ``issue``
-     - +0.672 ns
-     - ``issue`` to ``u_sample_regfile.tone[1]``
-     - +0.309 ns
+     - ``entry_valid[0]`` to ``issue``
+     - +0.832 ns
+     - ``issue`` to ``g_lane[0].u_lane.chain_q[0][8]``
+     - +0.288 ns
    * - ECO, routed
      - setup
-     - ``u_corner_turn.stage_group[1]`` to ``issue``
-     - +1.448 ns
-     - ``issue`` to the write port gate of ``g_bank[7]``
-     - +2.024 ns
+     - ``u_corner_turn.stage_group[0]`` to ``issue``
+     - +1.807 ns
+     - ``issue`` to ``g_lane[3].u_lane.read_pair[3]``
+     - +1.413 ns
    * - ECO, routed
      - hold
      - ``head_dir`` to ``issue``
-     - +0.997 ns
-     - ``issue`` to ``u_sample_regfile.tone[1]``
-     - +0.339 ns
+     - +0.772 ns
+     - ``issue`` to ``g_lane[0].u_lane.chain_q[0][8]``
+     - +0.305 ns
 
-The decision drives 98 loads behind 30 buffers and inverters in 8 levels
-in the base revision, and 100 loads behind 34 in 8 levels in the ECO
-revision. The ECO's direction compare takes 0.946 ns of the input path's
-slack, and the worst path out moves to the last bank's write port gate
-after the ECO's incremental route, keeping 2.024 ns, so the ECO's loop
-closes in one cycle at 10.0 ns, as the base's does (release 1.1: +2.619 ns
-in, +1.974 ns out).
+The decision drives 98 loads behind 24 buffers and inverters in 8 levels
+in the base revision, and 100 loads behind 28 in 8 levels in the ECO
+revision. The ECO's direction compare takes 0.889 ns of the input path's
+slack, and the ECO's incremental route takes 0.058 ns from the worst path
+out, so the ECO's loop keeps 1.807 ns in and 1.413 ns out at 10.0 ns and
+closes in one cycle, as the base's does (release 1.1: +2.619 ns in,
++1.974 ns out).
 
-The first ECO script of release 1.2 left the 100 MHz ECO revision's worst
-path, outside the loop, at +0.177 ns and one net over the slew limit
+The first ECO script of release 1.2 had left the 100 MHz ECO revision's
+worst path, outside the loop, at +0.177 ns and one net over the slew limit
 (``doc/design_review.rst``, P8); the figures above are from the script as
-corrected, at commit 29ccf84.
+corrected at commits 29ccf84 and b000b74 (P10).

@@ -6,8 +6,9 @@ Release 1.2
 
 Release 1.2 lowers the power of all four revisions (82.5 MHz and 100 MHz,
 base and ECO) and keeps everything else that the chip sees. All four are
-built from one checkout by ``make signoff``, recorded in
-``runs/release-1.2.rst``.
+built from one checkout by ``make signoff``; the release run of the
+commit that restores release 1.1's pins is still to be made
+(``runs/release-1.2.rst``).
 
 Unchanged for integration: the outline, every pin and its shape, the macro
 places and orientations, the power grid and supply feeds (``make
@@ -26,17 +27,17 @@ Changed:
    * - power at the workload, 82.5 MHz (sign-off's power check, tt corner,
        typical SRAM model, with 38.0 mW of SRAM access budget)
      - 99.0 mW, of which logic 31.0 mW
-     - 71.8 mW, of which logic 29.0 mW (ECO 71.8 / 29.0)
+     - 71.9 mW, of which logic 29.1 mW (ECO 71.9 / 29.1)
    * - the same at 100 MHz
      - 113.5 mW, of which logic 39.1 mW
-     - 79.3 mW, of which logic 35.6 mW (ECO 79.3 / 35.6)
+     - 79.0 mW, of which logic 35.2 mW (ECO 79.0 / 35.3)
    * - SRAM clock pins
      - clocked on every core edge
      - each port clocked in the cycles of its accesses, the cycle after
        each, and during reset and shift
    * - core clock tree
      - register skew 0.300 / 0.317 ns (82.5 / 100 MHz)
-     - 0.486 / 0.521 ns; every timing check passes
+     - 0.512 / 0.445 ns; every timing check passes
    * - timing arcs of the views
      - as built
      - rebuilt from the new layouts; the port budgets are met as before

@@ -303,6 +303,27 @@ routed rows.
      - 0
      - 0 (ECO stage's router)
      - 439,140 / 423,430
+   * - ``release-1.2-try3``
+     - 6aa271c
+     - clean checkout, four revisions, ``make signoff``: PASS, PASS, PASS,
+       PASS, exit 0 in 134 minutes; pins found moved afterwards (P9)
+     - +1.041 / +1.020 / +1.071 / +1.071 (worst)
+     - 0
+     - +0.070 / +0.078 / +0.096 / +0.096
+     - 0
+     - 0
+     - 438,467 / 439,140 / 422,779 / 423,430
+   * - ``pins-1.1``
+     - 95da621, b000b74
+     - all four with release 1.1's pins, sign-off's groups of
+       ``runs/release-1.2.rst`` with ``--record``: PASS (100 MHz ECO
+       failed the clock check before b000b74, P10)
+     - +0.993 / +0.993 / +1.279 / +1.279 (worst)
+     - 0
+     - +0.060 / +0.064 / +0.082 / +0.082
+     - 0
+     - not run
+     - 431,872 / 432,423 / 427,410 / 427,890
 
 Records
 -------

@@ -136,6 +136,12 @@ input made wrong on purpose (under ``build/own/bad/`` and
        100 MHz base of commit ce21b25
      - ``5 pins that the ECO made or rewired are over their slew or
        capacitance limit, such as wire13798/A``, exit 1
+   * - ``make pin-release`` (commit 95da621)
+     - ``pin compare: 304 pins equal`` at all four layouts of commit
+       b000b74, and on release 1.1's final DEF
+     - the four final DEFs of the clean run of commit 6aa271c
+     - ``FAIL pin compare: 265 of 304 pins differ ... such as core_clk,
+       core_rst_n, frame_strobe``, exit 1
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown

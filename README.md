@@ -10,128 +10,141 @@ and eight 256x32 coefficient banks), about 26,000 synthesized cells.
 
 ![layout](doc/layout.png)
 
-The routed base revision of release 1.0 (commit 95a0931), drawn as cell
-density: the corner-turn SRAM on the west side, the eight coefficient banks
-in four lane columns along the north and south edges, and the logic between
-them.
+The routed base revision of release 1.2 at 82.5 MHz with release 1.1's
+pins (build of commit 95da621, final DEF f46ff078), drawn as cell density: the corner-turn SRAM
+on the west side, the eight coefficient banks in four lane columns along
+the north and south edges, and the logic between them.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds a 100 MHz speed grade, `vpc_slice_100mhz`, with its ECO
-revision, to the two 82.5 MHz revisions of release 1.0. It is the same RTL,
-cycle for cycle, on the same outline, pins, macro places and power grid,
-laid out for a 10.0 ns core clock (`doc/spec.rst`, Speed grades). One
-`make signoff` on a clean checkout builds all four revisions to GDS with
-their hand-off views, runs each one's whole sign-off and the project's own
-checks, and is recorded in `runs/release-1.1.rst`. Release notes for
-integration are in `doc/release.rst`. Release 1.0 is commit 95a0931
-(`runs/release-1.0.rst`).
+Release 1.2 lowers the power of both grades with the same function cycle
+for cycle and the same outline, pins, macro places and power grid
+(`doc/spec.rst`, Power; `runs/power-recovery.rst`). Each SRAM port's clock
+is gated to the cycle of an access and the cycle after it, registers that
+hold their value on most cycles move behind clock gates, and the clock tree
+is built with larger leaf clusters and a looser skew bound, which takes
+the padding off the free part of the tree. The RTL is proved equal to
+release 1.1's with the two SRAM wrappers as black boxes (`make
+release-equivalence`).
 
-The release run of commit b393c98 (`runs/release-1.1.rst`), `make signoff`
-on a fresh clone with an empty build folder, ended with exit 0 after 116
-minutes:
+Release 1.2 is not closed. One `make signoff THREADS=8` on a fresh clone
+of commit 6aa271c gave SIGNOFF PASS at all four revisions with every own
+check passing (134 minutes), but its layouts had moved 265 of the 304 pins
+from release 1.1's places. Commit 95da621 places both grades' pins from
+release 1.1's layout and checks them (`make pin-release`), and commit
+b000b74 corrects the ECO's placement of its new flops. The rebuilt layouts
+pass sign-off's timing, clock, electrical, power, routing, frozen and goals
+checks (`runs/release-1.2.rst`); the clean `make signoff` of the corrected
+commit, with DRC, LVS and IR, has not been run.
 
-    SIGNOFF PASS vpc_slice_100mhz: 30 passed
-    SIGNOFF PASS vpc_slice_100mhz_eco: 31 passed
-    SIGNOFF PASS vpc_slice: 30 passed
-    SIGNOFF PASS vpc_slice_eco: 31 passed
-
-Every own check passed in the same run, and the 82.5 MHz layouts are byte
-for byte those of release 1.0. Release 1.1 is signed off. Two own checks
-added since (the test-mode reset in `make scan-sim`, and `make density`)
-pass on that build's four revisions, and a second clean `make signoff` of
-commit 9d3e84f, which runs them, gave the same four verdicts and layouts
-with every own check passing.
+Release 1.1 (commit b393c98, `runs/release-1.1.rst`) added the 100 MHz
+grade; release 1.0 is commit 95a0931 (`runs/release-1.0.rst`). Both stay
+buildable at their commits. Release notes for integration are in
+`doc/release.rst`.
 
 ## Targets and results
 
-Figures are from sign-off of the base revision of each grade, at
-ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted parasitics
-and 5% OCV, unless the row says otherwise; the ECO revisions agree within
-the last digit given except where the row says so. The 82.5 MHz column is
-the release 1.0 run of commit 95a0931, whose layout the release 1.1 run
-rebuilds byte for byte. The 100 MHz column is the release 1.1 run of commit b393c98.
+Figures are from sign-off of the base revision of each grade on the build
+of commits 95da621 (bases) and b000b74 (ECOs), with release 1.1's pins, at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted
+parasitics and 5% OCV (`runs/release-1.2.rst`). Rows marked 6aa271c are
+from the clean run of that commit, whose layouts differ from these only
+in pin places and what follows from them; they wait for the release run
+of the corrected commit.
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.235 ns, hold +0.059 ns | setup +1.121 ns (ECO +1.118), hold +0.091 ns | sign-off slack |
+| core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.279 ns, hold +0.082 ns | setup +0.993 ns, hold +0.060 ns (ECO +0.064) | sign-off slack |
 | link clock | 100 MHz (10.0 ns), asynchronous | met, crossings bounded to 10 ns | met, crossings bounded to 10 ns | sign-off slack, crossings |
-| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met; port skew 0.162 ns | met; port skew 0.189 ns (ECO 0.174) | sign-off sdc, clocks |
+| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met (clocks check); sdc check at 6aa271c | met (clocks check); sdc check at 6aa271c | sign-off clocks, sdc |
 | modes | functional, scan shift at 20 MHz | both timed at three corners | both timed at three corners | sign-off slack |
-| scan and clock gating | full scan, gating throughout | 8,814 scan flops in 16 chains; 93 clock gates | the same | `make scan-sim`, synthesis |
-| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core, 44.6%; die 5,253,430 um2 | the same outline, 44.8% | sign-off placement and goals, `make measure` |
-| pins | ingress west, egress east, rest south | as specified | equal to the 82.5 MHz grade's, 304 pins | `make fpcheck`, `make GRADE=100mhz pin-compare` |
+| scan and clock gating | full scan, gating throughout | 8,823 scan flops in 16 chains; 119 clock gates, 18 of them on SRAM ports | the same | `make scan-sim`, synthesis |
+| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core; die 5,253,236 um2 | the same outline | sign-off placement and goals |
+| pins | ingress west, egress east, rest south; as in release 1.1 | 304 pins equal to release 1.1's | the same | `make pin-release` |
 | layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | sign-off routing, `make fpcheck` |
-| static IR drop | 3% per rail | 0.40% (7.1 mV) | 0.44% (8.0 mV) | sign-off ir (estimate: typical SRAM model) |
-| latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting (52 to 55 by phase), 68 back to back | bench |
+| static IR drop | 3% per rail | 0.27% (4.8 mV) at 6aa271c | 0.30% (5.5 mV) at 6aa271c | sign-off ir (estimate: typical SRAM model) |
+| latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting, 68 back to back | bench |
 | throughput | one group every 56 core cycles | 56 | 56 | bench workload |
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs, both revisions | equal in all 12 runs, both revisions | `make cycle-check` |
-| size | about 35,000 cells planned | 25,810 synthesized, 34,590 placed (ECO 34,644) | 26,718 synthesized, 35,875 placed (ECO 35,929) | sign-off size, placement |
-| power | (budget for IR: 4 mW a bank, 6 mW the corner turn) | 99.0 mW at the workload | 113.5 mW at the workload | sign-off power (estimate) |
-| DRC and LVS | clean | no marker; LVS clean; kit density deck passes, li1 43.5% clear (at least 40%) | no marker; LVS clean; kit density deck passes, li1 43.6% clear | sign-off drc, lvs, `make density` |
-| ECO | functional change by script on the routed base, at most 300 cells | 119 added, 65 swept, 0 moved; 924 of 924 points proved | 115 added, 61 swept, 0 moved; 924 of 924 points proved | sign-off frozen, `make eco-equivalence` |
+| function against release 1.1 | the same, cycle for cycle | 868 of 868 points proved, SRAM wrappers as black boxes | the same RTL | `make release-equivalence` |
+| size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
+| power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 71.9 mW, logic 29.1 mW (ECO 71.9 / 29.1) | 79.0 mW, logic 35.2 mW (ECO 79.0 / 35.3) | sign-off power and goals (estimate) |
+| DRC and LVS | clean | no marker, LVS clean, density deck passes at 6aa271c; not run on the corrected layout | the same | sign-off drc, lvs, `make density` |
+| ECO | functional change by script on the routed base, at most 300 cells | 133 changed (sign-off), 0 moved; 1,002 of 1,002 points proved | 143 changed, 0 moved; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
+
+The power figures hold 38.0 mW of SRAM access budget (4 mW a bank, 6 mW the
+corner turn), which sign-off's configuration adds to the macros for the IR
+analysis; the macros' own Liberty power is their clock power, about 4.8 mW
+at 82.5 MHz once gated. `logic_power_mw` is everything but the macros.
 
 ## Status
 
-The RTL is frozen at commit 8dcc713. Since then only its assertions changed
-(commit 5995c9b, which leaves the synthesized netlist identical). Release
-1.1 did not change it.
+The RTL of release 1.1 was frozen at commit 8dcc713 (assertions changed in
+5995c9b). Release 1.2 changes it in commit aeb8537: clock gates and their
+enables only, so every register keeps its released value on every cycle
+(`make release-equivalence`).
 
 Closed:
 
-- All four revisions of release 1.1 sign off in one `make signoff` from a
-  clean checkout of commit b393c98 (`runs/release-1.1.rst`).
-- Sign-off's DRC leaves out density. The kit's density deck, which limits
-  how much of the die each layer covers, passes on every revision's GDS
-  (`make density`); minimum density is left to the chip's fill, since the
-  block holds no fill.
-- The 82.5 MHz revisions sign off from a clean checkout and their layout
-  rebuilds byte for byte (`runs/release-1.0.rst`). Each revision's
-  hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
-  mode) build by `make handoff` and `make eco-handoff`, with `GRADE=100mhz`
-  for the 100 MHz grade.
-- The 100 MHz grade closes at 10 ns without an RTL change: its synthesis
-  keeps room for the clock tree, and its global route has smaller reserves
-  (`runs/closure-100mhz.rst`). Its pins and outline equal the 82.5 MHz
-  grade's (`make GRADE=100mhz pin-compare`).
+- Power: 71.9 mW at 82.5 MHz (logic 29.1 mW, goal 74.0 / 30.0 mW) and
+  79.0 mW at 100 MHz (logic 35.2 mW, goal 83.0 / 37.5 mW) on the corrected
+  build, against 99.0 and 113.5 mW in release 1.1; each ECO adds at most
+  0.015 mW (`runs/power-recovery.rst`, design review P1 to P3).
+- The RTL of release 1.2 is proved equal to release 1.1's with the SRAM
+  wrappers as black boxes (`make release-equivalence`, 868 of 868 points),
+  and the wrappers' gates by the bench, the cycle check and two written
+  mutants, each seen to fail (`make power-mutants`).
+- Pins, outline and macro places equal release 1.1's (`make pin-release`,
+  design review P9).
+- The ECO script gives distant new loads of a base driver their own
+  buffer, places new flops among their clock net's sinks, and stops on any
+  limit violation at the pins that it made or rewired (P8, P10); both ECOs
+  prove equal to the patched RTL (1,002 of 1,002 points), and the issue
+  loop closes in one cycle at both grades (`doc/issue_loop.rst`).
+- Sign-off's DRC leaves out density. The kit's density deck passes on every
+  revision's GDS of commit 6aa271c (`make density`); minimum density is left to the chip's
+  fill, since the block holds no fill.
 - The reference model is cycle-exact in the core domain: `make
   cycle-check` compares every issue decision, drop and egress write with
-  the slice in all twelve bench runs of both revisions of each grade. The
-  100 MHz grade's runs drift the link clock against the core clock, and the
-  cycle check catches a hold one cycle too long that the port-level bench
-  passes (`runs/bench-100mhz.rst`).
-- The testbench's twelve runs pass in sign-off at every revision; 28 of 30
-  mutants over all modules and 20 of 20 in control logic are caught by the
-  sign-off bench at 82.5 MHz; lines are 100% and branches 99.6% covered.
-- The two mutants that survive sign-off's bench are killed by the
-  project's own checks (`runs/mutants.rst`): mutant 1 (a result register
-  clocked without its done flag) by `make cycle-check`, and mutant 6 (the
-  write-pointer synchronizer's second stage without reset) by the test-mode
-  reset phase of `make scan-sim`, run on the mutant by `make
-  mutant-scan-sim`.
+  the slice in all twelve bench runs of both revisions of each grade.
+- Sign-off's bench catches 27 of 30 mutants of the release 1.2 RTL and 20
+  of 20 in control logic. The three survivors are killed by the project's
+  own checks (`runs/mutants.rst`): a result register clocked without its
+  done flag by `make cycle-check`, and the write-pointer synchronizer's
+  second stage and a lane's accumulate flag, each without its reset, by
+  `make mutant-scan-sim`.
 - Assertions start after the first reset, and the four-state check passes
   from both starts.
-- The equivalence proofs of the placed designs and of the ECOs' final
-  netlists prove every compare point (924 of 924).
-- The ECOs' frozen except lists are generated, and `make eco` fails when a
-  configuration differs from its list.
 - The project's own checks pass, and each was seen to fail on a bad input
   (`runs/own-checks.rst`).
-- The design review findings are rows R1 to R23, S1 to S3 and C1 to C6 of
-  `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout of commit d34dff4 with an
-  empty HOME in 6.3 minutes (11 passed, 0 failed).
+- The design review findings are rows R1 to R23, S1 to S3, C1 to C6 and P1
+  to P10 of `doc/design_review.rst`.
+- CI (`make ci`) passes on a clean checkout of commit 6aa271c with an
+  empty HOME in 9.0 minutes (13 passed, 0 failed).
 
 Open:
 
+- The clean `make signoff` of the corrected commit, which gives the four
+  verdicts with DRC, LVS, IR and every own check on the layouts with
+  release 1.1's pins (`runs/release-1.2.rst`). Until it passes, release
+  1.2 is not signed off.
+- Clock skew. The release 1.2 trees trade skew for power: `core_clk`
+  register skew reads 0.512 ns at 82.5 MHz and 0.445 ns at 100 MHz on the
+  router's extraction (`make measure`, build of commit 95da621), against
+  0.300 and 0.317 ns in
+  release 1.1 and over the tree builder's bound of 0.4 ns on its own
+  estimate. Every timing check of sign-off passes with it
+  (`runs/power-recovery.rst`, design review P6).
 - SRAM timing and power rest on the macros' typical model with a 10%
   derate, so those figures and the Liberty views' SRAM arcs are estimates.
-- The clock trees are the builder's own. Core skew reads 0.292 ns at 82.5
-  MHz and 0.315 ns at 100 MHz on extracted wires, against the flow's 0.15
-  ns bound. The builder balances every branch to the deep gated ones, and
-  none of the sink clusters, buffer distances, wide trunk wires or gate
-  copies tried at 100 MHz lowered skew without losing setup slack
-  (`runs/clock-tree-100mhz.rst`). Every timing check passes with it.
+  The macros' word-line rule that the port gates keep (design review P1)
+  is in no simulation model; an assertion in each wrapper checks it on the
+  RTL only.
+- Two power savings were tried and left out: the corner turn's window head
+  behind a gate fails sign-off's Verilator bench though the simulator's
+  cycle check passes it (P4), and the lanes' sample copies behind a gate
+  left the proof against release 1.1 undecided after 34 minutes (about 0.9
+  mW at 82.5 MHz).
 
 ## Layout of the repository
 
@@ -161,7 +174,8 @@ kit in `$PDK_ROOT`. The test command, which CI runs, is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, mutants,
-coverage), the cycle check of both revisions, the flow through detailed
+coverage), the cycle check of both revisions, the proof of the RTL against
+release 1.1's RTL, the two mutants of the SRAM port gates, the flow through detailed
 placement, the equivalence proof of the placed netlist against the RTL, the
 floorplan and scan check and sign-off's early run on the placed design; and,
 for the 100 MHz grade, sign-off's lock, design and bench checks and the same
@@ -169,8 +183,9 @@ flow, proof, floorplan check and early run. Every target takes
 `GRADE=100mhz` for the 100 MHz grade. Other targets: `make route` and
 `make final` (layout to GDS), `make handoff` and `make eco-handoff` (views
 for chip integration), `make scan-sim`, `make xcheck`, `make measure`,
-`make density`, `make issue-loop` and `make cycle-check` (the project's
-own checks), `make
+`make density`, `make issue-loop`, `make cycle-check`, `make
+release-equivalence` and `make power-mutants` (the project's own checks),
+`make
 GRADE=100mhz pin-compare` (the grade's outline and pins against the 82.5
 MHz grade's), `make mutant-equivalence` (the surviving mutants against the
 RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle
