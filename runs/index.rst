@@ -342,3 +342,4 @@ Records
    closure-100mhz
    clock-tree-100mhz
    power-recovery
+   release-1.2

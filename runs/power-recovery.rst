@@ -391,6 +391,13 @@ Runs that failed or were dropped
   The ECO script was corrected at commit 29ccf84 for both grades; ECO power
   is 71.814 mW (logic 29.045 mW) at 82.5 MHz and 79.316 mW (logic 35.574
   mW) at 100 MHz on the corrected ECOs.
+- The third release run (commit 6aa271c) passed at all four revisions,
+  but its layouts had moved 265 of 304 pins from release 1.1's places
+  (design review P9). With the pins restored (commit 95da621) and the ECO's
+  new flops placed by their clock nets (commit b000b74, P10), power is
+  71.900 / 71.908 mW (logic 29.133 / 29.141 mW) at 82.5 MHz and 78.985 /
+  78.999 mW (logic 35.249 / 35.264 mW) at 100 MHz, base / ECO, from
+  sign-off's power check on that build (``runs/release-1.2.rst``).
 
 What was not checked
 --------------------
