@@ -187,7 +187,8 @@ for chip integration), `make scan-sim`, `make xcheck`, `make measure`,
 release-equivalence` and `make power-mutants` (the project's own checks),
 `make
 GRADE=100mhz pin-compare` (the grade's outline and pins against the 82.5
-MHz grade's), `make mutant-equivalence` (the surviving mutants against the
+MHz grade's), `make pin-release` (each routed layout's pins against
+release 1.1's, from `flow/vpc_slice_pins.def`), `make mutant-equivalence` (the surviving mutants against the
 RTL), `make mutant-cycle-check MUTANT=tests/mutants/NAME.patch` (the cycle
 check on one mutant, failing when no run catches it), `make
 mutant-scan-sim MUTANT=tests/mutants/NAME.patch` (scan shift and the
