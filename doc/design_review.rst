@@ -444,7 +444,8 @@ power check at hand; rows P4 to P10 are faults that the work itself showed
        (``flow/vpc_slice_pins.def``, written by ``scripts/pin_def.py``).
      - ``make pin-release`` in ``make signoff``: fails on the layouts of
        commit 6aa271c (265 of 304 differ), passes on release 1.1's DEF and
-       on the four layouts of commit b000b74 (304 equal).
+       on the four layouts of commit b000b74 (304 equal), and on all four
+       in the release run of commit e7ca364 (``runs/release-1.2.rst``).
    * - P10
      - medium
      - With release 1.1's pins the 100 MHz ECO's new tail direction flop,
@@ -454,7 +455,8 @@ power check at hand; rows P4 to P10 are faults that the work itself showed
      - The ECO script places each new flop among the other sinks of its
        clock net (commit b000b74).
      - Sign-off's clock check of both ECOs on the build of commit b000b74
-       (16 of 16 items; ``runs/release-1.2.rst``).
+       (16 of 16 items), and the whole sign-off of both ECOs in the release
+       run of commit e7ca364 (``runs/release-1.2.rst``).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

@@ -6,14 +6,15 @@ Release 1.2
 
 Release 1.2 lowers the power of all four revisions (82.5 MHz and 100 MHz,
 base and ECO) and keeps everything else that the chip sees. All four are
-built from one checkout by ``make signoff``; the release run of the
-commit that restores release 1.1's pins is still to be made
+built from one checkout by ``make signoff``, whose release run of commit
+e7ca364 gave SIGNOFF PASS at all four with every own check passing
 (``runs/release-1.2.rst``).
 
 Unchanged for integration: the outline, every pin and its shape, the macro
 places and orientations, the power grid and supply feeds (``make
 GRADE=100mhz pin-compare`` compares the grade's abstract with the 82.5 MHz
-grade's, both rebuilt), the port budgets and modes, the function cycle for
+grade's, both rebuilt, and ``make pin-release`` each layout's pins with
+release 1.1's), the port budgets and modes, the function cycle for
 cycle (the same bench and cycle model), and the views' names and set.
 
 Changed:

@@ -248,3 +248,11 @@ The sign-off figures are from ``signoff run ... --only
 bench,size,placement,routing,power,slack,electrical,constrained,exceptions,frozen,goals,record
 --record`` on the build of commit 29ccf84; the whole sign-off of each ECO is
 in ``runs/release-1.2.rst``.
+
+On the bases with release 1.1's pins (commit 95da621), the script of commit
+b000b74 also places each new flop among the other sinks of its clock net
+(design review P10). In the release run of commit e7ca364 both ECOs gave
+SIGNOFF PASS (30 passed each): 133 cells changed at 82.5 MHz and 143 at 100
+MHz, setup +1.279 and +0.993 ns, hold +0.082 and +0.064 ns, sign-off's
+electrical and clock checks passing, and 1,002 of 1,002 points proved
+against the patched RTL at both grades (``runs/release-1.2.rst``).

@@ -324,6 +324,17 @@ routed rows.
      - 0
      - not run
      - 431,872 / 432,423 / 427,410 / 427,890
+   * - ``release-1.2``
+     - e7ca364
+     - clean checkout, four revisions, ``make signoff``: PASS, PASS, PASS,
+       PASS with every own check, exit 0 in 127 minutes; final DEFs equal
+       to those of ``pins-1.1``; release 1.2
+     - +0.993 / +0.993 / +1.279 / +1.279 (worst)
+     - 0
+     - +0.060 / +0.064 / +0.082 / +0.082
+     - 0
+     - 0
+     - 431,872 / 432,423 / 427,410 / 427,890
 
 Records
 -------

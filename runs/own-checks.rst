@@ -138,7 +138,8 @@ input made wrong on purpose (under ``build/own/bad/`` and
        capacitance limit, such as wire13798/A``, exit 1
    * - ``make pin-release`` (commit 95da621)
      - ``pin compare: 304 pins equal`` at all four layouts of commit
-       b000b74, and on release 1.1's final DEF
+       b000b74, in the release run of commit e7ca364, and on release 1.1's
+       final DEF
      - the four final DEFs of the clean run of commit 6aa271c
      - ``FAIL pin compare: 265 of 304 pins differ ... such as core_clk,
        core_rst_n, frame_strobe``, exit 1

@@ -398,6 +398,9 @@ Runs that failed or were dropped
   71.900 / 71.908 mW (logic 29.133 / 29.141 mW) at 82.5 MHz and 78.985 /
   78.999 mW (logic 35.249 / 35.264 mW) at 100 MHz, base / ECO, from
   sign-off's power check on that build (``runs/release-1.2.rst``).
+- The fourth release run (commit e7ca364) passed at all four revisions
+  with every own check; it rebuilt the same four final DEFs and gave the
+  same power figures.
 
 What was not checked
 --------------------

@@ -11,7 +11,7 @@ and eight 256x32 coefficient banks), about 26,000 synthesized cells.
 ![layout](doc/layout.png)
 
 The routed base revision of release 1.2 at 82.5 MHz with release 1.1's
-pins (build of commit 95da621, final DEF f46ff078), drawn as cell density: the corner-turn SRAM
+pins (final DEF f46ff078, built alike from commits 95da621 and e7ca364), drawn as cell density: the corner-turn SRAM
 on the west side, the eight coefficient banks in four lane columns along
 the north and south edges, and the logic between them.
 
@@ -27,15 +27,13 @@ the padding off the free part of the tree. The RTL is proved equal to
 release 1.1's with the two SRAM wrappers as black boxes (`make
 release-equivalence`).
 
-Release 1.2 is not closed. One `make signoff THREADS=8` on a fresh clone
-of commit 6aa271c gave SIGNOFF PASS at all four revisions with every own
-check passing (134 minutes), but its layouts had moved 265 of the 304 pins
-from release 1.1's places. Commit 95da621 places both grades' pins from
-release 1.1's layout and checks them (`make pin-release`), and commit
-b000b74 corrects the ECO's placement of its new flops. The rebuilt layouts
-pass sign-off's timing, clock, electrical, power, routing, frozen and goals
-checks (`runs/release-1.2.rst`); the clean `make signoff` of the corrected
-commit, with DRC, LVS and IR, has not been run.
+Release 1.2 is closed at commit e7ca364: one `make signoff THREADS=8` on a
+fresh clone with an empty build folder gave SIGNOFF PASS at all four
+revisions (both grades, base and ECO) with every own check passing, in 127
+minutes (`runs/release-1.2.rst`). Its layouts keep release 1.1's 304 pins
+(`make pin-release`). An earlier clean run, of commit 6aa271c, passed too
+but had moved 265 pins; commit 95da621 restored them and commit b000b74
+corrected the ECO's placement of its new flops.
 
 Release 1.1 (commit b393c98, `runs/release-1.1.rst`) added the 100 MHz
 grade; release 1.0 is commit 95a0931 (`runs/release-1.0.rst`). Both stay
@@ -44,32 +42,29 @@ buildable at their commits. Release notes for integration are in
 
 ## Targets and results
 
-Figures are from sign-off of the base revision of each grade on the build
-of commits 95da621 (bases) and b000b74 (ECOs), with release 1.1's pins, at
-ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted
-parasitics and 5% OCV (`runs/release-1.2.rst`). Rows marked 6aa271c are
-from the clean run of that commit, whose layouts differ from these only
-in pin places and what follows from them; they wait for the release run
-of the corrected commit.
+Figures are from sign-off of the base revision of each grade (ECO where
+marked) in the release run of commit e7ca364, at ss_100C_1v60 for setup
+and ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV
+(`runs/release-1.2.rst`).
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
 | core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.279 ns, hold +0.082 ns | setup +0.993 ns, hold +0.060 ns (ECO +0.064) | sign-off slack |
 | link clock | 100 MHz (10.0 ns), asynchronous | met, crossings bounded to 10 ns | met, crossings bounded to 10 ns | sign-off slack, crossings |
-| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met (clocks check); sdc check at 6aa271c | met (clocks check); sdc check at 6aa271c | sign-off clocks, sdc |
+| port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met; port skew 0.335 ns | met; port skew 0.272 ns | sign-off clocks, sdc |
 | modes | functional, scan shift at 20 MHz | both timed at three corners | both timed at three corners | sign-off slack |
 | scan and clock gating | full scan, gating throughout | 8,823 scan flops in 16 chains; 119 clock gates, 18 of them on SRAM ports | the same | `make scan-sim`, synthesis |
-| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core; die 5,253,236 um2 | the same outline | sign-off placement and goals |
+| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core; die 5,253,236 um2; utilization 44.5%, 35,127 placed cells | the same outline; 44.6%, 36,815 placed cells | sign-off placement and goals |
 | pins | ingress west, egress east, rest south; as in release 1.1 | 304 pins equal to release 1.1's | the same | `make pin-release` |
 | layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | sign-off routing, `make fpcheck` |
-| static IR drop | 3% per rail | 0.27% (4.8 mV) at 6aa271c | 0.30% (5.5 mV) at 6aa271c | sign-off ir (estimate: typical SRAM model) |
+| static IR drop | 3% per rail | 0.27% (4.8 mV) | 0.30% (5.4 mV) | sign-off ir (estimate: typical SRAM model) |
 | latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting, 68 back to back | bench |
 | throughput | one group every 56 core cycles | 56 | 56 | bench workload |
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs, both revisions | equal in all 12 runs, both revisions | `make cycle-check` |
 | function against release 1.1 | the same, cycle for cycle | 868 of 868 points proved, SRAM wrappers as black boxes | the same RTL | `make release-equivalence` |
 | size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
 | power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 71.9 mW, logic 29.1 mW (ECO 71.9 / 29.1) | 79.0 mW, logic 35.2 mW (ECO 79.0 / 35.3) | sign-off power and goals (estimate) |
-| DRC and LVS | clean | no marker, LVS clean, density deck passes at 6aa271c; not run on the corrected layout | the same | sign-off drc, lvs, `make density` |
+| DRC and LVS | clean | no marker, LVS clean, density deck passes, at both revisions | the same | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 133 changed (sign-off), 0 moved; 1,002 of 1,002 points proved | 143 changed, 0 moved; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
 
 The power figures hold 38.0 mW of SRAM access budget (4 mW a bank, 6 mW the
@@ -86,9 +81,12 @@ enables only, so every register keeps its released value on every cycle
 
 Closed:
 
+- Release 1.2: SIGNOFF PASS at all four revisions in one clean `make
+  signoff` of commit e7ca364, with DRC, LVS, IR and every own check
+  (`runs/release-1.2.rst`).
 - Power: 71.9 mW at 82.5 MHz (logic 29.1 mW, goal 74.0 / 30.0 mW) and
-  79.0 mW at 100 MHz (logic 35.2 mW, goal 83.0 / 37.5 mW) on the corrected
-  build, against 99.0 and 113.5 mW in release 1.1; each ECO adds at most
+  79.0 mW at 100 MHz (logic 35.2 mW, goal 83.0 / 37.5 mW) in the release
+  run of commit e7ca364, against 99.0 and 113.5 mW in release 1.1; each ECO adds at most
   0.015 mW (`runs/power-recovery.rst`, design review P1 to P3).
 - The RTL of release 1.2 is proved equal to release 1.1's with the SRAM
   wrappers as black boxes (`make release-equivalence`, 868 of 868 points),
@@ -102,7 +100,7 @@ Closed:
   prove equal to the patched RTL (1,002 of 1,002 points), and the issue
   loop closes in one cycle at both grades (`doc/issue_loop.rst`).
 - Sign-off's DRC leaves out density. The kit's density deck passes on every
-  revision's GDS of commit 6aa271c (`make density`); minimum density is left to the chip's
+  revision's GDS of commit e7ca364 (`make density`); minimum density is left to the chip's
   fill, since the block holds no fill.
 - The reference model is cycle-exact in the core domain: `make
   cycle-check` compares every issue decision, drop and egress write with
@@ -124,13 +122,9 @@ Closed:
 
 Open:
 
-- The clean `make signoff` of the corrected commit, which gives the four
-  verdicts with DRC, LVS, IR and every own check on the layouts with
-  release 1.1's pins (`runs/release-1.2.rst`). Until it passes, release
-  1.2 is not signed off.
 - Clock skew. The release 1.2 trees trade skew for power: `core_clk`
   register skew reads 0.512 ns at 82.5 MHz and 0.445 ns at 100 MHz on the
-  router's extraction (`make measure`, build of commit 95da621), against
+  router's extraction (`make measure` in the release run of commit e7ca364), against
   0.300 and 0.317 ns in
   release 1.1 and over the tree builder's bound of 0.4 ns on its own
   estimate. Every timing check of sign-off passes with it
