@@ -117,8 +117,8 @@ Closed:
   (`runs/own-checks.rst`).
 - The design review findings are rows R1 to R23, S1 to S3, C1 to C6 and P1
   to P10 of `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout of commit eee5b99 with an
-  empty HOME in 8.2 minutes (13 passed, 0 failed).
+- CI (`make ci`) passes on a clean checkout of commit afe1510 with an
+  empty HOME in 9.4 minutes (13 passed, 0 failed).
 
 Open:
 
