@@ -300,12 +300,13 @@ xcheck:
 core_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
 bench_runs = $(shell python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | tr ' ' ',')
 BENCH_FILES := model/vpc_model.sv tb/vpc_slice_tb.sv tb/cycle_probe.sv
+# $(4), where given, is the bench of a revision that changes it
 define cycle_check_revision
 @mkdir -p $(OWN)/cycle/$(1)
-@for file in $(2); do test -f $$file || { echo "FAIL cycle-check: no RTL file $$file"; exit 1; }; done
+@for file in $(2) $(or $(4),$(BENCH_FILES)); do test -f $$file || { echo "FAIL cycle-check: no file $$file"; exit 1; }; done
 @failed=0; for run in $(call bench_runs,$(3)); do \
   log=$(OWN)/cycle/$(1)/$$(echo $$run | tr '=+,' '-_.').log; \
-  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(call core_period,$(3))) > $$log 2>&1; \
+  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(or $(4),$(BENCH_FILES)) $$(echo $$run | tr ',' ' ') +period_ns=$(call core_period,$(3))) > $$log 2>&1; \
   status=$$?; compared=$$(sed -n 's/^CYCLE MODEL compared \([0-9]*\) core cycles$$/\1/p' $$log); \
   if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && [ "$${compared:-0}" -gt 0 ]; then \
     echo "pass $(1) $$run: $$compared core cycles compared"; \
@@ -432,6 +433,25 @@ cycle-check: $(ECO_BLD)/rtl/.patched
 	@rm -rf $(OWN)/cycle
 	$(call cycle_check_revision,base,$(RTL_FILES),$(DESIGN_FILE))
 	$(call cycle_check_revision,eco,$(ECO_RTL_FILES),designs/$(NAME)_eco.json)
+
+# metal-only change: the patched RTL, model and bench in a copy, so that the base keeps its released files
+METAL_BLD ?= build/$(NAME)_metal
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL_FILES := $(RTL_FILES:%=$(METAL_BLD)/%)
+METAL_BENCH_FILES := $(BENCH_FILES:%=$(METAL_BLD)/%)
+.PHONY: metal-rtl metal-cycle-check
+metal-rtl: $(METAL_BLD)/src.patched
+$(METAL_BLD)/src.md5: $(RTL_FILES) $(BENCH_FILES) $(METAL_PATCHES) FORCE
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES) $(METAL_PATCHES))
+$(METAL_BLD)/src.patched: $(METAL_BLD)/src.md5
+	rm -rf $(METAL_BLD)/rtl $(METAL_BLD)/model $(METAL_BLD)/tb; cp -r rtl model tb $(METAL_BLD)/
+	for patch in $(METAL_PATCHES); do patch -p1 -d $(METAL_BLD) --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+$(METAL_RTL_FILES) $(METAL_BENCH_FILES): $(METAL_BLD)/src.patched
+
+metal-cycle-check: $(METAL_BLD)/src.patched
+	@rm -rf $(OWN)/cycle/metal
+	$(call cycle_check_revision,metal,$(METAL_RTL_FILES),designs/$(NAME)_metal.json,$(METAL_BENCH_FILES))
 
 # the whole sign-off of both revisions of the grade, each with its hand-off views and followed by the project's own checks
 .PHONY: signoff signoff-grade

@@ -1,0 +1,90 @@
+{
+  "top": "vpc_slice",
+  "files": [
+    "build/vpc_slice_100mhz_metal/rtl/clock_gate.sv",
+    "build/vpc_slice_100mhz_metal/rtl/sync_bits.sv",
+    "build/vpc_slice_100mhz_metal/rtl/reset_sync.sv",
+    "build/vpc_slice_100mhz_metal/rtl/sram_ct.sv",
+    "build/vpc_slice_100mhz_metal/rtl/sram_bank.sv",
+    "build/vpc_slice_100mhz_metal/rtl/coef_bank.sv",
+    "build/vpc_slice_100mhz_metal/rtl/sample_regfile.sv",
+    "build/vpc_slice_100mhz_metal/rtl/mac_lane.sv",
+    "build/vpc_slice_100mhz_metal/rtl/ingress_fifo.sv",
+    "build/vpc_slice_100mhz_metal/rtl/ingress_parser.sv",
+    "build/vpc_slice_100mhz_metal/rtl/corner_turn.sv",
+    "build/vpc_slice_100mhz_metal/rtl/issue_sequencer.sv",
+    "build/vpc_slice_100mhz_metal/rtl/egress_buffer.sv",
+    "build/vpc_slice_100mhz_metal/rtl/vpc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vpc_slice_tb",
+    "files": [
+      "build/vpc_slice_100mhz_metal/model/vpc_model.sv",
+      "build/vpc_slice_100mhz_metal/tb/vpc_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +revision=metal +link_period_ns=10.07",
+      "+test=latency +revision=metal +link_period_ns=10.07",
+      "+test=random +seed=1 +phases=4 +revision=metal +link_period_ns=9.93",
+      "+test=random +seed=3 +link_phase_ns=1.9 +revision=metal +link_period_ns=10.07",
+      "+test=reset_core +revision=metal +link_period_ns=9.93",
+      "+test=reset_link +revision=metal +link_period_ns=10.07",
+      "+test=reset_min +revision=metal +link_period_ns=9.93",
+      "+test=reset_min +seed=2 +link_phase_ns=8.3 +revision=metal +link_period_ns=10.07",
+      "+test=skew +revision=metal +link_period_ns=9.93",
+      "+test=strobes +revision=metal +link_period_ns=10.07",
+      "+test=counters +revision=metal +link_period_ns=9.93",
+      "+test=egress_hold +revision=metal +link_period_ns=9.93"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vpc_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func_100mhz.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
