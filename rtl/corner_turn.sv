@@ -281,8 +281,7 @@ module corner_turn #(
   assign store_address = {slot_base, line_offset[2:0]};
   assign write_last = write_busy && write_word == 2'd2;
 
-  // the beat writer's registers change only at a store and while it writes (sign-off's power check of release 1.1:
-  // wr_en on 24.7% of the cycles)
+  // the beat writer's registers change only at a store and while it writes, so their clock is gated by those
   logic write_clk;
 
   clock_gate u_write_gate (
@@ -324,9 +323,7 @@ module corner_turn #(
   end
 
   // line presence
-  // it changes only as the head advances or a beat's last word is written, so its clock is gated by those (sign-off's
-  // power check of release 1.1: 168 registers clocked on every cycle, 0.66 mW at 82.5 MHz, their outputs toggling on
-  // under 0.1% of the edges)
+  // it changes only as the head advances or a beat's last word is written, so its clock is gated by those
   logic presence_clk;
 
   clock_gate u_presence_gate (

@@ -91,8 +91,7 @@ module egress_buffer #(
   assign header_next[0] = header_kept[0] ? header[1] : issue_header;
   assign header_next[1] = issue_header;
 
-  // the header queue changes only when a header is loaded, so its clock is gated by that (sign-off's power check of
-  // release 1.1: 16 registers clocked on every cycle, their outputs toggling on under 0.1% of the edges)
+  // the header queue changes only when a header is loaded, so its clock is gated by that
   logic header_clk;
 
   clock_gate u_header_gate (

@@ -209,8 +209,7 @@ module ingress_parser #(
   assign up_enable = control[1];
 
   // status counters
-  // they change only when cleared or counting, so their clock is gated by those events (sign-off's power check of
-  // release 1.1: 80 registers clocked on every cycle, their outputs toggling on under 0.1% of the edges)
+  // they change only when cleared or counting, so their clock is gated by those events
   logic counter_clk;
 
   clock_gate u_counter_gate (

@@ -84,8 +84,7 @@ module mac_lane #(
 
   // group registers
   // they and the anchor's held half below change only at a start and at the fetch's third phase, so they share a clock
-  // gated by those (sign-off's power check of release 1.1: 23 registers a lane clocked on every cycle, their outputs
-  // toggling on under 4% of the edges)
+  // gated by those
   logic [4:0] group;
   logic       direction;
   logic       enable;

@@ -14,13 +14,9 @@ module sram_ct (
   logic        gclk;
 
   // port clocks
-  // the macro's Liberty charges its clock energy on every edge of a port's clock, selected or not, so each port's clock
-  // is gated (sign-off's power check: the macros' clock pins were 30.0 mW of 99.0 at 82.5 MHz in release 1.1). The
-  // macro registers the select at the rising edge and keeps the selected row's word line on while the clock is low, so
-  // a port's gate is open in the cycle of an access and in the cycle after it: the edge after every access registers
-  // the port as not selected, or as selected again, as every edge did before the gates. scan_en opens every gate of the
-  // wrapper; the parent drives it in shift and while the core reset is asserted, so that the edges within any reset
-  // register both ports as not selected, whatever they registered before it.
+  // each port's clock is gated because the macro draws clock power at every edge, selected or not, and a gate stays
+  // open in the cycle after an access so that the next edge deselects the port
+  // scan_en opens every gate in shift and in reset, so that a reset leaves both ports deselected
   logic        wr_after;
   logic        wr_clk;
   logic        rd_clk;
