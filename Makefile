@@ -115,10 +115,16 @@ $(BLD)/global.md5: $(BLD)/scan.odb flow/global_place.tcl $(STAGE_INPUTS) FORCE
 $(BLD)/global.odb: $(BLD)/global.md5
 	$(call run_stage,$(BLD)/scan.odb,global_place)
 
-$(BLD)/stitched.md5: $(BLD)/global.odb flow/scan_stitch.tcl $(STAGE_INPUTS) FORCE
+# spare modules go in after global placement, so that scan stitching and the clock tree take their flops
+$(BLD)/spares.md5: $(BLD)/global.odb flow/spares.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(TECH_LEF) $(CELL_LEF))
+$(BLD)/spares.odb: $(BLD)/spares.md5
+	$(call run_stage,$(BLD)/global.odb,spares)
+
+$(BLD)/stitched.md5: $(BLD)/spares.odb flow/scan_stitch.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(TECH_LEF) $(CELL_LEF))
 $(BLD)/stitched.odb: $(BLD)/stitched.md5
-	$(call run_stage,$(BLD)/global.odb,scan_stitch)
+	$(call run_stage,$(BLD)/spares.odb,scan_stitch)
 
 place: $(BLD)/placed.odb
 $(BLD)/placed.md5: $(BLD)/stitched.odb flow/detail_place.tcl $(STAGE_INPUTS) FORCE

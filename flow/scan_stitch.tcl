@@ -1,33 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
 
-# clock root of a net, through clock gates and clock buffers
-proc clock_source {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach pin {CLK A} {
-          set input [[$iterm getInst] findITerm $pin]
-          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            set next [$input getNet]
-            break
-          }
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 # scan flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {

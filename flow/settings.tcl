@@ -72,6 +72,23 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 # the max rules raise resistance by a third and leave capacitance about as it is, the min rules lower both
 set rc_scale {slow {1.34 1.0} fast {0.76 0.90}}
 
+# spare modules
+# control units get flops of their clock, two of them on the link side of each FIFO, and every placed cell has a
+# module within reach
+set spare_gates {nand2_1 nand2_1 nor2_1 nor2_1 inv_1 inv_1 mux2_1 a21oi_1 o21ai_1 buf_4 buf_4 dlygate4sd3_1}
+set spare_flop sdfrtp_1
+set spare_diode diode_2
+set spare_tie conb_1
+set spare_units {
+  u_ingress_parser core_clk 8 u_corner_turn core_clk 8 u_issue_sequencer core_clk 6 u_egress_buffer core_clk 8
+  u_ingress_fifo link_clk 2 u_egress_buffer link_clk 2
+}
+set spare_band_pitch 350.0
+set spare_macro_gap 20.0
+set spare_reach 200.0
+set spare_reach_margin 15.0
+set spare_bin 20.0
+
 # scan
 set scan_chains {link_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_enable_port scan_en

@@ -353,6 +353,204 @@ proc run_checks {} {
     }
   }
   verdict "scan chains" $problems
+  spare_checks
+}
+
+proc distance {x0 y0 x1 y1} {
+  expr {hypot($x1 - $x0, $y1 - $y0)}
+}
+
+# spare modules: kinds, flops by clock, reach of every placed cell, modules in each control unit and along the band
+proc spare_checks {} {
+  foreach name {spare_gates spare_flop spare_diode spare_tie spare_units spare_reach tap_master} {
+    upvar 1 $name $name
+  }
+  set block [ord::get_db_block]
+  set problems {}
+  set modules [dict create]
+  set registers {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(spare\d+)_} [$inst getName] -> module]} {
+      dict lappend modules $module [list $inst $x $y]
+      continue
+    }
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] eq $tap_master ||
+        [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
+    lappend cells [list $x $y [$inst getName]]
+    if {[$master findMTerm SCD] ne "NULL"} {
+      lappend registers [list [lindex [split [$inst getName] .] 0] $x $y]
+    }
+  }
+  if {![dict size $modules]} {
+    verdict "spare modules" [list "no spare module in the layout"]
+    return
+  }
+
+  # kinds and connections
+  set expected [lsort [concat $spare_gates [list $spare_tie $spare_diode]]]
+  set flops [dict create]
+  set centres {}
+  dict for {module members} $modules {
+    set kinds {}
+    set tie ""
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      lassign $member inst x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      set kind [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+      # repair may size the flop, which is not held
+      if {[regsub {_\d+$} $kind {}] eq [regsub {_\d+$} $spare_flop {}]} {
+        dict lappend flops [clock_source [[$inst findITerm CLK] getNet]] [$inst getName]
+        continue
+      }
+      lappend kinds $kind
+      if {$kind eq $spare_tie} {
+        set tie [[$inst findITerm LO] getNet]
+      }
+    }
+    lappend centres [list $module [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    if {[lsort $kinds] ne $expected} {
+      lappend problems "$module holds [lsort $kinds]"
+      continue
+    }
+    foreach member $members {
+      set inst [lindex $member 0]
+      set kind [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+      if {[regsub {_\d+$} $kind {}] eq [regsub {_\d+$} $spare_flop {}]} {
+        set kind $spare_flop
+      }
+      if {$kind in [list $spare_tie $spare_diode]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq $spare_flop && $pin ni {D}} continue
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+          lappend problems "[$inst getName]/$pin is not on the module's tie cell"
+        }
+        if {$kind ne $spare_flop && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+            [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend problems "[$inst getName]/$pin drives a load"
+        }
+      }
+    }
+  }
+  set wanted [dict create]
+  foreach {unit clock count} $spare_units {
+    dict incr wanted $clock $count
+  }
+  dict for {clock count} $wanted {
+    set found [expr {[dict exists $flops $clock] ? [llength [dict get $flops $clock]] : 0}]
+    puts "spare flops on $clock: $found"
+    if {$found != $count} {
+      lappend problems "$found spare flops on $clock, not $count"
+    }
+  }
+  foreach clock [dict keys $flops] {
+    if {![dict exists $wanted $clock]} {
+      lappend problems "spare flops on '$clock': [dict get $flops $clock]"
+    }
+  }
+  puts "spare modules: [dict size $modules]"
+
+  # every placed cell within reach of a module
+  set far {}
+  set farthest 0.0
+  foreach cell $cells {
+    lassign $cell x y name
+    set nearest inf
+    foreach centre $centres {
+      set nearest [expr {min($nearest, [distance $x $y {*}[lrange $centre 1 2]])}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach} {
+      lappend far [format "%s at (%.0f, %.0f) is %.0f um from the nearest" $name $x $y $nearest]
+    }
+  }
+  puts [format "farthest placed cell from a spare module: %.1f um" $farthest]
+  if {[llength $far]} {
+    lappend problems "[llength $far] placed cells lie over $spare_reach um from every spare module"
+    lappend problems {*}[lrange $far 0 4]
+  }
+
+  # modules of each control unit: those whose nearest register is the unit's
+  set units [dict create]
+  foreach {unit clock count} $spare_units {
+    dict set units $unit 0
+  }
+  foreach centre $centres {
+    lassign $centre module x y
+    set nearest ""
+    set nearest_distance inf
+    foreach register $registers {
+      set d [distance $x $y {*}[lrange $register 1 2]]
+      if {$d < $nearest_distance} {
+        set nearest [lindex $register 0]
+        set nearest_distance $d
+      }
+    }
+    if {[dict exists $units $nearest]} {
+      dict incr units $nearest
+    }
+  }
+  dict for {unit count} $units {
+    puts "spare modules in $unit: $count"
+    if {$count < 2} {
+      lappend problems "$unit holds $count spare modules"
+    }
+  }
+
+  # the band between the bank rows: modules with buffers at most the pitch apart, and no farther from either end
+  lassign [box_of [$block getCoreArea]] x0 y0 x1 y1
+  set middle [expr {($y0 + $y1) / 2}]
+  set south $y0
+  set north $y1
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of [$inst getBBox]] lx ly ux uy
+    if {$lx < $x0 + ($x1 - $x0) / 4} continue
+    if {$uy < $middle} {
+      set south [expr {max($south, $uy)}]
+    } elseif {$ly > $middle} {
+      set north [expr {min($north, $ly)}]
+    }
+  }
+  set band [expr {($south + $north) / 2}]
+
+  # a macro across the band line in the west quarter is bypassed, so the band starts at its east edge
+  set start $x0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of [$inst getBBox]] lx ly ux uy
+    if {$ly < $band && $uy > $band && $lx < $x0 + ($x1 - $x0) / 4} {
+      set start [expr {max($start, $ux)}]
+    }
+  }
+  set xs {}
+  foreach centre $centres {
+    lassign $centre module x y
+    if {abs($y - $band) <= 50.0 && $x >= $start} {
+      lappend xs $x
+    }
+  }
+  set previous $start
+  set widest 0.0
+  foreach x [concat [lsort -real $xs] [list $x1]] {
+    set widest [expr {max($widest, $x - $previous)}]
+    set previous $x
+  }
+  puts [format "spare modules along the band at y %.1f um from x %.1f um: %d, widest gap %.1f um" $band $start \
+    [llength $xs] $widest]
+  if {$widest > 400.0} {
+    lappend problems [format "modules along the band are up to %.1f um apart, over 400 um" $widest]
+  }
+  verdict "spare modules" $problems
 }
 
 if {[catch run_checks message]} {
