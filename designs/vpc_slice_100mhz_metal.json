@@ -62,7 +62,11 @@
       "+test=skew +revision=metal +link_period_ns=9.93",
       "+test=strobes +revision=metal +link_period_ns=10.07",
       "+test=counters +revision=metal +link_period_ns=9.93",
-      "+test=egress_hold +revision=metal +link_period_ns=9.93"
+      "+test=egress_hold +revision=metal +link_period_ns=9.93",
+      "+test=restart_reset +revision=metal +link_period_ns=10.07",
+      "+test=restart_traffic +revision=metal +link_period_ns=9.93",
+      "+test=restart_clear +revision=metal +link_period_ns=10.07",
+      "+test=restart_status +revision=metal +link_period_ns=9.93"
     ],
     "timescale": "1ns/1ps"
   },

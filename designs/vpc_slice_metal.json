@@ -62,7 +62,11 @@
       "+test=skew +revision=metal",
       "+test=strobes +revision=metal",
       "+test=counters +revision=metal",
-      "+test=egress_hold +revision=metal"
+      "+test=egress_hold +revision=metal",
+      "+test=restart_reset +revision=metal",
+      "+test=restart_traffic +revision=metal",
+      "+test=restart_clear +revision=metal",
+      "+test=restart_status +revision=metal"
     ],
     "timescale": "1ns/1ps"
   },

@@ -258,7 +258,8 @@ Configuration registers
      - [0] ``confirm``, [1] ``clear_counters``
      - (write only)
      - ``confirm`` clears the sticky flag ``coef_unconfirmed``;
-       ``clear_counters`` sets every status counter to zero
+       ``clear_counters`` sets every status counter to zero and, in the
+       metal revisions, clears ``window_restarted``
 
 A ``CONTROL`` write takes effect for groups whose issue decision falls two
 or more core cycles after the write beat enters the parser. The enable used
@@ -312,7 +313,15 @@ wraps.
    * - 86:85
      - ``CONTROL``
      - the register's two enables
-   * - 95:87
+   * - 87
+     - ``window_restarted``
+     - in the metal revisions (``vpc_slice_metal``,
+       ``vpc_slice_100mhz_metal``): set when the skew window restarts, the
+       first sample beat after reset included, and cleared by every reset
+       and by ``COMMAND.clear_counters``. A restart shows in the report
+       exactly when ``window_drops`` would count the same beat had it been
+       dropped. Zero in the other revisions.
+   * - 95:88
      - zero
      -
 
@@ -407,6 +416,24 @@ Where requests meet
    * - a status request while the egress buffer is full
      - the status beat waits for room, and groups then wait for the status
        beat's entry
+   * - a window restart and a ``COMMAND`` write with ``clear_counters``
+       (metal revisions)
+     - they never fall in the same cycle. The sample beat that restarts the
+       window stays in the parser until its third word is written, so a
+       clear behind it takes effect two cycles after the restart at the
+       earliest. A restart before the clear is cleared with the counters,
+       and one after it sets ``window_restarted`` again.
+   * - a status request next to a window restart or a clear (metal
+       revisions)
+     - the status beat reports ``window_restarted`` as it stands when the
+       beat enters the egress buffer, as it does the counters: a restart
+       shows when a window drop of the same beat would, and a clear when
+       the cleared counters do. A request that follows the restarting beat
+       on the ingress stream sees the flag set, and one that follows the
+       clear sees it clear, unless a later clear or restart lies between
+       them. A request that comes before either sees the old value, unless
+       its status beat waits for room and enters the buffer after the
+       change.
    * - a configuration write while groups are in flight
      - groups in flight keep the enables they issued with
    * - ``out_ready`` held low while the fourth of an issued group's eight
@@ -432,7 +459,8 @@ both domains are out of reset: ``in_ready`` and ``out_valid`` are low while
 either reset is asserted and for up to six edges of ``link_clk`` after the
 later domain leaves reset. A reset clears the ingress FIFO, the slots, the
 group waiting for issue, the lanes, the egress buffer, the write queue, the
-strobe history, the counters and ``CONTROL``, and sets ``coef_unconfirmed``.
+strobe history, the counters, ``window_restarted`` (metal revisions) and
+``CONTROL``, and sets ``coef_unconfirmed``.
 Coefficient writes accepted and not yet written to their bank are lost. Bank
 contents survive.
 

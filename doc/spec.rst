@@ -521,6 +521,38 @@ clocks at 10.0 ns it reads 52 to 55 core cycles by phase (limit 80). The
 100 MHz grade's bench runs the link at 10.07 ns or 9.93 ns, so that the
 phase sweeps every 143 cycles, and its latency run reads 54.
 
+Metal revision
+--------------
+
+Release 1.3 adds a metal-only revision of each grade, ``vpc_slice_metal``
+and ``vpc_slice_100mhz_metal``, made on the grade's routed base from its
+spare cells. Its RTL is the base RTL with one change
+(``eco/metal/window_restarted_rtl.patch``): a sticky flag
+``window_restarted`` in bit 87 of the status report (interface
+description, Status report). The corner turn passes its registered restart
+``write_restart`` to the parser as ``window_restart``. It is high for the
+one cycle after the decision of a sample beat that restarts the window,
+the cycle of the registered drop pulses, so the flag changes at the edge at
+which the counters would count a drop of the same beat. The flag is one
+register on the free core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - next state
+   * - ``u_ingress_parser.window_restarted``
+     - 0
+     - 0 when ``clear_counters``, else 1 when ``u_corner_turn.write_restart``,
+       else held
+
+Here ``clear_counters`` is the parser's ``COMMAND`` decode from its beat
+register: ``beat_valid`` and ``header[12:11]`` = 2 (configuration) and
+``header[10:7]`` = 1 and ``payload[1]``. The egress buffer is unchanged. It
+writes the status report into bits 95 to 0 of a status word (bit 107 set),
+so bit 87 of that word carries the flag.
+
 Power
 -----
 
@@ -617,6 +649,14 @@ domain, and ``in_ready`` stays low until it arrives. In ``scan_mode`` each
 ``reset_sync`` passes the AND of the pins straight through. Data registers
 (FIFO words, staging, register file, lane pipeline) have no reset. Every
 control register has one.
+
+In the metal revisions the flag ``window_restarted`` is reset with the core
+domain. Asserting ``core_rst_n`` alone clears it at once, and so does
+asserting ``link_rst_n`` alone, because that pin reaches ``u_core_reset``
+through the AND of the pins. Either reset also leaves the window
+unanchored, so the first sample beat stored after the release restarts the
+window and sets the flag again, two cycles after that beat's decision. Until
+then a status report shows the flag at zero.
 
 Test modes
 ----------
