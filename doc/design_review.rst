@@ -379,10 +379,29 @@ power check at hand; rows P4 to P10 are faults that the work itself showed
      - The corner turn's window head behind a gate enabled by
        ``write_restart || advance`` passed the simulator's 24 cycle-check
        runs, but sign-off's bench, built by Verilator, failed 8 of 12 runs
-       with the slice no longer issuing. The cause in that simulator was not
-       found.
-     - The window head stays on the free clock (0.19 mW at 82.5 MHz).
-     - Sign-off's bench on the committed RTL, 16 of 16 items.
+       with the slice no longer issuing. The two runs differ from the first
+       core cycle of the power-on reset, where ``head_select`` and
+       ``base_select`` hold 1 in the simulator and 0 in Verilator. The
+       bench holds ``core_rst_n`` low from time 0. In four states
+       ``core_reset_n`` falls from X at time 0 and the asynchronous reset
+       acts, but Verilator starts every variable at 0, so the reset has no
+       falling edge, and the gate stays closed through the reset. The head
+       keeps 0 instead of its one-hot reset value, no slot is ever the
+       head's, and no group completes. The four runs that pass reset the
+       core again in mid-run.
+     - None in the RTL. The fault is in the simulation model, because the
+       flops' asynchronous set and reset act on the level in silicon.
+       Every other register behind a gate resets to 0, which is also
+       Verilator's start value. The window head stays on the free clock
+       (0.19 mW at 82.5 MHz). A gated head must have its gate opened
+       during reset, as the SRAM wrappers' gates are (``test_enable``
+       driven by ``scan_en || !rst_n``).
+     - Sign-off's bench on the committed RTL, 16 of 16 items. With the
+       gated head it passes 8 of 16 items, and with the gate also open in
+       reset 16 of 16. The simulator, with the slice in two states started
+       at 0, fails all 12 runs with the gated head (``+test=workload``:
+       issue decision, DUT 0 model 1, at core cycle 2012) and passes all 12
+       on the committed RTL.
    * - P5
      - medium
      - A reset pin on the SRAM wrappers, for the flag that reset sets: the

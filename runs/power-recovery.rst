@@ -368,8 +368,71 @@ Runs that failed or were dropped
 - The window head of the corner turn (50 registers, 0.19 mW) behind a gate
   enabled by ``write_restart || advance``: the simulator's cycle check
   passed all 24 runs, but sign-off's bench, built by Verilator, failed 8 of
-  its 12 runs (the slice stopped issuing). The head stays on the free clock;
-  the cause in the simulator was not found (design review P4).
+  its 12 runs (the slice stopped issuing). The head stays on the free clock
+  (design review P4).
+
+  The trial was rebuilt as a patch on a copy of the RTL, and a probe bound
+  into the bench printed the head, its gate's enable and clock, the line
+  presence and the staging state at every falling core edge, in both
+  simulators, from the same bench and seed. The runs part in the first
+  cycle of the power-on reset, long before the first beat:
+
+  .. code-block:: text
+
+     simulator  reset fall t=0.000 value=0
+     simulator  t=12.122 rst=0 anch=0 hseq=0 hsel=000001 bsel=000001
+     Verilator  t=12.122 rst=0 anch=0 hseq=0 hsel=000000 bsel=000000
+
+  The bench sets ``core_rst_n`` to 0 at time 0. In four states the reset
+  synchronizer's output falls from X, and that edge resets the head. In
+  Verilator every variable starts at 0, so neither reset falls, and the
+  head's gate, enabled by neither term during the reset, gives no clock
+  edge. The head keeps 0 where reset sets a one-hot 1. The gate itself
+  behaves the same in both: its first edge comes at 23,862.157 ns with
+  ``write_restart`` high in both runs, and loads the beat's slot, which
+  ``base_select`` of 0 also makes 0. The slot of group 0 fills, but no slot
+  is the head's, so the loader finds nothing:
+
+  .. code-block:: text
+
+     simulator  t=24365.220 hsel=000001 pres=...ff adv=1 cmpl=1 stage=0
+     simulator  t=24389.464 hsel=000002 pres=...00 stage=1 issue=1
+     Verilator  t=24389.464 hsel=000000 pres=...ff stage=0 issue=0
+
+  Silicon's asynchronous set and reset act on the level, so the RTL is
+  not at fault. The other registers behind gates reset to 0, which is
+  Verilator's start value, and the head's one-hot value was the first that
+  is not. The four runs that pass (``reset_core``, ``reset_link`` and both
+  ``reset_min``) reset the core again in mid-run, and that reset falls.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - RTL
+       - sign-off's bench
+       - simulator, cycle check (base and ECO)
+       - simulator, slice in two states from 0 (base)
+     * - committed, head on the free clock
+       - 16 of 16 items
+       - 24 of 24 runs
+       - 12 of 12 runs
+     * - head behind ``write_restart || advance``
+       - 8 of 16 items
+       - 24 of 24 runs
+       - 0 of 12 runs (``+test=workload``: issue decision, DUT 0 model 1,
+         core cycle 2012)
+     * - the same, gate also open while ``rst_n`` is low
+       - 16 of 16 items
+       - 24 of 24 runs
+       - 12 of 12 runs
+
+  A gated head has to take ``scan_en || !rst_n`` on its gate's test
+  enable, as the SRAM wrappers do. The proof against the released RTL,
+  sign-off's power check and the netlist simulations were not run on it.
+  With the slice in two states from random values (seed 1) the committed
+  RTL fails too, since ``write_restart`` keeps a start value of 1 behind
+  its closed gate, and seed 2 passes. Sign-off's bench starts from 0 and
+  does not see this.
 - The lanes' sample copies (384 pipeline and 96 victim registers, 2.2 mW
   at 82.5 MHz) behind a gate enabled by the register file's load enable
   delayed one to four cycles, with the delay flags set by reset: the bench
