@@ -455,9 +455,81 @@ $(METAL_BLD)/src.patched: $(METAL_BLD)/src.md5
 	touch $@
 $(METAL_RTL_FILES) $(METAL_BENCH_FILES): $(METAL_BLD)/src.patched
 
+# the patched RTL synthesized alone, which sign-off's equivalence takes as the revision's reference
+.PHONY: metal metal-synth metal-handoff metal-equivalence
+metal: $(METAL_BLD)/final/final.gds
+metal-synth: $(METAL_BLD)/synth/netlist.v
+$(METAL_BLD)/synth.md5: $(METAL_BLD)/src.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
+$(METAL_BLD)/synth/netlist.v: $(METAL_BLD)/synth.md5
+	@rm -rf $(@D); mkdir -p $(@D)
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
+	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(@D)/synth.log)
+
+# the change on the routed base: free spares rewired by script, the touched nets routed on met1 to met3 in a session
+# where every other net is held as special wiring, and that routing spliced into the edited layout
+METAL_ENV = $(STAGE_ENV) $(CORNER_ENV) $(RULES_ENV) REPORTS=$(METAL_BLD)/reports
+$(METAL_BLD)/edit.md5: $(BLD)/final/final.odb eco/metal.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF))
+# a spare whose pins the router can't reach among the held wiring is passed over in the next of up to three attempts
+$(METAL_BLD)/routed.def $(METAL_BLD)/patched.def &: $(METAL_BLD)/edit.md5 scripts/metal_route.py flow/metal_route.tcl scripts/metal_avoid.py
+	@mkdir -p $(METAL_BLD)/logs $(METAL_BLD)/reports
+	@avoid=""; for attempt in 1 2 3; do \
+	  echo "metal change, attempt $$attempt, passing over: $${avoid:-none}"; \
+	  AVOID="$$avoid" $(METAL_ENV) IN=$(BLD)/final/final.odb OUT=$(METAL_BLD)/patched $(layout) eco/metal.tcl \
+	    > $(METAL_BLD)/logs/metal.log 2>&1 || { tail -30 $(METAL_BLD)/logs/metal.log; exit 1; }; \
+	  if $(call unmatched,$(METAL_BLD)/logs/metal.log); then exit 1; fi; \
+	  head -4 $(METAL_BLD)/reports/metal_change.txt; \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/metal_route.py split $(METAL_BLD)/patched.def \
+	    $(METAL_BLD)/patched.nets $(METAL_BLD)/scratch.def || exit 1; \
+	  if $(STAGE_ENV) REPORTS=$(METAL_BLD)/reports IN=$(METAL_BLD)/scratch.def OUT=$(METAL_BLD)/routed.def $(layout) \
+	    flow/metal_route.tcl > $(METAL_BLD)/logs/metal_route.log 2>&1; then \
+	    grep -E "^metal route" $(METAL_BLD)/logs/metal_route.log; exit 0; fi; \
+	  tail -3 $(METAL_BLD)/logs/metal_route.log; rm -f $(METAL_BLD)/routed.def; \
+	  avoid="$$avoid $$(python3 scripts/metal_avoid.py $(METAL_BLD)/reports/metal_route_drc.rpt $(METAL_BLD)/patched.def)" || exit 1; \
+	done; echo "FAIL metal change: no attempt routed"; exit 1
+$(METAL_BLD)/spliced.def: $(METAL_BLD)/routed.def $(METAL_BLD)/patched.def scripts/metal_route.py
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/metal_route.py splice $(METAL_BLD)/patched.def $< \
+	  $(METAL_BLD)/patched.nets $@
+$(METAL_BLD)/final/final.odb: $(METAL_BLD)/spliced.def eco/metal_final.tcl flow/report.tcl
+	@mkdir -p $(@D)
+	@$(METAL_ENV) IN=$< OUT=$(basename $@) $(layout) eco/metal_final.tcl > $(METAL_BLD)/logs/metal_final.log 2>&1 \
+	  || { tail -30 $(METAL_BLD)/logs/metal_final.log; rm -f $@; exit 1; }
+	@sed -n '/^metal revision, extracted/,+5p' $(METAL_BLD)/logs/metal_final.log
+$(METAL_BLD)/final/final.def $(METAL_BLD)/final/final.v: $(METAL_BLD)/final/final.odb
+
+$(METAL_BLD)/final/final.gds: $(METAL_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
+	DEF=$(METAL_BLD)/final/final.def GDS=$@ LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
+	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(METAL_BLD)/logs/gds.log 2>&1 || { tail -20 $(METAL_BLD)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(METAL_BLD)/logs/gds.log
+
+$(eval $(call handoff_rules,$(METAL_BLD)))
+metal-handoff: $(call handoff_views,$(METAL_BLD))
+
 metal-cycle-check: $(METAL_BLD)/src.patched
 	@rm -rf $(OWN)/cycle/metal
 	$(call cycle_check_revision,metal,$(METAL_RTL_FILES),designs/$(NAME)_metal.json,$(METAL_BENCH_FILES))
+
+# the written mutants of the metal change, each patched into a copy of the patched sources and run through the
+# revision's cycle check, which has to fail with a bench failure or an assertion of the mutant's RTL
+METAL_MUTANTS := tests/mutants/metal/clear_ignored.patch tests/mutants/metal/set_late.patch
+METAL_MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/metal_$(basename $(notdir $(MUTANT)))
+.PHONY: metal-mutants metal-mutant-runs
+metal-mutants: $(METAL_BLD)/src.patched
+	@for mutant in $(METAL_MUTANTS); do \
+	  dir=build/mutants$(GRADE_SUFFIX)/metal_$$(basename $$mutant .patch); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(METAL_BLD)/rtl $(METAL_BLD)/model $(METAL_BLD)/tb $$dir/; \
+	  patch -p1 -d $$dir --batch --no-backup-if-mismatch < $$mutant || exit 1; \
+	  $(MAKE) --no-print-directory metal-mutant-runs MUTANT=$$mutant OWN=$$dir; status=$$?; \
+	  caught=$$(grep -l -E -x "BENCH FAIL|ERROR: $$dir/rtl/.*" $$dir/cycle/metal/*.log 2>/dev/null | wc -l); \
+	  if [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then echo "FAIL metal-mutants: $$mutant not caught"; exit 1; fi; \
+	  echo "caught $$mutant: $$caught runs failed"; \
+	done
+
+metal-mutant-runs:
+	$(call cycle_check_revision,metal,$(RTL_FILES:%=$(METAL_MUTANT_BLD)/%),designs/$(NAME)_metal.json,$(BENCH_FILES:%=$(METAL_MUTANT_BLD)/%))
 
 # the whole sign-off of both revisions of the grade, each with its hand-off views and followed by the project's own checks
 .PHONY: signoff signoff-grade

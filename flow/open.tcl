@@ -23,6 +23,11 @@ if {[file extension $::env(IN)] eq ".v"} {
   }
   read_verilog $::env(IN)
   link_design $::env(DESIGN)
+} elseif {[file extension $::env(IN)] eq ".def"} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(IN)
 } else {
   read_db $::env(IN)
 }

@@ -88,6 +88,11 @@ set spare_macro_gap 20.0
 set spare_reach 200.0
 set spare_reach_margin 15.0
 set spare_bin 20.0
+# a metal change breaks a long wire by spare buffers at most this far apart, within the antenna limit of met3 into a
+# buffer or AOI21 input
+set spare_hop 400.0
+# a spliced single-strength gate farther than this from its loads drives them through a spare buffer
+set spare_local 60.0
 
 # scan
 set scan_chains {link_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}}

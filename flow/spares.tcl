@@ -49,7 +49,8 @@ set modules {}
 
 # control units
 # each unit's registers of one clock are split into as many clusters as it gets flops, and a module stands on the
-# register nearest each cluster's centre, so it lies inside the unit's placed region
+# register nearest each cluster's centre, so it lies inside the unit's placed region; its flop takes the reset net of
+# the nearest register that has one
 foreach {unit clock count} $spare_units {
   set points {}
   foreach flop $flops {
@@ -92,20 +93,25 @@ foreach {unit clock count} $spare_units {
   foreach centre $centres {
     set nearest ""
     set nearest_distance inf
+    set resets ""
+    set resets_distance inf
     foreach point $points {
       lassign $point x y reset
-      if {$reset eq ""} continue
       set d [distance $x $y {*}$centre]
       if {$d < $nearest_distance} {
         set nearest $point
         set nearest_distance $d
       }
+      if {$reset ne "" && $d < $resets_distance} {
+        set resets $reset
+        set resets_distance $d
+      }
     }
-    if {$nearest eq ""} {
+    if {$resets eq ""} {
       error "$unit has no register with a reset on $clock"
     }
-    lassign $nearest x y reset
-    lappend modules [list $x $y $unit $clock $reset]
+    lassign $nearest x y
+    lappend modules [list $x $y $unit $clock $resets]
   }
 }
 
