@@ -243,6 +243,13 @@ proc trace_chains {} {
     set values ""
     foreach name $members {
       set register [register_of $name]
+      # a spare flop has no register in the RTL, so its own cell gives its reset value
+      if {![dict exists $resets $register] && [regexp {^spare\d+_flop$} $name]} {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regexp {^sky130_fd_sc_hd__s?e?dfr} $master]} {
+          dict set resets $register 0
+        }
+      }
       if {![dict exists $resets $register]} {
         lappend problems "$name has no register $register in the reference netlist"
         append values h
