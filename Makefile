@@ -488,7 +488,8 @@ $(METAL_BLD)/routed.def $(METAL_BLD)/patched.def &: $(METAL_BLD)/edit.md5 script
 	    flow/metal_route.tcl > $(METAL_BLD)/logs/metal_route.log 2>&1; then \
 	    grep -E "^metal route" $(METAL_BLD)/logs/metal_route.log; exit 0; fi; \
 	  tail -3 $(METAL_BLD)/logs/metal_route.log; rm -f $(METAL_BLD)/routed.def; \
-	  avoid="$$avoid $$(python3 scripts/metal_avoid.py $(METAL_BLD)/reports/metal_route_drc.rpt $(METAL_BLD)/patched.def)" || exit 1; \
+	  avoid="$$avoid $$(python3 scripts/metal_avoid.py $(METAL_BLD)/reports/metal_route_drc.rpt \
+	    $(METAL_BLD)/logs/metal_route.log $(METAL_BLD)/patched.def)" || exit 1; \
 	done; echo "FAIL metal change: no attempt routed"; exit 1
 $(METAL_BLD)/spliced.def: $(METAL_BLD)/routed.def $(METAL_BLD)/patched.def scripts/metal_route.py
 	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/metal_route.py splice $(METAL_BLD)/patched.def $< \
@@ -507,6 +508,26 @@ $(METAL_BLD)/final/final.gds: $(METAL_BLD)/final/final.odb flow/gds.py $(MACRO_L
 
 $(eval $(call handoff_rules,$(METAL_BLD)))
 metal-handoff: $(call handoff_views,$(METAL_BLD))
+
+# equivalence of the revision's final netlist with the patched RTL
+# the flag's flop keeps its spare's name in the layout; the proof's copy of the netlist names it as synthesis names the
+# RTL's register, so that the pair is stated in the proof
+METAL_EQUIVALENCE := $(METAL_BLD)/equivalence/pass
+metal-equivalence: $(METAL_EQUIVALENCE)
+$(METAL_BLD)/equivalence.md5: $(METAL_BLD)/final/final.v $(METAL_BLD)/synth/netlist.v $(BLD)/synth/netlist.v \
+  $(METAL_BLD)/src.patched $(MACRO_LIBS) $(ECO_EQUIVALENCE_JOB) tools/eq_points.py FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(CELL_LIB))
+$(METAL_EQUIVALENCE): $(METAL_BLD)/equivalence.md5
+	@spare=$$(sed -n 's/^register \(\S*\) is spare flop \(\S*\) .*/\2/p' $(METAL_BLD)/reports/metal_change.txt); \
+	register=$$(sed -n 's/^register \(\S*\) is spare flop .*/\1/p' $(METAL_BLD)/reports/metal_change.txt); \
+	cell=$$(grep -o "\\\\$$register\$$[A-Z0-9_]*" $(METAL_BLD)/synth/netlist.v | head -1); \
+	test -n "$$spare" -a -n "$$cell" || { echo "FAIL metal-equivalence: no pair for the flag's flop"; exit 1; }; \
+	echo "pair: $$spare in the layout is $$cell of the patched RTL's synthesis"; \
+	escaped=$$(printf '%s' "$$cell" | sed 's/\\/\\\\/g'); \
+	sed "s/ $$spare (/ $$escaped  (/" $(METAL_BLD)/final/final.v > $(METAL_BLD)/proof_netlist.v; \
+	grep -q -F " $$cell  (" $(METAL_BLD)/proof_netlist.v && ! grep -q " $$spare (" $(METAL_BLD)/proof_netlist.v
+	$(call eco_equivalence,$(shell realpath -m $(METAL_BLD))/equivalence,$(METAL_BLD)/proof_netlist.v,$(METAL_RTL_FILES),$(METAL_BLD)/synth/stages,$(BLD)/synth/stages)
+	touch $@
 
 metal-cycle-check: $(METAL_BLD)/src.patched
 	@rm -rf $(OWN)/cycle/metal

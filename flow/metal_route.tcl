@@ -1,4 +1,3 @@
-source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -46,14 +45,30 @@ set held [special_shapes]
 set cells [llength [$block getInsts]]
 
 # the grid and upper routing on met4 and met5 stay as they are
-set_routing_layers -signal met1-met3 -clock met1-met3
+set top_layer met3
+set_routing_layers -signal met1-$top_layer -clock met1-$top_layer
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 
 global_route -congestion_report_file $reports/metal_route_congestion.rpt -verbose
 
 set markers $reports/metal_route_drc.rpt
 detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1
 
-set antennas [check_antennas -report_file $reports/metal_route_antennas.txt]
+# antennas of the routed nets, one report
+set antennas 0
+set report [open $reports/metal_route_antennas.txt w]
+foreach net $nets {
+  set count [check_antennas -net [$net getName] -report_file $reports/metal_route_antennas.net]
+  incr antennas $count
+  set channel [open $reports/metal_route_antennas.net]
+  puts -nonewline $report [read $channel]
+  close $channel
+  if {$count} {
+    puts "antenna violations on [$net getName]: $count"
+  }
+}
+close $report
+file delete $reports/metal_route_antennas.net
 
 # results
 set problems {}
@@ -75,6 +90,7 @@ set walker [odb::dbWireShapeItr]
 set total [dict create]
 foreach net $nets {
   set lengths [dict create]
+  set upper [dict create]
   set vias 0
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -82,9 +98,16 @@ foreach net $nets {
     while {[$walker next $shape]} {
       if {[$shape isVia]} {
         incr vias
+        set via [$shape getTechVia]
+        if {$via ne "NULL" && [[$via getTopLayer] getRoutingLevel] > $top_level} {
+          dict set upper [$via getName] 1
+        }
         continue
       }
       set layer [[$shape getTechLayer] getName]
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        dict set upper $layer 1
+      }
       set width [$shape getDX]
       set height [$shape getDY]
       dict incr lengths $layer [expr {max($width, $height) - min($width, $height)}]
@@ -92,14 +115,20 @@ foreach net $nets {
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend problems "[$net getName] is not routed"
   }
-  set text [lmap {layer length} $lengths { format "%s %.1f" $layer [expr {double($length) / $dbu}] }]
-  puts [format "net %s: %d pins, %d vias, um %s" [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] \
+  if {[dict size $upper]} {
+    lappend problems "[$net getName] is routed above $top_layer: [join [dict keys $upper] {, }]"
+  }
+  set text [lmap {layer length} $lengths { format "%s %.1f um" $layer [expr {double($length) / $dbu}] }]
+  if {![llength $text]} {
+    set text none
+  }
+  puts [format "net %s: %d pins, %d vias, wire %s" [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] \
     $vias [join $text {, }]]
   dict for {layer length} $lengths {
     dict incr total $layer $length
   }
 }
-puts "metal route wire by layer (um): [join [lmap {layer length} $total { format "%s %.1f" $layer [expr {double($length) / $dbu}] }] {, }]"
+puts "metal route wire by layer: [join [lmap {layer length} $total { format "%s %.1f um" $layer [expr {double($length) / $dbu}] }] {, }]"
 puts "metal route antenna violations: $antennas"
 
 if {[llength $problems]} {

@@ -1,6 +1,8 @@
 """Spare cells next to the router's violations, which the next attempt of a metal change passes over.
 
-usage: metal_avoid.py DRC.rpt PATCHED.def
+usage: metal_avoid.py DRC.rpt ROUTE.log PATCHED.def
+
+A pin that the router finds no access to ends the route before it writes violations; its log names the cell.
 """
 import re
 import sys
@@ -10,17 +12,23 @@ REACH = 5.0
 
 def main():
     markers = []
-    with open(sys.argv[1]) as channel:
-        for line in channel:
-            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if match:
-                markers.append([float(value) for value in match.groups()])
-    if not markers:
-        sys.exit(f"no violation in {sys.argv[1]}")
+    try:
+        with open(sys.argv[1]) as channel:
+            for line in channel:
+                match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if match:
+                    markers.append([float(value) for value in match.groups()])
+    except FileNotFoundError:
+        pass
+    near = set()
     with open(sys.argv[2]) as channel:
+        for match in re.finditer(r"No access point for (spare\d+_[^/\s]+)/", channel.read()):
+            near.add(match.group(1))
+    if not markers and not near:
+        sys.exit(f"no violation in {sys.argv[1]} and no pin without access in {sys.argv[2]}")
+    with open(sys.argv[3]) as channel:
         text = channel.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    near = set()
     for match in re.finditer(r"\n\s*- (spare\d+_\S+) \S+ \+ PLACED \( (\d+) (\d+) \)", text):
         name = match.group(1)
         x, y = int(match.group(2)) / units, int(match.group(3)) / units

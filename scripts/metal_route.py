@@ -425,13 +425,8 @@ def splice(arguments, technology):
         if sorted(connections) != sorted(routed_connections) or sorted(options) != sorted(routed_options):
             raise DefError(f"net {name} has other connections or options in {arguments.routed} than in "
                            f"{arguments.patched}")
-        if not routed_paths:
-            if len(connections) > 1:
-                raise DefError(f"{where} has no routing")
-            statement = lines[first:last + 1]
-            if any("+ ROUTED" in line for line in statement):
-                raise DefError(f"net {name} of {arguments.patched} keeps routing, and {arguments.routed} has none")
-            continue
+        if not routed_paths and len(connections) > 1:
+            raise DefError(f"{where} has no routing")
         for layer, taper, elements in routed_paths:
             for kind, value in elements:
                 if kind == "via" and value not in known_vias:
@@ -440,15 +435,19 @@ def splice(arguments, technology):
         if upper:
             raise DefError(f"{where} is routed on {', '.join(upper)}")
 
-        # the patched statement up to its routing, then the router's routing
+        # the patched statement up to its routing, then the router's routing; a net left with one pin has none
         statement = lines[first:last + 1]
         routed = routed_lines[routed_first:routed_last + 1]
         start = next((index for index, line in enumerate(routed) if line.lstrip().startswith("+ ROUTED")), None)
-        if start is None or any("+ ROUTED" in line for line in routed[:start]):
-            raise DefError(f"{where}: the routing does not begin on a line of its own")
-        tail = parse_net(" ".join(routed[start:]).split()[:-1], where)
-        if tail[0] or tail[1]:
-            raise DefError(f"{where}: connections or options follow the routing")
+        if routed_paths:
+            if start is None or any("+ ROUTED" in line for line in routed[:start]):
+                raise DefError(f"{where}: the routing does not begin on a line of its own")
+            tail = parse_net(" ".join(routed[start:]).split()[:-1], where)
+            if tail[0] or tail[1]:
+                raise DefError(f"{where}: connections or options follow the routing")
+            routing = routed[start:]
+        else:
+            routing = []
         head = next((index for index, line in enumerate(statement) if line.lstrip().startswith("+ ROUTED")), None)
         if head is None:
             if not statement[-1].endswith(" ;"):
@@ -458,7 +457,10 @@ def splice(arguments, technology):
             head_lines = statement[:head]
         if any("+ ROUTED" in line for line in head_lines):
             raise DefError(f"net {name} of {arguments.patched}: the routing does not begin on a line of its own")
-        replacement[first] = (last, head_lines + routed[start:])
+        if not routing:
+            head_lines = head_lines[:-1] + [head_lines[-1] + " ;"]
+        if head_lines + routing != statement:
+            replacement[first] = (last, head_lines + routing)
 
     output = []
     index = 0
@@ -472,8 +474,8 @@ def splice(arguments, technology):
             index += 1
     with open(arguments.out, "w") as channel:
         channel.write("\n".join(output))
-    print(f"splice: routing of {len(replacement)} of {len(changed)} nets from {arguments.routed} into {arguments.out}, "
-          f"every other line as in {arguments.patched}")
+    print(f"splice: {len(changed)} nets from {arguments.routed}, {len(replacement)} of them with new text, into "
+          f"{arguments.out}; every other line as in {arguments.patched}")
 
 
 def main():
