@@ -333,6 +333,18 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
 
+# power of the clock buffers after the tree and before routing, at the typical corner on the placement estimate
+TREE_POWER_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+.PHONY: tree-power
+tree-power: CHECK_DB = $(BLD)/cts.odb
+tree-power: $(MACRO_LIBS)
+	@test -f "$(CHECK_DB)" || { echo "FAIL tree-power: no database '$(CHECK_DB)'"; exit 1; }
+	@mkdir -p $(OWN)/tree_power
+	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) LIBS="$(TREE_POWER_LIB) $(MACRO_LIBS)" SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(layout) scripts/tree_power.tcl > $(OWN)/tree_power/tree_power.log 2>&1; status=$$?; \
+	sed -n '/^tree power on/,$$p; /^FAIL tree-power/p' $(OWN)/tree_power/tree_power.log; \
+	if [ $$status -ne 0 ]; then echo "see $(OWN)/tree_power/tree_power.log"; exit 1; fi
+
 # the kit's density deck, whose rules sign-off's DRC leaves out: at most 60% of the die covered on li1 to met4, 76% on
 # met5; minimum density, which fill gives, is left to the chip
 DENSITY_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
@@ -558,7 +570,7 @@ signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
 	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop release-equivalence \
 	  $(if $(GRADE),pin-compare,power-mutants)
-	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence pin-release
+	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
 	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt RESET_REFERENCE=$(ECO_BLD)/synth/netlist.v
@@ -568,6 +580,17 @@ signoff-grade: final handoff
 	  BENCH_LOGS=build/signoff/$(NAME)_eco/bench
 	$(MAKE) --no-print-directory density OWN=$(ECO_BLD)/own CHECK_GDS=$(ECO_BLD)/final/final.gds
 	$(MAKE) --no-print-directory eco-issue-loop
+	$(MAKE) --no-print-directory metal metal-handoff metal-equivalence
+	signoff run signoff/$(NAME)_metal.toml
+	$(MAKE) --no-print-directory metal-cycle-check metal-mutants
+	$(MAKE) --no-print-directory scan-sim OWN=$(METAL_BLD)/own CHECK_NETLIST=$(METAL_BLD)/final/final.v \
+	  SCAN_REPORT=$(BLD)/reports/scan_chains.txt RESET_REFERENCE=$(METAL_BLD)/synth/netlist.v
+	$(MAKE) --no-print-directory xcheck OWN=$(METAL_BLD)/own XCHECK_RTL="$(METAL_RTL_FILES)"
+	$(MAKE) --no-print-directory measure OWN=$(METAL_BLD)/own CHECK_DB=$(METAL_BLD)/final/final.def \
+	  CHECK_SPEF=$(METAL_BLD)/reports/metal_slow.spef MEASURE_REPORT=$(METAL_BLD)/reports/measure.txt \
+	  BENCH_LOGS=build/signoff/$(NAME)_metal/bench
+	$(MAKE) --no-print-directory density OWN=$(METAL_BLD)/own CHECK_GDS=$(METAL_BLD)/final/final.gds
+	$(MAKE) --no-print-directory pin-release
 
 # every grade, one after the other; a grade that fails does not stop the next
 # the new grade first, so that its sign-off is known early
@@ -587,11 +610,12 @@ eco-issue-loop: $(ECO_BLD)/final/final.gds
 	$(call issue_loop_run,$(ECO_BLD)/final/final.odb,$(ECO_BLD)/reports/eco_fast.spef,final_hold,$(FAST_LIB),min,$(ECO_BLD))
 
 # the outline and pins of a grade's abstract against those of the 82.5 MHz grade, so that it takes the same place
-# the pins of the routed layout, and of the ECO's where it exists, against release 1.1's
+# the pins of the routed layout, and of the ECO's and the metal revision's where they exist, against release 1.1's
 .PHONY: pin-release
 pin-release: $(BLD)/final/final.def scripts/pin_def.py
 	python3 scripts/pin_def.py compare $(PIN_DEF) $(BLD)/final/final.def
 	@if [ -f $(ECO_BLD)/final/final.def ]; then python3 scripts/pin_def.py compare $(PIN_DEF) $(ECO_BLD)/final/final.def; fi
+	@if [ -f $(METAL_BLD)/final/final.def ]; then python3 scripts/pin_def.py compare $(PIN_DEF) $(METAL_BLD)/final/final.def; fi
 
 .PHONY: pin-compare
 pin-compare: $(BLD)/handoff/$(DESIGN).lef scripts/lef_pins.py

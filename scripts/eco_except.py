@@ -11,6 +11,10 @@ def listed(path):
     names = [line.strip() for line in open(path) if line.strip()]
     if not names:
         sys.exit(f"FAIL eco except: {path} names no cell")
+    # the spares are kept for metal-only changes, so the ECO may neither take nor sweep one
+    spares = [name for name in names if re.match(r"spare\d+_", name)]
+    if spares:
+        sys.exit(f"FAIL eco except: the ECO changed spare cells: {' '.join(spares)}")
     return names
 
 
