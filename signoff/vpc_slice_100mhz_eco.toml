@@ -246,8 +246,9 @@ except = [
   "_25132_", "_25133_", "_25134_", "_25135_", "_25136_", "_25137_", "_25138_", "_25139_", "_25140_", "_25141_",
   "_25142_", "_25143_", "_25144_", "_25145_", "_25146_", "_25148_", "_25149_", "_25150_", "_25151_", "_25152_",
   "_25153_", "_25154_", "_25155_", "_25156_", "_25157_", "_25158_", "_25159_", "_25160_", "_25163_", "_25164_",
-  "_25165_", "_25166_", "_36642_", "_36643_", "_36989_", "_36990_", "_36991_", "load_slew8875", "rebuffer5205",
-  "rebuffer5206", "rebuffer5207", "rebuffer632", "rebuffer638", "rebuffer639", "rebuffer7946", "remap10603"
+  "_25165_", "_25166_", "_36642_", "_36643_", "_36989_", "_36990_", "_36991_", "load_slew8890", "rebuffer11839",
+  "rebuffer5205", "rebuffer5206", "rebuffer5207", "rebuffer632", "rebuffer638", "rebuffer639", "rebuffer7946",
+  "remap10718"
 ]
 reason = "the two direction flops are new sinks of the head and tail clock gates' leaves, and the cells listed after them are the base's issue decision cone, which the new cone replaces and the sweep takes out"
 
