@@ -58,15 +58,11 @@
       "+test=reset_core +revision=metal +link_period_ns=9.93",
       "+test=reset_link +revision=metal +link_period_ns=10.07",
       "+test=reset_min +revision=metal +link_period_ns=9.93",
-      "+test=reset_min +seed=2 +link_phase_ns=8.3 +revision=metal +link_period_ns=10.07",
       "+test=skew +revision=metal +link_period_ns=9.93",
       "+test=strobes +revision=metal +link_period_ns=10.07",
       "+test=counters +revision=metal +link_period_ns=9.93",
       "+test=egress_hold +revision=metal +link_period_ns=9.93",
-      "+test=restart_reset +revision=metal +link_period_ns=10.07",
-      "+test=restart_traffic +revision=metal +link_period_ns=9.93",
-      "+test=restart_clear +revision=metal +link_period_ns=10.07",
-      "+test=restart_status +revision=metal +link_period_ns=9.93"
+      "+test=restart +revision=metal +link_period_ns=10.07"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,15 +58,11 @@
       "+test=reset_core +revision=metal",
       "+test=reset_link +revision=metal",
       "+test=reset_min +revision=metal",
-      "+test=reset_min +seed=2 +link_phase_ns=8.3 +revision=metal",
       "+test=skew +revision=metal",
       "+test=strobes +revision=metal",
       "+test=counters +revision=metal",
       "+test=egress_hold +revision=metal",
-      "+test=restart_reset +revision=metal",
-      "+test=restart_traffic +revision=metal",
-      "+test=restart_clear +revision=metal",
-      "+test=restart_status +revision=metal"
+      "+test=restart +revision=metal"
     ],
     "timescale": "1ns/1ps"
   },

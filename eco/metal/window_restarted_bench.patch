@@ -711,7 +711,7 @@
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1578,6 +1929,10 @@
+@@ -1578,6 +1929,16 @@
        "strobes": test_strobes();
        "counters": test_counters();
        "egress_hold": test_egress_hold();
@@ -719,10 +719,16 @@
 +      "restart_traffic": test_restart_traffic();
 +      "restart_clear": test_restart_clear();
 +      "restart_status": test_restart_status();
++      "restart": begin
++        test_restart_reset();
++        test_restart_traffic();
++        test_restart_clear();
++        test_restart_status();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -1701,10 +2056,12 @@
+@@ -1701,10 +2062,12 @@
      for (int i = 0; i < 8; i++)
        void'(random32());
      void'($value$plusargs("revision=%s", revision));
@@ -736,7 +742,7 @@
      void'($value$plusargs("first_result=%d", cycle_model.first_result));
      clear_lags();
      foreach (group_first_beat[n])
-@@ -1724,6 +2081,8 @@
+@@ -1724,6 +2087,8 @@
          drain();
          if (model.empty_discards > 0)
            $display("%s note: %0d empty groups discarded by the window", where(), model.empty_discards);
