@@ -176,6 +176,15 @@ doc/layout.png: $(BLD)/final/final.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BLD)/final/final.def IMAGE=$@ WIDTH=800 \
 	openroad -no_init -threads $(THREADS) -exit scripts/layout_image.tcl > $(BLD)/logs/picture.log 2>&1 || { tail -20 $(BLD)/logs/picture.log; exit 1; }
 
+# the metal revision's spares and changed nets over its routed layout; the script stops when the revision is not built
+.PHONY: metal-picture
+metal-picture:
+	@mkdir -p $(METAL_BLD)/logs
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(METAL_BLD)/final/final.def \
+	NETS=$(METAL_BLD)/patched.nets CHANGE=$(METAL_BLD)/reports/metal_change.txt IMAGE=doc/metal_layout.png WIDTH=1000 \
+	openroad -no_init -threads $(THREADS) -exit scripts/metal_image.tcl > $(METAL_BLD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(METAL_BLD)/logs/picture.log; exit 1; }
+
 # hand-off views: abstract, timing views and parasitics by corner, netlist, GDS and the constraints of each mode
 # each revision gets its own set, built from its final database into its build folder's handoff/
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
