@@ -517,9 +517,9 @@ $(METAL_BLD)/spliced.def: $(METAL_BLD)/routed.def $(METAL_BLD)/patched.def scrip
 	  $(METAL_BLD)/patched.nets $@
 $(METAL_BLD)/final/final.odb: $(METAL_BLD)/spliced.def eco/metal_final.tcl flow/report.tcl
 	@mkdir -p $(@D)
-	@$(METAL_ENV) IN=$< OUT=$(basename $@) $(layout) eco/metal_final.tcl > $(METAL_BLD)/logs/metal_final.log 2>&1 \
+	@$(METAL_ENV) NETS=$(METAL_BLD)/patched.nets IN=$< OUT=$(basename $@) $(layout) eco/metal_final.tcl > $(METAL_BLD)/logs/metal_final.log 2>&1 \
 	  || { tail -30 $(METAL_BLD)/logs/metal_final.log; rm -f $@; exit 1; }
-	@sed -n '/^metal revision, extracted/,+5p' $(METAL_BLD)/logs/metal_final.log
+	@sed -n '/^metal revision, extracted/,+5p; /^metal revision: /p' $(METAL_BLD)/logs/metal_final.log
 $(METAL_BLD)/final/final.def $(METAL_BLD)/final/final.v: $(METAL_BLD)/final/final.odb
 
 $(METAL_BLD)/final/final.gds: $(METAL_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)

@@ -158,8 +158,8 @@ foreach inst [$block getInsts] {
 }
 
 set used {}
-proc take {cell point} {
-  global free used
+proc nearest_free {cell point} {
+  global free
   if {![dict exists $free $cell] || ![llength [dict get $free $cell]]} {
     error "no free spare $cell"
   }
@@ -172,6 +172,11 @@ proc take {cell point} {
       set best_distance $d
     }
   }
+  return $best
+}
+proc take {cell point} {
+  global free used
+  set best [nearest_free $cell $point]
   dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $best]
   lappend used $best
   return $best
@@ -212,6 +217,29 @@ proc mean {points} {
   list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
 }
 
+# a new load far from its driver is fed by a spare buffer beside the driver, so that a weak driver of the base, or a
+# single-strength spare, hangs no long wire; a buffer that lies no nearer the driver than half the way is no help
+set fed [dict create]
+proc feed {net point} {
+  global fed
+  set here [centre [driver $net]]
+  if {[distance $here $point] <= $::spare_local} {
+    return $net
+  }
+  if {[dict exists $fed [$net getName]]} {
+    return [dict get $fed [$net getName]]
+  }
+  set buffer [nearest_free buf $here]
+  if {2 * [distance [centre $buffer] $here] > [distance $here $point]} {
+    return $net
+  }
+  take buf [centre $buffer]
+  wire $buffer A $net
+  set out [output $buffer X]
+  dict set fed [$net getName] $out
+  return $out
+}
+
 # one gate of a kind on the nets given, as near as possible to their drivers
 proc gate {cell inputs} {
   set points {}
@@ -220,7 +248,7 @@ proc gate {cell inputs} {
   }
   set inst [take $cell [mean $points]]
   foreach {pin net} $inputs {
-    wire $inst $pin $net
+    wire $inst $pin [feed $net [centre $inst]]
   }
   return $inst
 }
@@ -342,16 +370,33 @@ proc entry_roots {bit} {
   return $roots
 }
 set paths [entry_roots 87]
-set root ""
-dict for {entry path} $paths {
-  set top [lindex $path end]
-  if {$root eq ""} {
-    set root $top
-  } elseif {$root ne $top} {
-    error "the entries' bit 87 comes from more than one root: $root and $top"
+# the nets that every entry's tree passes through, from the root down to the first branch; the splice takes the one
+# whose driver lies nearest a free AOI21, since the spare gates are single-strength and the root may be weak
+set common {}
+foreach step [lindex [dict values $paths] 0] {
+  set shared 1
+  dict for {entry path} $paths {
+    if {[lsearch -exact -index 0 $path [lindex $step 0]] < 0} {
+      set shared 0
+    }
+  }
+  if {$shared} {
+    lappend common $step
   }
 }
-lassign $root root_net root_inverted
+if {![llength $common]} {
+  error "the entries' bit 87 has no common root"
+}
+set best ""
+foreach step $common {
+  set here [centre [driver [lindex $step 0]]]
+  set d [distance $here [centre [nearest_free a21oi $here]]]
+  if {$best eq "" || $d < $best_distance} {
+    set best $step
+    set best_distance $d
+  }
+}
+lassign $best root_net root_inverted
 set root_gate [driver $root_net]
 set splice_point [centre $root_gate]
 
@@ -360,6 +405,7 @@ set old_bit [output $root_gate [output_pin $root_gate]]
 if {$root_inverted} {
   set old_bit [gate_output [gate inv [list A $old_bit]]]
 }
+set old_bit [feed $old_bit [centre $aoi]]
 
 # bit 107 at the tap nearest the splice with its own value
 set status_taps {}
@@ -385,7 +431,8 @@ foreach net [lsort -unique $status_taps] {
 # the flag's wire to the splice, broken by spare buffers no farther apart than an antenna allows
 # the chain with fewest buffers is found by a breadth-first search over the free buffers
 set aoi_point [centre $aoi]
-set nodes [dict create start $flop_point]
+set flag_drive [feed $flag $aoi_point]
+set nodes [dict create start [centre [driver $flag_drive]]]
 foreach inst [dict get $free buf] {
   dict set nodes $inst [centre $inst]
 }
@@ -416,7 +463,7 @@ for {set node $last} {$node ne "start"} {set node [dict get $previous $node]} {
   set chain [linsert $chain 0 $node]
 }
 set hops {}
-set from $flag
+set from $flag_drive
 foreach buffer $chain {
   take buf [centre $buffer]
   wire $buffer A $from
@@ -425,7 +472,7 @@ foreach buffer $chain {
 }
 
 wire $aoi A1 $from
-wire $aoi A2 $status
+wire $aoi A2 [feed $status [centre $aoi]]
 wire $aoi B1 $old_bit
 # a tree that carries the complement takes the AOI21's output as it is
 # the AOI21 and the inverter are single-strength, so a buffer of the module drives the tree where the AOI21 is far
