@@ -14,7 +14,12 @@ with the run that showed it. Rows P1 to P3 come from a reading of the
 power recovery of release 1.2 (``doc/spec.rst``, Power) with the released
 RTL, the macros' behavioural model, Liberty and netlist, and sign-off's
 power check at hand; rows P4 to P10 are faults that the work itself showed
-(``runs/power-recovery.rst``).
+(``runs/power-recovery.rst``). Rows M1 to M5 come from a reading of the
+metal-only change of release 1.3 (``doc/spec.rst``, Metal revision and
+Floorplan) with the released RTL, flow and ECO scripts, sign-off's frozen
+check and the kit's LEF, Liberty and antenna rules at hand, and rows M6 to
+M14 are faults and open weaknesses that the work itself showed
+(``runs/metal-eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +481,176 @@ power check at hand; rows P4 to P10 are faults that the work itself showed
      - Sign-off's clock check of both ECOs on the build of commit b000b74
        (16 of 16 items), and the whole sign-off of both ECOs in the release
        run of commit e7ca364 (``runs/release-1.2.rst``).
+   * - M1
+     - high
+     - The ECO flow's route rips up each touched net and runs incremental
+       global and detailed routing on the routed database. There it also
+       moves neighbouring nets and the clock trunks on met3 and met4, and a
+       lowered top layer stops at the old guides. A moved trunk, or a
+       changed net's met4 taken away, changes met4 or via3, and the frozen
+       check's layers item fails.
+     - The nets whose pins change are routed in a scratch session from the
+       base's DEF on met1 to met3, with every other net held as special
+       wiring, and spliced into the patched DEF. The script stops when held
+       wiring changed or a changed net has wiring above met3.
+     - Sign-off's frozen check of both metal revisions, with met4, via3,
+       via4 and met5 named, in the release run.
+   * - M2
+     - medium
+     - The resynthesized patch has a cone back to surviving register names.
+       Bit 87 of the egress write word became an 8:1 mux over the four
+       lanes' result registers and the status decode, and the clear was
+       rebuilt from eight parser bits, about 20 gates with seven 2:1 muxes
+       and kinds (mux4, nand3, o21ba) that no module holds.
+     - The change is a difference at nets driven by registers that keep
+       their names, mapped by function onto the module's kinds. The flag's
+       next state comes from the corner turn's registered restart and the
+       parser's command decode, and bit 87 is ORed with the flag where bit
+       107 marks a status word (one AOI21 and one inverter).
+     - ``make metal-equivalence``: 1,002 of 1,002 points proved, with the
+       flag flop's name pair stated. Spares used at commit f1299b7: 28 at
+       82.5 MHz and 31 at 100 MHz (``runs/metal-eco.rst``). Sign-off's
+       equivalence check of both metal revisions in the release run.
+   * - M3
+     - medium
+     - The flag's wire runs 2.1 to 3.0 mm from the flag flop in the west to
+       the egress buffer. On met3 from a flop output into an AOI21 input,
+       2 mm gives an antenna ratio of about 12,900 against a limit near
+       2,800, and a diode raises the limit by about 6%. With met4 frozen the
+       router can't hop up a layer.
+     - Modules along the transport band at most 400 um apart, each with two
+       buffers of drive 4, and the flag wire broken by spare buffers at most
+       400 um apart. The diode stays in the modules for short nets.
+     - The scratch route's antenna report: 0 violations at 82.5 MHz (commit
+       f1299b7). Sign-off's antenna check of both metal revisions in the
+       release run.
+   * - M4
+     - low
+     - Spare flop power was first taken at about half. An always-clocked
+       holding register took 3.9 uW in release 1.1 and the free tree adds
+       about 3.2 uW a sink, so 60 flops would cost 0.43 mW at 82.5 MHz
+       against the ECO revision's margin of 0.86 mW, and close tree
+       settings move the free tree's power by more than that.
+     - Spare flops only in the control units' modules (30 on ``core_clk``,
+       four on ``link_clk``), budgeted at 7 uW each. The free tree's power
+       is read on the placement before routing.
+     - ``make tree-power``: free-buffer power of ``core_clk`` 5.647 mW at
+       82.5 MHz and 6.722 mW at 100 MHz, against 5.400 and 6.897 mW in
+       release 1.2. Sign-off's power goals of the six configurations in
+       the release run.
+   * - M5
+     - low
+     - Every spare flop was on the core clock. A metal fix on the link side
+       of either crossing that needs a state bit would have no flop of its
+       clock, and a new link sink would change the tree's met3 and met4
+       wiring.
+     - Two spare flops on ``link_clk`` in each FIFO region (the ingress
+       FIFO and the egress buffer's link side), on the link reset and in
+       link chains.
+     - ``make fpcheck``: 30 spare flops on ``core_clk`` and 4 on
+       ``link_clk`` at both grades. ``make scan-sim``: ``SCAN PASS: 16
+       chains`` with the spare flops.
+   * - M6
+     - medium
+     - The metal configuration's bench passed 20 of 20 items with 16 runs,
+       the base's twelve and four restart cases, but sign-off's design
+       check allows twelve: ``bench/runs: 16 runs (at most 12)``.
+     - One run (``+test=restart``) holds the four restart cases (reset,
+       traffic, clear, status). The metal design files keep the base's runs
+       without the second seed of ``reset_min``, and that run.
+     - ``make metal-cycle-check``: 12 of 12 runs at both grades.
+       ``make metal-mutants``: ``clear_ignored`` caught by 4 runs and
+       ``set_late`` by one. Sign-off's design and bench checks of both
+       metal revisions in the release run.
+   * - M7
+     - high
+     - The first metal layout at 82.5 MHz failed sign-off's electrical
+       check with 14 pins over the slew limit at the slow corner, among them
+       the old bit 87 at the AOI21's input (``spare41_a21oi_1/B1``, 1.296
+       ns against 0.75 ns), the restart tap (1.205 ns) and the flag flop's
+       output (1.132 ns). Drivers of the smallest size drove the new wires
+       to far loads alone.
+     - Bit 87 is spliced on the net of the egress entries' common tree
+       whose driver is nearest a free AOI21, with a spare buffer after the
+       inverter when the loads lie over 60 um away, and a far load gets a
+       spare buffer beside its driver. ``eco/metal_final.tcl`` stops on
+       any slew or capacitance miss on a changed net.
+     - ``make metal`` at commit f1299b7: no slew or load miss on the 53
+       (82.5 MHz) and 56 (100 MHz) changed nets. Sign-off's electrical
+       check of both metal revisions in the release run.
+   * - M8
+     - medium
+     - In a first attempt at 82.5 MHz the router left two shorts on met1
+       between the A1 and A2 wires at ``spare07_a21oi_1``, whose pins lie
+       under the base's met1 wiring of its neighbours. At 100 MHz the
+       first attempt left 6 violations near ``spare39`` and ``spare40``.
+     - The script makes up to three attempts, each passing over the spares
+       next to a router violation or without pin access.
+     - ``make metal`` at commit f1299b7: first attempt at 82.5 MHz, second
+       at 100 MHz. Sign-off's routing and DRC checks of both metal
+       revisions in the release run.
+   * - M9
+     - medium
+     - The scan trace takes each flop's reset value from its register in
+       the reference netlist, and the RTL has no register for a spare flop,
+       so the 34 spare flops had no reset value in the trace.
+     - A spare flop takes its reset value from its own cell (commit
+       6ef7120).
+     - ``make scan-sim``: ``SCAN PASS: 16 chains`` with the spare flops.
+   * - M10
+     - medium
+     - A first placement of the modules covered only the cells and pins
+       placed at its stage. Repair and the tree later put cells in the free
+       core, and 16 of them, buffers that repair added for load slew, lay
+       over 200 um from every module (the worst at 337 um).
+     - Every 20 um bin of the core outside the macros lies within 185 um of
+       a module (``doc/spec.rst``, Floorplan, Spare modules).
+     - ``make fpcheck``: farthest placed cell 190.4 um from a module at
+       82.5 MHz and 196.3 um at 100 MHz.
+   * - M11
+     - low
+     - The plan estimated about 60 modules and 900 cells. The rule for the
+       free core needs 106 modules at 82.5 MHz and 111 at 100 MHz, about
+       1,500 cells (1,518 at 82.5 MHz).
+     - None. The count follows from the reach rule. Utilization reads 44.2%
+       on the 82.5 MHz placement, and the tree's power is read before
+       routing (M4).
+     - ``make fpcheck``; ``make tree-power``; sign-off's power goals of the
+       six configurations in the release run.
+   * - M12
+     - low
+     - In the scratch session the held clock nets lose their non-default
+       spacing, so a changed net may pass 0.3 to 0.705 um from a clock wire
+       on met3. No rule is broken, and sign-off's DRC does not judge the
+       spacing. The session's global route also derates no capacity for the
+       held wiring, and it has no timing.
+     - None. Open as a weakness of the method. Timing is read after the
+       splice on the revision's extraction.
+     - The flow's extraction of each metal revision
+       (``runs/metal-eco.rst``). Sign-off's slack, clock and routing checks
+       of both metal revisions in the release run.
+   * - M13
+     - low
+     - With the slice in two states started from random values (seed 1),
+       the committed RTL fails in the simulator, because ``write_restart``
+       keeps a start value of 1 behind its closed gate and gets no reset
+       edge. The flag of the metal revision is set from that register.
+     - None in the RTL. The flops' asynchronous reset acts on the level in
+       silicon (P4). Open as a weakness of the simulation start state.
+     - Sign-off's bench, which starts two-state values at 0, and its
+       gate-level simulation from random starts, for each configuration in
+       the release run.
+   * - M14
+     - medium
+     - The plan budgeted about 0.25 mW for the spares at 82.5 MHz. The
+       bases' logic power rose by 0.74 mW against release 1.2 (29.87 mW,
+       goal 30.0): 0.21 mW in the clock buffers, 0.14 mW in the spare cells
+       and 0.33 mW in the lanes, whose placement the spares moved
+       (``scripts/power_split.py`` on sign-off's power check).
+     - None. Every configuration keeps the goals, with 0.12 mW to spare at
+       82.5 MHz and 1.55 mW at 100 MHz; a later metal change has that room.
+     - Sign-off's power and goals checks of the six configurations
+       (``runs/metal-eco.rst``).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

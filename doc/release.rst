@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both grades' base layouts and a metal-only
+revision of each base, ``vpc_slice_metal`` and ``vpc_slice_100mhz_metal``,
+which carries the change F1. All six configurations (base, issue-loop ECO
+and metal revision of each grade) are built from one checkout by ``make
+signoff`` (``runs/release-1.3.rst``).
+
+Unchanged for integration: the outline, every pin and its shape, the macro
+places and orientations, the power grid and supply feeds (``make
+pin-release`` compares each of the six layouts' pins with release 1.1's),
+the port budgets and modes, the views' names and set, and the function of
+the base and ECO revisions cycle for cycle (the same bench and cycle
+model).
+
+Changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - status report bit 87
+     - zero
+     - ``window_restarted`` in the metal revisions (``doc/interface.rst``,
+       Status report); zero in the base and ECO revisions
+   * - spare cells
+     - none
+     - 106 modules at 82.5 MHz and 111 at 100 MHz, with 34 spare flops
+       each (``doc/spec.rst``, Floorplan, Spare modules)
+   * - power at the workload, 82.5 MHz
+     - 71.9 mW, of which logic 29.1 mW
+     - 72.6 mW, of which logic 29.9 mW, at all three revisions
+   * - the same at 100 MHz
+     - 79.0 mW, of which logic 35.2 mW
+     - 79.7 mW, of which logic 35.9 mW
+   * - core clock tree, register skew (82.5 / 100 MHz)
+     - 0.512 / 0.445 ns
+     - 0.452 / 0.569 ns; every timing check passes
+   * - timing arcs of the views
+     - as built
+     - rebuilt from the new layouts; the port budgets are met as before
+
+A chip that takes a metal revision changes the masks mcon, met1, via, met2,
+via2 and met3 of the block only; its base layers and met4 to met5 are those
+of the base revision of the same grade, which sign-off's frozen check of the
+revision holds.
+
 Release 1.2
 -----------
 

@@ -805,3 +805,152 @@ The power grid has met1 rails, met4 stripes of 1.6 um at a pitch of
 east over the SRAMs and join their met4 rings. The met5 straps are the
 block's supply pins, and the static drop is analysed with the supply fed at
 their west and east ends. Signals route on met1 to met4.
+
+Spare modules
+~~~~~~~~~~~~~
+
+From release 1.3 every base layout carries spare modules, from which a later
+change can be made in metal alone (Metal revision, above). They are placed
+after global placement and before scan stitching and the clock tree
+(``flow/spares.tcl``, with its settings in ``flow/settings.tcl``). Each
+module is one row of the cells below, placed side by side from the module's
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per module
+     - connection
+   * - ``nand2_1``, ``nor2_1``, ``inv_1``
+     - 2 each
+     - inputs on the tie cell, output open
+   * - ``mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - inputs on the tie cell, output open
+   * - ``buf_4``
+     - 2
+     - input on the tie cell, output open
+   * - ``dlygate4sd3_1``
+     - 1
+     - input on the tie cell, output open
+   * - ``diode_2``
+     - 1
+     - unconnected
+   * - ``conb_1``
+     - 1
+     - tie cell, its low output drives every input of the module
+   * - ``sdfrtp_1``
+     - 1, in control-unit modules only
+     - clock on the clock port's net, data on the tie cell, reset on the
+       unit's reset net, scan enable on ``scan_en``
+
+The gates, the tie cell and the tie net are ``dont_touch``. The flop is
+left free of it, so that the tree builder takes it as a sink on an ungated leaf
+of its clock and scan stitching puts it in a chain of that clock. Its reset
+pin goes to the reset net of the nearest register of its unit and clock that
+has one. A later change that needs a state bit then adds no clock sink, no
+chain and no reset load, and the clock tree stays frozen through it.
+
+Modules are placed by three rules, in this order.
+
+Control units. Each unit gets the spare flops of the table below. Its
+registers on that clock are split into as many clusters as it gets flops
+(k-means on their positions), and a module stands on the register nearest
+each cluster's centre, so that it lies inside the unit's placed region. The
+link-clock flops stand two on the link side of each crossing, so that a
+change there has a state bit of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - spare flops
+   * - ``u_ingress_parser``
+     - ``core_clk``
+     - 8
+   * - ``u_corner_turn``
+     - ``core_clk``
+     - 8
+   * - ``u_issue_sequencer``
+     - ``core_clk``
+     - 6
+   * - ``u_egress_buffer``
+     - ``core_clk``
+     - 8
+   * - ``u_ingress_fifo``
+     - ``link_clk``
+     - 2
+   * - ``u_egress_buffer``
+     - ``link_clk``
+     - 2
+
+Transport band. Modules stand on the line midway between the top edge of the
+south bank row and the bottom edge of the north bank row (y = 812.9 um),
+ceil(core width / 350 um) = 10 of them at a pitch of 320.9 um. A point that
+falls on a macro moves to 20 um east of it, which moves the points on the
+corner-turn SRAM to its east side. A wire that crosses the outline west to
+east then finds a module, with its two buffers of drive 4, at most 400 um
+from the last, so it can be broken within the antenna limit of met3 into a
+buffer or AOI21 input (about 450 um of wire). A metal change can't hop up to
+met4, which stays frozen.
+
+Free core. Every 20 um bin of the core outside the macros must lie within
+185 um of a module (a reach of 200 um less a margin of 15 um). Modules are
+added one at a time, each on the bin whose circle of reach holds the most
+bins still out of reach. The rule covers the free core, not only the cells
+placed so far, because port buffering, design repair, the clock tree and
+hold repair place cells anywhere in it after this stage.
+
+The floorplan check (``make fpcheck``) holds the placed design to these
+rules:
+
+- Every module holds the kinds above, with its inputs on its tie cell and
+  no gate output loaded.
+- 30 spare flops are on ``core_clk`` and 4 on ``link_clk``.
+- Every placed standard cell lies within 200 um of a module's centre.
+- Each control unit holds at least two modules. A module counts for the
+  unit of the register nearest its centre.
+- The modules within 50 um of the band's line are at most 400 um apart,
+  from the east edge of the corner-turn SRAM to the east edge of the core.
+
+The placements of both grades give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 82.5 MHz
+     - 100 MHz
+   * - modules
+     - 106
+     - 111
+   * - of which with a flop (control units), on the band, in the free core
+     - 34, 10, 62
+     - 34, 10, 67
+   * - spare flops on ``core_clk`` and ``link_clk``
+     - 30 and 4
+     - 30 and 4
+   * - spare cells (14 a module and the flops)
+     - 1,518
+     - 1,588
+   * - farthest placed cell from a module
+     - 190.4 um
+     - 196.3 um
+   * - modules along the band's line, widest gap
+     - 14, 321.1 um
+     - 13, 321.1 um
+
+With the spares the placed design's utilization is 44.2% at 82.5 MHz.
+
+Power. The module's gates have tied inputs, so of its cells only the flop
+switches. A spare flop on the tree is budgeted at about 7 uW at 82.5 MHz:
+about 3.9 uW in the flop, as release 1.1's always-clocked holding registers
+showed, and about 3.2 uW as its share of the free part of the tree. The 34
+flops then take about 0.24 mW, within the margins that release 1.2 leaves
+under the logic goals in its ECO revisions (29.141 mW against 30.0 mW at
+82.5 MHz and 35.264 mW against 37.5 mW at 100 MHz, so 0.86 and 2.24 mW, see
+Power). Since close settings of the tree builder move the free tree's power
+by more than that, the tree's power is read on the placement before routing
+(``make tree-power``).

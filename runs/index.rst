@@ -335,6 +335,49 @@ routed rows.
      - 0
      - 0
      - 431,872 / 432,423 / 427,410 / 427,890
+   * - ``spares-82``
+     - f1299b7
+     - 82.5 MHz base with spare modules, sign-off's power, slack,
+       structure and equiv groups; power 72.294 mW, logic 29.525 mW
+       (release 1.2: 71.900 / 29.133 mW)
+     - +0.768 (worst)
+     -
+     - +0.073
+     -
+     -
+     -
+   * - ``metal-82-first``
+     - before f1299b7
+     - 82.5 MHz metal revision, first layout (20 spares), sign-off's
+       frozen (11 of 11, with met4, via3, via4 and met5), equiv, rtl,
+       antenna, routing, structure, slack and power groups PASS,
+       electrical FAIL on 14 pins over the slew limit (design review M7)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``metal-82``
+     - f1299b7
+     - 82.5 MHz metal revision, flow's extraction; 28 spares, 53 changed
+       nets, routed at the first attempt, 0 antenna violations
+     - +1.017 (core)
+     -
+     - +0.102 (core)
+     -
+     - 0 (router)
+     -
+   * - ``metal-100``
+     - f1299b7
+     - 100 MHz metal revision, flow's extraction; 31 spares, 56 changed
+       nets, routed at the second attempt
+     - +0.866 (core)
+     -
+     - +0.079 (core)
+     -
+     - 0 (router)
+     -
 
 Records
 -------
@@ -354,3 +397,4 @@ Records
    clock-tree-100mhz
    power-recovery
    release-1.2
+   metal-eco

@@ -143,6 +143,56 @@ input made wrong on purpose (under ``build/own/bad/`` and
      - the four final DEFs of the clean run of commit 6aa271c
      - ``FAIL pin compare: 265 of 304 pins differ ... such as core_clk,
        core_rst_n, frame_strobe``, exit 1
+   * - ``make fpcheck``, spare modules (kinds and tie connections, spare
+       flops by clock, every placed cell within 200 um of a module, two
+       modules a control unit, gaps along the band)
+     - ``PASS spare modules`` on the placed DEF: 106 modules, 30 spare
+       flops on ``core_clk`` and 4 on ``link_clk``, farthest placed cell
+       190.4 um (82.5 MHz); 111 modules, 196.3 um (100 MHz)
+     - release 1.2's placed DEF, which has no spares
+     - ``FAIL spare modules: 1 miss(es)`` with ``no spare module in the
+       layout``
+   * - ``make metal-equivalence`` (the metal revision's final netlist
+       against the patched RTL, with the flag flop's name pair stated)
+     - ``pair: spare04_flop in the layout is
+       u_ingress_parser.window_restarted$_DFFE_PP0P_ of the patched RTL's
+       synthesis``, 1,002 of 1,002 points proved
+     - the patched RTL with the mutant ``clear_ignored`` as the reference
+     - verdict ``NOT-EQUIVALENT``
+   * - ``make metal-cycle-check`` and ``make metal-mutants`` (the metal
+       bench's twelve runs on the patched RTL against the patched cycle
+       model, status words bit for bit; each written mutant must fail a run)
+     - 12 of 12 runs at both grades
+     - ``tests/mutants/metal/clear_ignored.patch`` and
+       ``tests/mutants/metal/set_late.patch``
+     - ``clear_ignored`` fails 4 runs (``latency``, ``skew``,
+       ``counters``, ``restart``) and ``set_late`` one (``restart``), so
+       both are caught
+   * - ``make tree-power`` (buffers and power of the free and gated parts
+       of each clock tree, and the spare flops on free leaves, on the
+       database after the tree)
+     - 82.5 MHz: ``core_clk`` 376 free and 924 gated buffers, 30 spare flops
+       on free leaves, 5.647 mW free and 7.362 mW in all; 100 MHz: 406 and
+       991 buffers, 6.722 and 9.261 mW
+     - none yet
+     - not yet seen to fail
+   * - the metal revision's own electrical check (``eco/metal_final.tcl``,
+       any slew or capacitance miss at a pin of a changed net)
+     - ``metal revision: no slew or load miss on the 53 changed nets`` at
+       82.5 MHz, 56 nets at 100 MHz (commit f1299b7)
+     - none yet (the first layout's 14 misses were found by sign-off's
+       electrical check)
+     - not yet seen to fail
+   * - the ECO's except list (``make eco``), which may name no spare cell
+     - the lists of both ECOs on the bases with spares, 63 and 62 names
+       without a spare (commit a724c43)
+     - none yet
+     - not yet seen to fail
+
+Four checks of release 1.3 have not yet been seen to fail on a bad input:
+``make tree-power``, the metal revision's electrical check, the except
+list's refusal of spare cells, and ``make metal-mutants`` with a mutant that
+no run kills.
 
 The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
