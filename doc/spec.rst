@@ -942,7 +942,10 @@ The placements of both grades give the following.
      - 14, 321.1 um
      - 13, 321.1 um
 
-With the spares the placed design's utilization is 44.2% at 82.5 MHz.
+With the spares, utilization as sign-off counts it reads 44.8% at 82.5 MHz
+and 44.9% at 100 MHz on the routed bases (36,911 and 38,069 placed cells),
+against 44.5% and 44.6% in release 1.2. The core and die keep the sizes of
+the table above.
 
 Power. The module's gates have tied inputs, so of its cells only the flop
 switches. A spare flop on the tree is budgeted at about 7 uW at 82.5 MHz:
@@ -953,4 +956,7 @@ under the logic goals in its ECO revisions (29.141 mW against 30.0 mW at
 82.5 MHz and 35.264 mW against 37.5 mW at 100 MHz, so 0.86 and 2.24 mW, see
 Power). Since close settings of the tree builder move the free tree's power
 by more than that, the tree's power is read on the placement before routing
-(``make tree-power``).
+(``make tree-power``). Sign-off's power check of the bases reads 0.74 mW
+more logic power at 82.5 MHz than release 1.2 (29.87 mW), of which 0.21 mW
+is the clock buffers and 0.14 mW the spare cells; the rest is the lanes'
+placement, which the spares moved (``runs/metal-eco.rst``).
