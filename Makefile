@@ -496,9 +496,9 @@ $(METAL_BLD)/edit.md5: $(BLD)/final/final.odb eco/metal.tcl $(STAGE_INPUTS) FORC
 	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF))
 # a spare whose pins the router can't reach among the held wiring is passed over in the next of up to three attempts
 $(METAL_BLD)/routed.def $(METAL_BLD)/patched.def &: $(METAL_BLD)/edit.md5 scripts/metal_route.py flow/metal_route.tcl scripts/metal_avoid.py
-	@mkdir -p $(METAL_BLD)/logs $(METAL_BLD)/reports
+	@mkdir -p $(METAL_BLD)/logs $(METAL_BLD)/reports; rm -f $(METAL_BLD)/logs/metal_attempts.log
 	@avoid=""; for attempt in 1 2 3; do \
-	  echo "metal change, attempt $$attempt, passing over: $${avoid:-none}"; \
+	  echo "metal change, attempt $$attempt, passing over: $${avoid:-none}" | tee -a $(METAL_BLD)/logs/metal_attempts.log; \
 	  AVOID="$$avoid" $(METAL_ENV) IN=$(BLD)/final/final.odb OUT=$(METAL_BLD)/patched $(layout) eco/metal.tcl \
 	    > $(METAL_BLD)/logs/metal.log 2>&1 || { tail -30 $(METAL_BLD)/logs/metal.log; exit 1; }; \
 	  if $(call unmatched,$(METAL_BLD)/logs/metal.log); then exit 1; fi; \
@@ -520,6 +520,11 @@ $(METAL_BLD)/final/final.odb: $(METAL_BLD)/spliced.def eco/metal_final.tcl flow/
 	@$(METAL_ENV) NETS=$(METAL_BLD)/patched.nets IN=$< OUT=$(basename $@) $(layout) eco/metal_final.tcl > $(METAL_BLD)/logs/metal_final.log 2>&1 \
 	  || { tail -30 $(METAL_BLD)/logs/metal_final.log; rm -f $@; exit 1; }
 	@sed -n '/^metal revision, extracted/,+5p; /^metal revision: /p' $(METAL_BLD)/logs/metal_final.log
+	@{ cat $(METAL_BLD)/reports/metal_change.txt; grep -h "^metal change, attempt" $(METAL_BLD)/logs/metal_attempts.log; \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/metal_route.py record $(BLD)/final/final.def \
+	  $(METAL_BLD)/final/final.def $(METAL_BLD)/patched.nets; } > $(METAL_BLD)/reports/metal_record.txt \
+	  || { rm -f $@; exit 1; }
+	@tail -3 $(METAL_BLD)/reports/metal_record.txt
 $(METAL_BLD)/final/final.def $(METAL_BLD)/final/final.v: $(METAL_BLD)/final/final.odb
 
 $(METAL_BLD)/final/final.gds: $(METAL_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)

@@ -2,6 +2,7 @@
 
 usage: metal_route.py split PATCHED.def NETS.txt SCRATCH.def [--lef FILE]... [--top-layer LAYER]
        metal_route.py splice PATCHED.def ROUTED.def NETS.txt OUT.def [--lef FILE]... [--top-layer LAYER]
+       metal_route.py record BASE.def FINAL.def NETS.txt [--lef FILE]...
 
 NETS.txt names the changed nets, one DEF name a line. split writes a DEF for the router in which every other net
 is special wiring of the same shapes, and the changed nets keep their connections and lose their routing. splice
@@ -478,10 +479,53 @@ def splice(arguments, technology):
           f"{arguments.out}; every other line as in {arguments.patched}")
 
 
+# the change's record: wire of the changed nets by layer, and the layers of the wiring that it removes or adds
+def record(arguments, technology):
+    base_lines = read_lines(arguments.base)
+    final_lines = read_lines(arguments.final)
+    changed = read_names(arguments.nets)
+    converter = Converter(technology, final_lines)
+    units = float(next(line.split()[3] for line in final_lines if line.startswith("UNITS DISTANCE MICRONS ")))
+    spans = {}
+    for lines in (base_lines, final_lines):
+        start, end = section(lines, "NETS")
+        spans[id(lines)] = {name: (first, last) for name, first, last in statements(lines, start, end)}
+    removed = set()
+    added = set()
+    lengths = {}
+    new_nets = 0
+    for name in changed:
+        if name in spans[id(base_lines)]:
+            first, last = spans[id(base_lines)][name]
+            removed |= converter.layers_of(parse_net(tokens_of(base_lines, first, last), f"net {name}")[2])
+        else:
+            new_nets += 1
+        if name not in spans[id(final_lines)]:
+            raise DefError(f"net {name} is not in the NETS of {arguments.final}")
+        first, last = spans[id(final_lines)][name]
+        paths = parse_net(tokens_of(final_lines, first, last), f"net {name}")[2]
+        added |= converter.layers_of(paths)
+        for layer, taper, elements in paths:
+            x, y = None, None
+            for kind, value in elements:
+                if kind != "point":
+                    continue
+                next_x = x if value[0] is None else value[0]
+                next_y = y if value[1] is None else value[1]
+                if x is not None:
+                    lengths[layer] = lengths.get(layer, 0.0) + (abs(next_x - x) + abs(next_y - y)) / units
+                x, y = next_x, next_y
+    order = {layer: index for index, layer in enumerate(converter.layers)}
+    print(f"nets changed: {len(changed)}, {new_nets} of them new")
+    print("new wiring: " + ", ".join(f"{layer} {lengths[layer]:.1f} um" for layer in sorted(lengths, key=order.get)))
+    print("layers of the removed and new wiring: " + " ".join(sorted(removed | added, key=lambda layer: order.get(layer, -1))))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     commands = parser.add_subparsers(dest="command", required=True)
-    for name, positional in (("split", ["patched", "nets", "scratch"]), ("splice", ["patched", "routed", "nets", "out"])):
+    for name, positional in (("split", ["patched", "nets", "scratch"]), ("splice", ["patched", "routed", "nets", "out"]),
+                             ("record", ["base", "final", "nets"])):
         command = commands.add_parser(name)
         for argument in positional:
             command.add_argument(argument)
@@ -493,7 +537,7 @@ def main():
         if not lefs:
             raise DefError("no LEF given (--lef or $LEFS)")
         technology = read_lefs(lefs)
-        (split if arguments.command == "split" else splice)(arguments, technology)
+        {"split": split, "splice": splice, "record": record}[arguments.command](arguments, technology)
     except (DefError, ValueError, IndexError) as error:
         print(f"FAIL metal_route {arguments.command}: {error}")
         sys.exit(1)
