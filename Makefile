@@ -555,6 +555,13 @@ $(METAL_EQUIVALENCE): $(METAL_BLD)/equivalence.md5
 	$(call eco_equivalence,$(shell realpath -m $(METAL_BLD))/equivalence,$(METAL_BLD)/proof_netlist.v,$(METAL_RTL_FILES),$(METAL_BLD)/synth/stages,$(BLD)/synth/stages)
 	touch $@
 
+# the masks that the metal revision changes against its base, by layer on the two GDS files; only mcon, met1, via,
+# met2, via2 and met3 may differ
+METAL_MASKS := mcon,met1,via,met2,via2,met3
+.PHONY: metal-masks
+metal-masks: $(BLD)/final/final.gds $(METAL_BLD)/final/final.gds scripts/mask_diff.py
+	python3 scripts/mask_diff.py $(BLD)/final/final.gds $(METAL_BLD)/final/final.gds $(LAYER_MAP) $(METAL_MASKS)
+
 metal-cycle-check: $(METAL_BLD)/src.patched
 	@rm -rf $(OWN)/cycle/metal
 	$(call cycle_check_revision,metal,$(METAL_RTL_FILES),designs/$(NAME)_metal.json,$(METAL_BENCH_FILES))
