@@ -204,18 +204,45 @@ second routed.
      - 4,052.8 um
      - 4,173.5 um
 
+The revision's own record (``reports/metal_record.txt``) names the layers
+of the removed and new wiring: li1, mcon, met1, via, met2, via2 and met3, li1
+only as the enclosures of the vias onto cell pins. ``make metal-masks``
+(``scripts/mask_diff.py``) compares the revision's GDS with its base's on
+every layer, merged over the whole hierarchy, and fails where a layer
+outside mcon, met1, via, met2, via2 and met3 differs. On the layouts of
+commit b46a561:
+
 .. list-table::
    :header-rows: 1
 
-   * - layers
-     - in the metal revision
-   * - li1 and every layer below it
-     - unchanged
-   * - mcon (li1 to met1 vias at the pins of rewired cells), met1, via,
-       met2, via2, met3
-     - may change
-   * - met4, via3, via4, met5
-     - unchanged, and named in sign-off's frozen check
+   * - layer (GDS)
+     - 82.5 MHz, shapes that differ
+     - 100 MHz, shapes that differ
+   * - mcon (67/44)
+     - 315
+     - 317
+   * - met1 (68/20)
+     - 2,076
+     - 2,421
+   * - via (68/44)
+     - 283
+     - 267
+   * - met2 (69/20)
+     - 2,897
+     - 2,946
+   * - via2 (69/44)
+     - 373
+     - 364
+   * - met3 (70/20)
+     - 1,425
+     - 1,361
+   * - the other 45 layers, li1, via3, met4, via4 and met5 among them
+     - none
+     - none
+
+On the 82.5 MHz ECO revision, whose new cells change the base layers, the
+same comparison fails with 13 layers outside the allowed masks (li1, nwell,
+via3 and met4 among them).
 
 Antenna
 -------

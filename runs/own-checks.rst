@@ -198,3 +198,10 @@ The X check is lenient on data: in RTL an ``if`` on an unknown takes the
 else branch, so unwritten banks give saturated results rather than unknown
 ones. It runs one seed and one traffic pattern. The scan simulation tests
 shifting and the test-mode reset, not capture.
+
+``make metal-masks`` (``scripts/mask_diff.py``) compares the metal
+revision's GDS with its base's on every layer and datatype that either
+holds, merged over the hierarchy, and fails where a layer outside mcon,
+met1, via, met2, via2 and met3 differs. It passes at both grades on the
+layouts of commit b46a561 and fails on the 82.5 MHz ECO revision's GDS
+against its base (li1, nwell, via3, met4 and nine more layers differ).
