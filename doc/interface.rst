@@ -325,6 +325,27 @@ wraps.
      - zero
      -
 
+Each event reaches the counters and flags a fixed number of ``core_clk``
+cycles after the cycle in which the slice decides the beat or group that
+causes it, and a status beat that enters the egress buffer in that cycle or
+later shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycles after the decision
+   * - late drop, window drop, a group discarded at a strobe or in staging,
+       window restart (``window_restarted``)
+     - 2
+   * - group discarded for a lost line
+     - 3
+   * - bad beat, group issued, ``CONTROL`` write, ``COMMAND.confirm``,
+       ``COMMAND.clear_counters``
+     - 1
+
+A clear and a count that fall in the same cycle leave the counter at zero.
+
 Skew window and lost beats
 --------------------------
 
