@@ -8,7 +8,8 @@ Release 1.3 adds spare cells to both grades' base layouts and a metal-only
 revision of each base, ``vpc_slice_metal`` and ``vpc_slice_100mhz_metal``,
 which carries the change F1. All six configurations (base, issue-loop ECO
 and metal revision of each grade) are built from one checkout by ``make
-signoff`` (``runs/release-1.3.rst``).
+signoff``, whose release run of commit b46a561 gave SIGNOFF PASS at all six
+with every own check passing (``runs/release-1.3.rst``).
 
 Unchanged for integration: the outline, every pin and its shape, the macro
 places and orientations, the power grid and supply feeds (``make

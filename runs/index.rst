@@ -336,7 +336,7 @@ routed rows.
      - 0
      - 431,872 / 432,423 / 427,410 / 427,890
    * - ``spares-82``
-     - f1299b7
+     - 40b2943
      - 82.5 MHz base with spare modules, sign-off's power, slack,
        structure and equiv groups; power 72.294 mW, logic 29.525 mW
        (release 1.2: 71.900 / 29.133 mW)
@@ -381,6 +381,18 @@ routed rows.
 
 Records
 -------
+   * - ``release-1.3``
+     - b46a561
+     - clean checkout, six configurations (base, ECO, metal revision of each
+       grade), ``make signoff``: PASS at all six with every own check, exit
+       0 in 192 minutes; final DEFs equal to those of commit f1299b7;
+       release 1.3
+     - +0.991 / +0.975 / +0.980 / +1.114 / +1.114 / +1.114 (worst)
+     - 0
+     - +0.067 / +0.071 / +0.068 / +0.092 / +0.092 / +0.092
+     - 0
+     - 0
+     - 447,927 / 448,521 / 447,927 / 442,591 / 443,077 / 442,591
 
 .. toctree::
 
@@ -398,3 +410,4 @@ Records
    power-recovery
    release-1.2
    metal-eco
+   release-1.3

@@ -31,10 +31,14 @@ F1 adds a sticky flag, `window_restarted`, in bit 87 of the status report
 `eco/metal/` that make applies to a copy, so the base keeps the function,
 bench and model of release 1.2.
 
-Release 1.3 is signed off at six configurations: the base, the
-issue-loop ECO (`vpc_slice_eco`) and the metal revision (`vpc_slice_metal`)
-of each grade. The metal revisions change 0 cells (28 and 31 spares
-rewired, 53 and 56 nets rerouted) and prove equal to the patched RTL.
+Release 1.3 is closed at commit b46a561: one `make signoff THREADS=8` on
+a fresh clone with an empty build folder gave SIGNOFF PASS at all six
+configurations, the base, the issue-loop ECO (`vpc_slice_eco`) and the
+metal revision (`vpc_slice_metal`) of each grade, with every own check
+passing, in 192 minutes (`runs/release-1.3.rst`). The metal revisions
+change 0 cells (28 and 31 spares rewired, 53 and 56 nets rerouted) and
+prove equal to the patched RTL. Commits after b46a561 add documents and
+`make metal-masks`.
 
 ## Release 1.2
 
@@ -50,10 +54,10 @@ Release notes for integration are in `doc/release.rst`.
 ## Targets and results
 
 Figures are from sign-off of the base revision of each grade (ECO and
-metal revision where marked) on the layouts of commit f1299b7, which the
-release commit builds unchanged, at ss_100C_1v60 for setup and
+metal revision where marked) in the release run of commit b46a561, whose
+layouts equal those of commit f1299b7, at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV
-(`runs/metal-eco.rst`, `runs/signoff.csv`).
+(`runs/release-1.3.rst`, `runs/metal-eco.rst`).
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
@@ -72,7 +76,7 @@ ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV
 | function against release 1.1 | the same, cycle for cycle | 868 of 868 points proved, SRAM wrappers as black boxes | the same RTL | `make release-equivalence` |
 | size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
 | power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.6 mW, logic 29.87 mW (ECO 72.7 / 29.88, metal 72.6 / 29.88) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.95) | sign-off power and goals (estimate) |
-| DRC and LVS | clean | no marker, LVS clean, on the base with spares and a first metal layout (development run) | no marker, LVS clean, base (release run of commit b46a561) | sign-off drc, lvs, `make density` |
+| DRC and LVS | clean | no marker, LVS clean, density deck passes, at all three revisions | the same | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 136 changed (sign-off), 0 moved, no spare taken; 1,002 of 1,002 points proved | 152 changed, 0 moved, no spare taken; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
 | spare cells | modules from the data flow, every placed cell within about 200 um of one, at least two in each control unit | 106 modules, 30 `core_clk` and 4 `link_clk` spare flops; farthest cell 190.4 um | 111 modules, the same flops; farthest cell 196.3 um | `make fpcheck` |
 | metal-only change | F1 by rewiring spares alone: no cell added or moved, met4 to met5 and the base layers unchanged | 0 cells changed, 28 spares and 53 nets; 1,002 of 1,002 points proved against the patched RTL | 0 cells changed, 31 spares and 56 nets; 1,002 of 1,002 points proved | sign-off frozen and goals, `make metal-equivalence`, `make metal-masks` |
@@ -93,8 +97,10 @@ patch of a copy.
 
 Closed:
 
-- Release 1.2: SIGNOFF PASS at all four revisions in one clean `make
-  signoff` of commit e7ca364 (`runs/release-1.2.rst`).
+- Release 1.3: SIGNOFF PASS at all six configurations in one clean `make
+  signoff` of commit b46a561, with DRC, LVS, IR and every own check
+  (`runs/release-1.3.rst`). Release 1.2 passed at its four revisions at
+  commit e7ca364 (`runs/release-1.2.rst`).
 - Spare modules in both bases: 106 and 111 modules, each of two NAND2, two
   NOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, two buffers of drive
   4, a hold delay cell, a diode and a tie cell, with 30 `core_clk` and 4
@@ -131,13 +137,12 @@ Closed:
   fails in the two-state bench because its one-hot reset value gets no
   reset edge at time zero, a simulation artefact, not an RTL fault.
 - The design review findings are rows R1 to R23, S1 to S3, C1 to C6, P1
-  to P10 and M1 to M13 of `doc/design_review.rst`.
+  to P10 and M1 to M14 of `doc/design_review.rst`.
+- CI (`make ci`) passes on a clean checkout of commit 5364a2f with an
+  empty HOME in 524 s (13 passed, 0 failed).
 
 Open:
 
-- Release 1.3's clean `make signoff` of commit b46a561 is running: the 100
-  MHz base has given SIGNOFF PASS (29 passed); the other five
-  configurations' verdicts are not yet recorded.
 - Clock skew. `core_clk` register skew reads 0.452 ns at 82.5 MHz and
   0.569 ns at 100 MHz on the router's extraction (`make measure`, commit
   f1299b7), against 0.512 and 0.445 ns in release 1.2 and the tree
