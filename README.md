@@ -138,8 +138,8 @@ Closed:
   reset edge at time zero, a simulation artefact, not an RTL fault.
 - The design review findings are rows R1 to R23, S1 to S3, C1 to C6, P1
   to P10 and M1 to M14 of `doc/design_review.rst`.
-- CI (`make ci`) passes on a clean checkout of commit 5364a2f with an
-  empty HOME in 524 s (13 passed, 0 failed).
+- CI (`make ci`) passes on a clean checkout of commit ad4a114 with an
+  empty HOME in 509 s (13 passed, 0 failed).
 
 Open:
 
