@@ -15,6 +15,9 @@ set_design_rules -same_polarity
 
 # a proof may ask for modules to stay black boxes (READ_OPTIONS: -blackbox NAME ...)
 set read_options [expr {[info exists ::env(READ_OPTIONS)] ? $::env(READ_OPTIONS) : ""}]
+foreach define [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : ""}] {
+  lappend read_options -define $define
+}
 read_rtl -top $::env(DESIGN) {*}$read_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 

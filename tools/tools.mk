@@ -9,7 +9,7 @@ synthesize = $(SYNTH) tools/synth.tcl
 SYNTH_OPTIONS_vpc_slice :=
 SYNTH_OPTIONS_vpc_slice_100mhz :=
 SYNTH_OPTIONS = $(SYNTH_OPTIONS_$(NAME))
-reference = $(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
+reference = $(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(THREADS) --remove-port scan_out \
   --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) -o $(1) $(RTL_FILES)
 synthesis_summary = grep -E 'FLOW-040' $(1)
 
@@ -44,7 +44,7 @@ $(EQUIVALENCE): $(BLD)/equivalence.md5
 # every flop and latch of the kit gets a clock-to-output delay of 1 ns, because with zero-delay models a flop behind
 # more clock buffers or a clock gate than the flop before it in a chain could take the new value
 simulate = timeout $(3) $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
-  -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(2)
+  -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(DEFINES:%=-D%) $(2)
 
 # equivalence of the ECO's final netlist with the patched RTL, by the same job as the placed design's
 # $(1) is the job's real folder, $(2) the netlist, $(3) the patched RTL, $(4) and $(5) the stages of its synthesis and
@@ -52,7 +52,7 @@ simulate = timeout $(3) $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS
 ECO_EQUIVALENCE_JOB := tools/eqcheck_eco.yaml
 define eco_equivalence
 rm -rf $(1); mkdir -p $(1)/in
-$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
+$(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(THREADS) --remove-port scan_out --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
   -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
   $(2) > $(1)/in/final.v
@@ -74,7 +74,7 @@ MUTANT_BUDGET ?= 3000
 .PHONY: mutant-equivalence
 mutant-equivalence: $(MACRO_LIBS)
 	@rm -rf $(MUTANT_DIR); mkdir -p $(MUTANT_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) --threads $(CHECK_THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
+	$(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(CHECK_THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
 	  -o $(MUTANT_DIR)/in/ref.v $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
 	@failed=0; for patch in $(MUTANT_PATCHES); do \
 	  name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; mkdir -p $$dir/in; cp -r rtl $$dir/rtl; \
@@ -93,7 +93,7 @@ mutant-equivalence: $(MACRO_LIBS)
 # the testbench in the simulator, as a project check with the cycle model's probe bound in, in four states
 # $(1) top, $(2) files and plusargs
 bench_sim = timeout 120 $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
-  -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(2)
+  -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(DEFINES:%=-D%) $(2)
 
 # equivalence of the RTL with the released RTL (release 1.1; rtl/ of RELEASED_RTL), with the two SRAM wrappers, whose
 # ports are the released ones, as black boxes on both sides: a black box's clock pin can't be proved against a gated
@@ -114,10 +114,10 @@ $(RELEASE_EQUIVALENCE): $(BLD)/release_equivalence.md5
 	rm -rf $(RELEASE_EQ_DIR); mkdir -p $(RELEASE_EQ_DIR)/in $(RELEASE_EQ_DIR)/golden $(RELEASE_EQ_DIR)/synth
 	git archive $(RELEASED_RTL) rtl | tar -x -C $(RELEASE_EQ_DIR)/golden
 	patch -p1 -d $(RELEASE_EQ_DIR)/golden --batch --no-backup-if-mismatch < $(RELEASE_PATCH)
-	$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
+	$(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
 	  --blackbox sram_bank --blackbox sram_ct -o $(RELEASE_EQ_DIR)/in/golden.v $(addprefix $(RELEASE_EQ_DIR)/golden/rtl/,$(notdir $(RTL_FILES))) \
 	  > $(RELEASE_EQ_DIR)/golden.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/golden.log; exit 1; }
-	SYNTH_DIR=$(RELEASE_EQ_DIR)/synth THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) \
+	SYNTH_DIR=$(RELEASE_EQ_DIR)/synth THREADS=$(THREADS) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) \
 	  SYNTH_OPTIONS="$(SYNTH_OPTIONS)" READ_OPTIONS="-blackbox sram_bank -blackbox sram_ct" SLOW_LIB=$(CELL_LIB) \
 	  MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	  $(synthesize) > $(RELEASE_EQ_DIR)/synth.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/synth.log; exit 1; }
