@@ -1,12 +1,16 @@
 DESIGN := vpc_slice
-# speed grade: empty for the 82.5 MHz grade of release 1.0, 100mhz for the 100 MHz grade
+# configuration: empty for the 82.5 MHz grade of release 1.0, 100mhz for the 100 MHz grade, l8 for the eight-lane
+# derivative, which runs at the 82.5 MHz grade's clock and takes its constraints
 GRADE ?=
 GRADE_SUFFIX := $(GRADE:%=_%)
+CLOCK_SUFFIX := $(filter-out _l8,$(GRADE_SUFFIX))
 NAME := $(DESIGN)$(GRADE_SUFFIX)
 BLD ?= build/$(NAME)
 DESIGN_FILE := $(if $(GRADE),designs/$(NAME).json,design.json)
 THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# macros of the design file, such as the lane count, for synthesis, proofs and the simulator
+DEFINES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_FILE))
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,12 +30,12 @@ DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__
 LAYOUT_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 # constraints by mode; each grade sets its core period and uncertainty in its own core_clock file
 MODES := func shift
-SDC_FILES := constraints/vpc_slice.sdc constraints/core_clock$(GRADE_SUFFIX).sdc \
-  $(MODES:%=constraints/%$(GRADE_SUFFIX).sdc) constraints/flow$(GRADE_SUFFIX).sdc $(wildcard constraints/synth$(GRADE_SUFFIX).sdc)
-FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
+SDC_FILES := constraints/vpc_slice.sdc constraints/core_clock$(CLOCK_SUFFIX).sdc \
+  $(MODES:%=constraints/%$(CLOCK_SUFFIX).sdc) constraints/flow$(CLOCK_SUFFIX).sdc $(wildcard constraints/synth$(CLOCK_SUFFIX).sdc)
+FLOW_SDC := constraints/flow$(CLOCK_SUFFIX).sdc
 # a grade may give synthesis constraints of its own
-SYNTH_SDC := $(or $(wildcard constraints/synth$(GRADE_SUFFIX).sdc),$(FLOW_SDC))
-FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+SYNTH_SDC := $(or $(wildcard constraints/synth$(CLOCK_SUFFIX).sdc),$(FLOW_SDC))
+FUNC_SDC := constraints/func$(CLOCK_SUFFIX).sdc
 # a grade's own flow settings, read after flow/settings.tcl
 GRADE_SETTINGS := $(if $(GRADE),flow/$(NAME).tcl)
 STAGE_INPUTS := flow/settings.tcl $(GRADE_SETTINGS) flow/open.tcl flow/checks.tcl $(SDC_FILES) $(MACRO_LIBS)
@@ -58,10 +62,10 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 # synthesis
 synth: $(BLD)/synth/netlist.v
 $(BLD)/synth.md5: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
-	$(call stamp,$(RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
+	$(call stamp,$(RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS) $(DEFINES))
 $(BLD)/synth/netlist.v: $(BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
@@ -225,7 +229,7 @@ $(1)/handoff/$(DESIGN)_%.spef: $(1)/handoff/$(DESIGN)_%.lib
 	@test -s $$@
 $(1)/handoff/$(DESIGN)_%.sdc: $(1)/final/final.odb flow/constraints_out.tcl $(SDC_FILES)
 	@mkdir -p $$(@D)
-	$$(STAGE_ENV) SDC=constraints/$$*$(GRADE_SUFFIX).sdc MODE=$$* HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/constraints_out.tcl \
+	$$(STAGE_ENV) SDC=constraints/$$*$(CLOCK_SUFFIX).sdc MODE=$$* HANDOFF=$(1)/handoff IN=$$< $$(layout) flow/constraints_out.tcl \
 	  > $(1)/logs/constraints_$$*.log 2>&1 || { tail -20 $(1)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
 endef
 $(eval $(call handoff_rules,$(BLD)))
@@ -404,10 +408,10 @@ $(ECO_BLD)/rtl/.patched: $(ECO_BLD)/rtl.md5
 $(ECO_RTL_FILES): $(ECO_BLD)/rtl/.patched
 
 $(ECO_BLD)/synth.md5: $(ECO_BLD)/rtl/.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
+	$(call stamp,$(ECO_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS) $(DEFINES))
 $(ECO_BLD)/synth/netlist.v: $(ECO_BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" RTL_FILES="$(ECO_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)
@@ -481,10 +485,10 @@ $(METAL_RTL_FILES) $(METAL_BENCH_FILES): $(METAL_BLD)/src.patched
 metal: $(METAL_BLD)/final/final.gds
 metal-synth: $(METAL_BLD)/synth/netlist.v
 $(METAL_BLD)/synth.md5: $(METAL_BLD)/src.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
-	$(call stamp,$(METAL_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS))
+	$(call stamp,$(METAL_RTL_FILES) $(DONT_USE) $(CELL_LIB) $(SYNTH_OPTIONS) $(DEFINES))
 $(METAL_BLD)/synth/netlist.v: $(METAL_BLD)/synth.md5
 	@rm -rf $(@D); mkdir -p $(@D)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" RTL_FILES="$(METAL_RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SLOW_LIB=$(CELL_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(@D)/synth.log)

@@ -17,6 +17,9 @@
     "rtl/vpc_slice.sv"
   ],
   "inc": [],
+  "defines": [
+    "VPC_LANES=4"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -17,6 +17,9 @@
     "build/vpc_slice_100mhz_eco/rtl/vpc_slice.sv"
   ],
   "inc": [],
+  "defines": [
+    "VPC_LANES=4"
+  ],
   "clocks": [
     {
       "port": "core_clk",
