@@ -50,7 +50,8 @@ proc on_sites {x} {
 
 set bank_width [expr {double([[[ord::get_db] findMaster $bank_master] getWidth]) / $dbu}]
 set bank_height [expr {double([[[ord::get_db] findMaster $bank_master] getHeight]) / $dbu}]
-set banks [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $bank_master ? $inst : [continue]} }]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set banks [lmap inst $macros { expr {[string match $bank_instances [$inst getName]] ? $inst : [continue]} }]
 set lanes [expr {[llength $banks] / 2}]
 set lane_pitch [expr {$bank_width + $bank_channel}]
 set columns_east [expr {$x1 - $east_region - $bank_channel}]
@@ -71,8 +72,8 @@ foreach inst $banks {
   puts "bank $bank lane $lane at $x $y $orient"
 }
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $turn_master} continue
+foreach inst $macros {
+  if {![string match $turn_instance [$inst getName]]} continue
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set x [on_sites [expr {$x0 + $turn_west_gap}]]
@@ -148,12 +149,47 @@ if {![info exists ::env(PIN_DEF)] || $::env(PIN_DEF) eq ""} {
   set text [read $channel]
   close $channel
   regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section
+
+  # a die of another size keeps each pin on its edge and in its order, at the same fraction of the edge, on the
+  # nearest track of its layer
+  regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> pin_die_width pin_die_height
+  set die [$block getDieArea]
+  set die_width [$die xMax]
+  set die_height [$die yMax]
+  proc on_track {value layer direction} {
+    global block
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$direction eq "x"} {
+      set origin [lindex [$grid getGridPatternX 0] 0]
+      set step [lindex [$grid getGridPatternX 0] 2]
+    } else {
+      set origin [lindex [$grid getGridPatternY 0] 0]
+      set step [lindex [$grid getGridPatternY 0] 2]
+    }
+    return [expr {$origin + $step * round(double($value - $origin) / $step)}]
+  }
+  proc pin_spread {layer x y} {
+    global pin_die_width pin_die_height die_width die_height
+    set edge_distance 1000
+    if {$y < $edge_distance} {
+      set x [on_track [expr {$x * double($die_width) / $pin_die_width}] $layer x]
+    } else {
+      if {$x > $pin_die_width - $edge_distance} {
+        set x [expr {$die_width - ($pin_die_width - $x)}]
+      }
+      set y [on_track [expr {$y * double($die_height) / $pin_die_height}] $layer y]
+    }
+    return [list $x $y]
+  }
   set placed 0
   foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $section] {
     if {[string match "*+ SPECIAL*" $entry]} continue
     if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
         $entry -> name layer lx ly ux uy x y]} {
       error "pin entry not read from $::env(PIN_DEF): $entry"
+    }
+    if {$pins_scaled} {
+      lassign [pin_spread $layer $x $y] x y
     }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {

@@ -7,6 +7,8 @@ set cell_growth 1.15
 set planned_cell_area 450000.0
 set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
 set turn_master sky130_sram_2kbyte_1rw1r_32x512_8
+set bank_instances g_bank*
+set turn_instance u_corner_turn*
 set bank_channel 40.0
 set write_bus_channel 50.0
 set east_region 150.0
@@ -19,6 +21,8 @@ set min_tapped_gap 14.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
 set pin_layer_horizontal met3
+# 1 spreads the pin DEF's pins over a die of another size, each on its own edge and in its order
+set pins_scaled 0
 set pin_layer_vertical met2
 set west_pins in_*
 set east_pins out_*
