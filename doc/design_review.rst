@@ -658,3 +658,115 @@ egress credits, write-queue progress, FIFO pointer reset with either reset,
 single-clock scan chains, macro area (1.810 mm2), macro pin sides against
 the orientations, the slow-corner paths, hold at the fast corner, SRAM power
 against its budget and the IR-drop estimate.
+
+Eight-lane derivative
+---------------------
+
+Rows D1 to D6 come from a reading of the eight-lane derivative
+``vpc_slice_l8`` (``doc/spec.rst``, Eight-lane derivative, and the
+eight-lane figures beside the four-lane ones) in ordinary operation, at the
+limits and mode changes and against the budgets, with the released RTL,
+specification and interface, the issue-loop and metal patches, the locked
+limits and the 512-word macro's LEF at hand. Runs are named by their
+plusargs in ``designs/vpc_slice_l8.json``. The outcome of each test or run
+is recorded in ``runs/derivative.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - high
+     - Sustained traffic, group k issued in D. As released, staging is
+       freed in D+1, the loader reads D+2 to D+25, staging is full in D+28
+       and group k+1 issues in D+29, one cycle over the interval of 28.
+     - At eight lanes the loader also starts in the cycle of issue: reads
+       D+1 to D+24, staging full in D+27, next issue in D+28. The register
+       file has loaded group k at edge D+1, before the first new word
+       reaches staging. Four lanes keep the released start, and the model
+       takes the same rule (``doc/spec.rst``, Corner-turn buffer).
+     - ``+test=workload`` of the derivative: ``FIGURE
+       group_interval_cycles`` against the locked goal of at most 28.
+       ``make GRADE=l8 cycle-check``. The four-lane bench logs compared
+       line for line with release 1.3's.
+   * - D2
+     - medium
+     - The four-lane limits hold the group interval to at most 56, which a
+       29-cycle design passes and which could not carry 192 tones. Their
+       power goals (74.0 and 30.0 mW) stand against about 69 mW of macro
+       power, 54 mW of it IR budgets, and some 45 mW of logic at eight
+       lanes.
+     - The derivative has its own locked limits, ``vpc_slice_l8.limits.toml``:
+       group interval at most 28, no four-lane power goal. Its outline and
+       power goals join at its RTL freeze, from its first routed layout.
+     - Sign-off of ``vpc_slice_l8`` and ``vpc_slice_l8_eco`` with those
+       limits.
+   * - D3
+     - medium
+     - Holding each lane at its bank by half the band (about 725 x 496 um)
+       repeats the four-lane trial in which regions over a column spread
+       the lanes, doubled the wire length (1.93 to 3.76 million um) and
+       failed timing inside a lane (-1.274 ns). A one-victim lane is
+       smaller still.
+     - The lanes are left to the placer unless a trial shows otherwise,
+       with the bank's registered read data budgeted for up to about 2.5
+       mm to its lane. A region, where used, is the lane's own placed area
+       at its bank's read register (``doc/spec.rst``, Floorplan).
+     - The derivative's placement (``make GRADE=l8 place``): lane
+       positions, wire length after legalization and placed slack.
+   * - D4
+     - medium
+     - The released RTL does not elaborate at eight lanes (5-bit group,
+       4-bit pair, 8-bit word address, a 7-bit corner-turn sequence with a
+       negative wrap, the parser's stored header bits, a zero-width victim
+       index, the 256-word macro). Generalizing it breaks the issue-loop
+       patch's context and may break the metal patches, so both four-lane
+       ECO revisions fail to build from a clean checkout, and the locked
+       bench and model fail the lock check.
+     - The generalization lands as one change that proves the four-lane
+       elaboration equal to the released RTL, regenerates the ECO and metal
+       patches on the new text, and signs off the six four-lane
+       configurations again in the release run. The bench and model leave
+       the lock for this change and are locked again at the derivative's
+       release.
+     - ``make release-equivalence``. ``make eco`` and ``make metal`` from a
+       clean checkout. The four-lane bench logs compared line for line with
+       release 1.3's. Sign-off of the six four-lane configurations in the
+       release run.
+   * - D5
+     - low
+     - A lane reads its bank in 15 of 28 cycles (words A and B of each of
+       seven pairs, and the exponent word), not 8, so the read port's gate
+       is open in 22 of 28 cycles, about 1.4 mW a bank.
+     - The specification gives 15 reads and 22 open cycles in 28
+       (``doc/spec.rst``, Power).
+     - Sign-off's power check of ``vpc_slice_l8`` at its first routed
+       layout.
+   * - D6
+     - low
+     - A register stage added on the transport from the selects to a far
+       lane breaks the product schedule. The victim's own sample is
+       visible in the cycle of the first accumulate, and a disturber stage
+       pairs x of step j-1 with m of step j.
+     - A stage on the disturber path replaces one of the lane's three delay
+       registers, and a stage on the victim path moves the victim select
+       one step earlier, the same for every lane, so products and egress
+       writes keep their cycles (``doc/spec.rst``, Floorplan).
+     - ``make GRADE=l8 cycle-check`` and sign-off's bench of
+       ``vpc_slice_l8`` after any such stage.
+
+Sound on the reading: the group arithmetic (48 x 28 = 1,344 of 1,716 cycles
+a symbol), the 512-word bank map (400 words with a 9-bit address), the
+corner turn's 17 of 21 slots for 16 groups of skew and 504 of 512 words,
+the header fields against the configuration register field, the parser's
+24 of 28 cycles a group, the lane results at D+37 and the egress writes to
+D+44, the egress credit before the next decision, the latency of 54 cycles,
+the macro area (2.561 mm2), the cell and core estimates (about 39,000
+cells, 3,850 x 1,925 um at 44.8%), the width of 3,783 um, the macro pin
+sides against the orientations, IR drop of roughly 0.5 to 1%, and the
+bench's time.

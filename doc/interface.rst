@@ -8,7 +8,9 @@ in-band control enter on one 128-bit valid/ready stream and results leave on
 another, both on the link clock. The processing runs on the core clock.
 This document gives everything that is visible at the ports, fully enough to
 verify the block from. The internal structure is in the specification
-(``doc/spec.rst``).
+(``doc/spec.rst``). The eight-lane derivative ``vpc_slice_l8`` has the same
+ports and function for 192 tones. Where its figures differ, they stand
+beside the four-lane ones.
 
 Ports
 -----
@@ -118,43 +120,53 @@ Beat format
 
 Every beat has a 32-bit header in bits 127 to 96 and a 96-bit payload in bits
 95 to 0. The type in bits 127 to 126 selects the layout. Header bits not
-listed are ignored on ingress and zero on egress.
+listed are ignored on ingress and zero on egress. The four-lane format is
+that of release 1.3, bit for bit. At eight lanes the group field needs six
+bits and the word address nine, so the fields below them move down by one
+bit, and bits 113 to 96 are reserved.
 
 .. list-table::
    :header-rows: 1
 
    * - type
      - name
-     - header fields
+     - header fields, four lanes
+     - header fields, eight lanes
      - payload
    * - 0
      - sample
      - line [125:123], group [122:118], symbol [117:116]; egress only:
        direction [115] (1 = upstream)
+     - line [125:123], group [122:117], symbol [116:115]; egress only:
+       direction [114] (1 = upstream)
      - four tones, tone t in bits 24t+23 to 24t, I in the upper 12 bits and Q
        in the lower 12, two's complement
    * - 1
      - coefficient write
      - bank [125:123], word address [122:115]
+     - bank [125:123], word address [122:114]
      - data word in bits 31 to 0
    * - 2
      - configuration write
+     - register [125:122]
      - register [125:122]
      - data in bits 31 to 0
    * - 3
      - status
      - none
+     - none
      - ingress: none (a status request); egress: the status report
 
 A sample beat carries line ``line``'s four tones 4k to 4k+3 of group k =
-``group`` (0 to 23) of the symbol whose count modulo 4 is ``symbol``. A
-sample beat with a group of 24 or more, or a configuration write to an
-unknown register, is dropped and counted as a bad beat.
+``group`` of the symbol whose count modulo 4 is ``symbol``. With G groups a
+symbol (24 at four lanes, 48 at eight), k runs from 0 to G-1. A sample beat
+with a group of G or more, or a configuration write to an unknown register,
+is dropped and counted as a bad beat.
 
 Normal operation
 ----------------
 
-Each line sends its 24 sample beats of a symbol in group order, and the
+Each line sends its G sample beats of a symbol in group order, and the
 lines may be skewed against each other by up to 16 groups. The frame strobe
 marks the start of each symbol and gives its direction and count. Beats of a
 symbol may arrive before its strobe.
@@ -163,8 +175,9 @@ A group issues once all eight lines' beats of that group have arrived, its
 symbol's strobe has been seen, the egress buffer has room for its eight
 result beats, and no accepted coefficient write that the group would read
 is still waiting to be written. Groups issue in sequence order, at most one
-every 56 core cycles. Each issued group gives eight egress beats, in line
-order 0 to 7, with the group, symbol count and direction in the header.
+every 56 core cycles (28 at eight lanes). Each issued group gives eight
+egress beats, in line order 0 to 7, with the group, symbol count and
+direction in the header.
 Egress beat v carries, for each tone of the group,
 
     y_v = sat12(round((x_v * 2^9 + sum over d != v of (x_d * m_vd) >> e_vd) / 2^9))
@@ -191,25 +204,72 @@ Throughput and latency
 ----------------------
 
 In sustained traffic with all lines aligned and ``out_ready`` high, groups
-issue exactly 56 core cycles apart, and the first egress beats of successive
-groups of a symbol are 56 core cycles apart (the figure
-``group_interval_cycles``). Since one symbol period is 1,716 core cycles, 24
-groups take 1,344 cycles of it.
+issue exactly one group interval apart, and the first egress beats of
+successive groups of a symbol are one group interval apart (the figure
+``group_interval_cycles``). One symbol period is 1,716 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - four lanes
+     - eight lanes
+   * - group interval (``group_interval_cycles``)
+     - 56 core cycles
+     - 28 core cycles
+   * - groups of a symbol, and the cycles they take
+     - 24, 1,344 of 1,716
+     - 48, 1,344 of 1,716
+   * - uncontended latency (``latency_cycles``), limit
+     - 80 core cycles
+     - 80 core cycles
+   * - the same, planned
+     - 54 core cycles
+     - 54 core cycles
 
 For an uncontended group (the slice idle, the strobe seen, coefficients
-settled, the group's last beat entering an empty ingress FIFO) the time from
-that beat's transfer to the group's first egress beat with ``out_valid``
-high is at most 80 core cycles (the figure ``latency_cycles``). Each earlier
-beat of the same group that is still in the ingress FIFO adds three core
-cycles, because the corner-turn buffer takes a beat in three 32-bit writes.
+settled, the group's last beat entering an empty ingress FIFO) the latency
+is the time from that beat's transfer to the group's first egress beat with
+``out_valid`` high. Each earlier beat of the same group that is still in the
+ingress FIFO adds three core cycles, because the corner-turn buffer takes a
+beat in three 32-bit writes. The latency is the same at both lane counts,
+because the first victim's 28 products set it.
+
+The slice stores at most one sample beat every three core cycles. At full
+load sample beats take 576 of the 1,716 core cycles of a symbol at four
+lanes and 1,152 at eight, so beats sent faster wait in the ingress FIFO,
+with ``in_ready`` low while it is full.
 
 Coefficient banks
 -----------------
 
-There are eight banks, one for each victim line b, of 256 words. The word
-address is {direction [7], disturber [6:4], pair [3:0]}. For a disturber d
-other than b, word j (0 to 12) holds anchors 2j and 2j+1 of the 25 anchors
-of that victim, disturber and direction:
+There are eight banks, one for each victim line b. The word address is
+{direction, disturber, pair}. For a disturber d other than b, word j holds
+anchors 2j and 2j+1 of the anchors of that victim, disturber and direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - four lanes
+     - eight lanes
+   * - words a bank
+     - 256
+     - 512
+   * - word address
+     - direction [7], disturber [6:4], pair [3:0]
+     - direction [8], disturber [7:5], pair [4:0]
+   * - anchors of a victim, disturber and direction
+     - 25 (0 to 24)
+     - 49 (0 to 48)
+   * - words j that hold them
+     - 0 to 12
+     - 0 to 24
+   * - words addressed, the exponent words included
+     - 2 x 8 x 13 = 208 of 256
+     - 2 x 8 x 25 = 400 of 512
+
+Each anchor word is laid out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -225,12 +285,14 @@ of that victim, disturber and direction:
    * - 7:0
      - anchor 2j, Q
 
-Anchors are 8-bit two's complement. Anchor k belongs to tone 4k, so anchor
-24 is the first tone of the next slice. Word {direction, b, 0} of bank b
-holds the eight 4-bit block exponents of victim b in that direction,
+Anchors are 8-bit two's complement. Anchor k belongs to tone 4k, so the
+last anchor (24, or 48 at eight lanes) is the first tone of the next slice,
+and the upper half of the last word is unused. Word {direction, b, 0} of
+bank b holds the eight 4-bit block exponents of victim b in that direction,
 disturber d in bits 4d+3 to 4d (the entry d = b is unused). A block exponent
 holds for all tones of its victim, disturber and direction. The other words
-with disturber b, and pairs 13 to 15, are unused and may be written freely.
+with disturber b, and pairs 13 to 15 (25 to 31 at eight lanes), are unused
+and may be written freely.
 
 A coefficient write beat names a bank and a word and carries the 32-bit
 word. The parser accepts it into a write queue of two entries, from which
@@ -349,10 +411,12 @@ A clear and a count that fall in the same cycle leave the counter at zero.
 Skew window and lost beats
 --------------------------
 
-Groups are numbered in sequence, n = 24 s + k for group k of symbol count s,
-modulo 96. The slice holds up to 21 groups that are waiting for lines, from
-the oldest open group h to h + 20, in 21 slots. The distance of a sample
-beat is d = (n - h) modulo 96. When a sample beat reaches the parser:
+Groups are numbered in sequence, n = G s + k for group k of symbol count s,
+modulo 4G (96 at four lanes, 192 at eight). The slice holds up to 21 groups
+that are waiting for lines, from the oldest open group h to h + 20, in 21
+slots, at both lane counts. The distance of a sample beat is d = (n - h)
+modulo 4G, and a beat with d of 2G or more (48, or 96 at eight lanes) lies
+behind the window. When a sample beat reaches the parser:
 
 .. list-table::
    :header-rows: 1
@@ -360,23 +424,23 @@ beat is d = (n - h) modulo 96. When a sample beat reaches the parser:
    * - case
      - outcome
    * - first sample beat after reset, or no line of any group held and
-       21 <= d < 48
+       21 <= d < 2G
      - the window restarts at the beat's group (h = n) and the beat is
        stored
    * - d < 21 and the beat's line is already held for that group
      - dropped, counted in ``late_drops``
-   * - 0 < d < 48 and group h lacks the beat's line
+   * - 0 < d < 2G and group h lacks the beat's line
      - group h can no longer complete, since each line sends its groups in
        order: it is discarded and counted in ``group_drops`` (also when it
        held no line), h advances, and the beat is taken again
    * - d < 21, otherwise
      - stored
-   * - 21 <= d < 48 and group h holds all eight lines
+   * - 21 <= d < 2G and group h holds all eight lines
      - the beat waits in the ingress FIFO (``in_ready`` may fall) until
        group h moves on to issue
-   * - 21 <= d < 48, otherwise
+   * - 21 <= d < 2G, otherwise
      - dropped, counted in ``window_drops``
-   * - d >= 48 (behind the window)
+   * - d >= 2G (behind the window)
      - dropped, counted in ``late_drops``
 
 A skew of up to 16 groups between lines is therefore absorbed without a stall

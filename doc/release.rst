@@ -1,6 +1,42 @@
 Releases
 ========
 
+Each release is built from one checkout by ``make signoff`` and stays
+buildable at its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - closed at
+     - configurations
+     - record
+   * - 1.0
+     - 95a0931
+     - ``vpc_slice``, ``vpc_slice_eco``
+     - ``runs/release-1.0.rst``
+   * - 1.1
+     - b393c98
+     - 1.0 and the 100 MHz grade, ``vpc_slice_100mhz`` and
+       ``vpc_slice_100mhz_eco``
+     - ``runs/release-1.1.rst``
+   * - 1.2
+     - e7ca364
+     - the four of 1.1, at lower power
+     - ``runs/release-1.2.rst``
+   * - 1.3
+     - b46a561
+     - the four of 1.1 with spare cells, and the metal revisions
+       ``vpc_slice_metal`` and ``vpc_slice_100mhz_metal``
+     - ``runs/release-1.3.rst``
+
+The RTL of release 1.1 was frozen at commit 8dcc713, with assertions
+changed in 5995c9b. Release 1.2 changes it in commit aeb8537, in clock
+gates and their enables only, so every register keeps its released value on
+every cycle (``make release-equivalence``). Release 1.3 changes only
+comments in the base RTL (commit 3b1887c, the netlist unchanged byte for
+byte), and F1 is a patch applied to a copy.
+
 Release 1.3
 -----------
 
@@ -52,11 +88,69 @@ via2 and met3 of the block only; its base layers and met4 to met5 are those
 of the base revision of the same grade, which sign-off's frozen check of the
 revision holds.
 
+The spares are there so that a fix that arrives after the base masks are
+made can be done by rewiring free gates and flops on mcon, met1, via, met2,
+via2 and met3, with the base layers, the clock tree and met4 and above left
+as they are (``doc/spec.rst``, Metal revision and Floorplan, Spare modules;
+``runs/metal-eco.rst``). Each module holds the design's own gate kinds, a
+hold delay cell, a diode and a tie cell, and the modules of the control
+units also hold a scan flop on an ungated leaf of its clock. F1 adds the
+sticky flag ``window_restarted`` in bit 87 of the status report. Its RTL,
+model and bench changes are patches in ``eco/metal/`` that make applies to
+a copy, so the base keeps the function, bench and model of release 1.2.
+
+The release run was one ``make signoff THREADS=8`` on a fresh clone with an
+empty build folder. It gave SIGNOFF PASS at all six configurations with
+every own check passing, in 192 minutes. The metal revisions change 0 cells
+(28 and 31 spares rewired, 53 and 56 nets rerouted) and prove equal to the
+patched RTL. Commits after b46a561 add documents and ``make metal-masks``.
+
+Closed in release 1.3:
+
+- Spare modules in both bases: 106 and 111 modules, each of two NAND2, two
+  NOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, two buffers of drive
+  4, a hold delay cell, a diode and a tie cell, with 30 ``core_clk`` and 4
+  ``link_clk`` scan flops in the control units' modules. ``make fpcheck``
+  checks their kinds, flops by clock, the 200 um reach, two modules in
+  each control unit and the band's 400 um spacing, and fails on a
+  placement without them. With the spares unconnected, the placed netlist
+  proves equal to the RTL (1,002 of 1,002 points) and the scan shift
+  passes through every chain (design review M5, M9 to M11).
+- The metal-only change F1 at both grades: no cell added or moved, and
+  sign-off's frozen check keeps ports, pins, pin order, outline, clock
+  tree, placement and base layers with met4, via3, via4 and met5. The
+  revision proves equal to the patched RTL with the flag flop's pair named
+  (``make metal-equivalence``), only mcon, met1, via, met2, via2 and met3
+  differ from the base's GDS (``make metal-masks``), and its bench, cycle
+  check and two written mutants pass or are caught (M1 to M3, M6 to M8).
+- Power: every configuration keeps the release 1.2 goals. The spares cost
+  0.74 mW of logic power at 82.5 MHz (29.87 mW against release 1.2's
+  29.13, goal 30.0) and 0.69 mW at 100 MHz (35.94 against 35.25, goal
+  37.5), and each later revision adds at most 0.02 mW (M4).
+- The issue-loop ECO is rebuilt on the new bases with the same patch and
+  script, 136 and 152 cells changed, no spare taken, and proves equal to
+  its patched RTL (1,002 of 1,002 points).
+- Pins, outline, macro places and grid equal release 1.1's at all six
+  revisions (``make pin-release``).
+- The reference model is cycle-exact in the core domain at every revision
+  (``make cycle-check``, ``make metal-cycle-check``).
+- Sign-off's bench catches 27 of 30 mutants of the RTL and 20 of 20 in
+  control logic, and the three survivors are killed by the project's own
+  checks (``runs/mutants.rst``).
+- The project's own checks pass, and each was seen to fail on a bad input
+  (``runs/own-checks.rst``).
+- Design review P4 is explained: the gated window head of the power trial
+  fails in the two-state bench because its one-hot reset value gets no
+  reset edge at time zero, a simulation artefact, not an RTL fault.
+- CI (``make ci``) passes on a clean checkout of commit ad4a114 with an
+  empty HOME in 509 s (13 passed, 0 failed).
+
 Release 1.2
 -----------
 
 Release 1.2 lowers the power of all four revisions (82.5 MHz and 100 MHz,
-base and ECO) and keeps everything else that the chip sees. All four are
+base and ECO) and keeps everything else that the chip sees
+(``runs/power-recovery.rst``). All four are
 built from one checkout by ``make signoff``, whose release run of commit
 e7ca364 gave SIGNOFF PASS at all four with every own check passing
 (``runs/release-1.2.rst``).
@@ -108,8 +202,8 @@ Release 1.1
 
 Release 1.1 adds a 100 MHz speed grade of the slice, ``vpc_slice_100mhz``,
 with its ECO revision, and keeps the 82.5 MHz revisions of release 1.0 as
-they were. All four are built from one checkout by ``make signoff``, which
-is recorded in ``runs/release-1.1.rst``.
+they were. All four are built from one checkout of commit b393c98 by
+``make signoff``, which is recorded in ``runs/release-1.1.rst``.
 
 The 100 MHz grade is the same RTL, cycle for cycle, laid out for a core
 clock of 10.0 ns with 0.300 ns of setup uncertainty. Its outline, pins,

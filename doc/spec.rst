@@ -7,7 +7,9 @@ downstream symbols and as a crosstalk canceller on upstream symbols. A
 distribution-point vectoring chip tiles 22 such slices across the
 subcarriers. The block is one flat level on sky130hd with nine SRAM macros,
 timed at 82.5 MHz at the slow corner (ss, 1.60 V, 100 C), and in a second
-speed grade at 100 MHz (Speed grades, below). What the ports do
+speed grade at 100 MHz (Speed grades, below). The eight-lane derivative
+``vpc_slice_l8`` is the same RTL at ``LANES`` = 8, which carries 192 tones
+(Eight-lane derivative, below). What the ports do
 is given in the interface description (``doc/interface.rst``). This document
 gives the structure that implements it: units, number formats, the lane
 schedule, address maps, clocking, resets, test modes and the floorplan.
@@ -19,39 +21,54 @@ Parameters
    :header-rows: 1
 
    * - name
-     - value
+     - ``vpc_slice``
+     - ``vpc_slice_l8``
      - rule
    * - ``LANES``
      - 4
-     - 2 or 4; 8 would need 49 anchors per disturber and direction, which
-       does not fit a 256-word bank
+     - 8
+     - divides 8 and 224, so 2, 4 or 8
    * - victims per lane ``V``
      - 8 / ``LANES`` = 2
+     - 1
      -
    * - tones per slice
      - 24 ``LANES`` = 96
+     - 192
      -
    * - groups per symbol ``G``
      - 6 ``LANES`` = 24
+     - 48
      - four tones each
    * - group interval
      - 224 / ``LANES`` = 56 core cycles
+     - 28 core cycles
      - 1,344 of the 1,716 cycles of a symbol
    * - anchors per victim, disturber and direction
      - 6 ``LANES`` + 1 = 25
-     - in 13 words
+     - 49
+     - in 13 and 25 words
+   * - coefficient bank
+     - 256 x 32
+     - 512 x 32
+     - 49 anchors do not fit 256 words
    * - slots of the corner-turn buffer
+     - 21
      - 21
      - 21 x 24 words of 512
    * - ``SCAN_CHAINS``
      - 16
-     - 3 on ``link_clk``, 13 on ``core_clk``, about 500 flops each
+     - 16
+     - 3 on ``link_clk``, 13 on ``core_clk``
 
-The RTL is written for any ``LANES`` of 2 or 4 and is built and verified at
-4. The first synthesis gave 25,500 cells at four lanes and 18,997 at two
-(``runs/synth-size.rst``), so the planned size is about 26,000 synthesized
-cells, about 30,000 with scan, the clock tree and repair, with 8,800
-registers.
+The RTL is written for ``LANES`` of 2, 4 or 8 and is built and verified at 4
+and, as the derivative, at 8. The first synthesis gave 25,500 cells at four
+lanes and 18,997 at two (``runs/synth-size.rst``), so the planned size is
+about 26,000 synthesized cells, about 30,000 with scan, the clock tree and
+repair, with 8,800 registers and chains of about 500 flops. The difference
+gives about 3,250 cells for each added lane, so about 39,000 synthesized
+cells and 11,000 registers are estimated at eight lanes. The derivative's
+synthesized count is given by its record (``runs/derivative.rst``).
 
 Units
 -----
@@ -89,7 +106,8 @@ Units
    * - ``g_bank[b].u_bank``
      - ``coef_bank``
      - core
-     - 256x32 SRAM of victim b, writes on port 0, lane reads on port 1
+     - 256x32 SRAM of victim b (512x32 at eight lanes), writes on port 0,
+       lane reads on port 1
    * - ``g_lane[l].u_lane``
      - ``mac_lane``
      - core
@@ -107,9 +125,10 @@ Units
      - result assembly, asynchronous FIFO of 16 x 128 bits in flops
 
 Wrappers keep kit cells out of the units: ``sram_ct`` and ``sram_bank`` wrap
-the two SRAM macros (each as ``u_macro``) and register port 1's read data at
-the macro, ``clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4``, ``sync_bits``
-is a two-flop synchronizer whose first stage is named ``meta``, and
+the two SRAM macros (each as ``u_macro``, with the 512-word macro in
+``sram_bank`` at eight lanes) and register port 1's read data at the macro,
+``clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4``, ``sync_bits`` is a
+two-flop synchronizer whose first stage is named ``meta``, and
 ``reset_sync`` is the reset synchronizer.
 
 Cycle numbering
@@ -184,12 +203,18 @@ seven others in ascending order). Anchor words come from bank v on port 1.
 
 With ``LANES`` = 4 the results of lines 0, 2, 4 and 6 are visible at D+37 and
 those of lines 1, 3, 5 and 7 at D+65. Each stays visible until the next
-group's result of the same victim, 56 cycles later. The exponent nibble is
-selected one cycle before the shift, because in sustained traffic the next
-group's exponent register is loaded in D+62, the cycle of the last shift. Every read of the
-register file for group k falls between D+1 and D+56, before the load of
-group k+1 at the earliest at edge D+57. Port 1 of a bank reads from D+1 to
-D+2+4(7V-1).
+group's result of the same victim, 56 cycles later. With ``LANES`` = 8 lane l
+serves victim l alone and runs 28 products a group, one a cycle, so all
+eight results are visible at D+37 and stay until the next group's at D+65.
+
+The exponent nibble is selected one cycle before the shift, because in
+sustained traffic the next group's exponent register is loaded in the cycle
+of the last shift (D+62 at four lanes, D+34 at eight). Every read of the
+register file for group k falls between D+1 and D+224/``LANES``, before the
+load of group k+1 at the earliest at edge D+1+224/``LANES`` (D+57 or D+29).
+Port 1 of a bank reads from D+1 to D+2+4(7V-1), which is D+54 at four lanes
+and D+26 at eight. At eight lanes that is 15 reads in 28 cycles (words A and B
+of seven pairs and the exponent word).
 
 Sample register file
 --------------------
@@ -209,7 +234,24 @@ Corner-turn buffer
 The 512x32 SRAM holds 21 slots of 24 words, word slot x 24 + line x 3 + w,
 where word w of a beat holds tones 0 and 1 (w = 0: bits 31 to 0 of the
 payload), and so on up to payload bits 95 to 64 for w = 2. A sample beat
-takes three port 0 writes in consecutive cycles.
+takes three port 0 writes in consecutive cycles, and a group takes 24 port 1
+reads into staging.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port at full load
+     - four lanes
+     - eight lanes
+   * - port 0, three writes a sample beat
+     - 576 of 1,716 cycles a symbol (34%)
+     - 1,152 of 1,716 cycles a symbol (67%)
+   * - port 1, 24 words a group
+     - 24 of 56 cycles a group
+     - 24 of 28 cycles a group
+
+A burst of sample beats faster than port 0 takes them is absorbed by the
+ingress FIFO and ``in_ready``.
 
 The slot window follows the rules of the interface description. The
 window's base h is the oldest group that has not been moved to staging, in
@@ -240,6 +282,34 @@ staging two cycles after its read. The group is complete, staging is full
 and the head advances in the cycle in which the last word of the eighth
 line lands. A discard stops the loader and clears a partly filled staging
 register.
+
+With ``LANES`` = 8 the loader also starts in the cycle of ``issue``, while
+staging still holds group k, because the start in the cycle after issue
+leaves one cycle too few. In sustained traffic, for group k issued in D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - start after issue (four lanes)
+     - start at issue (eight lanes)
+   * - loader reads of group k+1
+     - D+2 to D+25
+     - D+1 to D+24
+   * - staging full
+     - D+28
+     - D+27
+   * - earliest issue of group k+1
+     - D+29, which the lane interval moves to D+56
+     - D+28
+
+The register file loads group k at edge D+1, before the first word of group
+k+1 reaches staging. At four lanes the loader keeps the start in the cycle
+after issue, because the early start would move the head's advance and a
+staging drop by a cycle against the released reference model. The model
+takes the same rule at each lane count. At eight lanes no cycle is spare,
+so any cycle in which the loader waits for a line that has not arrived
+delays the issue of group k+1.
 
 At a strobe the sequencer sends a mask of the symbol counts to drop, visible
 for one cycle (T+1 for a strobe registered at T). Staging is dropped in that
@@ -276,15 +346,17 @@ The sequencer keeps its own copy of the queue's hazard fields (valid, pair,
 exponent word, anchor word), two entries in a shift queue that mirrors the
 parser's, each entry behind its own clock gate. It allows the head entry to
 be written (``commit_ok``) unless a group is in its decision cycle or in the
-55 cycles after it and reads that entry's word: the block-exponent word, or
-an anchor word of pair k / 2 or (k+1) / 2, in either direction.
+224 / ``LANES`` - 1 cycles after it and reads that entry's word: the
+block-exponent word, or an anchor word of pair k / 2 or (k+1) / 2, in either
+direction.
 
-The counter is at zero from D+55, and a second flop (``interval_tail``)
-keeps the group in flight for that one cycle, so a group that is not held
-decides in D+55 and issues in D+56, while a write held by the group in
-flight is written in D+56 at the earliest. A group held by a queued write
-therefore decides in the cycle after the write, and with a second write
-queued behind it, in the cycle after that one.
+The counter is at zero from D+55 (D+27 at eight lanes), and a second flop
+(``interval_tail``) keeps the group in flight for that one cycle, so a group
+that is not held decides in D+55 and issues in D+56 (D+27 and D+28), while a
+write held by the group in flight is written in D+56 (D+28) at the
+earliest. A group held by a queued write therefore decides in the cycle
+after the write, and with a second write queued behind it, in the cycle
+after that one.
 
 Ingress parser
 --------------
@@ -315,10 +387,12 @@ At ``issue`` the buffer reserves eight entries of its 16 and keeps the
 group's header. Line l is written in the cycle in which the result of
 victim index l mod ``V`` is visible, or later, in line order, so with
 ``LANES`` = 4 line 0 is written in D+37 and lines 1 to 7 in D+65 to
-D+71. It writes line 0 in the cycle that line 0's result becomes
-visible, and the other lines in order, one a cycle, as their results become
-visible. A status beat is written only when no group is partly written and no
-line 0 is due in that cycle. The room flag given to the sequencer is
+D+71. With ``LANES`` = 8 lines 0 to 7 are written in D+37 to D+44 from the
+lanes' result registers, before the next group's results at D+65. It
+writes line 0 in the cycle that line 0's result becomes visible, and the
+other lines in order, one a cycle, as their results become visible. A
+status beat is written only when no group is partly written and no line 0
+is due in that cycle. The room flag given to the sequencer is
 registered and is high when the free entries, less those reserved for
 groups in flight and one for a waiting status beat, number at least eight.
 The buffer counts its used entries as the write pointer after each cycle's
@@ -355,7 +429,8 @@ Clocks
    * - ``core_clk``
      - 12.121 ns, 10.0 ns in the 100 MHz grade
      - 50 ns
-     - about 7,500 flops, 18 SRAM clock pins, the clock gates
+     - about 7,500 flops (about 11,000 at eight lanes), 18 SRAM clock pins,
+       the clock gates
    * - ``link_clk``
      - 10.0 ns
      - 50 ns
@@ -476,6 +551,11 @@ setup slack of 1.121 ns and hold slack of 0.091 ns. That describes release
 1.1; release 1.2 builds the tree with other clusters and bound, for power
 (see Power).
 
+The eight-lane derivative builds its trees with the settings of release 1.2.
+Its ``core_clk`` tree reaches more registers over a wider die, and its
+insertion and skew are given by the derivative's record
+(``runs/derivative.rst``).
+
 Speed grades
 ------------
 
@@ -520,6 +600,44 @@ crossings, whose cycles depend on the phase between the clocks. With both
 clocks at 10.0 ns it reads 52 to 55 core cycles by phase (limit 80). The
 100 MHz grade's bench runs the link at 10.07 ns or 9.93 ns, so that the
 phase sweeps every 143 cycles, and its latency run reads 54.
+
+Eight-lane derivative
+---------------------
+
+``vpc_slice_l8`` is a level of its own, built from the same RTL with the
+lane count given by its design file. It runs at 82.5 MHz with the 82.5 MHz
+grade's constraints, so clocks, uncertainty, port budgets, modes, corners,
+OCV, routing layers, the IR limit and the latency limit are those of
+``vpc_slice``. Its coefficient banks are 512-word macros, and it has an
+outline of its own (Floorplan). The four-lane configurations keep their
+function, netlists and layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - design file
+     - ``designs/vpc_slice_l8.json``, ``VPC_LANES=8``
+   * - sign-off configurations
+     - ``signoff/vpc_slice_l8.toml`` and, for the issue-loop ECO on its
+       routed base, ``signoff/vpc_slice_l8_eco.toml``, both including the
+       locked ``signoff/vpc_slice_l8.limits.toml``
+   * - make
+     - ``GRADE=l8`` on the command line
+   * - build folders
+     - ``build/vpc_slice_l8``, ``build/vpc_slice_l8_eco``
+
+The locked limits allow 78,000 cells, twice the estimate, and hold the
+group interval to at most 28 cycles and the latency to at most 80. The
+four-lane power goals do not apply. The derivative's outline and power
+goals join its limits at its RTL freeze, from its first routed layout.
+
+At four lanes the RTL must keep the released function. It is proved equal
+to the released RTL (``make release-equivalence``), the issue-loop ECO and
+metal patches are made on its text, and every four-lane run of the bench
+must print the same lines as in release 1.3. The derivative's bench holds at
+most twelve runs.
 
 Metal revision
 --------------
@@ -589,7 +707,10 @@ and 44.0 mW with the budgets. The logic goals ask about 1 mW (82.5 MHz)
 and 1.6 mW (100 MHz) below release 1.1 net of the new gates, and the
 totals then come to about 72.9 and 81.5 mW, under 74.0 and 83.0. The ECO
 revisions are held to the same goals, so each base keeps its ECO's
-increment below them (release 1.1: about 0.1 mW).
+increment below them (release 1.1: about 0.1 mW). The goals bind the
+four-lane configurations only. At eight lanes the IR budgets alone come to
+54 mW (see Floorplan), and the derivative's power goals are set from its
+first routed layout (``runs/derivative.rst``).
 
 SRAM port clocks. Each port of each macro has its own clock gate in its
 wrapper (``sram_bank``, ``sram_ct``). The macro registers its select at the
@@ -599,11 +720,13 @@ while the other port may write it. Each gate is therefore enabled in the
 cycle of an access and in the cycle after it: the edge after every access
 registers the port as not selected, or as selected again. The read port
 takes its second cycle from the read data register's capture flag, which
-is the read select a cycle later; the write port has a flag of its own.
-The wrappers' ports are those of release 1.1. Their ``scan_en`` opens
-every gate of the wrapper, and the parent drives it with ``scan_en`` or the
-asserted core reset, so the edges within any reset (at least four core
-cycles at the pins, ``doc/interface.rst``, Resets, and the synchronizer's
+is the read select a cycle later; the write port has a flag of its own. At
+eight lanes a bank's read port is selected in 15 of the 28 cycles of a
+group, in one burst of three reads and six of two, so its gate is open in
+22 of them. The wrappers' ports are those of release 1.1. Their
+``scan_en`` opens every gate of the wrapper, and the parent drives it with
+``scan_en`` or the asserted core reset, so the edges within any reset (at
+least four core cycles at the pins, ``doc/interface.rst``, Resets, and the synchronizer's
 release after them) register both ports as not selected,
 whatever they held after power-up or the last shift edge. An assertion in
 each wrapper checks that a port registered as selected at an edge of its
@@ -679,23 +802,32 @@ with taps, plus macros, over the core), at an aspect ratio of 2.
    :header-rows: 1
 
    * - quantity
-     - value
+     - four lanes
+     - eight lanes
      - source
    * - macro area
      - 1,810,239 um2
-     - one 683.1 x 416.54 um and eight 479.78 x 397.5 um SRAMs
+     - 2,560,846 um2
+     - one 683.1 x 416.54 um and eight 479.78 x 397.5 um SRAMs; at eight
+       lanes nine of 683.1 x 416.54 um
    * - cell area allowed
      - 450,000 um2
+     - about 760,000 um2 with taps
      - the larger of the plan's figure and 1.15 times the synthesized
-       area (305,000 um2), for scan, the tree and repair
+       area (305,000 um2), for scan, the tree and repair; at eight lanes
+       the estimate of 39,000 synthesized cells placed with taps, scan,
+       the tree, repair and spares
    * - tap share
      - 1.6% of the rows
+     - in the cell area
      - one 0.46 um tap every 28 um of row
    * - core
      - 3,209.4 x 1,604.8 um
-     - (macros + cells) / 45%, less the taps' share, at 2:1
+     - about 3,850 x 1,925 um (7.4 mm2, 44.8%)
+     - (macros + cells) / 45%, less the taps' share at four lanes, at 2:1
    * - die
      - 3,229.7 x 1,626.6 um
+     - given by ``runs/derivative.rst``
      - core plus a 10 um margin, on the site grid
 
 Each lane column holds the two banks of its lane: bank 2l in MX against the
@@ -712,6 +844,21 @@ of it, which gives a west region of about 970 um. The 30 um gaps between
 neighbouring banks carry soft placement blockages, so that the placer does
 not fill the channel mouths, and any gap under 14 um, which would give rows
 without taps, is blocked.
+
+At eight lanes all nine macros are 683.1 um wide, and five columns of them
+leave no room for the west region's logic beside the corner-turn SRAM. The
+corner-turn SRAM therefore sits in the west column at mid-height, with the
+ingress FIFO and the parser by the west pins above and below it. The
+staging register, the register file, the selects and the sequencer take the
+west end of the band, next to its read port. Lane column c (0 to 3) holds
+bank 2c in MX at the north and bank 2c+1 in R0 at the south, at a pitch of
+about 725 um, with the read ports facing the band, and the egress buffer
+takes the east edge. The columns need a width of about 10 + 683 + 40 + 4 x
+725 + 150 = 3,783 um (the west gap, the corner-turn SRAM, its channel, four
+lane columns and the egress region), within the core's 3,850 um, and leave a
+band of about 990 um between the bank rows, after the two 50 um write-bus
+channels. The pins keep their sides and their order, spread over the longer
+edges. The placed outline is given by ``runs/derivative.rst``.
 
 The standard cells are placed by the timing-driven global placer without
 regions, so the lanes are not held in their columns. The placer gathers the
@@ -800,11 +947,29 @@ so the lanes are left to the placer.
 In the regions the worst paths lie inside the lanes, whose cells then spread
 over their whole column (about 480 by 700 um).
 
+The eight lanes are also left to the placer unless a trial shows otherwise.
+Each lane takes 48 bits a cycle from the selects and 32 bits from its bank
+in 15 of 28 cycles, so the bank's registered read data is budgeted for a
+wire of up to about 2.5 mm to its lane, and the selects' outputs reach the
+farthest lane up to about 3 mm from the register file. A region, where one
+is used, has about the lane's own placed area (some 0.07 mm2) and stands at
+its bank's read register, never over half the band. A register stage added
+on the path from the selects keeps the products and egress writes on their
+cycles. On the disturber path it replaces one of the lane's three delay
+registers, and on the victim path it moves the victim select one step
+earlier, the same for every lane. The lanes' placed positions, wire length
+and slack are given by ``runs/derivative.rst``.
+
 The power grid has met1 rails, met4 stripes of 1.6 um at a pitch of
 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um, which run west to
 east over the SRAMs and join their met4 rings. The met5 straps are the
 block's supply pins, and the static drop is analysed with the supply fed at
-their west and east ends. Signals route on met1 to met4.
+their west and east ends. Signals route on met1 to met4. The analysis adds
+the specification's SRAM access budgets to the macros: 4 mW a bank and 6 mW
+the corner-turn SRAM at four lanes (38 mW), and 6 mW for each of the nine
+512-word macros at eight lanes, the banks included (54 mW), since a bank is
+read there at twice the four-lane rate. The derivative keeps the grid, its
+straps and the supply points of the four-lane plan.
 
 Spare modules
 ~~~~~~~~~~~~~
@@ -941,6 +1106,9 @@ The placements of both grades give the following.
    * - modules along the band's line, widest gap
      - 14, 321.1 um
      - 13, 321.1 um
+
+The eight-lane derivative places its modules by the same rules, and its
+counts are given by ``runs/derivative.rst``.
 
 With the spares, utilization as sign-off counts it reads 44.8% at 82.5 MHz
 and 44.9% at 100 MHz on the routed bases (36,911 and 38,069 placed cells),
