@@ -531,6 +531,18 @@ $(METAL_BLD)/final/final.odb: $(METAL_BLD)/spliced.def eco/metal_final.tcl flow/
 	@tail -3 $(METAL_BLD)/reports/metal_record.txt
 $(METAL_BLD)/final/final.def $(METAL_BLD)/final/final.v: $(METAL_BLD)/final/final.odb
 
+# the changed nets' wiring against the clock wiring, which fails under the clock rule's spacing; metal-clock-spacing
+# reads the layout as it stands, also one given by METAL_BLD, and builds nothing
+METAL_CLOCK_SPACING := $(METAL_BLD)/reports/metal_clock_spacing.txt
+metal_clock_spacing = LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/metal_clock_spacing.py \
+  $(METAL_BLD)/final/final.def $(METAL_BLD)/patched.nets
+.PHONY: metal-clock-spacing
+metal: $(METAL_CLOCK_SPACING)
+$(METAL_CLOCK_SPACING): $(METAL_BLD)/final/final.odb scripts/metal_clock_spacing.py scripts/metal_route.py
+	@$(metal_clock_spacing) > $@.new; status=$$?; grep -v "^under the rule" $@.new; test $$status -eq 0 && mv $@.new $@
+metal-clock-spacing:
+	$(metal_clock_spacing)
+
 $(METAL_BLD)/final/final.gds: $(METAL_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 	DEF=$(METAL_BLD)/final/final.def GDS=$@ LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(SRAM_GDS)" \
 	LAYER_MAP=$(LAYER_MAP) klayout -b -r flow/gds.py > $(METAL_BLD)/logs/gds.log 2>&1 || { tail -20 $(METAL_BLD)/logs/gds.log; rm -f $@; exit 1; }

@@ -18,7 +18,7 @@ power check at hand; rows P4 to P10 are faults that the work itself showed
 metal-only change of release 1.3 (``doc/spec.rst``, Metal revision and
 Floorplan) with the released RTL, flow and ECO scripts, sign-off's frozen
 check and the kit's LEF, Liberty and antenna rules at hand, and rows M6 to
-M14 are faults and open weaknesses that the work itself showed
+M15 are faults and open weaknesses that the work itself showed
 (``runs/metal-eco.rst``).
 
 .. list-table::
@@ -620,15 +620,25 @@ M14 are faults and open weaknesses that the work itself showed
    * - M12
      - low
      - In the scratch session the held clock nets lose their non-default
-       spacing, so a changed net may pass 0.3 to 0.705 um from a clock wire
-       on met3. No rule is broken, and sign-off's DRC does not judge the
-       spacing. The session's global route also derates no capacity for the
+       spacing, so a changed net may pass closer to a clock wire than the
+       rule's 0.64 um on met2 and 0.705 um on met3 (release 1.3: 0.250 um
+       on met2 and 0.355 um on met3 at 82.5 MHz). No rule of the kit is
+       broken, and sign-off's DRC does not judge the spacing. The session's global route also derates no capacity for the
        held wiring, and it has no timing.
-     - None. Open as a weakness of the method. Timing is read after the
-       splice on the revision's extraction.
-     - The flow's extraction of each metal revision
-       (``runs/metal-eco.rst``). Sign-off's slack, clock and routing checks
-       of both metal revisions in the release run.
+     - The split writes every shape of a held net under a non-default
+       rule, on li1 to met3, as a routing blockage with the rule's spacing,
+       which the router keeps. A rule set on the held special nets changed
+       no shape. Router markers between held wiring and these blockages
+       are the base's own and are not counted. The global route's capacity
+       and the session's missing timing stay open, and timing is read
+       after the splice on the revision's extraction.
+     - ``make metal`` runs ``scripts/metal_clock_spacing.py`` on each
+       revision (also ``make metal-clock-spacing``). It fails on release
+       1.3's layouts (6 changed nets, 0.355 um on met3 at 82.5 MHz, and 4
+       nets, 0.365 um at 100 MHz) and passes on the rebuilt ones (nearest
+       1.035 um and 0.810 um on met3). Sign-off's routing, frozen, slack,
+       electrical and clock checks of both rebuilt revisions
+       (``runs/metal-eco.rst``, Clock spacing of the changed nets).
    * - M13
      - low
      - With the slice in two states started from random values (seed 1),
@@ -651,6 +661,18 @@ M14 are faults and open weaknesses that the work itself showed
        82.5 MHz and 1.55 mW at 100 MHz; a later metal change has that room.
      - Sign-off's power and goals checks of the six configurations
        (``runs/metal-eco.rst``).
+   * - M15
+     - low
+     - The check of M12, run on every signal net of the base layouts,
+       finds 96 nets at 82.5 MHz and 81 at 100 MHz within the clock rule's
+       spacing of a clock wire, most of them at clock buffer pins on met1
+       and met2, where the detailed router gives up the rule's extra
+       spacing to reach the pin.
+     - None. Open as a weakness of the base layouts; no limit of the
+       specification or check of sign-off judges the rule's spacing, and
+       the coupling is inside the extracted parasitics that sign-off times.
+     - ``scripts/metal_clock_spacing.py`` on all signal nets of each base
+       (``runs/metal-eco.rst``, Clock spacing of the changed nets).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

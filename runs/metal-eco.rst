@@ -319,10 +319,10 @@ Runs that failed
 What was not checked
 --------------------
 
-- In the scratch session the held clock nets lose their non-default
-  spacing, so a changed net may pass 0.3 to 0.705 um from a clock wire on
-  met3. No rule is broken, and sign-off's DRC does not judge it (design
-  review M12).
+- Up to release 1.3 the held clock nets lost their non-default spacing in
+  the scratch session, and changed nets passed 0.25 to 0.37 um from them
+  on met2 and met3. The scratch session now holds that spacing (below,
+  Clock spacing of the changed nets).
 - The scratch session's global route derates no capacity for the held
   wiring, and the session has no timing. Timing is read only after the
   splice.
@@ -394,3 +394,116 @@ the 1,518 spare cells themselves (the spare flops' clock pins and leakage),
 and 0.33 mW the lanes, whose placement the spares moved. That leaves 0.12
 mW under the logic goal of 30.0 mW at 82.5 MHz, and each later revision
 adds at most 0.02 mW.
+
+Clock spacing of the changed nets
+---------------------------------
+
+The upper nets of each clock tree carry the non-default rule ``CTS_NDR_0``
+(31 nets at 82.5 MHz and 26 at 100 MHz). Its spacing is 0.58 um on li1,
+0.40 um on met1, 0.64 um on met2 and 0.705 um on met3. In the scratch
+session these nets are special wiring, which has no rule, so the router
+held the changed nets only to the LEF's spacing from them.
+``scripts/metal_clock_spacing.py`` measures the smallest distance from
+every wire and via of the changed nets to every clock wire, layer by
+layer, and fails where a wire under a rule is closer than the rule's
+spacing. ``make metal`` runs it on each revision and writes
+``reports/metal_clock_spacing.txt``, and ``make metal-clock-spacing`` runs
+it on any built revision (``METAL_BLD``). On the metal layouts of release
+1.3 it fails at both grades::
+
+    met2: 1047 shapes; ruled clock wire 0.250 um (rule 0.640), net2364 to clknet_3_0__f_core_clk at (542.04, 566.03)
+    met3: 674 shapes; ruled clock wire 0.355 um (rule 0.705), net2364 to clknet_4_0__f_core_clk at (541.95, 565.93)
+    FAIL metal clock spacing: 6 changed nets closer than the clock rule's spacing (34 shapes)
+
+A first attempt set the rule on the held clock nets in the scratch
+session. The router's output did not change by one shape, with the same
+0.355 um on met3, so the router ignores a rule on special wiring.
+``scripts/metal_route.py split`` now also writes every shape of a held
+net under a rule, on li1 to met3, as a routing blockage of the same
+rectangle with the rule's spacing (``+ SPACING 705`` on met3). That gives
+1,630 blockages at 82.5 MHz and 1,271 at 100 MHz. The router keeps that
+spacing, and its own check flags base wiring inside it, for example
+``_17309_`` at 0.335 um from ``clknet_leaf_1_core_clk`` on met3.
+
+The base itself comes closer than the rule in places, mostly at the pins
+of the tree's buffers on met1 and met2. The same script run on every
+signal net of the bases finds 96 nets (496 shapes) at 82.5 MHz and 81
+nets (391 shapes) at 100 MHz. Held wiring also overlaps the blockages of
+its own net. ``flow/metal_route.tcl`` therefore counts only the markers
+that name a changed net, writes them to ``metal_route_drc.rpt`` for the
+retries, and reports the rest (2,120 at 82.5 MHz and 1,647 at 100 MHz,
+all between held wiring and a blockage).
+
+Both revisions were rebuilt on the released bases with
+``make metal THREADS=4 -o build/vpc_slice/final/final.odb`` and
+``make metal GRADE=100mhz THREADS=4 -o build/vpc_slice_100mhz/final/final.odb``.
+The mapping onto spares and the patched layouts equal release 1.3's, and
+so do the final netlists. The retries went as before, with the first
+attempt routed at 82.5 MHz and the second, passing over ``spare39`` and
+``spare40``, at 100 MHz. Distances are the nearest clock wire under the
+rule, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 82.5 MHz, release 1.3
+     - 82.5 MHz, rebuilt
+     - 100 MHz, release 1.3
+     - 100 MHz, rebuilt
+   * - met1 (rule 0.40)
+     - 3.154
+     - 3.135
+     - 2.520
+     - 2.520
+   * - met2 (rule 0.64)
+     - 0.250
+     - 1.630
+     - 0.250
+     - 0.710
+   * - met3 (rule 0.705)
+     - 0.355
+     - 1.035
+     - 0.365
+     - 0.810
+   * - changed nets under the rule
+     - 6
+     - 0
+     - 4
+     - 0
+   * - new wire on met1, met2, met3 (um)
+     - 343, 1,891, 4,052
+     - 346, 1,950, 4,045
+     - 304, 2,018, 4,173
+     - 315, 2,056, 4,134
+   * - ``core_clk`` setup slow, hold fast (ns), flow
+     - +1.017, +0.102
+     - +1.017, +0.102
+     - +0.866, +0.079
+     - +0.867, +0.078
+   * - setup, hold (ns), sign-off
+     - +1.114, +0.092
+     - +1.114, +0.092
+     - +0.980, +0.068
+     - +0.980, +0.067
+
+On li1 the nearest ruled clock wire stays at 3.272 um (82.5 MHz) and
+2.658 um (100 MHz). Sign-off ran on each rebuilt revision with
+``signoff run signoff/vpc_slice_metal.toml --only
+lock,routing,frozen,slack,electrical,clocks --out build/m12/signoff_82``
+(and ``signoff_100`` for ``vpc_slice_100mhz_metal``). All six checks
+passed at both grades. The frozen check reads no cell added, removed,
+resized or moved, 53 and 56 nets rerouted, and no change on met4, via3,
+via4 and met5. The routing check reads no open, short or rule violation.
+Its note that nets with a non-default rule were held to the LEF's spacing
+stays, since sign-off's checker does not apply the rule.
+``make metal-masks`` finds only mcon, met1, via, met2, via2 and met3
+changed at both grades, and ``make metal-picture`` redrew
+``doc/metal_layout.png``.
+
+Not run on the rebuilt revisions: ``make metal-equivalence``, whose
+synthesis of the patched RTL waits for the RTL now being changed (the
+final netlists equal release 1.3's, which passed), sign-off's DRC, LVS,
+antenna, power and bench checks, and the hand-off views. The global
+route of the scratch session still derates no capacity for the held
+wiring.

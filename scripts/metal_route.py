@@ -5,9 +5,10 @@ usage: metal_route.py split PATCHED.def NETS.txt SCRATCH.def [--lef FILE]... [--
        metal_route.py record BASE.def FINAL.def NETS.txt [--lef FILE]...
 
 NETS.txt names the changed nets, one DEF name a line. split writes a DEF for the router in which every other net
-is special wiring of the same shapes, and the changed nets keep their connections and lose their routing. splice
-writes PATCHED with the routing of the changed nets taken from the router's DEF. The LEFs (default: $LEFS) give
-the layer widths and the vias' layers.
+is special wiring of the same shapes, and the changed nets keep their connections and lose their routing. Special
+wiring has no non-default rule, so the shapes of a held net under one also become blockages with the rule's spacing
+on each layer up to the top layer. splice writes PATCHED with the routing of the changed nets taken from the
+router's DEF. The LEFs (default: $LEFS) give the layer widths and the vias' layers and shapes.
 """
 import argparse
 import os
@@ -27,6 +28,7 @@ def read_lefs(paths):
     layers = []
     widths = {}
     vias = {}
+    via_boxes = {}
     for path in paths:
         block = None
         name = None
@@ -44,6 +46,7 @@ def read_lefs(paths):
                     elif words[0] == "VIA" and len(words) >= 2:
                         block, name = "via", words[1]
                         vias[name] = []
+                        via_boxes[name] = []
                     continue
                 if words == ["END", name]:
                     block = None
@@ -57,9 +60,11 @@ def read_lefs(paths):
                         raise DefError(f"layer {name} has a WIREEXTENSION, which the conversion does not take")
                 elif block == "via" and words[0] == "LAYER":
                     vias[name].append(words[1])
+                elif block == "via" and words[0] == "RECT" and vias[name]:
+                    via_boxes[name].append((vias[name][-1], tuple(float(value) for value in words[1:5])))
     if not widths:
         raise DefError("no routing layer width in the LEFs")
-    return layers, widths, vias
+    return layers, widths, vias, via_boxes
 
 
 # def text
@@ -181,7 +186,8 @@ def read_point(words, index, where):
     return (point[0], point[1], extension), closing + 1
 
 
-def nondefault_widths(lines):
+# width and spacing of each rule by layer, in database units
+def nondefault_rules(lines):
     try:
         start, end = section(lines, "NONDEFAULTRULES")
     except DefError:
@@ -199,51 +205,91 @@ def nondefault_widths(lines):
             if words[index] != "+" or words[index + 1] != "LAYER":
                 raise DefError(f"NONDEFAULTRULES {name}: only + LAYER is handled, found {words[index + 1]}")
             layer = words[index + 2]
+            rules[name][layer] = {}
             index += 3
             while words[index] not in ("+", ";"):
-                if words[index] == "WIDTH":
-                    rules[name][layer] = int(words[index + 1])
-                elif words[index] != "SPACING":
+                if words[index] not in ("WIDTH", "SPACING"):
                     raise DefError(f"NONDEFAULTRULES {name} {layer}: {words[index]} is not handled")
+                rules[name][layer][words[index]] = int(words[index + 1])
                 index += 2
         index += 1
     return rules
 
 
+# layers and shapes of the DEF's own vias, shapes in database units about the via's origin
 def def_vias(lines):
     try:
         start, end = section(lines, "VIAS")
     except DefError:
-        return {}
+        return {}, {}
     vias = {}
+    boxes = {}
     for name, first, last in statements(lines, start, end):
         words = " ".join(lines[first:last + 1]).split()
         if "LAYERS" in words:
             at = words.index("LAYERS")
             vias[name] = words[at + 1:at + 4]
+            boxes[name] = generated_via(name, words, vias[name])
         else:
             vias[name] = [words[at + 1] for at, word in enumerate(words) if word in ("RECT", "POLYGON")]
-    return vias
+            if "POLYGON" in words:
+                raise DefError(f"via {name}: POLYGON is not handled")
+            boxes[name] = [(words[at + 1], tuple(int(value) for value in words[at + 2:at + 10] if value not in "()"))
+                           for at, word in enumerate(words) if word == "RECT"]
+    return vias, boxes
+
+
+def generated_via(name, words, layers):
+    def values(key, count, default=None):
+        if key not in words:
+            if default is None:
+                raise DefError(f"via {name}: no {key}")
+            return default
+        at = words.index(key)
+        return [int(value) for value in words[at + 1:at + 1 + count]]
+    cut_x, cut_y = values("CUTSIZE", 2)
+    space_x, space_y = values("CUTSPACING", 2)
+    enclosure = values("ENCLOSURE", 4)
+    rows, columns = values("ROWCOL", 2, [1, 1])
+    origin_x, origin_y = values("ORIGIN", 2, [0, 0])
+    offsets = values("OFFSET", 4, [0, 0, 0, 0])
+    if "PATTERN" in words:
+        raise DefError(f"via {name}: PATTERN is not handled")
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    shapes = []
+    for layer, (grow_x, grow_y), (shift_x, shift_y) in ((layers[0], enclosure[0:2], offsets[0:2]),
+                                                        (layers[2], enclosure[2:4], offsets[2:4])):
+        x = origin_x + shift_x
+        y = origin_y + shift_y
+        shapes.append((layer, (x - width // 2 - grow_x, y - height // 2 - grow_y,
+                               x + width - width // 2 + grow_x, y + height - height // 2 + grow_y)))
+    return shapes
 
 
 # geometry of regular wiring
 
 class Converter:
     def __init__(self, technology, lines):
-        self.layers, microns, lef_vias = technology
+        self.layers, microns, lef_vias, lef_via_boxes = technology
         units = next((line.split() for line in lines if line.startswith("UNITS DISTANCE MICRONS ")), None)
         if not units:
             raise DefError("no UNITS DISTANCE MICRONS line")
-        self.widths = {layer: round(width * int(units[3])) for layer, width in microns.items()}
+        self.units = int(units[3])
+        self.widths = {layer: round(width * self.units) for layer, width in microns.items()}
         self.vias = dict(lef_vias)
-        self.vias.update(def_vias(lines))
-        self.rules = nondefault_widths(lines)
+        self.via_boxes = {name: [(layer, tuple(round(value * self.units) for value in box)) for layer, box in boxes]
+                          for name, boxes in lef_via_boxes.items()}
+        vias, boxes = def_vias(lines)
+        self.vias.update(vias)
+        self.via_boxes.update(boxes)
+        self.rules = nondefault_rules(lines)
 
     def width(self, layer, rule, taper, where):
         if rule and not taper:
-            if layer not in self.rules.get(rule, {}):
+            if "WIDTH" not in self.rules.get(rule, {}).get(layer, {}):
                 raise DefError(f"{where}: rule {rule} gives no width on {layer}")
-            return self.rules[rule][layer]
+            return self.rules[rule][layer]["WIDTH"]
         if layer not in self.widths:
             raise DefError(f"{where}: no width for layer {layer}")
         return self.widths[layer]
@@ -298,6 +344,44 @@ class Converter:
                     rects.extend(self.rectangle(layer, x, y, value, where))
         return wires, rects
 
+    # every rectangle of the wiring on the routing layers and the vias' metal, in database units
+    def shapes(self, paths, rule, where):
+        found = []
+        for layer, taper, elements in paths:
+            width = self.width(layer, rule, taper, where)
+            x = y = extension = None
+            for position, (kind, value) in enumerate(elements):
+                if kind in ("point", "virtual"):
+                    new_x = x if value[0] is None else value[0]
+                    new_y = y if value[1] is None else value[1]
+                    if new_x is None or new_y is None:
+                        raise DefError(f"{where}: '*' with no point before it")
+                    new_extension = width // 2 if value[2] is None else value[2]
+                    if kind == "point" and position > 0:
+                        if elements[position - 1][0] == "via":
+                            raise DefError(f"{where}: a path that goes on behind a via is not handled")
+                        if x != new_x and y != new_y:
+                            raise DefError(f"{where}: diagonal segment ( {x} {y} ) ( {new_x} {new_y} )")
+                        found.append((layer, wire_box(width, (x, y, extension), (new_x, new_y, new_extension))))
+                    x, y, extension = new_x, new_y, new_extension
+                elif kind == "via":
+                    if value not in self.via_boxes:
+                        raise DefError(f"{where}: via {value} has no shapes in the LEFs or the DEF's VIAS")
+                    via_layers = self.via_layers(value, where)
+                    if layer not in via_layers or len(via_layers) != 2:
+                        raise DefError(f"{where}: via {value} does not start on {layer}")
+                    for via_layer, (left, bottom, right, top) in self.via_boxes[value]:
+                        if via_layer in self.widths:
+                            found.append((via_layer, (x + left, y + bottom, x + right, y + top)))
+                    layer = via_layers[1 - via_layers.index(layer)]
+                    width = self.width(layer, rule, taper, where)
+                elif kind == "rect":
+                    left, bottom, right, top = value
+                    x1, x2 = sorted((x + left, x + right))
+                    y1, y2 = sorted((y + bottom, y + top))
+                    found.append((layer, (x1, y1, x2, y2)))
+        return found
+
     def segment(self, layer, width, start, end, where):
         (x1, y1, e1), (x2, y2, e2) = start, end
         if x1 != x2 and y1 != y2:
@@ -327,6 +411,16 @@ class Converter:
             else:
                 raise DefError(f"{where}: a RECT of one unit square is not handled")
         return [f"{layer} ( {a} {b} ) ( {c} {d} )" for a, b, c, d in boxes]
+
+
+def wire_box(width, start, end):
+    (x1, y1, e1), (x2, y2, e2) = start, end
+    half = width // 2
+    if (x1, y1) > (x2, y2):
+        (x1, y1, e1), (x2, y2, e2) = (x2, y2, e2), (x1, y1, e1)
+    if y1 == y2:
+        return (x1 - e1, y1 - half, x2 + e2, y1 + width - half)
+    return (x1 - half, y1 - e1, x1 + width - half, y2 + e2)
 
 
 # commands
@@ -367,7 +461,10 @@ def split(arguments, technology):
 
     kept = []
     moved = []
+    keep_outs = []
+    ruled = set()
     wire_count = rect_count = 0
+    top = converter.layers.index(arguments.top_layer)
     for name, first, last in spans:
         where = f"net {name} (line {first + 1})"
         connections, options, paths = parse_net(tokens_of(lines, first, last), where)
@@ -381,6 +478,14 @@ def split(arguments, technology):
             kept.append(text + "".join(f" + {key} {value}" for key, value in options) + " ;")
             continue
         wires, rects = converter.special(paths, rule, where)
+        # the router keeps a blockage's spacing from the changed nets, and ignores a rule on special wiring
+        if rule:
+            for layer, box in converter.shapes(paths, rule, where):
+                spacing = converter.rules[rule].get(layer, {}).get("SPACING")
+                if spacing and converter.layers.index(layer) <= top:
+                    keep_outs.append(f"    - LAYER {layer} + SPACING {spacing} RECT ( {box[0]} {box[1]} ) "
+                                     f"( {box[2]} {box[3]} ) ;")
+                    ruled.add(name)
         wire_count += len(wires)
         rect_count += len(rects)
         body = [text]
@@ -391,13 +496,26 @@ def split(arguments, technology):
         body.append(f"      + USE {use} ;")
         moved.append("\n".join(body))
 
+    keep_outs = list(dict.fromkeys(keep_outs))
+    blockages = [index for index, line in enumerate(lines[:special_start]) if re.match(r"BLOCKAGES \d+ ;$", line)]
+    if blockages:
+        blockages_start, blockages_end = section(lines, "BLOCKAGES")
+        count = int(lines[blockages_start].split()[1])
+        output = lines[:blockages_start] + [f"BLOCKAGES {count + len(keep_outs)} ;"]
+        output += lines[blockages_start + 1:blockages_end] + keep_outs + lines[blockages_end:special_start]
+    else:
+        output = lines[:special_start]
+        if keep_outs:
+            output += [f"BLOCKAGES {len(keep_outs)} ;"] + keep_outs + ["END BLOCKAGES"]
     special_count = int(lines[special_start].split()[1]) + len(moved)
-    output = lines[:special_start] + [f"SPECIALNETS {special_count} ;"] + lines[special_start + 1:special_end]
+    output += [f"SPECIALNETS {special_count} ;"] + lines[special_start + 1:special_end]
     output += moved + [lines[special_end], f"NETS {len(kept)} ;"] + kept + lines[nets_end:]
     with open(arguments.scratch, "w") as channel:
         channel.write("\n".join(output))
     print(f"split {arguments.patched}: {len(kept)} nets to route, {len(moved)} held as special wiring "
           f"({wire_count} wires and vias, {rect_count} rectangles) in {arguments.scratch}")
+    print(f"split: {len(keep_outs)} blockages with their rule's spacing around the wiring of {len(ruled)} held nets "
+          f"under a non-default rule, up to {arguments.top_layer}")
 
 
 def splice(arguments, technology):
