@@ -95,27 +95,23 @@ mutant-equivalence: $(MACRO_LIBS)
 bench_sim = timeout 120 $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
   -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(DEFINES:%=-D%) $(2)
 
-# equivalence of the RTL with the released RTL (release 1.1; rtl/ of RELEASED_RTL), with the two SRAM wrappers, whose
-# ports are the released ones, as black boxes on both sides: a black box's clock pin can't be proved against a gated
-# copy of its clock, so the wrappers' inside is left to the bench, the cycle check and the mutants of the port gates.
-# The released RTL takes tests/equivalence/released_wrapper_reset.patch first: the one change at the boxes' pins,
-# scan_en also raised while the core reset is asserted. The RTL is synthesized with the wrappers as black boxes, and
-# the job takes the new clock gates as enables; every compare point has to be proved.
-RELEASED_RTL := 5995c9b
-RELEASE_PATCH := tests/equivalence/released_wrapper_reset.patch
+# equivalence of the RTL at the design file's lane count with the released four-lane RTL (release 1.3; rtl/ of
+# RELEASED_RTL), with the two SRAM wrappers as black boxes on both sides: a black box's clock pin can't be proved
+# against a gated copy of its clock, so the wrappers' inside is left to the bench, the cycle check and the mutants of
+# the port gates. The job takes clock gates as enables, and every compare point has to be proved.
+RELEASED_RTL := b46a561
 RELEASE_EQUIVALENCE := $(BLD)/release_equivalence/pass
 RELEASE_EQ_DIR = $(shell realpath -m $(BLD))/release_equivalence
 .PHONY: release-equivalence
 release-equivalence: $(RELEASE_EQUIVALENCE)
-$(BLD)/release_equivalence.md5: $(RTL_FILES) $(RELEASE_PATCH) tools/synth.tcl tools/eqcheck_release.yaml tools/eq_points.py \
+$(BLD)/release_equivalence.md5: $(RTL_FILES) tools/synth.tcl tools/eqcheck_release.yaml tools/eq_points.py \
   $(MACRO_LIBS) $(SDC_FILES) FORCE
-	$(call stamp,$(RTL_FILES) $(RELEASE_PATCH) $(CELL_LIB) $(DONT_USE) $(RELEASED_RTL))
+	$(call stamp,$(RTL_FILES) $(CELL_LIB) $(DONT_USE) $(DEFINES) $(RELEASED_RTL))
 $(RELEASE_EQUIVALENCE): $(BLD)/release_equivalence.md5
 	rm -rf $(RELEASE_EQ_DIR); mkdir -p $(RELEASE_EQ_DIR)/in $(RELEASE_EQ_DIR)/golden $(RELEASE_EQ_DIR)/synth
 	git archive $(RELEASED_RTL) rtl | tar -x -C $(RELEASE_EQ_DIR)/golden
-	patch -p1 -d $(RELEASE_EQ_DIR)/golden --batch --no-backup-if-mismatch < $(RELEASE_PATCH)
 	$(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
-	  --blackbox sram_bank --blackbox sram_ct -o $(RELEASE_EQ_DIR)/in/golden.v $(addprefix $(RELEASE_EQ_DIR)/golden/rtl/,$(notdir $(RTL_FILES))) \
+	  --blackbox sram_bank --blackbox sram_ct -o $(RELEASE_EQ_DIR)/in/golden.v $(RELEASE_EQ_DIR)/golden/rtl/*.sv \
 	  > $(RELEASE_EQ_DIR)/golden.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/golden.log; exit 1; }
 	SYNTH_DIR=$(RELEASE_EQ_DIR)/synth THREADS=$(THREADS) DESIGN=$(DESIGN) DEFINES="$(DEFINES)" RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(SYNTH_SDC) \
 	  SYNTH_OPTIONS="$(SYNTH_OPTIONS)" READ_OPTIONS="-blackbox sram_bank -blackbox sram_ct" SLOW_LIB=$(CELL_LIB) \
