@@ -6,7 +6,6 @@
     "rtl/reset_sync.sv",
     "rtl/sram_ct.sv",
     "rtl/sram_bank.sv",
-    "rtl/coef_bank.sv",
     "rtl/sample_regfile.sv",
     "rtl/mac_lane.sv",
     "rtl/ingress_fifo.sv",

@@ -6,7 +6,6 @@
     "build/vpc_slice_l8_eco/rtl/reset_sync.sv",
     "build/vpc_slice_l8_eco/rtl/sram_ct.sv",
     "build/vpc_slice_l8_eco/rtl/sram_bank.sv",
-    "build/vpc_slice_l8_eco/rtl/coef_bank.sv",
     "build/vpc_slice_l8_eco/rtl/sample_regfile.sv",
     "build/vpc_slice_l8_eco/rtl/mac_lane.sv",
     "build/vpc_slice_l8_eco/rtl/ingress_fifo.sv",

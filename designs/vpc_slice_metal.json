@@ -6,7 +6,6 @@
     "build/vpc_slice_metal/rtl/reset_sync.sv",
     "build/vpc_slice_metal/rtl/sram_ct.sv",
     "build/vpc_slice_metal/rtl/sram_bank.sv",
-    "build/vpc_slice_metal/rtl/coef_bank.sv",
     "build/vpc_slice_metal/rtl/sample_regfile.sv",
     "build/vpc_slice_metal/rtl/mac_lane.sv",
     "build/vpc_slice_metal/rtl/ingress_fifo.sv",

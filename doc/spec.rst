@@ -104,10 +104,11 @@ Units
      - register file of 768 bits loaded at issue, one 32-way disturber select
        and one victim select for each lane
    * - ``g_bank[b].u_bank``
-     - ``coef_bank``
+     - ``sram_bank`` (``sram_ct`` at eight lanes)
      - core
-     - 256x32 SRAM of victim b (512x32 at eight lanes), writes on port 0,
-       lane reads on port 1
+     - 256x32 SRAM of victim b (512x32 at eight lanes, in the corner turn's
+       wrapper), writes on port 0, lane reads on port 1; the generate block
+       decodes the bank's write select
    * - ``g_lane[l].u_lane``
      - ``mac_lane``
      - core

@@ -1,29 +1,29 @@
 --- a/rtl/issue_sequencer.sv
 +++ b/rtl/issue_sequencer.sv
-@@ -17,10 +17,7 @@
-   input  logic [3:0] enq_pair,
-   input  logic       enq_exp,
-   input  logic       enq_anchor,
+@@ -19,10 +19,7 @@
+   input  logic [PAIR_BITS-1:0]  enq_pair,
+   input  logic                  enq_exp,
+   input  logic                  enq_anchor,
 -  // the base revision holds issue in either direction, so only the eco reads enq_dir
 -  /* verilator lint_off UNUSEDSIGNAL */
-   input  logic       enq_dir,
+   input  logic                  enq_dir,
 -  /* verilator lint_on UNUSEDSIGNAL */
-   output logic       commit_ok,
-   output logic       issue,
-   output logic [4:0] issue_group,
-@@ -60,9 +57,11 @@
-   logic [3:0] head_pair;
-   logic       head_exp;
-   logic       head_anchor;
-+  logic       head_dir;
-   logic [3:0] tail_pair;
-   logic       tail_exp;
-   logic       tail_anchor;
-+  logic       tail_dir;
-   logic       commit;
-   logic       enq_head;
-   logic       enq_tail;
-@@ -125,8 +124,9 @@
+   output logic                  commit_ok,
+   output logic                  issue,
+   output logic [GROUP_BITS-1:0] issue_group,
+@@ -62,9 +59,11 @@
+   logic [PAIR_BITS-1:0] head_pair;
+   logic                 head_exp;
+   logic                 head_anchor;
++  logic                 head_dir;
+   logic [PAIR_BITS-1:0] tail_pair;
+   logic                 tail_exp;
+   logic                 tail_anchor;
++  logic                 tail_dir;
+   logic                 commit;
+   logic                 enq_head;
+   logic                 enq_tail;
+@@ -128,8 +127,9 @@
    assign eligible = strobe_seen && (stage_current || stage_previous);
    assign stage_dir = stage_current ? cur_dir : previous_dir;
  
@@ -35,7 +35,7 @@
  
    // issue decision
    // every term comes straight from a register, so issue drives its fanout with no logic in front
-@@ -195,6 +195,7 @@
+@@ -198,6 +198,7 @@
      head_pair <= enq_head ? enq_pair : tail_pair;
      head_exp <= enq_head ? enq_exp : tail_exp;
      head_anchor <= enq_head ? enq_anchor : tail_anchor;
@@ -43,7 +43,7 @@
    end
  
    clock_gate u_tail_gate (
-@@ -208,6 +209,7 @@
+@@ -211,6 +212,7 @@
      tail_pair <= enq_pair;
      tail_exp <= enq_exp;
      tail_anchor <= enq_anchor;

@@ -1,12 +1,29 @@
 package vpc_model;
 
+  localparam int LANES = `VPC_LANES;
   localparam int LINES = 8;
   localparam int TONES = 4;
-  localparam int GROUPS = 24;
-  localparam int SEQUENCE = 96;
+  localparam int VICTIMS = LINES / LANES;
+  localparam int GROUPS = 6 * LANES;
+  localparam int SEQUENCE = 4 * GROUPS;
   localparam int SLOTS = 21;
-  localparam int BEHIND = 48;
+  localparam int BEHIND = 2 * GROUPS;
+  localparam int INTERVAL = 224 / LANES;
+  localparam int PAIRS = 3 * LANES + 1;
   localparam int COUNTER_MAX = 65535;
+
+  // eight lanes widen the group field by a bit and the word address by a bit, and shift the fields below them
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5;
+  localparam int ADDRESS_BITS = LANES > 4 ? 9 : 8;
+  localparam int PAIR_BITS = ADDRESS_BITS - 4;
+  localparam int BANK_WORDS = 1 << ADDRESS_BITS;
+  localparam int GROUP_LOW = 123 - GROUP_BITS;
+  localparam int SYMBOL_LOW = GROUP_LOW - 2;
+  localparam int DIRECTION_BIT = SYMBOL_LOW - 1;
+  localparam int ADDRESS_LOW = 123 - ADDRESS_BITS;
+
+  // at eight lanes the staging loader also starts in the cycle of issue, so that groups can issue 28 cycles apart
+  localparam bit EARLY_LOAD = LANES == 8;
 
   localparam int SAMPLE_BEAT = 0;
   localparam int COEF_BEAT = 1;
@@ -45,9 +62,9 @@ package vpc_model;
     beat = '0;
     beat[127:126] = 2'(SAMPLE_BEAT);
     beat[125:123] = 3'(line);
-    beat[122:118] = 5'(group);
-    beat[117:116] = 2'(symbol);
-    beat[115:96] = filler;
+    beat[122:GROUP_LOW] = GROUP_BITS'(group);
+    beat[GROUP_LOW-1:SYMBOL_LOW] = 2'(symbol);
+    beat[SYMBOL_LOW-1:96] = filler[SYMBOL_LOW-97:0];
     for (int t = 0; t < TONES; t++)
       beat[24*t +: 24] = tones[t];
     return beat;
@@ -57,7 +74,7 @@ package vpc_model;
                                                tone_set_t tones);
     logic [127:0] beat;
     beat = sample_beat(line, group, symbol, tones, '0);
-    beat[115] = upstream;
+    beat[DIRECTION_BIT] = upstream;
     return beat;
   endfunction
 
@@ -67,10 +84,22 @@ package vpc_model;
     beat = '0;
     beat[127:126] = 2'(COEF_BEAT);
     beat[125:123] = 3'(bank);
-    beat[122:115] = 8'(address);
-    beat[114:32] = filler;
+    beat[122:ADDRESS_LOW] = ADDRESS_BITS'(address);
+    beat[ADDRESS_LOW-1:32] = filler[ADDRESS_LOW-33:0];
     beat[31:0] = data;
     return beat;
+  endfunction
+
+  function automatic int group_field(logic [127:0] beat);
+    return int'(beat[122:GROUP_LOW]);
+  endfunction
+
+  function automatic int symbol_field(logic [127:0] beat);
+    return int'(beat[GROUP_LOW-1:SYMBOL_LOW]);
+  endfunction
+
+  function automatic int address_field(logic [127:0] beat);
+    return int'(beat[122:ADDRESS_LOW]);
   endfunction
 
   function automatic logic [127:0] config_beat(int number, logic [31:0] data, logic [89:0] filler);
@@ -149,12 +178,24 @@ package vpc_model;
   endfunction
 
   function automatic int coef_address(bit upstream, int disturber, int pair);
-    return (int'(upstream) << 7) | (disturber << 4) | pair;
+    return (int'(upstream) << (ADDRESS_BITS - 1)) | (disturber << PAIR_BITS) | pair;
+  endfunction
+
+  function automatic int address_pair(int address);
+    return address % (1 << PAIR_BITS);
+  endfunction
+
+  function automatic int address_disturber(int address);
+    return (address >> PAIR_BITS) % LINES;
+  endfunction
+
+  function automatic bit address_upstream(int address);
+    return bit'(address >> (ADDRESS_BITS - 1));
   endfunction
 
   class coef_image;
-    logic [31:0] word [LINES][256];
-    bit known [LINES][256];
+    logic [31:0] word [LINES][BANK_WORDS];
+    bit known [LINES][BANK_WORDS];
 
     function new();
       foreach (word[b, a]) begin
@@ -451,13 +492,13 @@ package vpc_model;
           tone_set_t tones;
           for (int t = 0; t < TONES; t++)
             tones[t] = b[24*t +: 24];
-          return sample(int'(b[125:123]), int'(b[122:118]), int'(b[117:116]), tones, p.index);
+          return sample(int'(b[125:123]), group_field(b), symbol_field(b), tones, p.index);
         end
         COEF_BEAT: begin
           coef_write_t w;
           w.index = p.index;
           w.bank = int'(b[125:123]);
-          w.address = int'(b[122:115]);
+          w.address = address_field(b);
           w.data = b[31:0];
           w.at = p.at;
           coef.write(w.bank, w.address, w.data);
@@ -734,8 +775,8 @@ package vpc_model;
 
   class core_model;
     bit eco;
+    // victim i of a lane has its result in D + first_result + 28 i
     int first_result;
-    int second_result;
 
     bit beat_valid;
     logic [127:0] beat;
@@ -783,7 +824,7 @@ package vpc_model;
     bit interval_tail;
 
     int line;
-    bit [1:0] visible;
+    bit [VICTIMS-1:0] visible;
     int reserved;
     bit status_pending;
     int write_pointer;
@@ -796,7 +837,6 @@ package vpc_model;
     function new(bit eco_revision);
       eco = eco_revision;
       first_result = 37;
-      second_result = 65;
       reset();
     endfunction
 
@@ -850,8 +890,8 @@ package vpc_model;
     function bit reads(int i, int k);
       int bank = entry_bank[i];
       int address = entry_address[i];
-      int pair = address % 16;
-      int disturber = (address / 16) % 8;
+      int pair = address_pair(address);
+      int disturber = address_disturber(address);
       if (disturber == bank && pair == 0)
         return 1;
       return disturber != bank && (pair == k / 2 || pair == k / 2 + k % 2);
@@ -860,7 +900,7 @@ package vpc_model;
     function bit holds(int i, int k, bit direction);
       if (!entry_valid[i] || !reads(i, k))
         return 0;
-      return !eco || bit'(entry_address[i] / 128) == direction;
+      return !eco || address_upstream(entry_address[i]) == direction;
     endfunction
 
     function int lowest(bit [7:0] lines);
@@ -879,15 +919,15 @@ package vpc_model;
       bit [3:0] active_mask;
       bit discard, complete, advance, write_last, load_start;
       bit [7:0] head_row, candidates;
-      bit [1:0] done;
+      bit [VICTIMS-1:0] done;
       bit write, status_new, finish;
       int committed, next_pointer;
 
       // parser
       kind = int'(beat[127:126]);
       beat_line = int'(beat[125:123]);
-      beat_group = int'(beat[122:118]);
-      beat_symbol = int'(beat[117:116]);
+      beat_group = group_field(beat);
+      beat_symbol = symbol_field(beat);
       sample = beat_valid && kind == SAMPLE_BEAT;
       smp_valid = sample && beat_group < GROUPS;
       coefficient = beat_valid && kind == COEF_BEAT;
@@ -942,23 +982,21 @@ package vpc_model;
       advance = discard || complete;
       write_last = write_busy && write_word == 2;
       candidates = head_row & ~requested;
-      load_start = !stage_full && candidates != 0 && (!load_busy || load_word == 2);
+      load_start = (!stage_full || (EARLY_LOAD && issue)) && candidates != 0 && (!load_busy || load_word == 2);
 
       e.ready = !beat_valid || (smp_valid ? (e.late || e.window || write_last) : (!coefficient || !entry_valid[1]));
       e.issue = issue;
 
       // egress writes
-      while (decisions.size() > 0 && decisions[0] < cycle - second_result)
+      while (decisions.size() > 0 && decisions[0] < cycle - first_result - 28 * (VICTIMS - 1))
         void'(decisions.pop_front());
       done = '0;
-      foreach (decisions[i]) begin
-        if (decisions[i] + first_result == cycle)
-          done[0] = 1;
-        if (decisions[i] + second_result == cycle)
-          done[1] = 1;
-      end
+      foreach (decisions[i])
+        for (int victim = 0; victim < VICTIMS; victim++)
+          if (decisions[i] + first_result + 28 * victim == cycle)
+            done[victim] = 1;
       e.line = line;
-      e.write_line = visible[line % 2] || done[line % 2];
+      e.write_line = visible[line % VICTIMS] || done[line % VICTIMS];
       e.write_status = status_pending && status_room && line == 0 && !done[0];
       finish = e.write_line && line == LINES - 1;
       write = e.write_line || e.write_status;
@@ -978,7 +1016,7 @@ package vpc_model;
       write_pointer = next_pointer;
       status_pending = status_pending ? !e.write_status : status_request;
       reserved = reserved + (issue ? 8 : 0) - int'(e.write_line);
-      visible = finish ? 2'b00 : visible | done;
+      visible = finish ? '0 : visible | done;
       line = (line + int'(e.write_line)) % LINES;
 
       // corner turn
@@ -1048,7 +1086,7 @@ package vpc_model;
       // sequencer
       interval_tail = interval == 1;
       if (issue)
-        interval = 224 / 4 - 2;
+        interval = INTERVAL - 2;
       else if (interval != 0)
         interval--;
       issue = decide;
@@ -1068,14 +1106,14 @@ package vpc_model;
       enq_tail = enq && !enq_head;
       if (enq_head) begin
         entry_bank[0] = beat_line;
-        entry_address[0] = int'(beat[122:115]);
+        entry_address[0] = address_field(beat);
       end else if (commit && entry_valid[1]) begin
         entry_bank[0] = entry_bank[1];
         entry_address[0] = entry_address[1];
       end
       if (enq_tail) begin
         entry_bank[1] = beat_line;
-        entry_address[1] = int'(beat[122:115]);
+        entry_address[1] = address_field(beat);
       end
       entry_valid = {!commit && (entry_valid[1] || enq_tail), (commit ? entry_valid[1] : entry_valid[0]) || enq};
 

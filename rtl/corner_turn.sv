@@ -1,32 +1,37 @@
 module corner_turn #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         smp_valid,
-  input  logic [2:0]   smp_line,
-  input  logic [1:0]   smp_symbol,
-  input  logic [4:0]   smp_group,
-  input  logic [95:0]  smp_data,
-  output logic         smp_ready,
-  input  logic         drop_valid,
-  input  logic [3:0]   drop_mask,
-  input  logic         issue,
-  output logic         stage_full,
-  output logic [1:0]   stage_symbol,
-  output logic [4:0]   stage_group,
-  output logic [767:0] stage_data,
-  output logic         late_drop,
-  output logic         window_drop,
-  output logic         group_drop
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  smp_valid,
+  input  logic [2:0]            smp_line,
+  input  logic [1:0]            smp_symbol,
+  input  logic [GROUP_BITS-1:0] smp_group,
+  input  logic [95:0]           smp_data,
+  output logic                  smp_ready,
+  input  logic                  drop_valid,
+  input  logic [3:0]            drop_mask,
+  input  logic                  issue,
+  output logic                  stage_full,
+  output logic [1:0]            stage_symbol,
+  output logic [GROUP_BITS-1:0] stage_group,
+  output logic [767:0]          stage_data,
+  output logic                  late_drop,
+  output logic                  window_drop,
+  output logic                  group_drop
 );
 
   localparam int GROUPS = 6 * LANES;
   localparam int SEQUENCE = 4 * GROUPS;
   localparam int BEHIND = 2 * GROUPS;
   localparam int SLOTS = 21;
-  localparam int WRAP = 128 - SEQUENCE;
+  localparam int SEQUENCE_BITS = $clog2(SEQUENCE);
+  localparam int WRAP = 2 ** SEQUENCE_BITS - SEQUENCE;
+  // at eight lanes the loader also starts in the cycle of issue, because a start a cycle after staging is released
+  // would space groups 29 cycles apart instead of 28. Fewer lanes keep the released timing.
+  localparam bit LOAD_AT_ISSUE = LANES > 4;
 
   function automatic logic [SLOTS-1:0] rotate(input logic [SLOTS-1:0] slots, input int amount);
     logic [SLOTS-1:0] rotated;
@@ -36,13 +41,13 @@ module corner_turn #(
     return rotated;
   endfunction
 
-  logic                   anchored;
-  logic [6:0]             head_sequence;
-  logic [1:0]             head_symbol;
-  logic [4:0]             head_group;
-  logic [SLOTS-1:0]       head_select;
-  logic [SLOTS-1:0]       base_select;
-  logic [SLOTS-1:0][7:0]  presence;
+  logic                     anchored;
+  logic [SEQUENCE_BITS-1:0] head_sequence;
+  logic [1:0]               head_symbol;
+  logic [GROUP_BITS-1:0]    head_group;
+  logic [SLOTS-1:0]         head_select;
+  logic [SLOTS-1:0]         base_select;
+  logic [SLOTS-1:0][7:0]    presence;
 
   logic                   write_busy;
   logic                   write_restart;
@@ -66,20 +71,20 @@ module corner_turn #(
   logic [2:0]             land_line;
   logic [1:0]             land_word;
 
-  logic [6:0]             beat_sequence;
-  logic [7:0]             difference;
-  logic                   near;
-  logic                   in_range;
-  logic                   mid;
-  logic                   ahead;
-  logic [SLOTS-1:0]       lap_select;
-  logic [SLOTS-1:0]       next_lap_select;
-  logic [SLOTS-1:0]       beat_select;
-  logic [SLOTS-1:0]       line_column;
-  logic                   line_held;
-  logic [7:0]             head_row;
-  logic                   held_any;
-  logic                   restart;
+  logic [SEQUENCE_BITS-1:0] beat_sequence;
+  logic [SEQUENCE_BITS:0]   difference;
+  logic                     near;
+  logic                     in_range;
+  logic                     mid;
+  logic                     ahead;
+  logic [SLOTS-1:0]         lap_select;
+  logic [SLOTS-1:0]         next_lap_select;
+  logic [SLOTS-1:0]         beat_select;
+  logic [SLOTS-1:0]         line_column;
+  logic                     line_held;
+  logic [7:0]               head_row;
+  logic                     held_any;
+  logic                     restart;
 
   logic                   flushing;
   logic [3:0]             active_mask;
@@ -111,19 +116,21 @@ module corner_turn #(
   logic [31:0]            wr_data;
 
   // beat distance from the head
-  assign beat_sequence = 7'(smp_symbol) * 7'(GROUPS) + 7'(smp_group);
+  assign beat_sequence = SEQUENCE_BITS'(smp_symbol) * SEQUENCE_BITS'(GROUPS) + SEQUENCE_BITS'(smp_group);
   assign difference = {1'b0, beat_sequence} - {1'b0, head_sequence};
 
   // the distance is the difference modulo SEQUENCE; the flags compare the raw difference to avoid waiting for that correction
-  assign near = difference[7] ? difference[6:0] < 7'(SLOTS + WRAP) : difference[6:0] < 7'(SLOTS);
-  assign in_range = difference[7] ? difference[6:0] < 7'(BEHIND + WRAP) : difference[6:0] < 7'(BEHIND);
+  assign near = difference[SEQUENCE_BITS] ? difference[SEQUENCE_BITS-1:0] < SEQUENCE_BITS'(SLOTS + WRAP)
+                                          : difference[SEQUENCE_BITS-1:0] < SEQUENCE_BITS'(SLOTS);
+  assign in_range = difference[SEQUENCE_BITS] ? difference[SEQUENCE_BITS-1:0] < SEQUENCE_BITS'(BEHIND + WRAP)
+                                              : difference[SEQUENCE_BITS-1:0] < SEQUENCE_BITS'(BEHIND);
   assign mid = !near && in_range;
   assign ahead = difference != '0 && in_range;
 
   // group n lies in slot (base + n) mod 21, or (base + n + SEQUENCE) mod 21 once the count has wrapped past the head
   always_comb begin
     lap_select = base_select;
-    for (int position = 0; position < 5; position++) begin
+    for (int position = 0; position < GROUP_BITS; position++) begin
       if (smp_group[position]) begin
         lap_select = rotate(lap_select, (1 << position) % SLOTS);
       end
@@ -137,7 +144,7 @@ module corner_turn #(
   end
 
   assign next_lap_select = rotate(lap_select, SEQUENCE % SLOTS);
-  assign beat_select = difference[7] ? next_lap_select : lap_select;
+  assign beat_select = difference[SEQUENCE_BITS] ? next_lap_select : lap_select;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -145,7 +152,7 @@ module corner_turn #(
     end
   end
 
-  assign line_held = difference[7] ? |(next_lap_select & line_column) : |(lap_select & line_column);
+  assign line_held = difference[SEQUENCE_BITS] ? |(next_lap_select & line_column) : |(lap_select & line_column);
 
   always_comb begin
     head_row = '0;
@@ -232,11 +239,11 @@ module corner_turn #(
   always_comb begin
     head_symbol = '0;
     for (int symbol = 1; symbol < 4; symbol++) begin
-      if (head_sequence >= 7'(symbol * GROUPS)) begin
+      if (head_sequence >= SEQUENCE_BITS'(symbol * GROUPS)) begin
         head_symbol = 2'(symbol);
       end
     end
-    head_group = 5'(head_sequence - 7'(head_symbol) * 7'(GROUPS));
+    head_group = GROUP_BITS'(head_sequence - SEQUENCE_BITS'(head_symbol) * SEQUENCE_BITS'(GROUPS));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,13 +257,13 @@ module corner_turn #(
       anchored <= 1'b1;
       head_sequence <= beat_sequence;
       head_select <= beat_select;
-      if (difference[7]) begin
+      if (difference[SEQUENCE_BITS]) begin
         base_select <= rotate(base_select, SEQUENCE % SLOTS);
       end
     end else if (advance) begin
-      head_sequence <= head_sequence == 7'(SEQUENCE - 1) ? '0 : head_sequence + 7'd1;
+      head_sequence <= head_sequence == SEQUENCE_BITS'(SEQUENCE - 1) ? '0 : head_sequence + SEQUENCE_BITS'(1);
       head_select <= rotate(head_select, 1);
-      if (head_sequence == 7'(SEQUENCE - 1)) begin
+      if (head_sequence == SEQUENCE_BITS'(SEQUENCE - 1)) begin
         base_select <= rotate(base_select, SEQUENCE % SLOTS);
       end
     end
@@ -360,7 +367,7 @@ module corner_turn #(
     end
   end
 
-  assign load_start = !stage_full && |candidates && (!load_busy || load_word == 2'd2);
+  assign load_start = (!stage_full || (LOAD_AT_ISSUE && issue)) && |candidates && (!load_busy || load_word == 2'd2);
 
   always_comb begin
     head_base = '0;
@@ -485,6 +492,8 @@ module corner_turn #(
     reset_seen <= reset_seen || rst_n === 1'b0;
     if (reset_seen && rst_n === 1'b1) begin
       assert (!issue || stage_full);
+      // the register file takes staging at issue, before a word of the next group lands
+      assert (!issue || !land_valid);
       assert (!(wr_en && rd_en && wr_addr == rd_addr));
       assert (32'(late_drop) + 32'(window_drop) + 32'(group_drop) <= 32'd1);
     end

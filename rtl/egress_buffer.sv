@@ -1,51 +1,55 @@
 module egress_buffer #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5
 ) (
-  input  logic                core_clk,
-  input  logic                core_rst_n,
-  input  logic                link_clk,
-  input  logic                link_rst_n,
-  input  logic                scan_en,
-  input  logic                issue,
-  input  logic [4:0]          issue_group,
-  input  logic [1:0]          issue_symbol,
-  input  logic                issue_dir,
-  input  logic [767:0]        line_result,
-  input  logic [8/LANES-1:0]  done,
-  input  logic                status_request,
-  input  logic [95:0]         status_report,
-  output logic                egress_room,
-  output logic                out_valid,
-  input  logic                out_ready,
-  output logic [127:0]        out_data
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  link_clk,
+  input  logic                  link_rst_n,
+  input  logic                  scan_en,
+  input  logic                  issue,
+  input  logic [GROUP_BITS-1:0] issue_group,
+  input  logic [1:0]            issue_symbol,
+  input  logic                  issue_dir,
+  input  logic [767:0]          line_result,
+  input  logic [8/LANES-1:0]    done,
+  input  logic                  status_request,
+  input  logic [95:0]           status_report,
+  output logic                  egress_room,
+  output logic                  out_valid,
+  input  logic                  out_ready,
+  output logic [127:0]          out_data
 );
 
   localparam int V = 8 / LANES;
+  // an entry holds the status flag, the line, the group's header fields and the payload
+  localparam int HEADER_BITS = GROUP_BITS + 3;
+  localparam int ENTRY_BITS = HEADER_BITS + 100;
 
-  logic [107:0]     entry [16];
-  logic [15:0]      entry_clock;
+  logic [ENTRY_BITS-1:0] entry [16];
+  logic [15:0]           entry_clock;
 
-  logic [1:0][7:0]  header;
-  logic [1:0][7:0]  header_next;
-  logic [1:0]       header_valid;
-  logic [1:0]       header_kept;
-  logic [1:0]       header_load;
-  logic [7:0]       issue_header;
-  logic [2:0]       line;
-  logic [V-1:0]     visible;
-  logic [7:0]       line_visible;
-  logic [7:0][95:0] line_word;
-  logic             write_line;
-  logic             write_status;
-  logic             write;
-  logic             finish;
-  logic [107:0]     write_word;
-  logic [107:0]     output_word;
-  logic [4:0]       reserved;
-  logic             status_pending;
-  logic             status_new;
-  logic [5:0]       committed;
-  logic             status_room;
+  logic [1:0][HEADER_BITS-1:0] header;
+  logic [1:0][HEADER_BITS-1:0] header_next;
+  logic [1:0]                  header_valid;
+  logic [1:0]                  header_kept;
+  logic [1:0]                  header_load;
+  logic [HEADER_BITS-1:0]      issue_header;
+  logic [2:0]                  line;
+  logic [V-1:0]                visible;
+  logic [7:0]                  line_visible;
+  logic [7:0][95:0]            line_word;
+  logic                        write_line;
+  logic                        write_status;
+  logic                        write;
+  logic                        finish;
+  logic [ENTRY_BITS-1:0]       write_word;
+  logic [ENTRY_BITS-1:0]       output_word;
+  logic [4:0]                  reserved;
+  logic                        status_pending;
+  logic                        status_new;
+  logic [5:0]                  committed;
+  logic                        status_room;
 
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -76,7 +80,7 @@ module egress_buffer #(
 
   always_comb begin
     if (write_status) begin
-      write_word = {1'b1, 11'b0, status_report};
+      write_word = {1'b1, (HEADER_BITS + 3)'(0), status_report};
     end else begin
       write_word = {1'b0, line, header[0], line_word[line]};
     end
@@ -136,7 +140,7 @@ module egress_buffer #(
 
   // entry storage
   for (genvar e = 0; e < 16; e++) begin : g_entry
-    logic [107:0] word;
+    logic [ENTRY_BITS-1:0] word;
 
     clock_gate u_gate (
       .clk(core_clk),
@@ -232,7 +236,7 @@ module egress_buffer #(
   end
 
   // type 3 or 0 from one stored bit, unused header bits zero
-  assign out_data = {output_word[107], output_word[107:96], 19'b0, output_word[95:0]};
+  assign out_data = {output_word[ENTRY_BITS-1], output_word[ENTRY_BITS-1:96], (128 - ENTRY_BITS - 1)'(0), output_word[95:0]};
 
   // the checks start after the first reset, because the registers that they read are unknown before it,
   // whatever level the reset pin shows

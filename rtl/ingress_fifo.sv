@@ -1,4 +1,6 @@
-module ingress_fifo (
+module ingress_fifo #(
+  parameter int LANES = 4
+) (
   input  logic         link_clk,
   input  logic         link_rst_n,
   input  logic         core_clk,
@@ -12,9 +14,13 @@ module ingress_fifo (
   input  logic         rd_ready
 );
 
-  logic [108:0] entry [8];
-  logic [7:0]   entry_clock;
-  logic [108:0] head;
+  // the header's used bits, from the type down to the egress direction or the word address's lowest bit
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5;
+  localparam int HEADER_BITS = GROUP_BITS + 8;
+
+  logic [HEADER_BITS+95:0] entry [8];
+  logic [7:0]              entry_clock;
+  logic [HEADER_BITS+95:0] head;
 
   logic [3:0] write_binary;
   logic [3:0] write_gray;
@@ -60,7 +66,7 @@ module ingress_fifo (
 
   // entry storage
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    logic [108:0] word;
+    logic [HEADER_BITS+95:0] word;
 
     clock_gate u_gate (
       .clk(link_clk),
@@ -69,9 +75,9 @@ module ingress_fifo (
       .gclk(entry_clock[e])
     );
 
-    // header bits 114 to 96 are ignored on ingress and not stored
+    // the header bits below those are ignored on ingress and not stored
     always_ff @(posedge entry_clock[e]) begin
-      word <= {in_data[127:115], in_data[95:0]};
+      word <= {in_data[127-:HEADER_BITS], in_data[95:0]};
     end
 
     assign entry[e] = word;
@@ -116,7 +122,7 @@ module ingress_fifo (
 
   assign rd_valid = write_gray_sync != read_gray;
   assign head = entry[read_binary[2:0]];
-  assign rd_data = {head[108:96], 19'b0, head[95:0]};
+  assign rd_data = {head[HEADER_BITS+95:96], (32 - HEADER_BITS)'(0), head[95:0]};
   assign pop = rd_valid && rd_ready;
   assign read_binary_next = read_binary + {3'b000, pop};
 

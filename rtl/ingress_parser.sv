@@ -1,83 +1,87 @@
 module ingress_parser #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5,
+  localparam int PAIR_BITS = GROUP_BITS - 1,
+  localparam int ADDRESS_BITS = PAIR_BITS + 4
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         rd_valid,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    rd_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] rd_data,
+  input  logic [127:0]            rd_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         rd_ready,
-  output logic         smp_valid,
-  output logic [2:0]   smp_line,
-  output logic [1:0]   smp_symbol,
-  output logic [4:0]   smp_group,
-  output logic [95:0]  smp_data,
-  input  logic         smp_ready,
-  output logic         wr_en,
-  output logic [2:0]   wr_bank,
-  output logic [7:0]   wr_addr,
-  output logic [31:0]  wr_data,
-  input  logic         commit_ok,
-  output logic         enq,
-  output logic [3:0]   enq_pair,
-  output logic         enq_exp,
-  output logic         enq_anchor,
-  output logic         enq_dir,
-  output logic         down_enable,
-  output logic         up_enable,
-  output logic         status_request,
-  input  logic         late_drop,
-  input  logic         window_drop,
-  input  logic         group_drop,
-  input  logic         group_issued,
-  input  logic         strobe_seen,
-  input  logic [1:0]   cur_symbol,
-  input  logic         cur_dir,
-  output logic [95:0]  status_report
+  output logic                    rd_ready,
+  output logic                    smp_valid,
+  output logic [2:0]              smp_line,
+  output logic [1:0]              smp_symbol,
+  output logic [GROUP_BITS-1:0]   smp_group,
+  output logic [95:0]             smp_data,
+  input  logic                    smp_ready,
+  output logic                    wr_en,
+  output logic [2:0]              wr_bank,
+  output logic [ADDRESS_BITS-1:0] wr_addr,
+  output logic [31:0]             wr_data,
+  input  logic                    commit_ok,
+  output logic                    enq,
+  output logic [PAIR_BITS-1:0]    enq_pair,
+  output logic                    enq_exp,
+  output logic                    enq_anchor,
+  output logic                    enq_dir,
+  output logic                    down_enable,
+  output logic                    up_enable,
+  output logic                    status_request,
+  input  logic                    late_drop,
+  input  logic                    window_drop,
+  input  logic                    group_drop,
+  input  logic                    group_issued,
+  input  logic                    strobe_seen,
+  input  logic [1:0]              cur_symbol,
+  input  logic                    cur_dir,
+  output logic [95:0]             status_report
 );
 
   localparam int GROUPS = 6 * LANES;
+  localparam int HEADER_BITS = GROUP_BITS + 8;
 
   localparam logic [1:0] SAMPLE = 2'd0;
   localparam logic [1:0] COEFFICIENT = 2'd1;
   localparam logic [1:0] CONFIGURATION = 2'd2;
   localparam logic [1:0] STATUS = 2'd3;
 
-  logic         beat_valid;
-  logic [12:0]  header;
-  logic [95:0]  payload;
-  logic         beat_load;
-  logic         beat_gclk;
-  logic         beat_done;
-  logic [1:0]   beat_type;
-  logic         sample;
-  logic         coefficient;
-  logic         configuration;
-  logic [3:0]   register;
-  logic         control_write;
-  logic         command_write;
-  logic         bad_beat;
-  logic         confirm;
-  logic         clear_counters;
+  logic                   beat_valid;
+  logic [HEADER_BITS-1:0] header;
+  logic [95:0]            payload;
+  logic                   beat_load;
+  logic                   beat_gclk;
+  logic                   beat_done;
+  logic [1:0]             beat_type;
+  logic                   sample;
+  logic                   coefficient;
+  logic                   configuration;
+  logic [3:0]             register;
+  logic                   control_write;
+  logic                   command_write;
+  logic                   bad_beat;
+  logic                   confirm;
+  logic                   clear_counters;
 
-  logic [2:0]   beat_bank;
-  logic [7:0]   beat_addr;
+  logic [2:0]              beat_bank;
+  logic [ADDRESS_BITS-1:0] beat_addr;
 
-  logic [1:0]   entry_valid;
-  logic [2:0]   head_bank;
-  logic [7:0]   head_addr;
-  logic [31:0]  head_data;
-  logic [2:0]   tail_bank;
-  logic [7:0]   tail_addr;
-  logic [31:0]  tail_data;
-  logic         commit;
-  logic         enq_head;
-  logic         enq_tail;
-  logic         head_load;
-  logic         head_gclk;
-  logic         tail_gclk;
+  logic [1:0]              entry_valid;
+  logic [2:0]              head_bank;
+  logic [ADDRESS_BITS-1:0] head_addr;
+  logic [31:0]             head_data;
+  logic [2:0]              tail_bank;
+  logic [ADDRESS_BITS-1:0] tail_addr;
+  logic [31:0]             tail_data;
+  logic                    commit;
+  logic                    enq_head;
+  logic                    enq_tail;
+  logic                    head_load;
+  logic                    head_gclk;
+  logic                    tail_gclk;
 
   logic [1:0]   control;
   logic         coef_unconfirmed;
@@ -106,32 +110,32 @@ module ingress_parser #(
     .gclk(beat_gclk)
   );
 
-  // header bits 114 to 96 are ignored, so they are not stored
+  // the header bits below the used ones are ignored, so they are not stored
   always_ff @(posedge beat_gclk) begin
-    header <= rd_data[127:115];
+    header <= rd_data[127-:HEADER_BITS];
     payload <= rd_data[95:0];
   end
 
   // decode
-  assign beat_type = header[12:11];
-  assign smp_line = header[10:8];
-  assign smp_group = header[7:3];
+  assign beat_type = header[HEADER_BITS-1-:2];
+  assign smp_line = header[HEADER_BITS-3-:3];
+  assign smp_group = header[GROUP_BITS+2:3];
   assign smp_symbol = header[2:1];
   assign smp_data = payload;
-  assign beat_bank = header[10:8];
-  assign beat_addr = header[7:0];
-  assign register = header[10:7];
+  assign beat_bank = header[HEADER_BITS-3-:3];
+  assign beat_addr = header[ADDRESS_BITS-1:0];
+  assign register = header[HEADER_BITS-3-:4];
 
   assign sample = beat_valid && beat_type == SAMPLE;
   assign coefficient = beat_valid && beat_type == COEFFICIENT;
   assign configuration = beat_valid && beat_type == CONFIGURATION;
   assign status_request = beat_valid && beat_type == STATUS;
 
-  assign smp_valid = sample && smp_group < 5'(GROUPS);
+  assign smp_valid = sample && smp_group < GROUP_BITS'(GROUPS);
   assign enq = coefficient && !entry_valid[1];
   assign control_write = configuration && register == 4'd0;
   assign command_write = configuration && register == 4'd1;
-  assign bad_beat = (sample && smp_group >= 5'(GROUPS)) || (configuration && register > 4'd1);
+  assign bad_beat = (sample && smp_group >= GROUP_BITS'(GROUPS)) || (configuration && register > 4'd1);
   assign confirm = command_write && payload[0];
   assign clear_counters = command_write && payload[1];
 
@@ -139,10 +143,10 @@ module ingress_parser #(
   assign beat_done = smp_valid ? smp_ready : (!coefficient || !entry_valid[1]);
 
   // queue event for the sequencer
-  assign enq_pair = beat_addr[3:0];
-  assign enq_exp = beat_addr[6:4] == beat_bank && beat_addr[3:0] == 4'd0;
-  assign enq_anchor = beat_addr[6:4] != beat_bank;
-  assign enq_dir = beat_addr[7];
+  assign enq_pair = beat_addr[PAIR_BITS-1:0];
+  assign enq_exp = beat_addr[PAIR_BITS+2:PAIR_BITS] == beat_bank && beat_addr[PAIR_BITS-1:0] == PAIR_BITS'(0);
+  assign enq_anchor = beat_addr[PAIR_BITS+2:PAIR_BITS] != beat_bank;
+  assign enq_dir = beat_addr[ADDRESS_BITS-1];
 
   // write queue
   assign commit = entry_valid[0] && commit_ok;

@@ -1,37 +1,39 @@
 module issue_sequencer #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5,
+  localparam int PAIR_BITS = GROUP_BITS - 1
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       frame_strobe,
-  input  logic       frame_upstream,
-  input  logic [1:0] frame_symbol,
-  input  logic       stage_full,
-  input  logic [1:0] stage_symbol,
-  input  logic [4:0] stage_group,
-  input  logic       egress_room,
-  input  logic       down_enable,
-  input  logic       up_enable,
-  input  logic       enq,
-  input  logic [3:0] enq_pair,
-  input  logic       enq_exp,
-  input  logic       enq_anchor,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  frame_strobe,
+  input  logic                  frame_upstream,
+  input  logic [1:0]            frame_symbol,
+  input  logic                  stage_full,
+  input  logic [1:0]            stage_symbol,
+  input  logic [GROUP_BITS-1:0] stage_group,
+  input  logic                  egress_room,
+  input  logic                  down_enable,
+  input  logic                  up_enable,
+  input  logic                  enq,
+  input  logic [PAIR_BITS-1:0]  enq_pair,
+  input  logic                  enq_exp,
+  input  logic                  enq_anchor,
   // the base revision holds issue in either direction, so only the eco reads enq_dir
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic       enq_dir,
+  input  logic                  enq_dir,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic       commit_ok,
-  output logic       issue,
-  output logic [4:0] issue_group,
-  output logic [1:0] issue_symbol,
-  output logic       issue_dir,
-  output logic       issue_enable,
-  output logic       drop_valid,
-  output logic [3:0] drop_mask,
-  output logic       strobe_seen,
-  output logic [1:0] cur_symbol,
-  output logic       cur_dir
+  output logic                  commit_ok,
+  output logic                  issue,
+  output logic [GROUP_BITS-1:0] issue_group,
+  output logic [1:0]            issue_symbol,
+  output logic                  issue_dir,
+  output logic                  issue_enable,
+  output logic                  drop_valid,
+  output logic [3:0]            drop_mask,
+  output logic                  strobe_seen,
+  output logic [1:0]            cur_symbol,
+  output logic                  cur_dir
 );
 
   localparam int INTERVAL = 224 / LANES;
@@ -56,26 +58,27 @@ module issue_sequencer #(
   logic       interval_tail;
   logic       in_flight;
 
-  logic [1:0] entry_valid;
-  logic [3:0] head_pair;
-  logic       head_exp;
-  logic       head_anchor;
-  logic [3:0] tail_pair;
-  logic       tail_exp;
-  logic       tail_anchor;
-  logic       commit;
-  logic       enq_head;
-  logic       enq_tail;
-  logic       head_load;
-  logic       head_gclk;
-  logic       tail_gclk;
+  logic [1:0]           entry_valid;
+  logic [PAIR_BITS-1:0] head_pair;
+  logic                 head_exp;
+  logic                 head_anchor;
+  logic [PAIR_BITS-1:0] tail_pair;
+  logic                 tail_exp;
+  logic                 tail_anchor;
+  logic                 commit;
+  logic                 enq_head;
+  logic                 enq_tail;
+  logic                 head_load;
+  logic                 head_gclk;
+  logic                 tail_gclk;
 
   // whether a write of this word changes what the group reads
-  function automatic logic reads_word(input logic [3:0] pair, input logic exp, input logic anchor, input logic [4:0] group);
-    logic [3:0] low_pair;
-    logic [3:0] high_pair;
-    low_pair = group[4:1];
-    high_pair = group[4:1] + 4'(group[0]);
+  function automatic logic reads_word(input logic [PAIR_BITS-1:0] pair, input logic exp, input logic anchor,
+                                      input logic [GROUP_BITS-1:0] group);
+    logic [PAIR_BITS-1:0] low_pair;
+    logic [PAIR_BITS-1:0] high_pair;
+    low_pair = group[GROUP_BITS-1:1];
+    high_pair = group[GROUP_BITS-1:1] + PAIR_BITS'(group[0]);
     return exp || (anchor && (pair == low_pair || pair == high_pair));
   endfunction
 
@@ -165,7 +168,7 @@ module issue_sequencer #(
     end
   end
 
-  // the lanes read their words from the decision cycle to 55 cycles after it
+  // the lanes read their words from the decision cycle to INTERVAL - 1 cycles after it
   assign in_flight = issue || interval != '0 || interval_tail;
   assign commit_ok = !(entry_valid[0] && in_flight && reads_word(head_pair, head_exp, head_anchor, issue_group));
 

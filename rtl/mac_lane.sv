@@ -1,25 +1,29 @@
 module mac_lane #(
   parameter int LANE = 0,
   parameter int LANES = 4,
-  localparam int V = 8 / LANES
+  localparam int V = 8 / LANES,
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5,
+  localparam int PAIR_BITS = GROUP_BITS - 1,
+  localparam int ADDRESS_BITS = PAIR_BITS + 4
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                start,
-  input  logic [4:0]          start_group,
-  input  logic                start_dir,
-  input  logic                start_enable,
-  input  logic [23:0]         dist_sample,
-  input  logic [23:0]         vict_sample,
-  output logic [V-1:0]        rd_en,
-  output logic [V-1:0][7:0]   rd_addr,
-  input  logic [V-1:0][31:0]  rd_data,
-  output logic [V-1:0][95:0]  result,
-  output logic [V-1:0]        done
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           start,
+  input  logic [GROUP_BITS-1:0]          start_group,
+  input  logic                           start_dir,
+  input  logic                           start_enable,
+  input  logic [23:0]                    dist_sample,
+  input  logic [23:0]                    vict_sample,
+  output logic [V-1:0]                   rd_en,
+  output logic [V-1:0][ADDRESS_BITS-1:0] rd_addr,
+  input  logic [V-1:0][31:0]             rd_data,
+  output logic [V-1:0][95:0]             result,
+  output logic [V-1:0]                   done
 );
 
-  localparam int VW = $clog2(V);
+  // with one victim a lane the victim index is a constant
+  localparam int VW = V > 1 ? $clog2(V) : 1;
 
   function automatic logic signed [9:0] interpolate(
     input logic signed [7:0] low,
@@ -85,11 +89,11 @@ module mac_lane #(
   // group registers
   // they and the anchor's held half below change only at a start and at the fetch's third phase, so they share a clock
   // gated by those
-  logic [4:0] group;
-  logic       direction;
-  logic       enable;
-  logic       hold_load;
-  logic       group_clk;
+  logic [GROUP_BITS-1:0] group;
+  logic                  direction;
+  logic                  enable;
+  logic                  hold_load;
+  logic                  group_clk;
 
   clock_gate u_group_gate (
     .clk(clk),
@@ -133,7 +137,7 @@ module mac_lane #(
       if (fetch_phase == 2'd3) begin
         if (fetch_slot == 3'd6) begin
           fetch_slot_next = 3'd0;
-          fetch_victim_next = fetch_victim + VW'(1);
+          fetch_victim_next = VW'((fetch_victim + 1) % V);
         end else begin
           fetch_slot_next = fetch_slot + 3'd1;
         end
@@ -150,24 +154,22 @@ module mac_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetching <= 1'b0;
-      fetch_victim <= '0;
       fetch_slot <= '0;
       fetch_phase <= '0;
     end else begin
       fetching <= fetching_next;
-      fetch_victim <= fetch_victim_next;
       fetch_slot <= fetch_slot_next;
       fetch_phase <= fetch_phase_next;
     end
   end
 
   // read addresses
-  logic [4:0]          group_next;
-  logic [2:0]          own_next;
-  logic [2:0]          disturber_next;
-  logic                exponent_read_next;
-  logic [3:0]          read_pair;
-  logic [V-1:0][2:0]   read_disturber;
+  logic [GROUP_BITS-1:0] group_next;
+  logic [2:0]            own_next;
+  logic [2:0]            disturber_next;
+  logic                  exponent_read_next;
+  logic [PAIR_BITS-1:0]  read_pair;
+  logic [V-1:0][2:0]     read_disturber;
 
   assign group_next = start ? start_group : group;
   assign own_next = 3'(V * LANE) + 3'(fetch_victim_next);
@@ -186,8 +188,8 @@ module mac_lane #(
 
   always_ff @(posedge clk) begin
     case (fetch_phase_next)
-      2'd0: read_pair <= group_next[4:1];
-      2'd1: read_pair <= 4'((group_next + 5'd1) >> 1);
+      2'd0: read_pair <= group_next[GROUP_BITS-1:1];
+      2'd1: read_pair <= PAIR_BITS'((group_next + GROUP_BITS'(1)) >> 1);
       default: read_pair <= '0;
     endcase
     for (int bank = 0; bank < V; bank++) begin
@@ -281,12 +283,10 @@ module mac_lane #(
     if (!rst_n) begin
       interp_valid <= 1'b0;
       interp_tone <= '0;
-      interp_victim <= '0;
       interp_slot <= '0;
     end else if (anchor_load) begin
       interp_valid <= 1'b1;
       interp_tone <= '0;
-      interp_victim <= fetch_victim;
       interp_slot <= fetch_slot;
     end else if (interp_valid) begin
       interp_valid <= interp_tone != 2'd3;
@@ -297,35 +297,57 @@ module mac_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
-      multiply_victim <= '0;
       multiply_slot <= '0;
       multiply_last <= 1'b0;
       scale_valid <= 1'b0;
       scale_first <= 1'b0;
       scale_last <= 1'b0;
-      scale_victim <= '0;
       accumulate_valid <= 1'b0;
       accumulate_first <= 1'b0;
       accumulate_last <= 1'b0;
-      accumulate_victim <= '0;
       round_valid <= 1'b0;
-      round_victim <= '0;
     end else begin
       multiply_valid <= interp_valid;
-      multiply_victim <= interp_victim;
       multiply_slot <= interp_slot;
       multiply_last <= interp_slot == 3'd6 && interp_tone == 2'd3;
       scale_valid <= multiply_valid;
       scale_first <= multiply_slot == 3'd0;
       scale_last <= multiply_last;
-      scale_victim <= multiply_victim;
       accumulate_valid <= scale_valid;
       accumulate_first <= scale_first;
       accumulate_last <= scale_last;
-      accumulate_victim <= scale_victim;
       round_valid <= accumulate_valid && accumulate_last;
-      round_victim <= accumulate_victim;
     end
+  end
+
+  // victim of each step
+  if (V > 1) begin : g_victim
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_victim <= '0;
+        interp_victim <= '0;
+        multiply_victim <= '0;
+        scale_victim <= '0;
+        accumulate_victim <= '0;
+        round_victim <= '0;
+      end else begin
+        fetch_victim <= fetch_victim_next;
+        if (anchor_load) begin
+          interp_victim <= fetch_victim;
+        end
+        multiply_victim <= interp_victim;
+        scale_victim <= multiply_victim;
+        accumulate_victim <= scale_victim;
+        round_victim <= accumulate_victim;
+      end
+    end
+  end else begin : g_one_victim
+    assign fetch_victim = '0;
+    assign interp_victim = '0;
+    assign multiply_victim = '0;
+    assign scale_victim = '0;
+    assign accumulate_victim = '0;
+    assign round_victim = '0;
   end
 
   // sample inputs

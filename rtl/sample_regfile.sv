@@ -11,7 +11,8 @@ module sample_regfile #(
   output logic [LANES-1:0][23:0] vict_sample
 );
 
-  localparam int VW = $clog2(V);
+  // with one victim a lane the victim index is a constant
+  localparam int VW = V > 1 ? $clog2(V) : 1;
 
   logic [95:0] lines [8];
 
@@ -58,7 +59,7 @@ module sample_regfile #(
       if (tone == 2'd3) begin
         if (slot == 3'd6) begin
           slot_next = 3'd0;
-          victim_next = victim + VW'(1);
+          victim_next = VW'((victim + 1) % V);
         end else begin
           slot_next = slot + 3'd1;
         end
@@ -75,15 +76,25 @@ module sample_regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      victim <= '0;
       slot <= '0;
       tone <= '0;
     end else begin
       active <= active_next;
-      victim <= victim_next;
       slot <= slot_next;
       tone <= tone_next;
     end
+  end
+
+  if (V > 1) begin : g_victim
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        victim <= '0;
+      end else begin
+        victim <= victim_next;
+      end
+    end
+  end else begin : g_one_victim
+    assign victim = '0;
   end
 
   // disturber selects
@@ -118,13 +129,23 @@ module sample_regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vict_active <= 1'b0;
-      vict_victim <= '0;
       vict_tone <= '0;
     end else begin
       vict_active <= active && slot == 3'd1;
-      vict_victim <= victim;
       vict_tone <= tone;
     end
+  end
+
+  if (V > 1) begin : g_vict_victim
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vict_victim <= '0;
+      end else begin
+        vict_victim <= victim;
+      end
+    end
+  end else begin : g_one_vict_victim
+    assign vict_victim = '0;
   end
 
   // selected samples

@@ -1,5 +1,5 @@
 module vpc_slice #(
-  parameter int LANES = 4,
+  parameter int LANES = `VPC_LANES,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   core_clk,
@@ -22,6 +22,11 @@ module vpc_slice #(
 );
 
   localparam int V = 8 / LANES;
+  // the group field keeps its released five bits up to four lanes
+  localparam int GROUP_BITS = LANES > 4 ? 6 : 5;
+  localparam int PAIR_BITS = GROUP_BITS - 1;
+  localparam int ADDRESS_BITS = PAIR_BITS + 4;
+  localparam int BANK_WORDS = 2 ** ADDRESS_BITS;
 
   logic raw_reset_n;
   logic core_reset_n;
@@ -31,23 +36,23 @@ module vpc_slice #(
   logic [127:0] fifo_data;
   logic         fifo_ready;
 
-  logic         smp_valid;
-  logic [2:0]   smp_line;
-  logic [1:0]   smp_symbol;
-  logic [4:0]   smp_group;
-  logic [95:0]  smp_data;
-  logic         smp_ready;
+  logic                  smp_valid;
+  logic [2:0]            smp_line;
+  logic [1:0]            smp_symbol;
+  logic [GROUP_BITS-1:0] smp_group;
+  logic [95:0]           smp_data;
+  logic                  smp_ready;
 
-  logic         wr_en;
-  logic [2:0]   wr_bank;
-  logic [7:0]   wr_addr;
-  logic [31:0]  wr_data;
-  logic         commit_ok;
-  logic         enq;
-  logic [3:0]   enq_pair;
-  logic         enq_exp;
-  logic         enq_anchor;
-  logic         enq_dir;
+  logic                    wr_en;
+  logic [2:0]              wr_bank;
+  logic [ADDRESS_BITS-1:0] wr_addr;
+  logic [31:0]             wr_data;
+  logic                    commit_ok;
+  logic                    enq;
+  logic [PAIR_BITS-1:0]    enq_pair;
+  logic                    enq_exp;
+  logic                    enq_anchor;
+  logic                    enq_dir;
 
   logic         down_enable;
   logic         up_enable;
@@ -60,27 +65,27 @@ module vpc_slice #(
   logic [1:0]   cur_symbol;
   logic         cur_dir;
 
-  logic         drop_valid;
-  logic [3:0]   drop_mask;
-  logic         stage_full;
-  logic [1:0]   stage_symbol;
-  logic [4:0]   stage_group;
-  logic [767:0] stage_data;
+  logic                  drop_valid;
+  logic [3:0]            drop_mask;
+  logic                  stage_full;
+  logic [1:0]            stage_symbol;
+  logic [GROUP_BITS-1:0] stage_group;
+  logic [767:0]          stage_data;
 
-  logic         issue;
-  logic [4:0]   issue_group;
-  logic [1:0]   issue_symbol;
-  logic         issue_dir;
-  logic         issue_enable;
-  logic         egress_room;
+  logic                  issue;
+  logic [GROUP_BITS-1:0] issue_group;
+  logic [1:0]            issue_symbol;
+  logic                  issue_dir;
+  logic                  issue_enable;
+  logic                  egress_room;
 
-  logic [LANES-1:0][23:0]         dist_sample;
-  logic [LANES-1:0][23:0]         vict_sample;
-  logic [7:0]                     bank_rd_en;
-  logic [7:0][7:0]                bank_rd_addr;
-  logic [7:0][31:0]               bank_rd_data;
-  logic [LANES-1:0][V-1:0][95:0]  lane_result;
-  logic [LANES-1:0][V-1:0]        lane_done;
+  logic [LANES-1:0][23:0]        dist_sample;
+  logic [LANES-1:0][23:0]        vict_sample;
+  logic [7:0]                    bank_rd_en;
+  logic [7:0][ADDRESS_BITS-1:0]  bank_rd_addr;
+  logic [7:0][31:0]              bank_rd_data;
+  logic [LANES-1:0][V-1:0][95:0] lane_result;
+  logic [LANES-1:0][V-1:0]       lane_done;
 
   // resets
   assign raw_reset_n = core_rst_n && link_rst_n;
@@ -100,7 +105,7 @@ module vpc_slice #(
   );
 
   // ingress
-  ingress_fifo u_ingress_fifo (
+  ingress_fifo #(.LANES(LANES)) u_ingress_fifo (
     .link_clk(link_clk),
     .link_rst_n(link_reset_n),
     .core_clk(core_clk),
@@ -215,19 +220,41 @@ module vpc_slice #(
   );
 
   // coefficient banks, bank b read by lane b / V
+  // a bank is a generate block, so that its macro keeps the name u_sram.u_macro that constraints and sign-off use,
+  // and the 512-word banks of eight lanes take the corner turn's wrapper
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    coef_bank #(.BANK(b)) u_bank (
-      .clk(core_clk),
-      .rst_n(core_reset_n),
-      .scan_en(scan_en),
-      .wr_en(wr_en),
-      .wr_bank(wr_bank),
-      .wr_addr(wr_addr),
-      .wr_data(wr_data),
-      .rd_en(bank_rd_en[b]),
-      .rd_addr(bank_rd_addr[b]),
-      .rd_data(bank_rd_data[b])
-    );
+    if (BANK_WORDS == 256) begin : u_bank
+      logic write;
+
+      assign write = wr_en && wr_bank == 3'(b);
+
+      sram_bank u_sram (
+        .clk(core_clk),
+        // the wrapper's gates stand open in shift and while the reset is asserted
+        .scan_en(scan_en || !core_reset_n),
+        .wr_en(write),
+        .wr_addr(wr_addr),
+        .wr_data(wr_data),
+        .rd_en(bank_rd_en[b]),
+        .rd_addr(bank_rd_addr[b]),
+        .rd_data(bank_rd_data[b])
+      );
+    end else begin : u_bank
+      logic write;
+
+      assign write = wr_en && wr_bank == 3'(b);
+
+      sram_ct u_sram (
+        .clk(core_clk),
+        .scan_en(scan_en || !core_reset_n),
+        .wr_en(write),
+        .wr_addr(wr_addr),
+        .wr_data(wr_data),
+        .rd_en(bank_rd_en[b]),
+        .rd_addr(bank_rd_addr[b]),
+        .rd_data(bank_rd_data[b])
+      );
+    end
   end
 
   // lanes

@@ -24,8 +24,8 @@ module vpc_cycle_probe;
 
   // a lane's result for a victim changes only at the edge that raises its done flag, so it stays visible until the
   // next group's result (spec, Lane schedule)
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    for (genvar victim = 0; victim < 2; victim++) begin : g_victim
+  for (genvar lane = 0; lane < vpc_model::LANES; lane++) begin : g_lane
+    for (genvar victim = 0; victim < vpc_model::VICTIMS; victim++) begin : g_victim
       logic [95:0] held;
 
       always @(negedge vpc_slice_tb.ports.core_clk) begin

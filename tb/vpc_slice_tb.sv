@@ -299,15 +299,15 @@ class vpc_bench;
 
   task egress_sample(logic [127:0] beat, realtime offered_at);
     int line = int'(beat[125:123]);
-    int group = int'(beat[122:118]);
-    int symbol = int'(beat[117:116]);
-    bit upstream = beat[115];
+    int group = group_field(beat);
+    int symbol = symbol_field(beat);
+    bit upstream = beat[DIRECTION_BIT];
     tone_set_t seen;
     result_set kept [$];
     for (int t = 0; t < TONES; t++)
       seen[t] = beat[24*t +: 24];
-    if (beat[114:96] !== '0)
-      fail($sformatf("egress header bits 114:96 not zero: %h", beat));
+    if (beat[DIRECTION_BIT-1:96] !== '0)
+      fail($sformatf("egress header bits %0d:96 not zero: %h", DIRECTION_BIT - 1, beat));
 
     if (current_group != null && current_group.k == hold_group && current_group.symbol == hold_symbol
         && symbol == hold_symbol && group == hold_group)
@@ -367,7 +367,7 @@ class vpc_bench;
       groups_delivered++;
       group_first_beat[n] = offered_at;
       if (previous_first_beat >= 0.0 && last_ready_low < previous_first_beat - 150.0 * core_period
-          && offered_at - previous_first_beat < 56.0 * core_period - link_period - 0.01)
+          && offered_at - previous_first_beat < INTERVAL * core_period - link_period - 0.01)
         fail($sformatf("first beats of groups %0d and %0d only %0.3f ns apart", previous_first_n % GROUPS, group,
                        offered_at - previous_first_beat));
       previous_first_beat = offered_at;
@@ -602,12 +602,12 @@ class vpc_bench;
       for (int v = 0; v < LINES; v++) begin
         send_coef(v, coef_address(u, v, 0), random_exponents(), gap);
         for (int d = 0; d < LINES; d++)
-          for (int pair = 0; pair < 13; pair++)
+          for (int pair = 0; pair < PAIRS; pair++)
             if (d != v)
               send_coef(v, coef_address(u, d, pair), random32(), gap);
         // unused words of the bank
-        send_coef(v, coef_address(u, v, random_range(1, 15)), random32(), gap);
-        send_coef(v, coef_address(u, random_range(0, 7), random_range(13, 15)), random32(), gap);
+        send_coef(v, coef_address(u, v, random_range(1, (1 << PAIR_BITS) - 1)), random32(), gap);
+        send_coef(v, coef_address(u, random_range(0, 7), random_range(PAIRS, (1 << PAIR_BITS) - 1)), random32(), gap);
       end
     end
   endtask
@@ -618,7 +618,8 @@ class vpc_bench;
     if (disturber == bank)
       send_coef(bank, coef_address(upstream, bank, 0), random_exponents(), gap);
     else
-      send_coef(bank, coef_address(upstream, disturber, random_range(k / 2, (k / 2 + 2) > 12 ? 12 : k / 2 + 2)),
+      send_coef(bank, coef_address(upstream, disturber,
+                                   random_range(k / 2, (k / 2 + 2) > PAIRS - 1 ? PAIRS - 1 : k / 2 + 2)),
                 random32(), gap);
   endtask
 
@@ -694,7 +695,8 @@ class vpc_bench;
   // malformed, doubled and stale beats
   task send_junk();
     case (random_range(0, 3))
-      0: send_sample(random_range(0, 7), random_range(24, 31), random_range(0, 3), 2047, traffic_gap);
+      0: send_sample(random_range(0, 7), random_range(GROUPS, (1 << GROUP_BITS) - 1), random_range(0, 3), 2047,
+                     traffic_gap);
       1: send_config(random_range(2, 15), random32(), traffic_gap);
       default: send(ingress_beats.size() > 0 ? ingress_beats[ingress_beats.size() - 1] : request_beat('0),
                     traffic_gap);
@@ -786,8 +788,9 @@ class vpc_bench;
     start(1, 1);
     foreach (upstream[s])
       upstream[s] = random_direction();
-    traffic_gap = 5;
-    stream(0, 4, upstream, 1716.0, 50.0);
+    // a group every 200 / LANES cycles, faster than they can issue, with the link 79% busy
+    traffic_gap = 24 / LANES - 1;
+    stream(0, 4, upstream, 1716.0, 200.0 / LANES);
     drain();
     for (int s = 0; s < 4; s++) begin
       int interval;
@@ -802,10 +805,10 @@ class vpc_bench;
         worst = interval;
     end
     $display("FIGURE group_interval_cycles %0d", worst);
-    if (worst > 56)
-      fail($sformatf("group interval %0d core cycles exceeds 56", worst));
-    if (worst != 56)
-      fail($sformatf("group interval %0d core cycles, sustained traffic issues exactly 56 apart", worst));
+    if (worst > INTERVAL)
+      fail($sformatf("group interval %0d core cycles exceeds %0d", worst, INTERVAL));
+    if (worst != INTERVAL)
+      fail($sformatf("group interval %0d core cycles, sustained traffic issues exactly %0d apart", worst, INTERVAL));
     check_status();
     if (model.groups_issued != 4 * GROUPS || model.group_drops != 0)
       fail("workload lost groups");
@@ -826,13 +829,13 @@ class vpc_bench;
           if (d == v)
             continue;
           exponents[4*d +: 4] = 4'(e);
-          for (int pair = 0; pair < 13; pair++)
+          for (int pair = 0; pair < PAIRS; pair++)
             image.write(v, coef_address(u, d, pair), {a_i, a_q, a_i, a_q});
         end
         image.write(v, coef_address(u, v, 0), exponents);
       end
     for (int trial = 0; trial < 48; trial++) begin
-      int k = 2 * (trial % 12) + 1;
+      int k = 2 * (trial % (GROUPS / 2)) + 1;
       foreach (x[l, t]) begin
         x[l][t].i = 12'(random_range(-2048, 2047));
         x[l][t].q = 12'(random_range(-2048, 2047));
@@ -863,7 +866,7 @@ class vpc_bench;
         if (d == v)
           continue;
         exponents[4*d +: 4] = 4'(e);
-        for (int pair = 0; pair < 13; pair++)
+        for (int pair = 0; pair < PAIRS; pair++)
           send_coef(v, coef_address(upstream, d, pair), {a_i, a_q, a_i, a_q});
       end
       send_coef(v, coef_address(upstream, v, 0), exponents);
@@ -948,7 +951,7 @@ class vpc_bench;
       fork
         ready_stalls();
       join_none
-      stream(3 * phase, 3, upstream, 1716.0, 71.5);
+      stream(3 * phase, 3, upstream, 1716.0, 1716.0 / GROUPS);
       stall_pulses = 0;
       traffic_coef_percent = 0;
       traffic_status_percent = 0;
@@ -968,7 +971,8 @@ class vpc_bench;
     start(1, 1);
     for (int s = 0; s < 4; s++) begin
       bit upstream = random_direction();
-      int hit = random_range(5, 15);
+      // the groups after the reset wait for the next strobe, and no more of them than the slots hold
+      int hit = random_range(GROUPS - 19, GROUPS - 9);
       strobe(s, upstream);
       ready_percent = 80;
       for (int k = 0; k < GROUPS; k++) begin
@@ -979,7 +983,7 @@ class vpc_bench;
           send_config(random_range(2, 15), random32());
           apply_reset(core, link, core_period * random_range(4, 20) + 0.37 * random_range(0, 9));
         end
-        wait_core(60);
+        wait_core(240 / LANES);
       end
       ready_percent = 100;
       check_status();
@@ -1050,6 +1054,11 @@ class vpc_bench;
     ready_percent = 60;
     traffic_coef_percent = 20;
     traffic_gap = 1;
+    // The eight-lane coefficient load outlasts the symbol's stream, and the samples queued behind it would reach
+    // the slice after the reset with no strobe, more groups than the slots hold. It is sent first there, while the
+    // four-lane stream overlaps the end of its load as released.
+    if (LANES > 4)
+      wait_sent();
     stream(0, 1, upstream, 1716.0, 40.0);
     traffic_coef_percent = 0;
     wait_core(random_range(0, 300));
@@ -1116,12 +1125,12 @@ class vpc_bench;
         upstream[s] = (s + i) % 2;
       traffic_gap = 3;
       fork
-        stream(first, 3, upstream, 1716.0, 71.5);
+        stream(first, 3, upstream, 1716.0, 1716.0 / GROUPS);
         begin
-          // a coefficient write behind the samples, read by later groups
-          wait_core(int'(71.5 * 30));
-          random_coef_write(12, upstream[1]);
-          wait_core(int'(71.5 * 2));
+          // a coefficient write behind the samples, read by later groups, sent at one time at every lane count
+          wait_core(int'(1716.0 * 30 / 24));
+          random_coef_write(GROUPS / 2, upstream[1]);
+          wait_core(int'(1716.0 * 2 / 24));
           send_status_request(3);
         end
       join
@@ -1148,7 +1157,7 @@ class vpc_bench;
     lost_position = 10;
     upstream[0] = 0;
     upstream[1] = 1;
-    stream(first, 2, upstream, 1716.0, 71.5);
+    stream(first, 2, upstream, 1716.0, 1716.0 / GROUPS);
     clear_lags();
     check_status();
     if (model.group_drops != 1 + held)
@@ -1164,7 +1173,7 @@ class vpc_bench;
       longint delivered = groups_delivered;
       for (int k = 0; k < GROUPS; k++)
         send_group(first, k, 1);
-      random_coef_write(20, 1);
+      random_coef_write(GROUPS - 4, 1);
       send_status_request();
       wait_core(1500);
       if (ingress_stalls == stalls_before)
@@ -1211,19 +1220,20 @@ class vpc_bench;
     upstream[0] = 1;
     upstream[1] = 0;
     fork
-      stream(3, 2, upstream, 1716.0, 71.5);
+      stream(3, 2, upstream, 1716.0, 1716.0 / GROUPS);
       begin
-        wait_core(int'(71.5 * 28) + 5);
+        wait_core(int'(1716.0 / GROUPS * (GROUPS + 4)) + 5);
         strobe(0, 1);
       end
     join
     clear_lags();
     check_status();
 
-    // out_ready low across two strobes, with symbol 3 skipped so that the window restarts
+    // out_ready low across two strobes, with symbol 3 skipped so that the window restarts; the egress buffer,
+    // staging and the slots take every group sent, so that no beat waits in the ingress FIFO across the strobes
     strobe(2, 0);
     ready_hold_low = 1;
-    for (int k = 2; k < GROUPS; k++) begin
+    for (int k = 2; k < SLOTS + 3; k++) begin
       send_group(2, k, 2);
       wait_core(40);
     end
@@ -1284,7 +1294,7 @@ class vpc_bench;
     check_status();
   endtask
 
-  // Groups held complete until their strobe issue 56 cycles apart from a known cycle, so that a
+  // Groups held complete until their strobe issue INTERVAL cycles apart from a known cycle, so that a
   // write sent at a chosen offset is taken in a known part of a group's schedule. Each case writes
   // in the flight of group k - 1. Line 7 of later groups follows the writes, except in the third
   // case, where group k must already be complete.
@@ -1336,8 +1346,9 @@ class vpc_bench;
       // the holds of earlier cases delay the schedule, as the first beats of group k - 3 show
       while (group_first_beat[base + k - 3] < 0.0)
         @(posedge ports.core_clk);
-      shift = $rtoi((group_first_beat[base + k - 3] - group_first_beat[base]) / core_period + 0.5) - 56 * (k - 3);
-      issued_at = released + core_period * (release_cycles + 56 * (k - 1) + shift);
+      shift = $rtoi((group_first_beat[base + k - 3] - group_first_beat[base]) / core_period + 0.5)
+              - INTERVAL * (k - 3);
+      issued_at = released + core_period * (release_cycles + INTERVAL * (k - 1) + shift);
       send_at = issued_at + core_period * (c == 3 ? -6 : 8);
       if ($realtime > send_at)
         fail($sformatf("bench: group %0d of symbol %0d left too late to time the writes of group %0d", k - 3, symbol, k));
@@ -1401,10 +1412,10 @@ class vpc_bench;
       bit held = k == cases[2] || k == cases[3] || k == cases[4];
       if (group_first_beat[base + k - 1] < 0.0 || group_first_beat[base + k] < 0.0)
         fail($sformatf("group %0d or %0d of symbol %0d never left", k - 1, k, symbol));
-      if (!held && spacing > 56.0 * core_period + link_period + 0.01)
+      if (!held && spacing > INTERVAL * core_period + link_period + 0.01)
         fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, a write that neither reads held issue",
                        k - 1, k, symbol, spacing));
-      if (held && spacing > 64.0 * core_period + link_period + 0.01)
+      if (held && spacing > (INTERVAL + 8) * core_period + link_period + 0.01)
         fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, group %0d waited long after its writes",
                        k - 1, k, symbol, spacing, k));
     end
@@ -1475,6 +1486,9 @@ class vpc_bench;
     hold_case(0, random_direction(), 1);
     hold_case(2, random_direction(), 2);
     cross_write(1, random_direction());
+    // the last anchors of the 512-word map; four-lane runs keep the stimulus of release 1.3
+    if (BANK_WORDS > 256)
+      last_anchors(2, random_direction());
   endtask
 
   // a write of the other direction to pair 0, taken in the flight of group 0, waits in the queue
@@ -1494,12 +1508,72 @@ class vpc_bench;
     check_status();
   endtask
 
+  // Only the last group of a symbol reads the last anchor pair. The symbol's last two groups wait complete for their
+  // strobe, which releases them INTERVAL cycles apart from a known cycle. In the flight of the first, a write to the
+  // last pair is written at once, and a write to the pair that both groups read waits for that flight to end and
+  // holds the last group.
+  task last_anchors(int symbol, bit upstream);
+    int base = symbol * GROUPS;
+    int last = GROUPS - 1;
+    int bank = random_range(0, LINES - 1);
+    int victim = 2 * random_range(0, LINES / 2 - 1) + 1;
+    int address;
+    logic [31:0] word;
+    realtime released;
+    realtime spacing;
+
+    // every bank's last pair and top word, while the slice is idle
+    for (int v = 0; v < LINES; v++) begin
+      address = coef_address(upstream, late_disturber(v), PAIRS - 1);
+      word = model.coef.word[v][address] ^ 32'h0808_0808;
+      require_word(base + last, v, address, word, "the last anchor pair, written before the group's issue");
+      send_coef(v, address, word);
+      send_coef(v, BANK_WORDS - 1, random32());
+    end
+
+    for (int k = last - 1; k <= last; k++) begin
+      group_first_beat[base + k] = -1.0;
+      send_group(symbol, k, 1);
+    end
+    wait_sent();
+    wait_core(60);
+    strobe(symbol, upstream);
+    released = $realtime;
+
+    // the strobe is registered at the port and the decision is a flop, so the first group issues two cycles later
+    wait_until_core(released + core_period * 10);
+    address = coef_address(upstream, bank == 0 ? 1 : 0, PAIRS - 1);
+    word = model.coef.word[bank][address] ^ 32'h0404_0404;
+    require_word(base + last, bank, address, word, "the last anchor pair, written in the flight of the group before");
+    send_coef(bank, address, word);
+    address = coef_address(upstream, late_disturber(victim), PAIRS - 2);
+    word = model.coef.word[victim][address];
+    require_word(base + last - 1, victim, address, word, "written in the group's flight, so the old word");
+    require_word(base + last, victim, address, word ^ 32'h4040_4040,
+                 "queued in the flight of the group before, so the group waits for it");
+    send_coef(victim, address, word ^ 32'h4040_4040);
+    drain();
+    if (required_words.size() > 0)
+      fail($sformatf("bench: %0d required words left unchecked", required_words.size()));
+
+    if (group_first_beat[base + last - 1] < 0.0 || group_first_beat[base + last] < 0.0)
+      fail($sformatf("group %0d or %0d of symbol %0d never left", last - 1, last, symbol));
+    spacing = group_first_beat[base + last] - group_first_beat[base + last - 1];
+    if (spacing < (INTERVAL + 2) * core_period - link_period - 0.01)
+      fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, a write to their common pair did not hold the last group",
+                     last - 1, last, symbol, spacing));
+    if (spacing > (INTERVAL + 8) * core_period + link_period + 0.01)
+      fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, the last group waited long after its write",
+                     last - 1, last, symbol, spacing));
+    check_status();
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
     start(1, 1);
     for (int i = 0; i < 12; i++)
-      send_sample(random_range(0, 7), random_range(24, 31), random_range(0, 3), 2047, 0);
+      send_sample(random_range(0, 7), random_range(GROUPS, (1 << GROUP_BITS) - 1), random_range(0, 3), 2047, 0);
     for (int i = 0; i < 12; i++)
       send_config(random_range(2, 15), random32());
     check_status();
@@ -1547,18 +1621,19 @@ class vpc_bench;
       int late = model.late_drops;
       int window = model.window_drops;
       longint delivered = groups_delivered;
-      group_first_beat[20] = -1.0;
-      group_first_beat[21] = -1.0;
-      send_group(0, 20, 1);
-      send_group(0, 21, 1);
+      group_first_beat[GROUPS - 4] = -1.0;
+      group_first_beat[GROUPS - 3] = -1.0;
+      send_group(0, GROUPS - 4, 1);
+      send_group(0, GROUPS - 3, 1);
       wait_sent();
       wait_core(300);
       if (groups_delivered != delivered)
         fail("groups left the slice before their strobe");
       strobe(0, 0);
       drain();
-      if (group_first_beat[20] < 0.0 || group_first_beat[21] < 0.0)
-        fail("groups 20 and 21 of symbol 0 did not both leave after a restart across the wrap");
+      if (group_first_beat[GROUPS - 4] < 0.0 || group_first_beat[GROUPS - 3] < 0.0)
+        fail($sformatf("groups %0d and %0d of symbol 0 did not both leave after a restart across the wrap", GROUPS - 4,
+                       GROUPS - 3));
       if (model.group_drops != drops || model.window_drops != window || model.late_drops != late)
         fail($sformatf("bench: drops after a restart across the wrap: %0d groups, %0d late, %0d window",
                        model.group_drops - drops, model.late_drops - late, model.window_drops - window));
@@ -1617,8 +1692,8 @@ class vpc_bench;
     if (ready_hold_low)
       return 1'b0;
     if (hold_line >= 0 && ports.out_valid === 1'b1 && ports.out_data[127:126] === 2'(SAMPLE_BEAT)
-        && ports.out_data[125:123] === 3'(hold_line) && ports.out_data[122:118] === 5'(hold_group)
-        && ports.out_data[117:116] === 2'(hold_symbol)) begin
+        && ports.out_data[125:123] === 3'(hold_line) && ports.out_data[122:GROUP_LOW] === GROUP_BITS'(hold_group)
+        && ports.out_data[GROUP_LOW-1:SYMBOL_LOW] === 2'(hold_symbol)) begin
       hold_engaged = 1;
       return 1'b0;
     end

@@ -1,6 +1,6 @@
 --- a/model/vpc_model.sv
 +++ b/model/vpc_model.sv
-@@ -35,6 +35,7 @@
+@@ -52,6 +52,7 @@
      int symbol;
      bit upstream;
      bit [1:0] control;
@@ -8,7 +8,7 @@
    } status_t;
  
    // beat layout
-@@ -103,6 +104,7 @@
+@@ -132,6 +133,7 @@
      beat[83:82] = 2'(s.symbol);
      beat[84] = s.upstream;
      beat[86:85] = s.control;
@@ -16,7 +16,7 @@
      return beat;
    endfunction
  
-@@ -118,20 +120,21 @@
+@@ -147,20 +149,21 @@
      s.symbol = int'(beat[83:82]);
      s.upstream = beat[84];
      s.control = beat[86:85];
@@ -41,7 +41,7 @@
    endfunction
  
    function automatic int saturate(int count);
-@@ -304,10 +307,12 @@
+@@ -345,10 +348,12 @@
      bit exact;
      bit [1:0] controls [$];
      bit unconfirmed [$];
@@ -54,7 +54,7 @@
      coef_image coef;
      bit [1:0] control;
      bit coef_unconfirmed;
-@@ -316,6 +321,7 @@
+@@ -357,6 +362,7 @@
      int group_drops;
      int bad_beats;
      int groups_issued;
@@ -62,7 +62,7 @@
  
      bit strobe_seen;
      int symbol;
-@@ -352,6 +358,7 @@
+@@ -393,6 +399,7 @@
        group_drops = 0;
        bad_beats = 0;
        groups_issued = 0;
@@ -70,7 +70,7 @@
        strobe_seen = 0;
        symbol = 0;
        upstream = 0;
-@@ -388,6 +395,7 @@
+@@ -429,6 +436,7 @@
        s.symbol = symbol;
        s.upstream = upstream;
        s.control = control;
@@ -78,7 +78,7 @@
        return s;
      endfunction
  
-@@ -487,6 +495,7 @@
+@@ -528,6 +536,7 @@
                group_drops = 0;
                bad_beats = 0;
                groups_issued = 0;
@@ -86,7 +86,7 @@
              end
            end else begin
              bad_beats++;
-@@ -499,6 +508,7 @@
+@@ -540,6 +549,7 @@
            r.exact = 0;
            r.controls.push_back(control);
            r.unconfirmed.push_back(coef_unconfirmed);
@@ -94,7 +94,7 @@
            r.strobe_states.push_back(strobe_state());
            requests.push_back(r);
          end
-@@ -520,6 +530,7 @@
+@@ -561,6 +571,7 @@
          if (!window_open || (held_groups() == 0 && d >= SLOTS && d < BEHIND)) begin
            window_open = 1;
            head = n;
@@ -102,7 +102,7 @@
            store(n, line, tones, index);
            return 1;
          end
-@@ -546,6 +557,15 @@
+@@ -587,6 +598,15 @@
        end
      endfunction
  
@@ -118,15 +118,15 @@
      function void store(int n, int line, tone_set_t tones, int index);
        if (slot[n] == null)
          slot[n] = new(n);
-@@ -734,6 +754,7 @@
+@@ -775,6 +795,7 @@
  
    class core_model;
      bit eco;
 +    bit metal;
+     // victim i of a lane has its result in D + first_result + 28 i
      int first_result;
-     int second_result;
  
-@@ -793,6 +814,25 @@
+@@ -834,6 +855,25 @@
      longint decisions [$];
      longint cycle;
  
@@ -152,7 +152,7 @@
      function new(bit eco_revision);
        eco = eco_revision;
        first_result = 37;
-@@ -844,6 +884,35 @@
+@@ -884,6 +924,35 @@
        status_room = 0;
        egress_room = 0;
        decisions.delete();
@@ -188,7 +188,7 @@
      endfunction
  
      // whether a queued write changes a word that group k reads
-@@ -871,7 +940,7 @@
+@@ -911,7 +980,7 @@
      endfunction
  
      function void step(bit fifo_valid, logic [127:0] fifo_data, bit strobe, int strobe_symbol, bit strobe_upstream,
@@ -197,15 +197,15 @@
        int kind, beat_line, beat_group, beat_symbol, n, d, head_symbol;
        bit sample, smp_valid, coefficient, status_request, enq, enq_head, enq_tail;
        bit current, previous, eligible, stage_upstream, hazard, decide, in_flight, commit;
-@@ -881,6 +950,7 @@
+@@ -921,6 +990,7 @@
        bit [7:0] head_row, candidates;
-       bit [1:0] done;
+       bit [VICTIMS-1:0] done;
        bit write, status_new, finish;
 +      bit configuration, bad, clear, group_drop;
        int committed, next_pointer;
  
        // parser
-@@ -893,6 +963,9 @@
+@@ -933,6 +1003,9 @@
        coefficient = beat_valid && kind == COEF_BEAT;
        status_request = beat_valid && kind == STATUS_BEAT;
        enq = coefficient && !entry_valid[1];
@@ -215,7 +215,7 @@
  
        // decision and write commit
        current = stage_symbol == symbol;
-@@ -965,6 +1038,46 @@
+@@ -1003,6 +1076,46 @@
        status_new = status_request && !status_pending;
        committed = used + reserved + int'(status_pending);
  
@@ -411,7 +411,7 @@
      current_group = null;
      candidates.delete();
      required_words.delete();
-@@ -1566,6 +1624,299 @@
+@@ -1641,6 +1699,299 @@
      check_status();
    endtask
  
@@ -711,7 +711,7 @@
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1578,6 +1929,16 @@
+@@ -1653,6 +2004,16 @@
        "strobes": test_strobes();
        "counters": test_counters();
        "egress_hold": test_egress_hold();
@@ -728,7 +728,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -1701,10 +2062,12 @@
+@@ -1776,10 +2137,12 @@
      for (int i = 0; i < 8; i++)
        void'(random32());
      void'($value$plusargs("revision=%s", revision));
@@ -742,7 +742,7 @@
      void'($value$plusargs("first_result=%d", cycle_model.first_result));
      clear_lags();
      foreach (group_first_beat[n])
-@@ -1724,6 +2087,8 @@
+@@ -1799,6 +2162,8 @@
          drain();
          if (model.empty_discards > 0)
            $display("%s note: %0d empty groups discarded by the window", where(), model.empty_discards);

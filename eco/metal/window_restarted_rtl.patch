@@ -1,17 +1,17 @@
 diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 --- a/rtl/corner_turn.sv
 +++ b/rtl/corner_turn.sv
-@@ -19,7 +19,8 @@
-   output logic [767:0] stage_data,
-   output logic         late_drop,
-   output logic         window_drop,
--  output logic         group_drop
-+  output logic         group_drop,
-+  output logic         window_restart
+@@ -20,7 +20,8 @@
+   output logic [767:0]          stage_data,
+   output logic                  late_drop,
+   output logic                  window_drop,
+-  output logic                  group_drop
++  output logic                  group_drop,
++  output logic                  window_restart
  );
  
    localparam int GROUPS = 6 * LANES;
-@@ -311,6 +312,9 @@
+@@ -318,6 +319,9 @@
      end
    end
  
@@ -24,15 +24,15 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 diff -ruN a/rtl/ingress_parser.sv b/rtl/ingress_parser.sv
 --- a/rtl/ingress_parser.sv
 +++ b/rtl/ingress_parser.sv
-@@ -31,6 +31,7 @@
-   input  logic         late_drop,
-   input  logic         window_drop,
-   input  logic         group_drop,
-+  input  logic         window_restart,
-   input  logic         group_issued,
-   input  logic         strobe_seen,
-   input  logic [1:0]   cur_symbol,
-@@ -86,6 +87,7 @@
+@@ -34,6 +34,7 @@
+   input  logic                    late_drop,
+   input  logic                    window_drop,
+   input  logic                    group_drop,
++  input  logic                    window_restart,
+   input  logic                    group_issued,
+   input  logic                    strobe_seen,
+   input  logic [1:0]              cur_symbol,
+@@ -90,6 +91,7 @@
    logic [15:0]  group_drops;
    logic [15:0]  bad_beats;
    logic [15:0]  groups_issued;
@@ -40,7 +40,7 @@ diff -ruN a/rtl/ingress_parser.sv b/rtl/ingress_parser.sv
  
    // beat register
    assign beat_load = rd_valid && rd_ready;
-@@ -251,8 +253,20 @@
+@@ -255,8 +257,20 @@
      end
    end
  
@@ -63,7 +63,7 @@ diff -ruN a/rtl/ingress_parser.sv b/rtl/ingress_parser.sv
  
    // the checks start after the first reset, because the registers that they read are unknown before it,
    // whatever level the reset pin shows
-@@ -263,6 +277,7 @@
+@@ -267,6 +281,7 @@
      reset_seen <= reset_seen || rst_n === 1'b0;
      if (reset_seen && rst_n === 1'b1) begin
        assert (!smp_ready || smp_valid);
@@ -74,7 +74,7 @@ diff -ruN a/rtl/ingress_parser.sv b/rtl/ingress_parser.sv
 diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
 --- a/rtl/vpc_slice.sv
 +++ b/rtl/vpc_slice.sv
-@@ -56,6 +56,7 @@
+@@ -61,6 +61,7 @@
    logic         late_drop;
    logic         window_drop;
    logic         group_drop;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
    logic         strobe_seen;
    logic [1:0]   cur_symbol;
    logic         cur_dir;
-@@ -143,6 +144,7 @@
+@@ -148,6 +149,7 @@
      .late_drop(late_drop),
      .window_drop(window_drop),
      .group_drop(group_drop),
@@ -90,7 +90,7 @@ diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
      .group_issued(issue),
      .strobe_seen(strobe_seen),
      .cur_symbol(cur_symbol),
-@@ -169,7 +171,8 @@
+@@ -174,7 +176,8 @@
      .stage_data(stage_data),
      .late_drop(late_drop),
      .window_drop(window_drop),

@@ -7,6 +7,11 @@ module xcheck_tb;
   localparam real RESET_LENGTH = 4 * CORE_PERIOD;
   localparam int  CORE_CYCLES = 2400;
   localparam int  POWERUP_CYCLES = 20;
+  localparam int  LANES = `VPC_LANES;
+  localparam int  GROUPS = 6 * LANES;
+  // the group field takes a sixth bit at eight lanes, and the symbol field moves down by one
+  localparam int  GROUP_BITS = LANES > 4 ? 6 : 5;
+  localparam int  GROUP_LOW = 123 - GROUP_BITS;
 
   logic         core_clk = 1'b0;
   logic         link_clk = 1'b0;
@@ -127,8 +132,8 @@ module xcheck_tb;
     logic [127:0] beat = 'x;
     beat[127:126] = 2'd0;
     beat[125:123] = 3'(line);
-    beat[122:118] = 5'(group);
-    beat[117:116] = 2'(symbol);
+    beat[122:GROUP_LOW] = GROUP_BITS'(group);
+    beat[GROUP_LOW-1:GROUP_LOW-2] = 2'(symbol);
     for (int tone = 0; tone < 4; tone++) begin
       beat[24 * tone +: 24] = 24'($urandom);
     end
@@ -214,7 +219,7 @@ module xcheck_tb;
       begin
         traffic(0, 4);
         send(status_beat());
-        send(sample_beat(3, 30, 0));
+        send(sample_beat(3, GROUPS + 6, 0));
         send(config_beat(0, 32'h1));
         traffic(0, 2);
       end
