@@ -465,6 +465,13 @@ cycle-check: $(ECO_BLD)/rtl/.patched
 	$(call cycle_check_revision,base,$(RTL_FILES),$(DESIGN_FILE))
 	$(call cycle_check_revision,eco,$(ECO_RTL_FILES),designs/$(NAME)_eco.json)
 
+# bench logs against those of a release, line for line with run times left out: sign-off's bench folder or a folder
+# of the cycle check, e.g. REFERENCE=/path/to/release/build/own/cycle/base LOGS=build/own/cycle/base
+.PHONY: bench-compare
+bench-compare:
+	@test -n "$(REFERENCE)" && test -n "$(LOGS)" || { echo "FAIL bench-compare: give REFERENCE and LOGS folders"; exit 1; }
+	python3 scripts/bench_compare.py $(REFERENCE) $(LOGS)
+
 # metal-only change: the patched RTL, model and bench in a copy, so that the base keeps its released files
 METAL_BLD ?= build/$(NAME)_metal
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
