@@ -175,8 +175,10 @@ $(BLD)/final/final.gds: $(BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 	@tail -3 $(BLD)/logs/gds.log
 
 # layout picture for the documents
-picture: doc/layout.png
-doc/layout.png: $(BLD)/final/final.odb scripts/layout_image.tcl
+# the eight-lane derivative's picture is doc/layout_l8.png
+PICTURE := doc/layout$(filter _l8,$(GRADE_SUFFIX)).png
+picture: $(PICTURE)
+$(PICTURE): $(BLD)/final/final.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BLD)/final/final.def IMAGE=$@ WIDTH=800 \
 	openroad -no_init -threads $(THREADS) -exit scripts/layout_image.tcl > $(BLD)/logs/picture.log 2>&1 || { tail -20 $(BLD)/logs/picture.log; exit 1; }
 
@@ -249,9 +251,11 @@ clean:
 
 # continuous integration: sign-off's function checks, the cycle check, the proof against the released RTL, the port
 # gates' mutants, the flow through placement and its own checks
-# the 100 MHz grade adds its bench and its flow through placement
+# the 100 MHz grade adds its bench and its flow through placement, and the eight-lane derivative its function checks,
+# its cycle check and its flow through placement
 CI_STEPS := signoff-function cycle-check release-equivalence power-mutants place equivalence fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
+CI_L8_STEPS := signoff-function cycle-check place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
 signoff-function:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$(NAME)
@@ -260,7 +264,7 @@ signoff-bench:
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(CI_GRADE_STEPS:%=%@100mhz); do \
+	for step in $(CI_STEPS) $(CI_GRADE_STEPS:%=%@100mhz) $(CI_L8_STEPS:%=%@l8); do \
 	  echo "== $$step"; \
 	  grade=$$(echo $$step | sed -n 's/.*@//p'); \
 	  if $(MAKE) --no-print-directory GRADE=$$grade $${step%@*}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
@@ -616,14 +620,7 @@ signoff-grade: final handoff
 	  $(if $(GRADE),pin-compare,power-mutants)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
-	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
-	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt RESET_REFERENCE=$(ECO_BLD)/synth/netlist.v
-	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
-	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
-	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
-	  BENCH_LOGS=build/signoff/$(NAME)_eco/bench
-	$(MAKE) --no-print-directory density OWN=$(ECO_BLD)/own CHECK_GDS=$(ECO_BLD)/final/final.gds
-	$(MAKE) --no-print-directory eco-issue-loop
+	$(MAKE) --no-print-directory eco-own
 	$(MAKE) --no-print-directory metal metal-handoff metal-equivalence
 	signoff run signoff/$(NAME)_metal.toml
 	$(MAKE) --no-print-directory metal-cycle-check metal-mutants
@@ -646,6 +643,34 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$value || failed="$$failed $$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed grades:$$failed"; exit 1; fi
+
+# the own checks of the ECO revision
+.PHONY: eco-own
+eco-own:
+	$(MAKE) --no-print-directory scan-sim OWN=$(ECO_BLD)/own CHECK_NETLIST=$(ECO_BLD)/final/final.v \
+	  SCAN_REPORT=$(ECO_BLD)/reports/scan_chains.txt RESET_REFERENCE=$(ECO_BLD)/synth/netlist.v
+	$(MAKE) --no-print-directory xcheck OWN=$(ECO_BLD)/own XCHECK_RTL="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory measure OWN=$(ECO_BLD)/own CHECK_DB=$(ECO_BLD)/final/final.def \
+	  CHECK_SPEF=$(ECO_BLD)/reports/eco_slow.spef MEASURE_REPORT=$(ECO_BLD)/reports/measure.txt \
+	  BENCH_LOGS=build/signoff/$(NAME)_eco/bench
+	$(MAKE) --no-print-directory density OWN=$(ECO_BLD)/own CHECK_GDS=$(ECO_BLD)/final/final.gds
+	$(MAKE) --no-print-directory eco-issue-loop
+
+# the eight-lane derivative: the whole sign-off of its base and of the issue loop's ECO, each with its hand-off views and
+# followed by the own checks; every step runs, and the target fails at the end when any step failed
+.PHONY: signoff-l8 signoff-run signoff-run-eco
+signoff-run:
+	signoff run signoff/$(NAME).toml
+signoff-run-eco:
+	signoff run signoff/$(NAME)_eco.toml
+L8_STEPS := final handoff signoff-run cycle-check scan-sim xcheck measure density issue-loop fpcheck equivalence \
+  eco eco-handoff eco-equivalence signoff-run-eco eco-own
+signoff-l8:
+	@failed=""; for step in $(L8_STEPS); do \
+	  echo "== l8 $$step"; \
+	  $(MAKE) --no-print-directory GRADE=l8 $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps of the eight-lane derivative:$$failed"; exit 1; fi
 
 # the issue loop of the ECO revision, on its routed design
 .PHONY: eco-issue-loop
