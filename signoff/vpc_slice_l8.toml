@@ -14,8 +14,149 @@ lef = "build/vpc_slice_l8/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # the supply is fed at both ends of every met5 strap, on the west and east edges; the list is written by
 # scripts/power_sources.py from the final DEF
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [
+  ["met5", 0.80, 24.48], ["met5", 3811.22, 24.48],
+  ["met5", 0.80, 51.68], ["met5", 3811.22, 51.68],
+  ["met5", 0.80, 78.88], ["met5", 3811.22, 78.88],
+  ["met5", 0.80, 106.08], ["met5", 3811.22, 106.08],
+  ["met5", 0.80, 133.28], ["met5", 3811.22, 133.28],
+  ["met5", 0.80, 160.48], ["met5", 3811.22, 160.48],
+  ["met5", 0.80, 187.68], ["met5", 3811.22, 187.68],
+  ["met5", 0.80, 214.88], ["met5", 3811.22, 214.88],
+  ["met5", 0.80, 242.08], ["met5", 3811.22, 242.08],
+  ["met5", 0.80, 269.28], ["met5", 3811.22, 269.28],
+  ["met5", 0.80, 296.48], ["met5", 3811.22, 296.48],
+  ["met5", 0.80, 323.68], ["met5", 3811.22, 323.68],
+  ["met5", 0.80, 350.88], ["met5", 3811.22, 350.88],
+  ["met5", 0.80, 378.08], ["met5", 3811.22, 378.08],
+  ["met5", 0.80, 405.28], ["met5", 3811.22, 405.28],
+  ["met5", 0.80, 432.48], ["met5", 3811.22, 432.48],
+  ["met5", 0.80, 459.68], ["met5", 3811.22, 459.68],
+  ["met5", 0.80, 486.88], ["met5", 3811.22, 486.88],
+  ["met5", 0.80, 514.08], ["met5", 3811.22, 514.08],
+  ["met5", 0.80, 541.28], ["met5", 3811.22, 541.28],
+  ["met5", 0.80, 568.48], ["met5", 3811.22, 568.48],
+  ["met5", 0.80, 595.68], ["met5", 3811.22, 595.68],
+  ["met5", 0.80, 622.88], ["met5", 3811.22, 622.88],
+  ["met5", 0.80, 650.08], ["met5", 3811.22, 650.08],
+  ["met5", 0.80, 677.28], ["met5", 3811.22, 677.28],
+  ["met5", 0.80, 704.48], ["met5", 3811.22, 704.48],
+  ["met5", 0.80, 731.68], ["met5", 3811.22, 731.68],
+  ["met5", 0.80, 758.88], ["met5", 3811.22, 758.88],
+  ["met5", 0.80, 786.08], ["met5", 3811.22, 786.08],
+  ["met5", 0.80, 813.28], ["met5", 3811.22, 813.28],
+  ["met5", 0.80, 840.48], ["met5", 3811.22, 840.48],
+  ["met5", 0.80, 867.68], ["met5", 3811.22, 867.68],
+  ["met5", 0.80, 894.88], ["met5", 3811.22, 894.88],
+  ["met5", 0.80, 922.08], ["met5", 3811.22, 922.08],
+  ["met5", 0.80, 949.28], ["met5", 3811.22, 949.28],
+  ["met5", 0.80, 976.48], ["met5", 3811.22, 976.48],
+  ["met5", 0.80, 1003.68], ["met5", 3811.22, 1003.68],
+  ["met5", 0.80, 1030.88], ["met5", 3811.22, 1030.88],
+  ["met5", 0.80, 1058.08], ["met5", 3811.22, 1058.08],
+  ["met5", 0.80, 1085.28], ["met5", 3811.22, 1085.28],
+  ["met5", 0.80, 1112.48], ["met5", 3811.22, 1112.48],
+  ["met5", 0.80, 1139.68], ["met5", 3811.22, 1139.68],
+  ["met5", 0.80, 1166.88], ["met5", 3811.22, 1166.88],
+  ["met5", 0.80, 1194.08], ["met5", 3811.22, 1194.08],
+  ["met5", 0.80, 1221.28], ["met5", 3811.22, 1221.28],
+  ["met5", 0.80, 1248.48], ["met5", 3811.22, 1248.48],
+  ["met5", 0.80, 1275.68], ["met5", 3811.22, 1275.68],
+  ["met5", 0.80, 1302.88], ["met5", 3811.22, 1302.88],
+  ["met5", 0.80, 1330.08], ["met5", 3811.22, 1330.08],
+  ["met5", 0.80, 1357.28], ["met5", 3811.22, 1357.28],
+  ["met5", 0.80, 1384.48], ["met5", 3811.22, 1384.48],
+  ["met5", 0.80, 1411.68], ["met5", 3811.22, 1411.68],
+  ["met5", 0.80, 1438.88], ["met5", 3811.22, 1438.88],
+  ["met5", 0.80, 1466.08], ["met5", 3811.22, 1466.08],
+  ["met5", 0.80, 1493.28], ["met5", 3811.22, 1493.28],
+  ["met5", 0.80, 1520.48], ["met5", 3811.22, 1520.48],
+  ["met5", 0.80, 1547.68], ["met5", 3811.22, 1547.68],
+  ["met5", 0.80, 1574.88], ["met5", 3811.22, 1574.88],
+  ["met5", 0.80, 1602.08], ["met5", 3811.22, 1602.08],
+  ["met5", 0.80, 1629.28], ["met5", 3811.22, 1629.28],
+  ["met5", 0.80, 1656.48], ["met5", 3811.22, 1656.48],
+  ["met5", 0.80, 1683.68], ["met5", 3811.22, 1683.68],
+  ["met5", 0.80, 1710.88], ["met5", 3811.22, 1710.88],
+  ["met5", 0.80, 1738.08], ["met5", 3811.22, 1738.08],
+  ["met5", 0.80, 1765.28], ["met5", 3811.22, 1765.28],
+  ["met5", 0.80, 1792.48], ["met5", 3811.22, 1792.48],
+  ["met5", 0.80, 1819.68], ["met5", 3811.22, 1819.68],
+  ["met5", 0.80, 1846.88], ["met5", 3811.22, 1846.88],
+  ["met5", 0.80, 1874.08], ["met5", 3811.22, 1874.08],
+  ["met5", 0.80, 1901.28], ["met5", 3811.22, 1901.28],
+]
+sources.VSS = [
+  ["met5", 0.80, 38.08], ["met5", 3811.22, 38.08],
+  ["met5", 0.80, 65.28], ["met5", 3811.22, 65.28],
+  ["met5", 0.80, 92.48], ["met5", 3811.22, 92.48],
+  ["met5", 0.80, 119.68], ["met5", 3811.22, 119.68],
+  ["met5", 0.80, 146.88], ["met5", 3811.22, 146.88],
+  ["met5", 0.80, 174.08], ["met5", 3811.22, 174.08],
+  ["met5", 0.80, 201.28], ["met5", 3811.22, 201.28],
+  ["met5", 0.80, 228.48], ["met5", 3811.22, 228.48],
+  ["met5", 0.80, 255.68], ["met5", 3811.22, 255.68],
+  ["met5", 0.80, 282.88], ["met5", 3811.22, 282.88],
+  ["met5", 0.80, 310.08], ["met5", 3811.22, 310.08],
+  ["met5", 0.80, 337.28], ["met5", 3811.22, 337.28],
+  ["met5", 0.80, 364.48], ["met5", 3811.22, 364.48],
+  ["met5", 0.80, 391.68], ["met5", 3811.22, 391.68],
+  ["met5", 0.80, 418.88], ["met5", 3811.22, 418.88],
+  ["met5", 0.80, 446.08], ["met5", 3811.22, 446.08],
+  ["met5", 0.80, 473.28], ["met5", 3811.22, 473.28],
+  ["met5", 0.80, 500.48], ["met5", 3811.22, 500.48],
+  ["met5", 0.80, 527.68], ["met5", 3811.22, 527.68],
+  ["met5", 0.80, 554.88], ["met5", 3811.22, 554.88],
+  ["met5", 0.80, 582.08], ["met5", 3811.22, 582.08],
+  ["met5", 0.80, 609.28], ["met5", 3811.22, 609.28],
+  ["met5", 0.80, 636.48], ["met5", 3811.22, 636.48],
+  ["met5", 0.80, 663.68], ["met5", 3811.22, 663.68],
+  ["met5", 0.80, 690.88], ["met5", 3811.22, 690.88],
+  ["met5", 0.80, 718.08], ["met5", 3811.22, 718.08],
+  ["met5", 0.80, 745.28], ["met5", 3811.22, 745.28],
+  ["met5", 0.80, 772.48], ["met5", 3811.22, 772.48],
+  ["met5", 0.80, 799.68], ["met5", 3811.22, 799.68],
+  ["met5", 0.80, 826.88], ["met5", 3811.22, 826.88],
+  ["met5", 0.80, 854.08], ["met5", 3811.22, 854.08],
+  ["met5", 0.80, 881.28], ["met5", 3811.22, 881.28],
+  ["met5", 0.80, 908.48], ["met5", 3811.22, 908.48],
+  ["met5", 0.80, 935.68], ["met5", 3811.22, 935.68],
+  ["met5", 0.80, 962.88], ["met5", 3811.22, 962.88],
+  ["met5", 0.80, 990.08], ["met5", 3811.22, 990.08],
+  ["met5", 0.80, 1017.28], ["met5", 3811.22, 1017.28],
+  ["met5", 0.80, 1044.48], ["met5", 3811.22, 1044.48],
+  ["met5", 0.80, 1071.68], ["met5", 3811.22, 1071.68],
+  ["met5", 0.80, 1098.88], ["met5", 3811.22, 1098.88],
+  ["met5", 0.80, 1126.08], ["met5", 3811.22, 1126.08],
+  ["met5", 0.80, 1153.28], ["met5", 3811.22, 1153.28],
+  ["met5", 0.80, 1180.48], ["met5", 3811.22, 1180.48],
+  ["met5", 0.80, 1207.68], ["met5", 3811.22, 1207.68],
+  ["met5", 0.80, 1234.88], ["met5", 3811.22, 1234.88],
+  ["met5", 0.80, 1262.08], ["met5", 3811.22, 1262.08],
+  ["met5", 0.80, 1289.28], ["met5", 3811.22, 1289.28],
+  ["met5", 0.80, 1316.48], ["met5", 3811.22, 1316.48],
+  ["met5", 0.80, 1343.68], ["met5", 3811.22, 1343.68],
+  ["met5", 0.80, 1370.88], ["met5", 3811.22, 1370.88],
+  ["met5", 0.80, 1398.08], ["met5", 3811.22, 1398.08],
+  ["met5", 0.80, 1425.28], ["met5", 3811.22, 1425.28],
+  ["met5", 0.80, 1452.48], ["met5", 3811.22, 1452.48],
+  ["met5", 0.80, 1479.68], ["met5", 3811.22, 1479.68],
+  ["met5", 0.80, 1506.88], ["met5", 3811.22, 1506.88],
+  ["met5", 0.80, 1534.08], ["met5", 3811.22, 1534.08],
+  ["met5", 0.80, 1561.28], ["met5", 3811.22, 1561.28],
+  ["met5", 0.80, 1588.48], ["met5", 3811.22, 1588.48],
+  ["met5", 0.80, 1615.68], ["met5", 3811.22, 1615.68],
+  ["met5", 0.80, 1642.88], ["met5", 3811.22, 1642.88],
+  ["met5", 0.80, 1670.08], ["met5", 3811.22, 1670.08],
+  ["met5", 0.80, 1697.28], ["met5", 3811.22, 1697.28],
+  ["met5", 0.80, 1724.48], ["met5", 3811.22, 1724.48],
+  ["met5", 0.80, 1751.68], ["met5", 3811.22, 1751.68],
+  ["met5", 0.80, 1778.88], ["met5", 3811.22, 1778.88],
+  ["met5", 0.80, 1806.08], ["met5", 3811.22, 1806.08],
+  ["met5", 0.80, 1833.28], ["met5", 3811.22, 1833.28],
+  ["met5", 0.80, 1860.48], ["met5", 3811.22, 1860.48],
+  ["met5", 0.80, 1887.68], ["met5", 3811.22, 1887.68],
+]
 
 [[mode]]
 name = "func"
