@@ -136,7 +136,7 @@ proc run_checks {} {
     if {[[$inst getBBox] xMin] % $grid || [[$inst getBBox] yMin] % $grid} {
       lappend problems "$name is off the manufacturing grid"
     }
-    if {$master eq $bank_master} {
+    if {$master eq $bank_master && [string match $bank_instances $name]} {
       regexp {(\d+)} $name -> bank
       set north [expr {$ly > ($y0 + $y1) / 2}]
       if {$bank % 2 == 0 && ($orient ne "MX" || !$north)} {
@@ -146,7 +146,7 @@ proc run_checks {} {
         lappend problems "bank $bank is $orient in the [expr {$north ? "north" : "south"}], not R0 in the south"
       }
       dict set banks $bank $lx
-    } elseif {$master eq $turn_master} {
+    } elseif {$master eq $turn_master && [string match $turn_instance $name]} {
       if {$orient ne "R0"} {
         lappend problems "corner-turn SRAM $name is $orient, not R0"
       }
