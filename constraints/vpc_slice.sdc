@@ -32,7 +32,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the SRAMs have a typical view only, so they take a wider derate
-set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+# the eight-lane derivative has no 256-word macro, and sign-off loads the views of a configuration's own macros only
+set sram_cells {}
+foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  set sram_cells [concat $sram_cells [get_lib_cells -quiet */$sram]]
+}
+if {[llength $sram_cells] == 0} {
+  error "no SRAM timing view loaded"
+}
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
