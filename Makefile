@@ -250,12 +250,12 @@ clean:
 	rm -rf $(BLD)
 
 # continuous integration: sign-off's function checks, the cycle check, the proof against the released RTL, the port
-# gates' mutants, the flow through placement and its own checks
+# gates' mutants, the flow through placement and its own checks; the directed cases run with the cycle check
 # the 100 MHz grade adds its bench and its flow through placement, and the eight-lane derivative its function checks,
 # its cycle check and its flow through placement
-CI_STEPS := signoff-function cycle-check release-equivalence power-mutants place equivalence fpcheck early
+CI_STEPS := signoff-function cycle-check directed release-equivalence power-mutants place equivalence fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
-CI_L8_STEPS := signoff-function cycle-check place equivalence fpcheck early
+CI_L8_STEPS := signoff-function cycle-check directed place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
 signoff-function:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$(NAME)
@@ -616,7 +616,7 @@ metal-mutant-runs:
 .PHONY: signoff signoff-grade
 signoff-grade: final handoff
 	signoff run signoff/$(NAME).toml
-	$(MAKE) --no-print-directory cycle-check scan-sim xcheck measure density issue-loop release-equivalence \
+	$(MAKE) --no-print-directory cycle-check directed scan-sim xcheck measure density issue-loop release-equivalence \
 	  $(if $(GRADE),pin-compare,power-mutants)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
@@ -663,7 +663,7 @@ signoff-run:
 	signoff run signoff/$(NAME).toml
 signoff-run-eco:
 	signoff run signoff/$(NAME)_eco.toml
-L8_STEPS := final handoff signoff-run cycle-check scan-sim xcheck measure density issue-loop fpcheck equivalence \
+L8_STEPS := final handoff signoff-run cycle-check directed scan-sim xcheck measure density issue-loop fpcheck equivalence \
   eco eco-handoff eco-equivalence signoff-run-eco eco-own
 signoff-l8:
 	@failed=""; for step in $(L8_STEPS); do \
@@ -709,6 +709,44 @@ mutant-cycle-check:
 
 mutant-cycle-runs:
 	$(call cycle_check_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)/%),$(DESIGN_FILE))
+
+# directed bench cases that no design file lists, run as the cycle check runs the bench: the probe bound in, the
+# design file's macros and core period; a run passes with BENCH PASS and core cycles compared
+DIRECTED_RUNS := +test=exp_queue +test=exp_queue,+seed=2,+link_phase_ns=8.3
+# $(1) folder, $(2) RTL files, $(3) plusargs of the revision
+define directed_revision
+@mkdir -p $(OWN)/directed/$(1)
+@for file in $(2) $(BENCH_FILES); do test -f $$file || { echo "FAIL directed: no file $$file"; exit 1; }; done
+@failed=0; for run in $(DIRECTED_RUNS); do \
+  log=$(OWN)/directed/$(1)/$$(echo $$run | tr '=+,' '-_.').log; \
+  $(call bench_sim,vpc_slice_tb,$(KIT_MODELS) $(2) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') $(3) +period_ns=$(call core_period,$(DESIGN_FILE))) > $$log 2>&1; \
+  status=$$?; compared=$$(sed -n 's/^CYCLE MODEL compared \([0-9]*\) core cycles$$/\1/p' $$log); \
+  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && [ "$${compared:-0}" -gt 0 ]; then \
+    echo "pass $(1) $$run: $$compared core cycles compared"; \
+  else \
+    echo "FAIL $(1) $$run (status $$status, $${compared:-no} cycles compared), see $$log"; grep -m 3 -E "MISMATCH|FAIL" $$log; failed=1; \
+  fi; \
+done; test $$failed -eq 0
+
+endef
+.PHONY: directed mutant-directed mutant-directed-runs
+directed: $(ECO_BLD)/rtl/.patched
+	@rm -rf $(OWN)/directed
+	$(call directed_revision,base,$(RTL_FILES))
+	$(call directed_revision,eco,$(ECO_RTL_FILES),+revision=eco)
+
+# the directed cases on a mutant's patched copy of the RTL, which has to fail them as mutant-cycle-check requires
+mutant-directed:
+	@test -f "$(MUTANT)" || { echo "FAIL mutant-directed: no patch '$(MUTANT)'"; exit 1; }
+	@rm -rf $(MUTANT_BLD)_directed; mkdir -p $(MUTANT_BLD)_directed; cp -r rtl $(MUTANT_BLD)_directed/rtl
+	@patch -p1 -d $(MUTANT_BLD)_directed --batch --no-backup-if-mismatch < $(MUTANT)
+	@$(MAKE) --no-print-directory mutant-directed-runs MUTANT=$(MUTANT) OWN=$(MUTANT_BLD)_directed; status=$$?; \
+	caught=$$(grep -l -E -x "BENCH FAIL|ERROR: $(MUTANT_BLD)_directed/rtl/.*" $(MUTANT_BLD)_directed/directed/mutant/*.log 2>/dev/null | wc -l); \
+	if [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then echo "FAIL mutant-directed: $(MUTANT) not caught"; exit 1; fi; \
+	echo "caught $(MUTANT): $$caught directed runs failed"
+
+mutant-directed-runs:
+	$(call directed_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)_directed/%))
 
 # the written mutants of the SRAM port gates, each of which has to be caught
 POWER_MUTANTS := tests/mutants/sram_write_gate_late.patch tests/mutants/sram_read_gate_no_after.patch

@@ -160,3 +160,107 @@ the issue decision (``test=random,seed=1,phases=4`` at core cycle 4680,
 ``test=strobes``, ``test=egress_hold``), and the same target at 82.5 MHz
 fails 4 of 12. The runs are recorded in ``runs/bench-100mhz.rst``. Its
 equivalence run was not made.
+
+Lane count from the design file
+-------------------------------
+
+With the lane count taken from the design file (commit 6c2a0a0), sign-off's
+draw over all modules (``signoff run signoff/vpc_slice.toml --only
+lock,design,bench,mutants,coverage``) leaves four survivors. Three are
+mutants 1, 6 and 31 of the sections above, now numbered 0, 7 and 28. The
+fourth is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutated line
+     - outcome
+   * - 31, ``tail_exp_stuck_low``
+     - ``rtl/issue_sequencer.sv:210``: ``tail_exp``, the exponent-word flag
+       of entry 1 of the sequencer's copy of the write queue, stuck at 0
+     - survives sign-off's bench and ``make mutant-cycle-check`` at four
+       and eight lanes; killed by ``make mutant-directed`` at both
+
+Mutant tail_exp_stuck_low
+-------------------------
+
+A write that waits in entry 1 of the queue holds the staged group through
+``reads_word``, and a block-exponent word holds every group. In the mutant
+an exponent word in entry 1 holds nothing, and it keeps the cleared flag
+when it moves up to the head. The staged group then issues as soon as the
+head entry alone allows it, three cycles early, and the exponent word is
+written in the next cycle without regard to the group now in flight.
+Because that group reads the exponent word at D+3, it still reads the new
+word. The results differ only when the exponent write is taken in the cycle
+of the decision itself, which the bench cannot time from the link clock.
+None of the twelve runs of the design files queues an exponent word behind
+a held write while the next group is staged, so neither the ports nor the
+cycle check see the mutant.
+
+The bench case ``+test=exp_queue`` builds that queue. Groups k (odd) and
+k + 1 of a symbol wait complete for their strobe. Ten cycles after the
+strobe, in the flight of group k, the bench sends an anchor write to pair
+k / 2, which group k alone reads, and then a write of a block-exponent word
+of the same direction. The anchor write waits at the head until group k's
+flight ends, and the exponent word waits behind it. Group k must read the
+old anchor and exponent words, and group k + 1 the new exponent word. By
+the issue sequencer's rules in the specification, the anchor write is done
+in D+56 of group k (D+28 at eight lanes), the exponent word in the cycle
+after, and group k + 1 issues in D+59 (D+31). The case fails when the first beats of
+the two groups are not 59 core cycles apart (31 at eight lanes) within one
+link period. It runs four times, once in each symbol count, in alternating
+directions.
+
+No design-file run selects the case, because the four-lane bench holds
+sign-off's limit of twelve runs and those runs keep release 1.3's output.
+``make directed`` runs ``+test=exp_queue`` with seed 1, and with seed 2 at
+another link phase, as the cycle check runs the bench, on the RTL and on the ECO revision, and fails unless
+every run ends with ``BENCH PASS``. ``make mutant-directed MUTANT=...``
+runs the same cases on a mutant's patched copy of the RTL and fails unless
+a run ends with ``BENCH FAIL`` or an assertion of the mutant's RTL. With
+the probe bound in, the mutant fails on the issue decision::
+
+    [exp_queue t=28110.918 ns core 2319 link 2811] MISMATCH cycle model, base revision, core cycle 2319: issue decision, DUT 1 model 0
+    caught tests/mutants/tail_exp_stuck_low.patch: 2 directed runs failed
+
+With the probe left out (``BENCH_FILES="model/vpc_model.sv
+tb/vpc_slice_tb.sv"``), it fails at the ports::
+
+    [exp_queue t=31426.285 ns core 2592 link 3142] MISMATCH first beats of groups 1 and 2 of symbol 0 are 680.000 ns apart, the queued exponent word did not hold group 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``CHECK_THREADS=4``)
+     - four lanes
+     - eight lanes (``GRADE=l8``)
+   * - ``make directed``, RTL
+     - 4 of 4 pass (base and ECO, two seeds each)
+     - 4 of 4 pass
+   * - the same without the probe, RTL
+     - 2 of 2 pass, first beats 710 to 720 ns apart
+     - 2 of 2 pass, 370 to 380 ns apart
+   * - ``make mutant-directed``
+     - 2 of 2 fail, issue decision at core cycle 2319
+     - 2 of 2 fail, issue decision at core cycle 3634
+   * - the same without the probe
+     - 2 of 2 fail, first beats 680 ns apart
+     - 2 of 2 fail, 340 ns apart
+   * - ``make mutant-cycle-check``
+     - 12 of 12 pass, not caught
+     - 12 of 12 pass, not caught
+
+At 100 MHz ``make directed`` passes 4 of 4 and ``make mutant-directed``
+fails 2 of 2. Under Verilator, the two directed runs on sign-off's bench
+build at four lanes pass.
+
+The four-lane runs of the design file still print release 1.3's lines.
+``make cycle-check`` passes 24 of 24, and ``make bench-compare`` finds
+221,083 lines of the 12 base logs equal to release 1.3's, and the same for
+the 12 ECO logs. ``signoff run signoff/vpc_slice.toml --only
+lock,design,bench`` passes 16 of 16, and its 12 logs equal release 1.3's
+in 469 lines. The sign-off draw above, repeated after the change, still
+lists mutant 31 as a survivor, since sign-off runs only the design file's
+runs. The eight-lane cycle check, sign-off of the eight-lane configuration
+and ``make mutant-equivalence`` on the new patch were not run.

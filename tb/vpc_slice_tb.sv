@@ -1568,6 +1568,80 @@ class vpc_bench;
     check_status();
   endtask
 
+  // An exponent word queued behind a held anchor write. Groups k and k + 1 wait complete for their strobe. In the
+  // flight of group k a write to the pair that only group k reads is held at the head of the queue, and a write of
+  // an exponent word waits behind it. Group k + 1 reads that word, so it waits for both writes.
+  task test_exp_queue();
+    bit upstream = random_direction();
+    start(1, 1);
+
+    // small exponents, so that a changed exponent shows in every result
+    for (int u = 0; u < 2; u++)
+      for (int v = 0; v < LINES; v++) begin
+        logic [31:0] exponents = '0;
+        for (int d = 0; d < LINES; d++)
+          exponents[4*d +: 4] = 4'(random_range(0, 1));
+        send_coef(v, coef_address(u, v, 0), exponents);
+      end
+    drain();
+
+    // k rises from symbol to symbol, so that each case restarts the empty window rather than discarding groups
+    for (int symbol = 0; symbol < 4; symbol++)
+      exp_queue_case(symbol, symbol % 2 ? !upstream : upstream,
+                     2 * random_range(symbol * (GROUPS / 2 - 1) / 4, (symbol + 1) * (GROUPS / 2 - 1) / 4 - 1) + 1);
+  endtask
+
+  task exp_queue_case(int symbol, bit upstream, int k);
+    int base = symbol * GROUPS;
+    int anchor_bank = random_range(0, LINES - 1);
+    int disturber = (anchor_bank + 1 + random_range(0, LINES - 2)) % LINES;
+    int exponent_bank = random_range(0, LINES - 1);
+    int anchor_address = coef_address(upstream, disturber, k / 2);
+    int exponent_address = coef_address(upstream, exponent_bank, 0);
+    logic [31:0] anchors;
+    logic [31:0] exponents;
+    realtime released;
+    realtime spacing;
+
+    for (int g = k; g <= k + 1; g++) begin
+      group_first_beat[base + g] = -1.0;
+      send_group(symbol, g, 1, 300);
+    end
+    wait_sent();
+    wait_core(60);
+    strobe(symbol, upstream);
+    released = $realtime;
+
+    // group k is odd, so pair k / 2 is read by group k alone
+    wait_until_core(released + core_period * 10);
+    anchors = model.coef.word[anchor_bank][anchor_address];
+    exponents = model.coef.word[exponent_bank][exponent_address];
+    require_word(base + k, anchor_bank, anchor_address, anchors, "written in the group's flight, so the old word");
+    send_coef(anchor_bank, anchor_address, anchors ^ 32'h4040_4040);
+    require_word(base + k, exponent_bank, exponent_address, exponents,
+                 "queued in the group's flight behind a held write, so the old word");
+    require_word(base + k + 1, exponent_bank, exponent_address, exponents ^ 32'h2222_2222,
+                 "an exponent word queued behind a held write, so the group waits for it");
+    send_coef(exponent_bank, exponent_address, exponents ^ 32'h2222_2222);
+    drain();
+    if (required_words.size() > 0)
+      fail($sformatf("bench: %0d required words left unchecked", required_words.size()));
+
+    // the held write is done at the end of group k's flight and the exponent word in the cycle after, so group
+    // k + 1 issues INTERVAL + 3 cycles after group k
+    if (group_first_beat[base + k] < 0.0 || group_first_beat[base + k + 1] < 0.0)
+      fail($sformatf("group %0d or %0d of symbol %0d never left", k, k + 1, symbol));
+    spacing = group_first_beat[base + k + 1] - group_first_beat[base + k];
+    if (spacing < (INTERVAL + 3) * core_period - link_period - 0.01)
+      fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, the queued exponent word did not hold group %0d",
+                     k, k + 1, symbol, spacing, k + 1));
+    if (spacing > (INTERVAL + 3) * core_period + link_period + 0.01)
+      fail($sformatf("first beats of groups %0d and %0d of symbol %0d are %0.3f ns apart, group %0d waited long after its writes",
+                     k, k + 1, symbol, spacing, k + 1));
+    $display("%s groups %0d and %0d of symbol %0d, first beats %0.3f ns apart", where(), k, k + 1, symbol, spacing);
+    check_status();
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
@@ -1653,6 +1727,7 @@ class vpc_bench;
       "strobes": test_strobes();
       "counters": test_counters();
       "egress_hold": test_egress_hold();
+      "exp_queue": test_exp_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

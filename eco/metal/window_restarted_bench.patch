@@ -411,7 +411,7 @@
      current_group = null;
      candidates.delete();
      required_words.delete();
-@@ -1641,6 +1699,299 @@
+@@ -1715,6 +1773,299 @@
      check_status();
    endtask
  
@@ -711,7 +711,7 @@
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1653,6 +2004,16 @@
+@@ -1727,6 +2078,16 @@
        "strobes": test_strobes();
        "counters": test_counters();
        "egress_hold": test_egress_hold();
@@ -725,10 +725,10 @@
 +        test_restart_clear();
 +        test_restart_status();
 +      end
+       "exp_queue": test_exp_queue();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-   endtask
-@@ -1776,10 +2137,12 @@
+@@ -1851,10 +2212,12 @@
      for (int i = 0; i < 8; i++)
        void'(random32());
      void'($value$plusargs("revision=%s", revision));
@@ -742,7 +742,7 @@
      void'($value$plusargs("first_result=%d", cycle_model.first_result));
      clear_lags();
      foreach (group_first_beat[n])
-@@ -1799,6 +2162,8 @@
+@@ -1874,6 +2237,8 @@
          drain();
          if (model.empty_discards > 0)
            $display("%s note: %0d empty groups discarded by the window", where(), model.empty_discards);
