@@ -141,8 +141,21 @@ each layout step (8 by default).
        the issue loop's paths at placement and after routing, and the clock
        trees' buffers and power before routing
    * - ``release-equivalence``, ``power-mutants``
-     - the RTL proved against release 1.1's, with the SRAM wrappers as black
-       boxes, and the written mutants of the SRAM port gates
+     - the RTL at the design file's lane count proved against release 1.3's,
+       with the SRAM wrappers as black boxes, and the written mutants of the
+       SRAM port gates
+   * - ``directed``, ``mutant-directed MUTANT=...``
+     - the directed bench cases that no design file lists (``exp_queue``),
+       under the cycle check, on the RTL and on a mutant's copy
+   * - ``bench-compare REFERENCE=... LOGS=...``
+     - bench logs against those of a release, line for line without run
+       times
+   * - ``metal-clock-spacing``
+     - the metal revision's changed wires against the clock wires, under
+       the clock rule's spacing
+   * - ``signoff-l8``
+     - the whole sign-off of the eight-lane derivative's base and ECO, each
+       with its hand-off views and own checks
    * - ``pin-release``, ``GRADE=100mhz pin-compare``
      - each routed layout's pins against release 1.1's (from
        ``flow/vpc_slice_pins.def``), and the 100 MHz grade's outline and

@@ -67,8 +67,10 @@ lanes and 18,997 at two (``runs/synth-size.rst``), so the planned size is
 about 26,000 synthesized cells, about 30,000 with scan, the clock tree and
 repair, with 8,800 registers and chains of about 500 flops. The difference
 gives about 3,250 cells for each added lane, so about 39,000 synthesized
-cells and 11,000 registers are estimated at eight lanes. The derivative's
-synthesized count is given by its record (``runs/derivative.rst``).
+cells and 11,000 registers were estimated at eight lanes. The derivative
+synthesizes to 40,243 cells and 11,326 registers, about 3,550 cells for each
+added lane, so its planned size is about 40,000 cells
+(``runs/derivative.rst``, First synthesis).
 
 Units
 -----
@@ -634,6 +636,14 @@ group interval to at most 28 cycles and the latency to at most 80. The
 four-lane power goals do not apply. The derivative's outline and power
 goals join its limits at its RTL freeze, from its first routed layout.
 
+The derivative's RTL is frozen at commit a153592, after its first pass
+through sign-off (``runs/derivative.rst``). Its outline is the one that 45%
+utilization gives at 2:1: a die of 3,812.02 x 1,917.60 um (7,309,930 um2)
+and a core of 3,791.78 x 1,895.84 um, with the cells placed at 45.2% of the
+core, macros and taps included (``make measure`` on the first routed
+layout). The first routed layout draws 113.1 mW, of which 48.9 mW is logic
+(sign-off's power check, with the 54 mW of IR budgets).
+
 At four lanes the RTL must keep the released function. It is proved equal
 to the released RTL (``make release-equivalence``), the issue-loop ECO and
 metal patches are made on its text, and every four-lane run of the bench
@@ -751,16 +761,16 @@ MHz; with these it puts 378. Register skew is 0.49 ns (82.5 MHz) and 0.52
 ns (100 MHz) on the router's extraction, against 0.30 and 0.32 ns in
 release 1.1, and every timing check of sign-off passes with it.
 
-Equivalence with release 1.1. ``make release-equivalence`` proves the RTL
-against rtl/ of commit 5995c9b, with the two SRAM wrappers as black boxes
-on both sides, since a black box's clock pin can't be proved against a
-gated copy of its clock. The one change at the boxes' pins, ``scan_en``
-raised during the core reset, is applied to the reference first
-(``tests/equivalence/released_wrapper_reset.patch``). The RTL is
-synthesized with the wrappers as black boxes, the new gates are taken as
-enables of their registers, and every compare point has to be proved. The
-wrappers' inside is covered by the bench, ``make cycle-check`` and the two
-written mutants of the port gates (``make power-mutants``).
+Equivalence with the released RTL. ``make release-equivalence`` proves the
+RTL at the design file's lane count against rtl/ of release 1.3 (commit
+b46a561), with the two SRAM wrappers as black boxes on both sides, since a
+black box's clock pin can't be proved against a gated copy of its clock.
+Release 1.2 was proved against release 1.1 (commit 5995c9b) in the same
+way, with the one change at the boxes' pins applied to the reference first
+(``tests/equivalence/released_wrapper_reset.patch``). The clock gates are
+taken as enables of their registers, and every compare point has to be
+proved. The wrappers' inside is covered by the bench, ``make cycle-check``
+and the two written mutants of the port gates (``make power-mutants``).
 
 Resets
 ------
@@ -828,7 +838,8 @@ with taps, plus macros, over the core), at an aspect ratio of 2.
      - (macros + cells) / 45%, less the taps' share at four lanes, at 2:1
    * - die
      - 3,229.7 x 1,626.6 um
-     - given by ``runs/derivative.rst``
+     - 3,812.0 x 1,917.6 um, core 3,791.8 x 1,895.8 um, placed at 45.2%
+       (``runs/derivative.rst``, Outline)
      - core plus a 10 um margin, on the site grid
 
 Each lane column holds the two banks of its lane: bank 2l in MX against the

@@ -51,42 +51,6 @@ vpc_slice_100mhz_eco,setup_slack_ns,0.974731
 vpc_slice_100mhz_eco,synth_cells,26761
 vpc_slice_100mhz_eco,timed_endpoints,38235
 vpc_slice_100mhz_eco,wire_length_um,2.33887e+06
-vpc_slice_eco,bench_burst_latency_cycles,69
-vpc_slice_eco,bench_group_interval_cycles,56
-vpc_slice_eco,bench_latency_cycles,53
-vpc_slice_eco,cell_area_um2,443077
-vpc_slice_eco,core_area_um2,5.15048e+06
-vpc_slice_eco,die_area_um2,5.25324e+06
-vpc_slice_eco,eco_cells_changed,136
-vpc_slice_eco,excepted_endpoints,956
-vpc_slice_eco,exceptions,14
-vpc_slice_eco,hold_slack_ns,0.091879
-vpc_slice_eco,logic_power_mw,29.8832
-vpc_slice_eco,max_delays_ns,10
-vpc_slice_eco,period_ns,12.121
-vpc_slice_eco,power_mw,72.6515
-vpc_slice_eco,setup_slack_ns,1.11381
-vpc_slice_eco,synth_cells,26104
-vpc_slice_eco,timed_endpoints,38235
-vpc_slice_eco,wire_length_um,2.31258e+06
-vpc_slice_metal,bench_burst_latency_cycles,69
-vpc_slice_metal,bench_group_interval_cycles,56
-vpc_slice_metal,bench_latency_cycles,53
-vpc_slice_metal,cell_area_um2,442591
-vpc_slice_metal,core_area_um2,5.15048e+06
-vpc_slice_metal,die_area_um2,5.25324e+06
-vpc_slice_metal,excepted_endpoints,956
-vpc_slice_metal,exceptions,14
-vpc_slice_metal,hold_slack_ns,0.091822
-vpc_slice_metal,logic_power_mw,29.8753
-vpc_slice_metal,max_delays_ns,10
-vpc_slice_metal,metal_cells_changed,0
-vpc_slice_metal,period_ns,12.121
-vpc_slice_metal,power_mw,72.6436
-vpc_slice_metal,setup_slack_ns,1.11381
-vpc_slice_metal,synth_cells,25931
-vpc_slice_metal,timed_endpoints,38229
-vpc_slice_metal,wire_length_um,2.31175e+06
 vpc_slice_100mhz_metal,bench_burst_latency_cycles,68
 vpc_slice_100mhz_metal,bench_group_interval_cycles,56
 vpc_slice_100mhz_metal,bench_latency_cycles,54
@@ -105,3 +69,55 @@ vpc_slice_100mhz_metal,setup_slack_ns,0.979806
 vpc_slice_100mhz_metal,synth_cells,26547
 vpc_slice_100mhz_metal,timed_endpoints,38229
 vpc_slice_100mhz_metal,wire_length_um,2.33469e+06
+vpc_slice_eco,bench_burst_latency_cycles,69
+vpc_slice_eco,bench_group_interval_cycles,56
+vpc_slice_eco,bench_latency_cycles,53
+vpc_slice_eco,cell_area_um2,443077
+vpc_slice_eco,core_area_um2,5.15048e+06
+vpc_slice_eco,die_area_um2,5.25324e+06
+vpc_slice_eco,eco_cells_changed,136
+vpc_slice_eco,excepted_endpoints,956
+vpc_slice_eco,exceptions,14
+vpc_slice_eco,hold_slack_ns,0.091879
+vpc_slice_eco,logic_power_mw,29.8832
+vpc_slice_eco,max_delays_ns,10
+vpc_slice_eco,period_ns,12.121
+vpc_slice_eco,power_mw,72.6515
+vpc_slice_eco,setup_slack_ns,1.11381
+vpc_slice_eco,synth_cells,26104
+vpc_slice_eco,timed_endpoints,38235
+vpc_slice_eco,wire_length_um,2.31258e+06
+vpc_slice_l8,bench_burst_latency_cycles,68
+vpc_slice_l8,bench_group_interval_cycles,28
+vpc_slice_l8,bench_latency_cycles,53
+vpc_slice_l8,cell_area_um2,613475
+vpc_slice_l8,core_area_um2,7.18861e+06
+vpc_slice_l8,die_area_um2,7.30993e+06
+vpc_slice_l8,excepted_endpoints,964
+vpc_slice_l8,exceptions,14
+vpc_slice_l8,hold_slack_ns,0.07069
+vpc_slice_l8,max_delays_ns,10
+vpc_slice_l8,period_ns,12.121
+vpc_slice_l8,power_mw,113.082
+vpc_slice_l8,setup_slack_ns,0.526708
+vpc_slice_l8,synth_cells,40234
+vpc_slice_l8,timed_endpoints,48543
+vpc_slice_l8,wire_length_um,3.28129e+06
+vpc_slice_metal,bench_burst_latency_cycles,69
+vpc_slice_metal,bench_group_interval_cycles,56
+vpc_slice_metal,bench_latency_cycles,53
+vpc_slice_metal,cell_area_um2,442591
+vpc_slice_metal,core_area_um2,5.15048e+06
+vpc_slice_metal,die_area_um2,5.25324e+06
+vpc_slice_metal,excepted_endpoints,956
+vpc_slice_metal,exceptions,14
+vpc_slice_metal,hold_slack_ns,0.091822
+vpc_slice_metal,logic_power_mw,29.8753
+vpc_slice_metal,max_delays_ns,10
+vpc_slice_metal,metal_cells_changed,0
+vpc_slice_metal,period_ns,12.121
+vpc_slice_metal,power_mw,72.6436
+vpc_slice_metal,setup_slack_ns,1.11381
+vpc_slice_metal,synth_cells,25931
+vpc_slice_metal,timed_endpoints,38229
+vpc_slice_metal,wire_length_um,2.31175e+06
