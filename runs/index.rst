@@ -393,6 +393,71 @@ Records
      - 0
      - 0
      - 447,927 / 448,521 / 447,927 / 442,591 / 443,077 / 442,591
+   * - ``synth-l8``
+     - a153592
+     - synthesis, ``LANES`` = 8
+     - not read
+     -
+     -
+     -
+     -
+     - 440,072
+   * - ``place-l8-trial``
+     - a153592, plan's cell area
+     - eight lanes, global route, core 3,889.8 x 1,944.8 um (42.7%)
+     - +0.232 / +1.549
+     - 0
+     - +0.114 (fast, estimate)
+     - 1 edge
+     - -
+     - not read
+   * - ``place-l8``
+     - 6e505da
+     - eight lanes, detailed placement, ideal clocks, 45% outline
+     - +1.385 / +2.783
+     - 0
+     -
+     -
+     -
+     - see routed
+   * - ``routed-l8``
+     - 6e505da
+     - eight lanes, detailed route, router's extraction
+     - +0.353 / +1.714
+     - 0
+     - +0.083 / +0.100
+     - 0
+     - 0
+     - see sign-off
+   * - ``signoff-l8-1``
+     - 6e505da
+     - eight lanes, whole sign-off, FAIL on sdc (constraints named the
+       256-word view) and record
+     - +0.527 (worst)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 613,475
+   * - ``signoff-l8-2``
+     - f5e91a0
+     - eight lanes, whole sign-off with ``--record``, PASS, 29 checks
+     - +0.527 (worst)
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 613,475
+   * - ``eco-l8``
+     - f5e91a0
+     - eight lanes, issue-loop ECO on the routed base, whole sign-off,
+       PASS, 30 checks, 180 cells changed
+     - +0.532 (worst)
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 614,205
 
 .. toctree::
 
@@ -411,3 +476,4 @@ Records
    release-1.2
    metal-eco
    release-1.3
+   derivative

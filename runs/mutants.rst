@@ -264,3 +264,35 @@ in 469 lines. The sign-off draw above, repeated after the change, still
 lists mutant 31 as a survivor, since sign-off runs only the design file's
 runs. The eight-lane cycle check, sign-off of the eight-lane configuration
 and ``make mutant-equivalence`` on the new patch were not run.
+
+ECO revisions
+-------------
+
+Sign-off's draw over the issue-loop ECO's RTL leaves a survivor that the
+base does not have: ``'head_dir == stage_dir' stuck at 1`` in the ECO's
+hazard, which holds an issue behind a write of either direction, as the
+base does. It survived the ECO configuration's bench in release 1.3
+(mutant 31 of ``vpc_slice_eco``) and survives it at eight lanes (mutant 28
+of ``vpc_slice_l8_eco``, whose draw also lists ``tail_exp`` stuck at 0 and
+the write-pointer synchronizer). Both are written as patches of the ECO's
+copy of the RTL in ``tests/mutants/eco/``. They were run by hand, each
+patched into the copy that ``make eco-rtl ECO_BLD=<folder>`` writes, with
+the base RTL unchanged, at commit e04dbdf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of the ECO revision
+     - four lanes
+     - eight lanes
+   * - ``hazard_any_direction``, ``make cycle-check ECO_BLD=<folder>``
+     - caught, 2 of 12 ECO runs (issue decision one cycle late against the
+       model in ``egress_hold`` and ``random`` with seed 1)
+     - caught, 1 of 12 (``egress_hold``)
+   * - ``tail_exp_stuck_low``, ``make directed ECO_BLD=<folder>``
+     - caught, 2 of 2 ECO runs
+     - caught, 2 of 2
+
+No make target runs the ECO's written mutants yet; the commands above are
+the procedure.
+

@@ -35,7 +35,7 @@ ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV (`runs/release-1.3.r
 | latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting, 68 back to back | bench |
 | throughput | one group every 56 core cycles | 56 | 56 | bench workload |
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs of each of the three revisions | the same | `make cycle-check` |
-| function against release 1.1 | the same, cycle for cycle | 868 of 868 points proved, SRAM wrappers as black boxes | the same RTL | `make release-equivalence` |
+| function against release 1.3 | the same, cycle for cycle | 892 of 892 points proved for the generalized RTL at four lanes, SRAM wrappers as black boxes (commit a153592) | the same RTL | `make release-equivalence` |
 | size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
 | power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.6 mW, logic 29.87 mW (ECO 72.7 / 29.88, metal 72.6 / 29.88) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.95) | sign-off power and goals (estimate) |
 | DRC and LVS | clean | no marker, LVS clean, density deck passes, at all three revisions | the same | sign-off drc, lvs, `make density` |
@@ -52,9 +52,10 @@ macros.
 
 Release 1.3 is closed at commit b46a561: one clean `make signoff` gave SIGNOFF PASS at all six
 configurations (base, issue-loop ECO and metal revision of each grade) with DRC, LVS, IR and every
-own check (`runs/release-1.3.rst`), and CI passes on a clean checkout of commit ad4a114 in 509 s (13
-passed, 0 failed). The design review findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10 and
-M1 to M14 of `doc/design_review.rst`. What each release closed is in `doc/release.rst`. Open:
+own check (`runs/release-1.3.rst`). CI passes on a clean checkout of commit f5e91a0 with an empty
+HOME in 753 s (21 passed, 0 failed), the eight-lane derivative's steps included. The design review
+findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to D6 of
+`doc/design_review.rst`. What each release closed is in `doc/release.rst`. Open:
 
 - Clock skew. `core_clk` register skew reads 0.452 ns at 82.5 MHz and 0.569 ns at 100 MHz on the
   router's extraction (`make measure`, commit f1299b7), against 0.512 and 0.445 ns in release 1.2
@@ -62,9 +63,12 @@ M1 to M14 of `doc/design_review.rst`. What each release closed is in `doc/releas
   Every timing check of sign-off passes with it.
 - The logic power margin at 82.5 MHz is 0.12 mW under the goal of 30.0 mW. A later metal change that
   adds switching on long wires has that much room.
-- The scratch route of a metal change holds the clock nets without their non-default spacing, and
-  its global route derates no capacity for held wiring (M12). A changed net may pass 0.3 to 0.705 um
-  from a clock wire.
+- The scratch route of a metal change now keeps the clock rule's spacing (M12, commit 9e1f464:
+  nearest changed wire 1.035 um at 82.5 MHz and 0.810 um at 100 MHz on met3, rule 0.705 um), but
+  its global route still derates no capacity for held wiring. The bases themselves have 96 and 81 nets within
+  that spacing of a clock wire, mostly at clock buffer pins (M15).
+- The eight-lane derivative's `core_clk` register skew reads 0.716 ns (`make measure`, commit
+  f5e91a0), over the builder's bound of 0.4 ns, with every timing check of its sign-off passing.
 - The RTL fails in the simulator when the slice starts in two states from random values, as a
   register behind a closed gate gets no reset edge at time zero; sign-off's bench and its gate-level
   runs from random starts pass (M13).
@@ -75,12 +79,25 @@ M1 to M14 of `doc/design_review.rst`. What each release closed is in `doc/releas
 
 ## Eight-lane derivative
 
-`vpc_slice_l8` is in progress: the same RTL at `LANES` = 8, so that a slice carries 192 tones, with
-512-word banks and its own outline, at 82.5 MHz. Its configurations are `designs/vpc_slice_l8.json`,
-`signoff/vpc_slice_l8.toml` and `signoff/vpc_slice_l8_eco.toml` (with the locked
-`signoff/vpc_slice_l8.limits.toml`), built by `make ... GRADE=l8`. The specification gives its
-planned figures beside the four-lane ones and design review rows D1 to D6 cover it. It is not signed
-off, and `runs/derivative.rst` will record its results.
+`vpc_slice_l8` is the same RTL at `LANES` = 8, so that a slice carries 192 tones, with 512-word
+banks and its own outline, at 82.5 MHz (`designs/vpc_slice_l8.json`, `signoff/vpc_slice_l8.toml`,
+`signoff/vpc_slice_l8_eco.toml` with the locked `signoff/vpc_slice_l8.limits.toml`, built by
+`make ... GRADE=l8`). Its RTL is frozen at commit a153592, with the outline that 45% gives at 2:1: a
+die of 3,812.0 x 1,917.6 um and a core of 3,791.8 x 1,895.8 um, placed at 45.2%. Its first pass
+through sign-off is recorded in `runs/derivative.rst` (development build of commit f5e91a0):
+
+| figure | limit | `vpc_slice_l8` | `vpc_slice_l8_eco` |
+|---|---|---|---|
+| sign-off | | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, 180 cells changed |
+| group interval, latency | at most 28 and 80 cycles | 28, 53 | 28, 53 |
+| setup, hold | met | +0.527 ns, +0.071 ns | +0.532 ns, +0.075 ns |
+| synthesized cells | at most 78,000 | 40,234 (11,326 registers) | 40,164 (11,328 registers) |
+| power, IR drop | IR at most 3% | 113.1 mW (48.9 mW logic), 0.40% | 113.1 mW, 0.40% |
+| DRC, LVS | clean | clean | clean |
+
+Its power goals and outline join its locked limits at its release, and the four-lane
+configurations keep their netlists and final DEFs of release 1.3 (the metal revisions changed only
+by the fix of M12).
 
 ## Building and testing
 
@@ -88,9 +105,11 @@ The project needs the machine's sign-off command `signoff`, the synthesis, layou
 equivalence tools given with their versions and steps in `tools/README.rst`, OpenROAD, Yosys,
 Verilator, KLayout, Python 3, Tcl and the sky130A kit in `$PDK_ROOT`. CI runs `.ci/run`, which
 checks for the tools and runs `make ci`: sign-off's lock, design, bench, mutant and coverage checks,
-the cycle check of both revisions, the proof against release 1.1's RTL and the SRAM port-gate
-mutants, then for each grade the flow through detailed placement with the proof of its netlist, the
-floorplan and scan check and sign-off's early run (the 100 MHz grade after sign-off's lock, design
-and bench checks). `make signoff` builds and signs off every revision of both grades from a clean
-checkout, with the project's own checks. Targets take `GRADE=100mhz` for the 100 MHz grade and write
-to `build/`, and `doc/integration.rst` lists them with the repository's folders.
+the cycle check of both revisions with the directed cases, the proof against release 1.3's RTL and
+the SRAM port-gate mutants, then for each grade the flow through detailed placement with the proof of
+its netlist, the floorplan and scan check and sign-off's early run (the 100 MHz grade after
+sign-off's lock, design and bench checks), and the same for the eight-lane derivative after its
+function checks, cycle check and directed cases. `make signoff` builds and signs off every revision of both grades from a clean
+checkout, with the project's own checks. Targets take `GRADE=100mhz` for the 100 MHz grade and
+`GRADE=l8` for the eight-lane derivative (`make signoff-l8` for its whole sign-off), and write to
+`build/`, and `doc/integration.rst` lists them with the repository's folders.
