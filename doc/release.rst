@@ -35,7 +35,13 @@ changed in 5995c9b. Release 1.2 changes it in commit aeb8537, in clock
 gates and their enables only, so every register keeps its released value on
 every cycle (``make release-equivalence``). Release 1.3 changes only
 comments in the base RTL (commit 3b1887c, the netlist unchanged byte for
-byte), and F1 is a patch applied to a copy.
+byte), and F1 is a patch applied to a copy. Commit a153592 generalizes the
+text to the lane count of the design file; at four lanes it proves equal to
+release 1.3's RTL and gives the same netlists byte for byte, and at eight
+lanes it is the RTL of the derivative ``vpc_slice_l8``, frozen there after
+its first pass through sign-off (``runs/derivative.rst``). The derivative
+and the six four-lane configurations are signed off together at release
+1.4.
 
 Release 1.3
 -----------
