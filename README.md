@@ -52,8 +52,8 @@ macros.
 
 Release 1.3 is closed at commit b46a561: one clean `make signoff` gave SIGNOFF PASS at all six
 configurations (base, issue-loop ECO and metal revision of each grade) with DRC, LVS, IR and every
-own check (`runs/release-1.3.rst`). CI passes on a clean checkout of commit f5e91a0 with an empty
-HOME in 753 s (21 passed, 0 failed), the eight-lane derivative's steps included. The design review
+own check (`runs/release-1.3.rst`). CI passes on a clean checkout of commit d82b69b with an empty
+HOME in 762 s (21 passed, 0 failed), the eight-lane derivative's steps included. The design review
 findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to D6 of
 `doc/design_review.rst`. What each release closed is in `doc/release.rst`. Open:
 
