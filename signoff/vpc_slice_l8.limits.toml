@@ -81,3 +81,20 @@ max = 28
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 80
+
+# outline, from RTL freeze: about 2:1 at 45% utilization (cells with taps and the nine macros over the core),
+# core 3,791.8 x 1,895.8 um inside a 10 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 7310000
+
+# power at the workload, from the first routed layout (113.1 mW, of it 48.9 mW without the macros, whose figure
+# carries the SRAM budgets above)
+[[goal]]
+figure = "power_mw"
+max = 115.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 50.0
