@@ -252,10 +252,10 @@ clean:
 # continuous integration: sign-off's function checks, the cycle check, the proof against the released RTL, the port
 # gates' mutants, the flow through placement and its own checks; the directed cases run with the cycle check
 # the 100 MHz grade adds its bench and its flow through placement, and the eight-lane derivative its function checks,
-# its cycle check and its flow through placement
+# its cycle check, its port gates' mutants and its flow through placement
 CI_STEPS := signoff-function cycle-check directed release-equivalence power-mutants place equivalence fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
-CI_L8_STEPS := signoff-function cycle-check directed place equivalence fpcheck early
+CI_L8_STEPS := signoff-function cycle-check directed power-mutants place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
 signoff-function:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$(NAME)
@@ -621,6 +621,7 @@ signoff-grade: final handoff
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	signoff run signoff/$(NAME)_eco.toml
 	$(MAKE) --no-print-directory eco-own
+	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory metal metal-handoff metal-equivalence
 	signoff run signoff/$(NAME)_metal.toml
 	$(MAKE) --no-print-directory metal-cycle-check metal-mutants
@@ -664,7 +665,7 @@ signoff-run:
 signoff-run-eco:
 	signoff run signoff/$(NAME)_eco.toml
 L8_STEPS := final handoff signoff-run cycle-check directed scan-sim xcheck measure density issue-loop fpcheck equivalence \
-  eco eco-handoff eco-equivalence signoff-run-eco eco-own
+  eco eco-handoff eco-equivalence signoff-run-eco eco-own eco-mutants
 signoff-l8:
 	@failed=""; for step in $(L8_STEPS); do \
 	  echo "== l8 $$step"; \
@@ -749,10 +750,37 @@ mutant-directed-runs:
 	$(call directed_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)_directed/%))
 
 # the written mutants of the SRAM port gates, each of which has to be caught
-POWER_MUTANTS := tests/mutants/sram_write_gate_late.patch tests/mutants/sram_read_gate_no_after.patch
+# every bank of the eight-lane derivative takes the 512-word wrapper, so its mutants are those of sram_ct
+POWER_MUTANTS := $(if $(filter l8,$(GRADE)),tests/mutants/sram_ct_write_gate_late.patch tests/mutants/sram_ct_read_gate_no_after.patch,\
+  tests/mutants/sram_write_gate_late.patch tests/mutants/sram_read_gate_no_after.patch)
 .PHONY: power-mutants
 power-mutants:
 	@for mutant in $(POWER_MUTANTS); do $(MAKE) --no-print-directory mutant-cycle-check MUTANT=$$mutant || exit 1; done
+
+# the written mutants of the ECO revision, each patched into its own copy of the ECO's RTL, the base RTL unchanged
+# a mutant is caught when an ECO run of its check (ECO_CHECK) ends with a bench failure or an assertion of the mutant's
+# RTL; the base runs come first and stop the check when one fails, and a mutant whose ECO runs never started fails
+ECO_CYCLE_MUTANTS := tests/mutants/eco/hazard_any_direction.patch
+ECO_DIRECTED_MUTANTS := tests/mutants/eco/tail_exp_stuck_low.patch
+ECO_CHECK ?= cycle-check
+ECO_MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/eco_$(basename $(notdir $(MUTANT)))
+.PHONY: eco-mutants eco-mutant
+eco-mutants:
+	@for mutant in $(ECO_CYCLE_MUTANTS); do $(MAKE) --no-print-directory eco-mutant MUTANT=$$mutant ECO_CHECK=cycle-check || exit 1; done
+	@for mutant in $(ECO_DIRECTED_MUTANTS); do $(MAKE) --no-print-directory eco-mutant MUTANT=$$mutant ECO_CHECK=directed || exit 1; done
+
+eco-mutant:
+	@test -f "$(MUTANT)" || { echo "FAIL eco-mutant: no patch '$(MUTANT)'"; exit 1; }
+	@case "$(ECO_CHECK)" in cycle-check|directed) ;; *) echo "FAIL eco-mutant: ECO_CHECK is cycle-check or directed"; exit 1;; esac
+	@rm -rf $(ECO_MUTANT_BLD)
+	@$(MAKE) --no-print-directory eco-rtl ECO_BLD=$(ECO_MUTANT_BLD)
+	@patch -p1 -d $(ECO_MUTANT_BLD) --batch --no-backup-if-mismatch < $(MUTANT)
+	@$(MAKE) --no-print-directory $(ECO_CHECK) ECO_BLD=$(ECO_MUTANT_BLD) OWN=$(ECO_MUTANT_BLD); status=$$?; \
+	logs=$$(ls $(ECO_MUTANT_BLD)/cycle/eco/*.log $(ECO_MUTANT_BLD)/directed/eco/*.log 2>/dev/null); \
+	test -n "$$logs" || { echo "FAIL eco-mutant: $(ECO_CHECK) did not reach the ECO runs of $(MUTANT)"; exit 1; }; \
+	caught=$$(grep -l -E -x "BENCH FAIL|ERROR: $(ECO_MUTANT_BLD)/rtl/.*" $$logs | wc -l); \
+	if [ $$status -eq 0 ] || [ $$caught -eq 0 ]; then echo "FAIL eco-mutant: $(MUTANT) not caught"; exit 1; fi; \
+	echo "caught $(MUTANT): $$caught runs failed"
 
 # one mutant of tests/mutants, laid out through placement and scan stitching, under scan-sim with the reset values of
 # the unchanged RTL's synthesis; the target fails when scan-sim passes, and also when its bench did not run to a verdict

@@ -265,6 +265,41 @@ lists mutant 31 as a survivor, since sign-off runs only the design file's
 runs. The eight-lane cycle check, sign-off of the eight-lane configuration
 and ``make mutant-equivalence`` on the new patch were not run.
 
+Port gates of the 512-word wrapper
+----------------------------------
+
+At eight lanes every coefficient bank and the corner turn take the 512-word
+wrapper ``rtl/sram_ct.sv``, so the port-gate mutants of ``rtl/sram_bank.sv``
+change nothing there. ``sram_ct_write_gate_late`` and
+``sram_ct_read_gate_no_after`` in ``tests/mutants/`` make the same two edits
+in ``sram_ct``. ``make power-mutants GRADE=l8`` runs them in place of the
+``sram_bank`` pair and is one of the derivative's CI steps (30 s). The
+four-lane grades still run the ``sram_bank`` pair, which fails 12 of 12
+runs for each mutant as before. At four lanes the corner turn alone takes
+``sram_ct``. Its two mutants were run there by hand with ``make
+mutant-cycle-check MUTANT=...``, and they are not part of the four-lane
+target. Runs on the working tree of commit a1c96d6 with
+``CHECK_THREADS=4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - eight lanes, all banks and the corner turn
+     - four lanes, corner turn
+   * - ``sram_ct_write_gate_late``
+     - caught, 12 of 12 runs fail (``BENCH FAIL``, the egress beats of
+       group 0 saturated at (2047,2047))
+     - caught, 12 of 12 (``BENCH FAIL``, tones 0 and 1 of group 0
+       saturated)
+   * - ``sram_ct_read_gate_no_after``
+     - caught, 12 of 12 runs fail on the wrapper's assertion (design review
+       P1), while the bench passes every run
+     - caught, 12 of 12, the same way
+
+The read-gate mutant's runs log every assertion failure. At eight lanes the
+12 logs take 459 MB.
+
 ECO revisions
 -------------
 
@@ -293,6 +328,39 @@ the base RTL unchanged, at commit e04dbdf:
      - caught, 2 of 2 ECO runs
      - caught, 2 of 2
 
-No make target runs the ECO's written mutants yet; the commands above are
-the procedure.
+``make eco-mutants`` runs this procedure at the grade given. Each mutant
+gets its own copy of the ECO's RTL in
+``build/mutants<grade suffix>/eco_<name>``, so the ECO build folders that
+sign-off reads are never written. The target fails when a patch does not
+apply, when the base runs of the check fail (the ECO runs then never
+start), or when no ECO run ends with ``BENCH FAIL`` or an assertion of the
+mutant's RTL. It prints one line per mutant, for example::
+
+    caught tests/mutants/eco/hazard_any_direction.patch: 2 runs failed
+
+``make signoff-grade`` runs it after the ECO's own checks, and
+``signoff-l8`` has it as its last step. Runs on the working tree of commit
+a1c96d6 with ``CHECK_THREADS=4``, each grade in 30 to 50 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of the ECO revision
+     - 82.5 MHz
+     - 100 MHz
+     - eight lanes
+   * - ``hazard_any_direction``, cycle check
+     - caught, 2 of 12 ECO runs (``random`` with seed 1, ``egress_hold``)
+     - caught, 1 of 12 (``egress_hold``)
+     - caught, 1 of 12 (``egress_hold``)
+   * - ``tail_exp_stuck_low``, directed cases
+     - caught, 2 of 2
+     - caught, 2 of 2
+     - caught, 2 of 2
+
+The base runs passed in every case. With a patch that changes only a
+comment of the ECO's issue sequencer in place of ``hazard_any_direction``,
+all 24 runs passed and the target failed with ``FAIL eco-mutant: ... not
+caught``. An empty patch failed the same way, and a patch whose context does
+not match stopped the target at ``patch``.
 
