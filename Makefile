@@ -362,6 +362,69 @@ tree-power: $(MACRO_LIBS)
 	sed -n '/^tree power on/,$$p; /^FAIL tree-power/p' $(OWN)/tree_power/tree_power.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/tree_power/tree_power.log"; exit 1; fi
 
+# readings of a routed layout: the grade's final layout with its last sign-off's parasitics, or any revision's given
+# by CHECK_DB, CHECK_SPEF (slow corner) and CHECK_SPEF_FAST; each prints its table and keeps it under $(OWN)/<target>
+SIGNOFF_PARASITICS ?= build/signoff/$(NAME)/parasitics
+READING_ENV = THREADS=$(CHECK_THREADS) DESIGN=$(DESIGN) LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) LIBS="$(CELL_LIB) $(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)"
+# $(1) target, $(2) script, $(3) first line of its table, $(4) settings
+define reading_run
+@test -f "$(CHECK_DB)" || { echo "FAIL $(1): no layout '$(CHECK_DB)'"; exit 1; }
+@mkdir -p $(OWN)/$(subst -,_,$(1))
+@$(READING_ENV) $(4) IN=$(CHECK_DB) REPORT=$(OWN)/$(subst -,_,$(1))/$(subst -,_,$(1)).txt $(layout) scripts/$(2) \
+  > $(OWN)/$(subst -,_,$(1))/$(subst -,_,$(1)).log 2>&1; status=$$?; \
+log=$(OWN)/$(subst -,_,$(1))/$(subst -,_,$(1)).log; sed -n '/^$(3)/,$$p; /^FAIL $(1)/p' $$log; \
+if [ $$status -ne 0 ] || ! grep -q "^$(3)" $$log; then grep -q "^FAIL $(1)" $$log || tail -3 $$log; echo "FAIL $(1): see $$log"; exit 1; fi
+endef
+.PHONY: read-registers worst-paths stage-paths clock-spacing-nets
+read-registers worst-paths clock-spacing-nets: CHECK_DB = $(BLD)/final/final.def
+read-registers worst-paths: CHECK_SPEF = $(SIGNOFF_PARASITICS)/ss_100C_1v60.spef
+CHECK_SPEF_FAST ?= $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
+
+# each SRAM's read data register: distance from the read pins, worst path into it at the slow corner; and the corner
+# turn's staging, the register file, the selects and the sequencer against the corner-turn SRAM
+read-registers: | $(MACRO_LIBS) $(MACRO_LEFS)
+	@test -f "$(CHECK_SPEF)" || { echo "FAIL read-registers: no parasitics '$(CHECK_SPEF)'"; exit 1; }
+	$(call reading_run,read-registers,read_registers.tcl,read registers on,SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF))
+
+# the worst setup paths at the slow corner and hold paths at the fast corner, with their delay by cells, wires and
+# skew; WORST_PARASITICS=placement or global_routing times a database before routing on the flow's estimate
+WORST_PARASITICS ?= extracted
+WORST_SDC ?= $(FUNC_SDC)
+WORST_GROUP ?=
+worst-paths: | $(MACRO_LIBS) $(MACRO_LEFS)
+	$(call reading_run,worst-paths,worst_paths.tcl,worst paths on,$(CORNER_ENV) SDC=$(WORST_SDC) \
+	  PARASITICS=$(WORST_PARASITICS) SPEF=$(CHECK_SPEF) SPEF_FAST=$(CHECK_SPEF_FAST) PATH_GROUP=$(WORST_GROUP))
+
+# core_clk's worst setup paths after the tree, global route and detailed route, each on its own stage's estimate or
+# extraction and the flow's constraints as the stage timed them, and then every stage's worst endpoints at each stage
+STAGE_PATHS := cts:placement groute:global_routing route:extracted
+stage-paths: | $(MACRO_LIBS) $(MACRO_LEFS)
+	@rm -rf $(OWN)/stage_paths; mkdir -p $(OWN)/stage_paths; touch $(OWN)/stage_paths/endpoints.txt
+	@for pass in first second; do \
+	  for entry in $(STAGE_PATHS); do \
+	    stage=$${entry%%:*}; log=$(OWN)/stage_paths/$$stage.log; \
+	    test -f $(BLD)/$$stage.odb || { echo "FAIL stage-paths: no database '$(BLD)/$$stage.odb'"; exit 1; }; \
+	    $(READING_ENV) $(CORNER_ENV) SDC=$(FLOW_SDC) IN=$(BLD)/$$stage.odb PARASITICS=$${entry#*:} PATH_GROUP=core_clk \
+	      SPEF=$(BLD)/reports/route_slow.spef SPEF_FAST=$(BLD)/reports/route_fast.spef \
+	      ENDPOINTS=$$([ $$pass = second ] && echo $(OWN)/stage_paths/endpoints.txt) \
+	      ENDPOINTS_OUT=$(OWN)/stage_paths/$$stage.ends REPORT=$(OWN)/stage_paths/$$stage.txt \
+	      $(layout) scripts/worst_paths.tcl > $$log 2>&1 || { tail -3 $$log; echo "FAIL stage-paths: see $$log"; exit 1; }; \
+	  done; \
+	  sort -u $(OWN)/stage_paths/*.ends > $(OWN)/stage_paths/endpoints.txt; \
+	done
+	@for entry in $(STAGE_PATHS); do cat $(OWN)/stage_paths/$${entry%%:*}.txt; echo; done
+
+# every signal net of a routed DEF within the clock rule's spacing of a clock wire, as design review M15 counts it
+# with scripts/metal_clock_spacing.py, split into those at the pins of clock buffers and gates and the rest
+CLOCK_PIN_REACH ?= 1.0
+clock-spacing-nets:
+	@test -f "$(CHECK_DB)" || { echo "FAIL clock-spacing-nets: no layout '$(CHECK_DB)'"; exit 1; }
+	@mkdir -p $(OWN)/clock_spacing_nets
+	@LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" python3 scripts/clock_spacing_nets.py $(CHECK_DB) $(OWN)/clock_spacing_nets \
+	  --pin-reach $(CLOCK_PIN_REACH) > $(OWN)/clock_spacing_nets/clock_spacing_nets.txt; status=$$?; \
+	cat $(OWN)/clock_spacing_nets/clock_spacing_nets.txt; test $$status -eq 0
+
 # the kit's density deck, whose rules sign-off's DRC leaves out: at most 60% of the die covered on li1 to met4, 76% on
 # met5; minimum density, which fill gives, is left to the chip
 DENSITY_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc

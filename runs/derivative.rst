@@ -488,3 +488,395 @@ Not checked
 - ``round_valid_stuck_high`` targets a second victim, which the eight-lane
   lanes do not have.
 - The eight-lane bench has no release to be compared with.
+
+Layout readings before the tree design
+--------------------------------------
+
+The derivative's clock tree and placement guides are to be redesigned, and
+these readings of the routed base are what the new layout will be compared
+with. They come from the layout of the build of commit f5e91a0 (final DEF
+206a3990), which the flow of commit a1c96d6 rebuilds unchanged, timed with
+the functional constraints and the parasitics of its sign-off run unless a
+table says otherwise. Each reading is a make target that reads any
+revision's database, keeps its table under ``build/own_l8`` and prints it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reading
+   * - ``make read-registers GRADE=l8``
+     - ``scripts/read_registers.tcl``
+     - each SRAM's read data register, and the corner turn's neighbours
+       against its SRAM
+   * - ``make worst-paths GRADE=l8``
+     - ``scripts/worst_paths.tcl``
+     - the five worst setup paths at the slow corner and hold paths at the
+       fast corner
+   * - ``make stage-paths GRADE=l8``
+     - ``scripts/worst_paths.tcl``
+     - ``core_clk`` setup after the tree, global route and detailed route
+   * - ``make clock-spacing-nets GRADE=l8``
+     - ``scripts/clock_spacing_nets.py``
+     - signal nets within the clock rule's spacing of a clock wire
+
+``CHECK_DB`` names another database, ``CHECK_SPEF`` and ``CHECK_SPEF_FAST``
+its parasitics, and ``SIGNOFF_PARASITICS`` another sign-off's folder. The
+ECO revision (final DEF 2a15b9ec) was read with
+``CHECK_DB=build/vpc_slice_l8_eco/final/final.def
+SIGNOFF_PARASITICS=build/signoff/vpc_slice_l8_eco/parasitics``.
+``make worst-paths`` times a database before routing with
+``WORST_PARASITICS=placement`` or ``global_routing``.
+
+Read data registers
+~~~~~~~~~~~~~~~~~~~
+
+A macro's read data register is the 32 flops whose D pin its ``dout1``
+pins reach, here through at most two buffers or inverters. Distances are
+Manhattan, from each flop's centre to its own ``dout1`` pin. The delay runs
+from the launching falling edge at ``clk1`` to the data at D, as the macro's
+clock-to-output and the wires and cells after it. The slack is setup at the
+slow corner with ``ss_100C_1v60.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - flops to their pins, mean / farthest
+     - worst delay, clock-to-output + after
+     - setup slack
+   * - ``g_bank[0]``
+     - 123 / 260 um
+     - 0.799 ns (0.474 + 0.325)
+     - +4.655 ns
+   * - ``g_bank[1]``
+     - 127 / 336 um
+     - 0.792 ns (0.429 + 0.363)
+     - +4.405 ns
+   * - ``g_bank[2]``
+     - 33 / 98 um
+     - 0.642 ns (0.446 + 0.196)
+     - +4.814 ns
+   * - ``g_bank[3]``
+     - 48 / 121 um
+     - 0.683 ns (0.468 + 0.215)
+     - +4.742 ns
+   * - ``g_bank[4]``
+     - 51 / 152 um
+     - 0.726 ns (0.428 + 0.298)
+     - +4.636 ns
+   * - ``g_bank[5]``
+     - 38 / 100 um
+     - 0.687 ns (0.432 + 0.254)
+     - +4.641 ns
+   * - ``g_bank[6]``
+     - 114 / 335 um
+     - 0.849 ns (0.487 + 0.362)
+     - +4.708 ns
+   * - ``g_bank[7]``
+     - 132 / 302 um
+     - 0.784 ns (0.429 + 0.355)
+     - +4.555 ns
+   * - ``u_corner_turn``
+     - 317 / 458 um
+     - 0.977 ns (0.446 + 0.531)
+     - +4.571 ns
+
+Every read register lies within 460 um of its pins. The read data leave
+the macro after the falling edge and are captured at the next rising one,
+and every register keeps more than 4.4 ns of that half cycle. The ECO
+revision reads the same to within 3 ps.
+
+The specification's Floorplan section puts the staging register, the
+register file, the selects and the sequencer at the west end of the band,
+beside the corner-turn SRAM's read port. The SRAM spans x 29.9 to 713.0 um
+and y 757.3 to 1,173.8 um, with its read port on the top edge, centred at
+(367, 1,173) um. The selects are the ``dist_sample`` and ``vict_sample``
+flops of ``u_sample_regfile``, and the register file is the rest of that
+unit's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - x span
+     - centroid
+     - centroid to read port
+   * - corner-turn read register
+     - 32
+     - 595 to 737 um
+     - 674, 1,179 um
+     - 313 um
+   * - staging (``u_corner_turn.g_stage*``)
+     - 792
+     - 1,706 to 2,167 um
+     - 1,921, 973 um
+     - 1,755 um
+   * - register file
+     - 811
+     - 1,716 to 2,172 um
+     - 1,930, 973 um
+     - 1,764 um
+   * - selects
+     - 384
+     - 1,693 to 2,283 um
+     - 2,082, 973 um
+     - 1,916 um
+   * - issue sequencer
+     - 52
+     - 830 to 1,682 um
+     - 1,104, 703 um
+     - 1,207 um
+
+Only the read register sits by the SRAM, at its north-east corner. The
+staging, the register file and the selects lie together about 1,000 um east
+of the band's west end (lane column 0 begins at x 759 um), among the lanes
+that they feed, as the medians under Placement showed, and the sequencer's
+flops spread between them and the SRAM. The layout therefore does not follow
+the specification's paragraph. The read register's outputs reach the
+staging with +5.888 ns of setup slack, over wires of at most 334 um. The
+four-lane base places its staging the same way (x 1,607 to 2,089 um,
+1,643 um from the read port).
+
+Worst paths at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths GRADE=l8`` reads the final DEF with sign-off's
+parasitics and constraints and gives +0.526 ns of setup and +0.070 ns of
+hold, against sign-off's +0.527 and +0.071 ns. The cell delay includes each
+wire's load on its driver, so the wire delay is only the RC delay from driver
+pin to load pin, and the wire capacitance of the path's nets is listed
+beside it. The skew is what the clocks cost the slack after pessimism
+removal. The wire length is the Manhattan distance from each driver pin to
+its load pin, summed along the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup, slow corner
+     - stages
+     - cells / wires / skew
+     - wire, longest wire, wire load
+     - slack
+   * - ``g_lane[1]`` ``interp_tone[0]`` to ``mantissa_i[9]``
+     - 15
+     - 10.411 / 0.014 / 0.344 ns
+     - 178 um, 53 um, 77 fF
+     - +0.526 ns
+   * - ``g_lane[1]`` ``interp_tone[0]`` to ``mantissa_i[8]``
+     - 14
+     - 10.285 / 0.013 / 0.344 ns
+     - 168 um, 53 um, 75 fF
+     - +0.648 ns
+   * - ``g_lane[2]`` ``dist_pipe[3][0]`` to ``product_qi[20]``
+     - 24
+     - 10.508 / 0.019 / 0.131 ns
+     - 400 um, 162 um, 199 fF
+     - +0.649 ns
+   * - ``g_lane[5]`` ``interp_tone[0]`` to ``mantissa_q[9]``
+     - 15
+     - 10.568 / 0.010 / 0.066 ns
+     - 167 um, 54 um, 63 fF
+     - +0.663 ns
+   * - ``g_lane[5]`` ``dist_pipe[3][3]`` to ``product_qi[20]``
+     - 19
+     - 10.157 / 0.013 / 0.443 ns
+     - 374 um, 116 um, 94 fF
+     - +0.697 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold, fast corner (to the scan input ``SCD``)
+     - stages
+     - cells / wires / skew
+     - wire
+     - slack
+   * - ``g_lane[0]`` ``group[5]`` to ``shift[2]``
+     - 1
+     - 0.201 / 0.000 / 0.143 ns
+     - 24 um
+     - +0.070 ns
+   * - ``g_lane[5]`` ``scaled_i[1]`` to ``chain_q[1][7]``
+     - 1
+     - 0.240 / 0.000 / 0.183 ns
+     - 32 um
+     - +0.078 ns
+   * - ``g_lane[5]`` ``scaled_q[6]`` to ``chain_i[0][1]``
+     - 1
+     - 0.239 / 0.001 / 0.182 ns
+     - 45 um
+     - +0.078 ns
+   * - ``g_lane[2]`` ``dist_pipe[1][19]`` to
+       ``u_sample_regfile.dist_sample[61]``
+     - 2
+     - 0.286 / 0.001 / 0.210 ns
+     - 65 um
+     - +0.085 ns
+   * - ``u_egress_buffer`` ``g_entry[9].word[25]`` to ``g_entry[3].word[25]``
+     - 1
+     - 0.194 / 0.000 / 0.116 ns
+     - 10 um
+     - +0.087 ns
+
+Each worst setup path lies inside one lane, in the interpolator
+(``interp_tone`` to ``mantissa``) or a multiplier (``dist_pipe`` to
+``product``). Their cell stages limit them: 14 to 24 stages take 10.2 to
+10.6 ns, no wire is longer than 162 um, and the clocks take 0.07 to 0.44 ns.
+The worst hold paths are scan connections from a flop to its neighbour in
+the chain with one or two stages. After pessimism removal their capture
+clock is 0.12 to 0.21 ns later than their launch clock, so skew limits
+them. No SRAM path is among
+either five. The ECO revision reads +0.531 and +0.074 ns on the same paths
+(sign-off: +0.532 and +0.075 ns).
+
+Setup slack by stage
+~~~~~~~~~~~~~~~~~~~~
+
+``make stage-paths GRADE=l8`` times ``core_clk`` on ``cts.odb`` with the
+placement estimate, ``groute.odb`` with the global-route estimate and
+``route.odb`` with the router's extraction, each with the flow's constraints
+as the stage timed it. It gives the stage reports' +0.671, +0.083 and
++0.353 ns, and then times the worst endpoints of every stage at each stage.
+The three that were worst read as follows, with the wire capacitance of the
+path's nets in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (worst after)
+     - stages
+     - tree, placement estimate
+     - global route, its estimate
+     - detailed route, extracted
+   * - ``g_lane[4].u_lane.chain_i[0][22]`` (tree)
+     - 27
+     - +0.671 ns (75 fF)
+     - +0.385 ns (118 fF)
+     - +0.851 ns (98 fF)
+   * - ``g_lane[0].u_lane.chain_i[0][25]`` (global route)
+     - 36
+     - +0.780 ns (191 fF)
+     - +0.083 ns (277 fF)
+     - +0.644 ns (262 fF)
+   * - ``g_lane[1].u_lane.mantissa_i[9]`` (detailed route)
+     - 15
+     - +0.870 ns (76 fF)
+     - +0.250 ns (118 fF)
+     - +0.353 ns (97 fF)
+
+The drop at global route comes from its estimate. The global routes came to
+4,320,667 um of wire, against 3,281,290 um after detailed routing and a
+placed half-perimeter length of 3,014,322 um (stage logs). On lane 0's
+accumulator path (``accumulate_first`` to ``chain_i[0][25]``, 36 stages)
+the estimate put about twice the extracted capacitance on the short nets
+between single-strength gates, for example 4.3 fF on the first ``nand2_1``
+against 1.5 fF extracted and 1.2 fF at placement, and less on the path's one
+long wire (518 um, driven by an ``inv_6``: 109 fF against 131 fF). The
+path's cell delay rose from 10.197 to 10.902 ns, and read net by net most of
+the rise is on the short nets. The stage's reports read::
+
+   global route, before repair
+   core_clk  slow      -0.306    -2.524      30     0.427     0.000       0
+   global route, after repair
+   core_clk  slow       0.083     0.000       0     0.493     0.000       0
+
+The stage's log shows that its setup repair, which had reached +0.564 ns,
+was taken back because it cost hold slack. The stage ended at +0.083 ns,
+under its setup margin of 0.1 ns.
+
+Detailed routing's extraction brought the short nets back near the
+placement estimate and lane 0's path to +0.644 ns. The worst path became
+lane 1's interpolator path (``interp_tone[0]`` to ``mantissa_i[9]``), which
+had +0.870 ns after the tree. Two of its cells were made smaller during the
+global-route stage, an ``inv_4`` with 17 loads to an ``inv_2`` and a full
+adder from ``fa_2`` to ``fa_1``, and they take 0.29 ns more than after the
+tree. Its nets also extract at 97 fF against 76 fF at placement, and its
+clocks cost 0.352 ns against 0.304 ns. The log does not say which repair
+step changed the two cells. Sign-off's extraction gives the same path 77 fF
+and +0.526 ns.
+
+Cell count
+~~~~~~~~~~
+
+The nine cells are the nine SRAM macros. The synthesis report counts them
+among its 40,243 cells (``synth/synth_cells.txt``: 9 of
+``sky130_sram_2kbyte_1rw1r_32x512_8``), and the synthesized netlist holds
+40,234 standard cells, which sign-off records as ``synth_cells``. Sign-off's
+size check judges 40,197 cells, with buffers and ties aside. The four-lane
+base differs by the same nine macros (26,028 and 26,019). The specification
+should give 40,234 standard cells and nine SRAM macros, which is the figure
+recorded in ``runs/signoff.csv`` for every configuration. Its first-synthesis
+figures of 25,500 and 18,997 cells are synthesis report counts with their
+macros.
+
+Clock rule spacing
+~~~~~~~~~~~~~~~~~~
+
+The figures of design review M15 were made with
+``scripts/metal_clock_spacing.py``, given every regular net that is not
+``USE CLOCK`` as a changed net (35,419 of 37,056 nets at 82.5 MHz). The
+script has no option or mode for this. ``make clock-spacing-nets`` runs the
+script's check in the same way from ``scripts/clock_spacing_nets.py``. It
+then places each shape under the rule against the pins of the clock
+buffers, inverters and gates (within 1 um, ``CLOCK_PIN_REACH``), and against
+the clock wire beside it. On the four-lane base at 82.5 MHz (final DEF
+9d4a8641, that of release 1.3) it gives M15's 96 nets and 496 shapes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vpc_slice_l8``
+     - ``vpc_slice``, for comparison
+   * - signal nets, clock nets (under the rule)
+     - 54,354, 2,039 (47)
+     - 35,419, 1,637 (31)
+   * - nets within the rule's spacing of a clock wire
+     - 92 (349 shapes)
+     - 96 (496 shapes)
+   * - every shape within 1 um of a clock cell pin
+     - 91 (at most 0.76 um)
+     - 95 (at most 0.65 um)
+   * - the rest
+     - 1, ``net426`` on met3
+     - 1, ``net865`` on met4
+   * - only beside clock wire that the DEF writes as TAPER
+     - 92
+     - 96
+
+At eight lanes the 91 nets lie on met1 (82), met2 (9), li1 (2) and met4 (1),
+some on two layers, where the tree's ruled nets leave or reach a buffer or
+gate. The one other,
+``net426``, a repeater net from ``rebuffer426`` to ``rebuffer425``, runs on
+met3 0.688 um from the root net ``clknet_0_core_clk`` (rule 0.705 um) at
+(2,161, 486) um. There the root net turns on met3 round the north-east
+corner of bank 3, in the 40 um channel to bank 4, and the turn is written
+as TAPER away from any pin. The router's log reports two places where it
+could not keep the rule's spacing and wrote the wire as TAPER, and this turn
+is most likely one of them. All 349 shapes lie beside clock wire written as
+TAPER, which by the DEF's meaning takes the default width and spacing. The
+check holds such wire to the rule all the same.
+
+Checks of the readings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each target was seen to fail on a bad input. ``make read-registers`` stops on
+a missing database or SPEF and on a SPEF with an unparsed line, ``make
+worst-paths`` on a missing fast-corner SPEF, an unknown kind of parasitics
+and an endpoint that names no pin, ``make stage-paths`` on a missing stage
+database, and ``make clock-spacing-nets`` on a missing DEF and on a DEF with
+a line in its nets that is no statement.
+
+Not checked:
+
+- No database of this derivative without SRAMs exists, so the stop of
+  ``read-registers`` on a layout without macros was not seen.
+- The distances of the read registers are straight-line, from cell centres
+  to pin centres, not routed lengths.
+- The ECO revision was read with ``read-registers`` and ``worst-paths``
+  only.
+- The four-lane base was read only to compare, with the router's extraction
+  for ``read-registers``, since its build holds no sign-off parasitics.
