@@ -350,6 +350,23 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
 
+# every clock sink and tree cell with its place and slow-corner arrival, and the tree's tables by sink class, place and
+# clock gate, on the latest layout; a database before routing is timed on the estimate that TREE_ESTIMATE names
+# (placement or global_routing), from the extraction rules TREE_ESTIMATE_RULES if given
+TREE_ESTIMATE ?= placement
+TREE_ESTIMATE_RULES ?=
+.PHONY: tree-analysis
+tree-analysis: $(MACRO_LIBS) $(MACRO_LEFS)
+	@test -f "$(CHECK_DB)" || { echo "FAIL tree-analysis: no layout '$(CHECK_DB)'"; exit 1; }
+	@rm -rf $(OWN)/tree_analysis; mkdir -p $(OWN)/tree_analysis
+	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) ESTIMATE=$(TREE_ESTIMATE) ESTIMATE_RULES=$(TREE_ESTIMATE_RULES) \
+	  LIBS="$(CELL_LIB) $(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  OUT_DIR=$(OWN)/tree_analysis \
+	  $(layout) scripts/clock_sinks.tcl > $(OWN)/tree_analysis/sinks.log 2>&1 \
+	  || { tail -5 $(OWN)/tree_analysis/sinks.log; echo "FAIL tree-analysis: see $(OWN)/tree_analysis/sinks.log"; exit 1; }
+	@python3 scripts/tree_report.py --layout $(CHECK_DB) $(OWN)/tree_analysis > $(OWN)/tree_analysis/report.txt; \
+	  status=$$?; cat $(OWN)/tree_analysis/report.txt; test $$status -eq 0
+
 # power of the clock buffers after the tree and before routing, at the typical corner on the placement estimate
 TREE_POWER_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 .PHONY: tree-power
