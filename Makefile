@@ -139,9 +139,9 @@ $(BLD)/placed.def $(BLD)/placed.v: $(BLD)/placed.odb
 
 cts: $(BLD)/cts.odb
 $(BLD)/cts.md5: $(BLD)/placed.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF))
+	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF) $(RULES_NOM))
 $(BLD)/cts.odb: $(BLD)/cts.md5
-	$(call run_stage,$(BLD)/placed.odb,cts,$(CORNER_ENV))
+	$(call run_stage,$(BLD)/placed.odb,cts,$(CORNER_ENV) RULES_NOM=$(RULES_NOM))
 
 groute: $(BLD)/groute.odb
 $(BLD)/groute.md5: $(BLD)/cts.odb flow/groute.tcl flow/report.tcl $(STAGE_INPUTS) FORCE

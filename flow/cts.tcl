@@ -6,6 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the skew bound keeps the builder from spending skew on data paths, and the leaf clusters set how many buffers the
 # free clock drives (flow/settings.tcl)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$clock_tree_wires eq "nominal"} {
+  set_extraction_rules_file $::env(RULES_NOM)
+}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size \

@@ -54,6 +54,9 @@ set clock_max_skew 0.4
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 set clock_sink_slew 0.25
+# wire values that the tree is built on: empty for the platform's values scaled by corner, or nominal for the kit's
+# nominal extraction rules, from which the estimates foretell the router's extraction
+set clock_tree_wires ""
 set cts_setup_margin 0.3
 set hold_margin 0.12
 
