@@ -17,6 +17,10 @@ set turn_east_room 150.0
 set sram_grid 6.9
 set sram_top_offset 0.8
 set macro_halo 5.0
+# SRAMs whose read data register is placed in a strip of this depth along their read data pins
+set read_register_macros {}
+set read_register_strip 20.0
+set read_data_pins dout1*
 set min_tapped_gap 14.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
