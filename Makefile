@@ -532,6 +532,10 @@ $(ECO_BLD)/final/final.gds: $(ECO_BLD)/final/final.odb flow/gds.py $(MACRO_LEFS)
 .PHONY: eco-handoff
 $(eval $(call handoff_rules,$(ECO_BLD)))
 eco-handoff: $(call handoff_views,$(ECO_BLD))
+# the derivative hands both revisions over at once
+ifeq ($(GRADE),l8)
+handoff: eco-handoff
+endif
 
 # equivalence of the ECO's final netlist with the patched RTL, in the real folder, since the checker refuses the link
 ECO_EQUIVALENCE := $(ECO_BLD)/equivalence/pass
@@ -693,17 +697,20 @@ metal-mutant-runs:
 	$(call cycle_check_revision,metal,$(RTL_FILES:%=$(METAL_MUTANT_BLD)/%),designs/$(NAME)_metal.json,$(BENCH_FILES:%=$(METAL_MUTANT_BLD)/%))
 
 # the whole sign-off of both revisions of the grade, each with its hand-off views and followed by the project's own checks
+# whole sign-off runs wait for each other, so that however many grades run side by side, one runs at a time
+SIGNOFF_LOCK := build/release/signoff.lock
+whole_signoff = @mkdir -p $(dir $(SIGNOFF_LOCK)); flock $(SIGNOFF_LOCK) signoff run $(1)
 .PHONY: signoff signoff-grade
 signoff-grade: final handoff
-	signoff run signoff/$(NAME).toml
+	$(call whole_signoff,signoff/$(NAME).toml)
 	$(MAKE) --no-print-directory cycle-check directed scan-sim xcheck measure density issue-loop release-equivalence \
-	  $(if $(GRADE),pin-compare,power-mutants)
+	  $(if $(GRADE),,power-mutants)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
-	signoff run signoff/$(NAME)_eco.toml
+	$(call whole_signoff,signoff/$(NAME)_eco.toml)
 	$(MAKE) --no-print-directory eco-own
 	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory metal metal-handoff metal-equivalence
-	signoff run signoff/$(NAME)_metal.toml
+	$(call whole_signoff,signoff/$(NAME)_metal.toml)
 	$(MAKE) --no-print-directory metal-cycle-check metal-mutants
 	$(MAKE) --no-print-directory scan-sim OWN=$(METAL_BLD)/own CHECK_NETLIST=$(METAL_BLD)/final/final.v \
 	  SCAN_REPORT=$(BLD)/reports/scan_chains.txt RESET_REFERENCE=$(METAL_BLD)/synth/netlist.v
@@ -714,16 +721,28 @@ signoff-grade: final handoff
 	$(MAKE) --no-print-directory density OWN=$(METAL_BLD)/own CHECK_GDS=$(METAL_BLD)/final/final.gds
 	$(MAKE) --no-print-directory pin-release
 
-# every grade, one after the other; a grade that fails does not stop the next
-# the new grade first, so that its sign-off is known early
-GRADES := 100mhz 82p5mhz
+# every configuration: the three grades side by side, each building at RELEASE_THREADS, with its log and exit status in
+# build/release; a grade that fails does not stop the others, and the pins of the two four-lane grades are compared
+# once both are built
+RELEASE_GRADES := 100mhz 82p5mhz l8
+RELEASE_THREADS := 4
 signoff:
-	@failed=""; for grade in $(GRADES); do \
-	  echo "== grade $$grade"; \
+	@rm -rf build/release; mkdir -p build/release
+	@for grade in $(RELEASE_GRADES); do \
 	  value=$$([ $$grade = 82p5mhz ] || echo $$grade); \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$value || failed="$$failed $$grade"; \
+	  target=$$([ $$grade = l8 ] && echo signoff-l8 || echo signoff-grade); \
+	  ( echo "grade $$grade started $$(date -u +%FT%TZ)"; \
+	    $(MAKE) --no-print-directory $$target GRADE=$$value THREADS=$(RELEASE_THREADS) CHECK_THREADS=$(RELEASE_THREADS) \
+	      > build/release/$$grade.log 2>&1; \
+	    status=$$?; echo $$status > build/release/$$grade.status; \
+	    echo "grade $$grade ended $$(date -u +%FT%TZ) with status $$status" ) & \
+	done; wait
+	@failed=""; for grade in $(RELEASE_GRADES); do \
+	  test "$$(cat build/release/$$grade.status 2>/dev/null)" = 0 || failed="$$failed $$grade"; \
+	  grep -h "^SIGNOFF " build/release/$$grade.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed grades:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory pin-compare GRADE=100mhz THREADS=$(RELEASE_THREADS) || failed="$$failed pin-compare"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the own checks of the ECO revision
 .PHONY: eco-own
@@ -741,11 +760,11 @@ eco-own:
 # followed by the own checks; every step runs, and the target fails at the end when any step failed
 .PHONY: signoff-l8 signoff-run signoff-run-eco
 signoff-run:
-	signoff run signoff/$(NAME).toml
+	$(call whole_signoff,signoff/$(NAME).toml)
 signoff-run-eco:
-	signoff run signoff/$(NAME)_eco.toml
+	$(call whole_signoff,signoff/$(NAME)_eco.toml)
 L8_STEPS := final handoff signoff-run cycle-check directed scan-sim xcheck measure density issue-loop fpcheck equivalence \
-  eco eco-handoff eco-equivalence signoff-run-eco eco-own eco-mutants
+  power-mutants eco eco-handoff eco-equivalence signoff-run-eco eco-own eco-mutants
 signoff-l8:
 	@failed=""; for step in $(L8_STEPS); do \
 	  echo "== l8 $$step"; \
