@@ -727,7 +727,7 @@ signoff-grade: final handoff
 RELEASE_GRADES := 100mhz 82p5mhz l8
 RELEASE_THREADS := 4
 signoff:
-	@rm -rf build/release; mkdir -p build/release
+	@rm -rf build/release; mkdir -p build/release; date +%s > build/release/start
 	@for grade in $(RELEASE_GRADES); do \
 	  value=$$([ $$grade = 82p5mhz ] || echo $$grade); \
 	  target=$$([ $$grade = l8 ] && echo signoff-l8 || echo signoff-grade); \
@@ -742,6 +742,7 @@ signoff:
 	  grep -h "^SIGNOFF " build/release/$$grade.log; \
 	done; \
 	$(MAKE) --no-print-directory pin-compare GRADE=100mhz THREADS=$(RELEASE_THREADS) || failed="$$failed pin-compare"; \
+	echo "release run: $$(( $$(date +%s) - $$(cat build/release/start) )) s"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the own checks of the ECO revision
