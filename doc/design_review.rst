@@ -672,7 +672,17 @@ M15 are faults and open weaknesses that the work itself showed
        specification or check of sign-off judges the rule's spacing, and
        the coupling is inside the extracted parasitics that sign-off times.
      - ``scripts/metal_clock_spacing.py`` on all signal nets of each base
-       (``runs/metal-eco.rst``, Clock spacing of the changed nets).
+       (``runs/metal-eco.rst``, Clock spacing of the changed nets). At eight
+       lanes (first-pass layout, final DEF 206a3990) the same check finds
+       92 nets with 349 shapes. Every shape of 91 of them lies within 1 um
+       of a pin of a clock buffer, inverter or gate, mostly on met1 (82
+       nets). The other, ``net426`` on met3, runs 0.688 um from the root net
+       (rule 0.705 um) where the root net turns round the north-east corner
+       of bank 3 in the channel to bank 4. At both lane counts every shape
+       counted lies beside clock wire that the DEF writes as TAPER, which
+       takes the default width and spacing, so the router gave the rule up
+       there (``make clock-spacing-nets``, ``runs/derivative.rst``, Layout
+       readings before the tree design).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,
@@ -691,7 +701,9 @@ limits and mode changes and against the budgets, with the released RTL,
 specification and interface, the issue-loop and metal patches, the locked
 limits and the 512-word macro's LEF at hand. Runs are named by their
 plusargs in ``designs/vpc_slice_l8.json``. The outcome of each test or run
-is recorded in ``runs/derivative.rst``.
+is recorded in ``runs/derivative.rst``. Rows D7 to D9 come from the readings
+of the derivative's routed layout that closed its clock tree, recorded in
+``runs/derivative-closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -781,6 +793,47 @@ is recorded in ``runs/derivative.rst``.
        writes keep their cycles (``doc/spec.rst``, Floorplan).
      - ``make GRADE=l8 cycle-check`` and sign-off's bench of
        ``vpc_slice_l8`` after any such stage.
+   * - D7
+     - medium
+     - The derivative's ``core_clk`` tree, built with the four-lane
+       settings, reads 0.716 ns of register skew once routed, over the
+       builder's bound of 0.4 ns, where its placement estimate read 0.345
+       ns. The platform's wire values foretell the routed arrivals poorly
+       (correlation 0.36 over the registers), and the errors of 11 to 12
+       levels add up.
+     - The tree is built on the kit's nominal extraction rules
+       (``clock_tree_wires`` in ``flow/vpc_slice_l8.tcl``): 0.311 ns routed,
+       setup +0.999 ns, hold +0.097 ns, power unchanged. The four-lane trees
+       have the same cause and stay as released.
+     - ``make tree-analysis GRADE=l8`` on the routed layout and on
+       ``cts.odb``; sign-off's clocks, slack and power checks
+       (``runs/derivative-closure.rst``).
+   * - D8
+     - low
+     - The specification puts the corner-turn staging, the register file,
+       the selects and the sequencer at the band's west end beside the
+       corner-turn SRAM's read port; the placer puts them about 1,750 um
+       east of it, among the lanes, and the corner turn's read register 317
+       um from its pins.
+     - None in the layout. Placing the read register by its SRAM gains
+       nothing on a path with 4.5 ns of slack and moves the whole placement
+       (setup -0.028 ns after routing in the trial); the specification
+       states the placement as built.
+     - ``make read-registers GRADE=l8`` with and without
+       ``read_register_macros`` (``runs/derivative-closure.rst``).
+   * - D9
+     - low
+     - Global routing runs at the adjusted capacity over the staging and
+       register file cluster in the band (x 1,900 to 2,100 um, y 840 to
+       1,080 um): of the 21 layouts built for the tree and the read
+       registers, 8 left 1 to 12 gcell edges over it, after a change of
+       placement or of the repairs, which stops the flow.
+     - None for the adopted placement, which routes without overflow. Any
+       placement change of the derivative is first taken through global
+       route; the placer's routability mode at 90% of capacity cured it at
+       1 mW of power.
+     - ``make final GRADE=l8``, the stage's overflow check
+       (``runs/derivative-closure.rst``).
 
 Sound on the reading: the group arithmetic (48 x 28 = 1,344 of 1,716 cycles
 a symbol), the 512-word bank map (400 words with a 9-bit address), the

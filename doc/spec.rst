@@ -68,9 +68,10 @@ about 26,000 synthesized cells, about 30,000 with scan, the clock tree and
 repair, with 8,800 registers and chains of about 500 flops. The difference
 gives about 3,250 cells for each added lane, so about 39,000 synthesized
 cells and 11,000 registers were estimated at eight lanes. The derivative
-synthesizes to 40,243 cells and 11,326 registers, about 3,550 cells for each
-added lane, so its planned size is about 40,000 cells
-(``runs/derivative.rst``, First synthesis).
+synthesizes to 40,234 standard cells, 11,326 of them registers, and its nine
+SRAM macros, about 3,550 cells for each added lane, so its planned size is
+about 40,000 cells (``runs/derivative.rst``, First synthesis). The
+synthesis report's count of 40,243 takes in the macros.
 
 Units
 -----
@@ -554,10 +555,15 @@ setup slack of 1.121 ns and hold slack of 0.091 ns. That describes release
 1.1; release 1.2 builds the tree with other clusters and bound, for power
 (see Power).
 
-The eight-lane derivative builds its trees with the settings of release 1.2.
-Its ``core_clk`` tree reaches more registers over a wider die, and its
-insertion and skew are given by the derivative's record
-(``runs/derivative.rst``).
+The eight-lane derivative builds its trees with the settings of release 1.2
+on the kit's nominal extraction rules in place of the platform's wire values
+(``clock_tree_wires`` in ``flow/vpc_slice_l8.tcl``), because on those values
+the estimate that the builder balances against foretold the routed arrivals
+poorly (correlation 0.36 over the registers) and a tree of 0.345 ns of skew
+read 0.716 ns once routed. On the rules' estimate the routed ``core_clk``
+registers arrive at 3.401 to 3.712 ns (0.311 ns of skew, mean 3.58 ns, 9 to
+10 levels) with 1,612 buffers (``runs/derivative-closure.rst``). The
+four-lane trees have the same cause and stay as released.
 
 Speed grades
 ------------
@@ -860,9 +866,12 @@ without taps, is blocked.
 At eight lanes all nine macros are 683.1 um wide, and five columns of them
 leave no room for the west region's logic beside the corner-turn SRAM. The
 corner-turn SRAM therefore sits in the west column at mid-height, with the
-ingress FIFO and the parser by the west pins above and below it. The
-staging register, the register file, the selects and the sequencer take the
-west end of the band, next to its read port. Lane column c (0 to 3) holds
+ingress FIFO and the parser by the west pins above and below it, and its
+read data register by the top edge, next to its read port. The staging
+register, the register file and the selects are placed among the lanes that
+they feed, about 1,750 um east of the read port (x 1,690 to 2,290 um), and
+the sequencer's flops between them and the SRAM. The read data cross the
+band to the staging with over 5.8 ns of slack. Lane column c (0 to 3) holds
 bank 2c in MX at the north and bank 2c+1 in R0 at the south, at a pitch of
 about 725 um, with the read ports facing the band, and the egress buffer
 takes the east edge. The columns need a width of about 10 + 683 + 40 + 4 x

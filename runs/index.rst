@@ -458,6 +458,27 @@ Records
      - 0
      - 0
      - 614,205
+   * - ``tree-l8-trials``
+     - dfac445
+     - eight lanes, 21 layouts from the first pass's placed database, each
+       with one change to the tree, its repairs or the placement, judged
+       routed (``runs/derivative-closure.rst``)
+     - -0.028 to +1.342
+     - 0
+     - +0.077 to +0.097 (sign-off)
+     - 0 to 12 edges (8 layouts stopped)
+     - not run
+     - not run
+   * - ``routed-l8-tree``
+     - 336664e
+     - eight lanes, tree on the kit's nominal extraction rules, detailed
+       route, router's extraction
+     - +0.836 / +1.846
+     - 0
+     - +0.106 / +0.135
+     - 0
+     - 0
+     - see sign-off
 
 .. toctree::
 
@@ -477,3 +498,4 @@ Records
    metal-eco
    release-1.3
    derivative
+   derivative-closure
