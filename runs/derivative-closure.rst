@@ -275,6 +275,16 @@ header gate) and the latest ``u_sample_regfile.dist_sample[184]`` (3.712
 ns, behind the distance-select gate, whose 192 registers reach 515 um and
 take four levels below it).
 
+The timer's ``report_clock_skew`` on the routed layout (router's extraction,
+slow corner, OCV derates) reads 2.248 ns for setup and 1.541 ns for hold.
+Both are set by a clock gate's enable check, from
+``u_sample_regfile.active`` (clock at 3.776 ns) to the clock pin of the
+distance-select gate (1.766 ns): the builder reaches each gate early by the
+depth of the branch below it, and the report counts the gate's pin as a
+register. Between registers, sign-off's clock check reads 0.321 ns of skew
+on timed paths, derates included, and every gate's enable path meets setup
+and hold.
+
 The four-lane trees were built the same way as the first pass's. On the
 82.5 MHz grade's released layout (final DEF 9d4a8641) the placement estimate
 with the platform's values reads 0.251 ns of register skew on the built tree,
