@@ -261,12 +261,12 @@ except = [
   "u_issue_sequencer.tail_dir$_DFF_P_", "u_issue_sequencer.head_dir$_DFF_P_", "_31139_", "_31141_", "_31142_",
   "_31143_", "_31144_", "_31151_", "_31152_", "_31155_", "_31157_", "_31158_", "_31161_", "_31162_", "_31163_",
   "_31164_", "_31165_", "_31166_", "_31168_", "_31169_", "_31170_", "_31171_", "_31172_", "_31173_", "_31174_",
-  "_31175_", "_31176_", "_31177_", "_33786_", "_37290_", "_37291_", "_40263_", "_40264_", "_40265_", "_40266_",
-  "_40267_", "_40268_", "_40269_", "_40270_", "_40271_", "_40272_", "_40273_", "_40274_", "_40275_", "_40276_",
-  "_40277_", "_40278_", "_40280_", "_40281_", "_40282_", "_40283_", "_40284_", "_40285_", "_40286_", "_40288_",
-  "_40289_", "_40290_", "_40291_", "_59041_", "_59416_", "_59417_", "_59418_", "load_slew13090", "rebuffer1039",
-  "rebuffer1041", "rebuffer1042", "rebuffer1063", "rebuffer16381", "rebuffer8217", "rebuffer8218", "rebuffer8219",
-  "remap15582", "remap15584", "remap16538"
+  "_31175_", "_31176_", "_31177_", "_33786_", "_37290_", "_37291_", "_37687_", "_40263_", "_40264_", "_40265_",
+  "_40266_", "_40267_", "_40268_", "_40269_", "_40270_", "_40271_", "_40272_", "_40273_", "_40274_", "_40275_",
+  "_40276_", "_40277_", "_40278_", "_40280_", "_40281_", "_40282_", "_40283_", "_40284_", "_40285_", "_40286_",
+  "_40288_", "_40289_", "_40290_", "_40291_", "_59041_", "_59416_", "_59417_", "_59418_", "load_slew13090",
+  "rebuffer1041", "rebuffer1042", "rebuffer1063", "rebuffer8217", "rebuffer8218", "rebuffer8219", "remap15582",
+  "remap15584", "remap16628"
 ]
 reason = "the two direction flops are new sinks of the head and tail clock gates' leaves, and the cells listed after them are the base's issue decision cone, which the new cone replaces and the sweep takes out"
 
