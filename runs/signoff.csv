@@ -90,36 +90,38 @@ vpc_slice_eco,wire_length_um,2.31258e+06
 vpc_slice_l8,bench_burst_latency_cycles,68
 vpc_slice_l8,bench_group_interval_cycles,28
 vpc_slice_l8,bench_latency_cycles,53
-vpc_slice_l8,cell_area_um2,613475
+vpc_slice_l8,cell_area_um2,620309
 vpc_slice_l8,core_area_um2,7.18861e+06
 vpc_slice_l8,die_area_um2,7.30993e+06
 vpc_slice_l8,excepted_endpoints,964
 vpc_slice_l8,exceptions,14
-vpc_slice_l8,hold_slack_ns,0.07069
+vpc_slice_l8,hold_slack_ns,0.096751
+vpc_slice_l8,logic_power_mw,48.8506
 vpc_slice_l8,max_delays_ns,10
 vpc_slice_l8,period_ns,12.121
-vpc_slice_l8,power_mw,113.082
-vpc_slice_l8,setup_slack_ns,0.526708
+vpc_slice_l8,power_mw,113.056
+vpc_slice_l8,setup_slack_ns,0.998914
 vpc_slice_l8,synth_cells,40234
 vpc_slice_l8,timed_endpoints,48543
-vpc_slice_l8,wire_length_um,3.28129e+06
+vpc_slice_l8,wire_length_um,3.30594e+06
 vpc_slice_l8_eco,bench_burst_latency_cycles,68
 vpc_slice_l8_eco,bench_group_interval_cycles,28
 vpc_slice_l8_eco,bench_latency_cycles,53
-vpc_slice_l8_eco,cell_area_um2,614205
+vpc_slice_l8_eco,cell_area_um2,621029
 vpc_slice_l8_eco,core_area_um2,7.18861e+06
 vpc_slice_l8_eco,die_area_um2,7.30993e+06
-vpc_slice_l8_eco,eco_cells_changed,180
+vpc_slice_l8_eco,eco_cells_changed,178
 vpc_slice_l8_eco,excepted_endpoints,964
 vpc_slice_l8_eco,exceptions,14
-vpc_slice_l8_eco,hold_slack_ns,0.074523
+vpc_slice_l8_eco,hold_slack_ns,0.096751
+vpc_slice_l8_eco,logic_power_mw,48.8634
 vpc_slice_l8_eco,max_delays_ns,10
 vpc_slice_l8_eco,period_ns,12.121
-vpc_slice_l8_eco,power_mw,113.104
-vpc_slice_l8_eco,setup_slack_ns,0.531596
+vpc_slice_l8_eco,power_mw,113.068
+vpc_slice_l8_eco,setup_slack_ns,1.00241
 vpc_slice_l8_eco,synth_cells,40164
 vpc_slice_l8_eco,timed_endpoints,48551
-vpc_slice_l8_eco,wire_length_um,3.29556e+06
+vpc_slice_l8_eco,wire_length_um,3.32012e+06
 vpc_slice_metal,bench_burst_latency_cycles,69
 vpc_slice_metal,bench_group_interval_cycles,56
 vpc_slice_metal,bench_latency_cycles,53
