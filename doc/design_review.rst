@@ -682,7 +682,12 @@ M15 are faults and open weaknesses that the work itself showed
        counted lies beside clock wire that the DEF writes as TAPER, which
        takes the default width and spacing, so the router gave the rule up
        there (``make clock-spacing-nets``, ``runs/derivative.rst``, Layout
-       readings before the tree design).
+       readings before the tree design). On the adopted eight-lane layout
+       (tree on the kit's nominal rules, final DEF 94857be6) the check
+       finds 163 nets with 728 shapes, 158 of them at clock cell pins
+       (met1 127 nets), and five others on met2 to met4 within 2.3 um of a
+       clock buffer's output, beside its TAPER wire
+       (``runs/derivative-closure.rst``, Sign-off).
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

@@ -171,3 +171,100 @@ The first ECO script of release 1.2 had left the 100 MHz ECO revision's
 worst path, outside the loop, at +0.177 ns and one net over the slew limit
 (``doc/design_review.rst``, P8); the figures above are from the script as
 corrected at commits 29ccf84 and b000b74 (P10).
+
+Eight-lane derivative
+---------------------
+
+In ``vpc_slice_l8`` the decision is the same flop with the same conditions,
+elaborated at ``LANES`` = 8 from the RTL of commit a153592, and the loop has
+to close in one cycle at 12.121 ns. The staged group and the hazard compare
+take a six-bit group and a five-bit pair. At issue the interval counter
+loads 26, so decisions are at least 28 cycles apart, and the decision
+starts eight lanes of one victim each. The corner-turn loader starts in the
+cycle of issue, so for a group issued in D the next group is staged in
+D+27, decides in D+27 and issues in D+28 (``doc/spec.rst``, Corner-turn
+buffer). The ECO revision ``vpc_slice_l8_eco`` takes the same patch as at
+four lanes (``eco/issue_sequencer.patch``), with its two direction flops
+``head_dir`` and ``tail_dir``. On the first pass's base it added 180 cells
+and swept 72 (``runs/derivative.rst``), and on the adopted base it changes
+178 cells, against the limit of 300.
+
+The decision cone was not restructured. The generalized RTL is proved equal
+to release 1.3 at four lanes (``make release-equivalence``, 892 of 892
+points), and the ECO's netlist at eight lanes is proved equal to the
+patched RTL (``make eco-equivalence GRADE=l8``, 1,066 of 1,066 points,
+``runs/derivative.rst``). A later restructuring at eight lanes has to be
+proved equal, cycle for cycle, to ``rtl/issue_sequencer.sv`` of commit
+a153592 at ``VPC_LANES=8``, in the way given under Structure.
+
+``make issue-loop GRADE=l8`` and ``make eco-issue-loop GRADE=l8`` report the
+loop as at four lanes, on ``build/vpc_slice_l8`` and
+``build/vpc_slice_l8_eco``, and ``make signoff-l8`` runs both. The first
+pass is the layout of the build of commit f5e91a0 (final DEFs 206a3990 and,
+for the ECO, 2a15b9ec), recorded in ``runs/derivative.rst``. The adopted
+layout has the tree built on the kit's nominal extraction rules (final DEFs
+94857be6 and 78b5b5b5), and its figures come from ``make issue-loop
+GRADE=l8`` and ``make eco-issue-loop GRADE=l8`` on the build of commit
+b718d6f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, stage and check
+     - first pass, into / out of the decision
+     - adopted tree, into / out of the decision
+   * - base, placed, setup
+     - not recorded
+     - +5.144 /
+       +3.826 ns
+   * - base, routed, setup
+     - +4.213 / +1.860 ns
+     - +4.504 /
+       +3.190 ns
+   * - base, routed, hold
+     - not recorded
+     - +0.883 /
+       +0.428 ns
+   * - ECO, routed, setup
+     - +3.116 / +1.837 ns
+     - +3.265 /
+       +3.135 ns
+   * - ECO, routed, hold
+     - +0.887 / +0.475 ns
+     - +0.994 /
+       +0.439 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - fanout tree of the decision, first pass
+     - adopted tree
+   * - base
+     - 158 loads behind 40 buffers and inverters in 16 levels
+     - 158 loads behind 37 buffers and inverters in 14 levels
+   * - ECO
+     - not recorded
+     - 160 loads behind 41 buffers and inverters in 14 levels
+
+In the first pass the decision drives 60 loads more than the four-lane base
+of release 1.2, in one level more, and its worst path out keeps +1.860 ns,
+0.164 ns less than there. With the ECO's direction compare the worst path
+in keeps 1.097 ns less than the base's (0.593 ns at four lanes), and the
+paths out lose 0.023 ns, so the ECO's loop keeps +3.116 ns in and +1.837 ns
+out and closes in one cycle, as the base's does.
+
+On the adopted layout the worst path out of the decision ends at
+``u_ingress_parser.groups_issued[15]`` with +3.190 ns, 1.330 ns more than
+in the first pass, and the worst path in keeps +4.504 ns. The ECO's compare
+costs the path in 1.239 ns, and the paths out 0.055 ns, so the ECO's loop
+keeps +3.265 ns in and +3.135 ns out and closes in one cycle. Hold into
+and out of the decision keeps at least +0.428 ns at the fast corner in
+both revisions.
+
+On the adopted layout sign-off reads +0.999 ns of setup and +0.097 ns of
+hold over every timed path of the base (``runs/derivative-closure.rst``), so
+the base's loop closes in one cycle with at least that margin. The tree was
+built on the first pass's placed database, so the loop's logic is placed as
+in the first pass, and its clock arrivals and the repairs after the tree
+are what the adopted figures measure.

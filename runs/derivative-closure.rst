@@ -381,6 +381,96 @@ the tree (lane 0's multiplier, ``dist_pipe`` to ``product``) takes 27 cell
 stages and 0.58 ns of skew, and after detailed routing the worst are the
 lanes' multipliers with 24 stages and 0.07 to 0.27 ns of skew.
 
+Worst paths at sign-off
+-----------------------
+
+``make worst-paths GRADE=l8`` on the adopted layout, with the parasitics of
+its sign-off run with ``--record`` (Sign-off, below), gives +0.997 ns of
+setup and +0.097 ns of hold, against sign-off's +0.999 and +0.097 ns. The
+columns are those of ``runs/derivative.rst`` (Worst paths at sign-off),
+which lists the first pass's ten paths, with the routed length of the
+path's nets added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup, slow corner
+     - stages
+     - cells / wires / skew
+     - wire (pin to pin, longest, routed), wire load
+     - slack
+   * - ``g_lane[3]`` ``mantissa_q[1]`` to ``product_qq[19]``
+     - 24
+     - 10.004 / 0.016 / 0.286 ns
+     - 286 um, 63 um, 480 um, 86 fF
+     - +0.997 ns
+   * - ``g_lane[3]`` ``mantissa_q[1]`` to ``product_qq[20]``
+     - 24
+     - 10.002 / 0.016 / 0.286 ns
+     - 289 um, 63 um, 479 um, 86 fF
+     - +1.012 ns
+   * - ``g_lane[2]`` ``mantissa_i[2]`` to ``product_qi[20]``
+     - 24
+     - 10.190 / 0.010 / 0.048 ns
+     - 302 um, 38 um, 455 um, 87 fF
+     - +1.055 ns
+   * - ``g_lane[2]`` ``mantissa_i[2]`` to ``product_qi[21]``
+     - 24
+     - 10.394 / 0.010 / 0.044 ns
+     - 303 um, 38 um, 458 um, 87 fF
+     - +1.066 ns
+   * - ``g_lane[3]`` ``mantissa_q[1]`` to ``product_qq[21]``
+     - 25
+     - 10.128 / 0.017 / 0.286 ns
+     - 298 um, 63 um, 490 um, 88 fF
+     - +1.071 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold, fast corner (to the scan input ``SCD``)
+     - stages
+     - cells / wires / skew
+     - wire (pin to pin)
+     - slack
+   * - ``g_lane[0]`` ``chain_i[0][1]`` to ``scaled_q[2]``
+     - 1
+     - 0.216 / 0.000 / 0.133 ns
+     - 21 um
+     - +0.097 ns
+   * - ``g_lane[0]`` ``chain_i[0][8]`` to ``scaled_q[0]``
+     - 1
+     - 0.217 / 0.000 / 0.131 ns
+     - 31 um
+     - +0.100 ns
+   * - ``u_egress_buffer`` ``g_entry[1].word[58]`` to ``g_entry[7].word[31]``
+     - 1
+     - 0.199 / 0.000 / 0.113 ns
+     - 16 um
+     - +0.100 ns
+   * - ``g_lane[5]`` ``dist_pipe[2][19]`` to ``g_lane[3]`` ``chain_i[1][6]``
+     - 1
+     - 0.219 / 0.000 / 0.136 ns
+     - 49 um
+     - +0.101 ns
+   * - ``g_lane[5]`` ``dist_pipe[1][9]`` to ``g_lane[3]`` ``chain_q[1][24]``
+     - 1
+     - 0.219 / 0.000 / 0.131 ns
+     - 38 um
+     - +0.105 ns
+
+The worst setup paths are still inside single lanes, and cell stages still
+limit them, but they are now the multipliers (``mantissa`` to ``product``,
+24 or 25 stages, 10.0 to 10.4 ns of cells). The first pass's two worst,
+lane 1's interpolator paths of 14 and 15 stages, lost 0.344 ns to skew
+there, and no interpolator path is now among the five. The skew on the five is
+0.04 to 0.29 ns, against 0.07 to 0.44 ns before, and no wire exceeds 63 um.
+The worst hold paths are still one-stage scan connections to a neighbour's
+``SCD``, two of them between lanes 5 and 3 where a chain crosses, and skew
+still limits them: the capture clock is 0.11 to 0.14 ns later than the
+launch clock, against 0.12 to 0.21 ns in the first pass. No SRAM path is
+among either five.
+
 Global route at the staging and register file
 ---------------------------------------------
 
@@ -395,3 +485,99 @@ the tree's slew aim each tipped it. The placer's routability mode aiming at
 90% of capacity removed it in the four layouts built with it, at 1.0 mW more
 power (114.05 against 113.06 mW) and 0.345 ns of skew, and is not used: the
 adopted layout routes with no edge over capacity.
+
+Sign-off
+--------
+
+The record of both configurations was renewed on the adopted layout by
+sign-off runs with ``--record`` limited to the checks that give the
+recorded figures (size, placement, routing, corners, parasitics, slack,
+clocks, SDC, constrained, exceptions and power, with frozen and the goals at
+the ECO), on the working tree of commit b718d6f, whose
+``runs/signoff.csv`` commit e4f1778 holds. Every check run passed, but
+for the goals in the two short runs that recorded the logic power (power,
+goals and record alone), which lacked the figures of the checks left out.
+The
+bench figures are those of the first pass's record, since the RTL and bench
+are unchanged. The ECO's frozen check reads the except list regenerated
+from the ECO on this base (``make eco-except GRADE=l8``, 73 names). The
+whole sign-off of both configurations is part of release 1.4
+(``runs/release-1.4.rst``).
+
+.. list-table:: sign-off figures (setup at ss_100C_1v60, hold at ff_n40C_1v95, power at the workload)
+   :header-rows: 1
+
+   * - figure
+     - ``vpc_slice_l8`` first pass (f5e91a0)
+     - ``vpc_slice_l8``
+     - ``vpc_slice_l8_eco``
+     - limit
+   * - setup slack
+     - +0.527 ns
+     - +0.999 ns
+     - +1.002 ns
+     - 0
+   * - hold slack
+     - +0.071 ns
+     - +0.097 ns
+     - +0.097 ns
+     - 0
+   * - ``core_clk`` register skew on timed paths
+     - 0.773 ns
+     - 0.321 ns
+     - 0.320 ns
+     -
+   * - ``core_clk`` insertion, mean over registers (``make tree-analysis``)
+     - 4.55 ns
+     - 3.58 ns
+     - not read (tree kept)
+     -
+   * - power
+     - 113.08 mW
+     - 113.06 mW
+     - 113.07 mW
+     - 115.0 mW
+   * - logic power
+     - 48.87 mW
+     - 48.85 mW
+     - 48.86 mW
+     - 50.0 mW
+   * - clock power
+     - 12.75 mW
+     - 12.42 mW
+     - 12.42 mW
+     -
+   * - cell area
+     - 613,475 um2
+     - 620,309 um2
+     - 621,029 um2
+     -
+   * - wire length
+     - 3.281 m
+     - 3.306 m
+     - 3.320 m
+     -
+   * - ECO cells changed (added and moved)
+     -
+     -
+     - 178
+     - 300
+
+The project's own checks ran on the same build (``GRADE=l8``): the cycle
+check passed its 24 runs (base and ECO), the directed runs their four, scan
+shift its 16 chains, the four-state check both starts, and the density check
+with li1 at 42.5% clear against 40%. The base and the ECO netlists are
+proved equal to their RTL (1,066 of 1,066 points each), the floorplan check
+passed, and the two port-gate mutants and both ECO mutants were caught.
+``make issue-loop GRADE=l8`` reads +4.504 ns of setup into the issue
+decision and +3.190 ns out of it on the routed base, +0.883 and +0.428 ns of
+hold, with its 158 loads behind 37 buffers and inverters in 14 levels.
+
+The check of design review M15 (``make clock-spacing-nets GRADE=l8``) finds
+163 nets within the clock rule's spacing of a clock wire on this layout,
+against 92 in the first pass. Every shape of 158 of them lies within 1 um of
+a clock cell pin (127 on met1), and the other five lie within 2.3 um of a
+clock buffer's output, on met2 to met4 beside the wire that leaves it. Every
+shape counted is beside clock wire that the DEF writes as TAPER, as in the
+first pass. Why the count rose with a tree of fewer buffers (1,612 against
+1,683 on ``core_clk``) was not traced.

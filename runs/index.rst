@@ -479,6 +479,30 @@ Records
      - 0
      - 0
      - see sign-off
+   * - ``signoff-l8-3``
+     - b718d6f
+     - eight lanes, adopted tree, sign-off with ``--record`` limited to the
+       recorded figures' checks (``runs/derivative-closure.rst``, Sign-off),
+       all passed but the goals, run only to record the logic power, which
+       lacked the figures of the checks left out
+     - +0.999 (worst)
+     - 0
+     - +0.097
+     - 0
+     - not run
+     - 620,309
+   * - ``eco-l8-2``
+     - b718d6f
+     - eight lanes, issue-loop ECO on the adopted base, sign-off with
+       ``--record`` limited as above with frozen and goals, all passed but
+       the goals, which lacked the figures of the checks left out; 178
+       cells changed
+     - +1.002 (worst)
+     - 0
+     - +0.097
+     - 0
+     - not run
+     - 621,029
 
 .. toctree::
 
