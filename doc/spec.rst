@@ -829,18 +829,19 @@ with taps, plus macros, over the core), at an aspect ratio of 2.
        lanes nine of 683.1 x 416.54 um
    * - cell area allowed
      - 450,000 um2
-     - about 760,000 um2 with taps
+     - 594,000 um2 with taps
      - the larger of the plan's figure and 1.15 times the synthesized
        area (305,000 um2), for scan, the tree and repair; at eight lanes
-       the estimate of 39,000 synthesized cells placed with taps, scan,
-       the tree, repair and spares
+       the area that places the cells at 45% of a 2:1 core, from a trial
+       placement at 760,000 um2 that placed at 42.7%
+       (``runs/derivative.rst``, Outline)
    * - tap share
      - 1.6% of the rows
      - in the cell area
      - one 0.46 um tap every 28 um of row
    * - core
      - 3,209.4 x 1,604.8 um
-     - about 3,850 x 1,925 um (7.4 mm2, 44.8%)
+     - 3,791.8 x 1,895.8 um (7.19 mm2)
      - (macros + cells) / 45%, less the taps' share at four lanes, at 2:1
    * - die
      - 3,229.7 x 1,626.6 um
@@ -876,7 +877,7 @@ bank 2c in MX at the north and bank 2c+1 in R0 at the south, at a pitch of
 about 725 um, with the read ports facing the band, and the egress buffer
 takes the east edge. The columns need a width of about 10 + 683 + 40 + 4 x
 725 + 150 = 3,783 um (the west gap, the corner-turn SRAM, its channel, four
-lane columns and the egress region), within the core's 3,850 um, and leave a
+lane columns and the egress region), within the core's 3,792 um, and leave a
 band of about 990 um between the bank rows, after the two 50 um write-bus
 channels. The pins keep their sides and their order, spread over the longer
 edges. The placed outline is given by ``runs/derivative.rst``.

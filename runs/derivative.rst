@@ -440,7 +440,7 @@ their Liberty clock power) and 48.87 mW of logic, with 12.75 mW in the clock
 trees. Each bank's macro draws 1.013 to 1.017 mW by its Liberty view and
 the corner turn's 2.091 mW (design review D5 estimated about 1.4 mW a bank).
 Static IR drop reads 0.40% (7.3 mV) against 3%. The derivative's power goals
-join its limits from these figures at its release.
+of 115.0 and 50.0 mW were set in its locked limits from these figures.
 
 Design review rows
 ------------------

@@ -60,15 +60,17 @@ findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to 
 - Clock skew. `core_clk` register skew reads 0.452 ns at 82.5 MHz and 0.569 ns at 100 MHz on the
   router's extraction (`make measure`, commit f1299b7), against 0.512 and 0.445 ns in release 1.2
   and the tree builder's bound of 0.4 ns; sign-off's clock skew figure reads 0.503 and 0.563 ns.
-  Every timing check of sign-off passes with it.
+  Every timing check of sign-off passes with it. The cause found at eight lanes applies: the tree is
+  built on the platform's wire values, whose placement estimate correlates at 0.50 with the routed
+  arrivals at 82.5 MHz, against 0.96 on the kit's nominal rules (`runs/derivative-closure.rst`).
+  The four-lane trees stay as released.
 - The logic power margin at 82.5 MHz is 0.12 mW under the goal of 30.0 mW. A later metal change that
   adds switching on long wires has that much room.
 - The scratch route of a metal change now keeps the clock rule's spacing (M12, commit 9e1f464:
   nearest changed wire 1.035 um at 82.5 MHz and 0.810 um at 100 MHz on met3, rule 0.705 um), but
   its global route still derates no capacity for held wiring. The bases themselves have 96 and 81 nets within
-  that spacing of a clock wire, mostly at clock buffer pins (M15).
-- The eight-lane derivative's `core_clk` register skew reads 0.716 ns (`make measure`, commit
-  f5e91a0), over the builder's bound of 0.4 ns, with every timing check of its sign-off passing.
+  that spacing of a clock wire, mostly at clock buffer pins, and the eight-lane base 163, 158 of
+  them at clock cell pins (M15).
 - The RTL fails in the simulator when the slice starts in two states from random values, as a
   register behind a closed gate gets no reset edge at time zero; sign-off's bench and its gate-level
   runs from random starts pass (M13).
@@ -83,21 +85,26 @@ findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to 
 banks and its own outline, at 82.5 MHz (`designs/vpc_slice_l8.json`, `signoff/vpc_slice_l8.toml`,
 `signoff/vpc_slice_l8_eco.toml` with the locked `signoff/vpc_slice_l8.limits.toml`, built by
 `make ... GRADE=l8`). Its RTL is frozen at commit a153592, with the outline that 45% gives at 2:1: a
-die of 3,812.0 x 1,917.6 um and a core of 3,791.8 x 1,895.8 um, placed at 45.2%. Its first pass
-through sign-off is recorded in `runs/derivative.rst` (development build of commit f5e91a0):
+die of 3,812.0 x 1,917.6 um and a core of 3,791.8 x 1,895.8 um, placed at 45.3%. Its `core_clk`
+tree is built on the kit's nominal extraction rules, from which the tree builder's estimates foretell
+the routed arrivals (`runs/derivative-closure.rst`, with the first pass in `runs/derivative.rst`).
+Figures of the adopted layout (final DEFs 94857be6 and 78b5b5b5) from sign-off runs with `--record`
+of the checks that give them (build of commit b718d6f):
 
-| figure | limit | `vpc_slice_l8` | `vpc_slice_l8_eco` |
-|---|---|---|---|
-| sign-off | | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, 180 cells changed |
-| group interval, latency | at most 28 and 80 cycles | 28, 53 | 28, 53 |
-| setup, hold | met | +0.527 ns, +0.071 ns | +0.532 ns, +0.075 ns |
-| synthesized cells | at most 78,000 | 40,234 (11,326 registers) | 40,164 (11,328 registers) |
-| power, IR drop | IR at most 3% | 113.1 mW (48.9 mW logic), 0.40% | 113.1 mW, 0.40% |
-| DRC, LVS | clean | clean | clean |
+| figure | limit | first pass | `vpc_slice_l8` | `vpc_slice_l8_eco` |
+|---|---|---|---|---|
+| `core_clk` register skew | tree builder's bound 0.4 ns | 0.716 ns (sign-off 0.773) | 0.311 ns (sign-off 0.321) | sign-off 0.320 ns |
+| setup, hold | met | +0.527 ns, +0.071 ns | +0.999 ns, +0.097 ns | +1.002 ns, +0.097 ns |
+| power, logic power | at most 115.0 and 50.0 mW | 113.08 mW, 48.87 mW | 113.06 mW, 48.85 mW | 113.07 mW, 48.86 mW |
+| die area | at most 7,310,000 um2 | 7,309,930 um2 | 7,309,930 um2 | 7,309,930 um2 |
+| group interval, latency | at most 28 and 80 cycles | 28, 53 | 28, 53 | 28, 53 |
+| synthesized cells | at most 78,000 | 40,234 (11,326 registers) | 40,234 | 40,164 (11,328 registers) |
+| ECO | at most 300 cells changed | 180 | | 178 |
 
-Its power goals and outline join its locked limits at its release, and the four-lane
-configurations keep their netlists and final DEFs of release 1.3 (the metal revisions changed only
-by the fix of M12).
+The SRAM read data registers lie 33 to 132 um (mean) from their banks' read pins and 317 um from the
+corner turn's, each path with more than 4.5 ns of slack; placing them by their macros was tried and
+left off. The four-lane configurations keep their netlists and final DEFs of release 1.3 (the metal
+revisions changed only by the fix of M12).
 
 ## Building and testing
 
