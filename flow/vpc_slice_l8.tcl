@@ -13,5 +13,5 @@ set pins_scaled 1
 # built on the platform's wire values, the tree read 0.345 ns of register skew on the placement and 0.716 ns once routed:
 # those values foretold the routed arrivals poorly (correlation 0.36 over the registers) down 11 to 12 levels; built on
 # the kit's nominal extraction rules, it reads 0.311 ns once routed, with 71 fewer buffers, where the maximum rules read
-# 0.279 ns but cost 0.85 mW in larger buffers (runs/derivative.rst, Clock tree)
+# 0.279 ns but cost 0.85 mW in larger buffers (runs/derivative-closure.rst, Attempts)
 set clock_tree_wires nominal
