@@ -116,7 +116,7 @@ the cycle check of both revisions with the directed cases, the proof against rel
 the SRAM port-gate mutants, then for each grade the flow through detailed placement with the proof of
 its netlist, the floorplan and scan check and sign-off's early run (the 100 MHz grade after
 sign-off's lock, design and bench checks), and the same for the eight-lane derivative after its
-function checks, cycle check and directed cases. `make signoff` builds and signs off every revision of both grades from a clean
+function checks, cycle check and directed cases. `make signoff` builds and signs off all eight configurations, both grades side by side with the derivative, from a clean
 checkout, with the project's own checks. Targets take `GRADE=100mhz` for the 100 MHz grade and
 `GRADE=l8` for the eight-lane derivative (`make signoff-l8` for its whole sign-off), and write to
 `build/`, and `doc/integration.rst` lists them with the repository's folders.
