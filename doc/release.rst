@@ -29,6 +29,11 @@ buildable at its commit.
      - the four of 1.1 with spare cells, and the metal revisions
        ``vpc_slice_metal`` and ``vpc_slice_100mhz_metal``
      - ``runs/release-1.3.rst``
+   * - 1.4
+     - e4f1778
+     - the six of 1.3, and the eight-lane derivative ``vpc_slice_l8`` and
+       ``vpc_slice_l8_eco``
+     - ``runs/release-1.4.rst``
 
 The RTL of release 1.1 was frozen at commit 8dcc713, with assertions
 changed in 5995c9b. Release 1.2 changes it in commit aeb8537, in clock
@@ -40,8 +45,103 @@ text to the lane count of the design file; at four lanes it proves equal to
 release 1.3's RTL and gives the same netlists byte for byte, and at eight
 lanes it is the RTL of the derivative ``vpc_slice_l8``, frozen there after
 its first pass through sign-off (``runs/derivative.rst``). The derivative
-and the six four-lane configurations are signed off together at release
+and the six four-lane configurations are signed off together in release
 1.4.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the eight-lane derivative ``vpc_slice_l8`` and its
+issue-loop ECO ``vpc_slice_l8_eco`` to the six four-lane configurations of
+release 1.3. The derivative is the RTL of commit a153592 at ``LANES`` = 8:
+192 tones a slice, so that 22 slices tile the 212 MHz profile, with nine
+512-word SRAMs, an outline of 3,812.0 x 1,917.6 um and the 82.5 MHz grade's
+clocks, constraints, modes and pins (``doc/integration.rst``, Eight-lane
+derivative). All eight configurations are built from one checkout by
+``make signoff``, whose release run of commit e4f1778 gave SIGNOFF PASS at
+all eight with every own check passing (``runs/release-1.4.rst``).
+
+Unchanged for integration: the four-lane configurations' netlists and final
+DEFs (9d4a8641, 74ab5c4b, 80af740c at 82.5 MHz and 22281dc3, 844ec688,
+7121fc62 at 100 MHz), and with them their views, pins, outline, power grid,
+port budgets and function.
+
+The derivative, against its own locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``vpc_slice_l8``
+     - ``vpc_slice_l8_eco``
+   * - sign-off
+     -
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, hold
+     - met
+     - +0.999 ns, +0.097 ns
+     - +1.002 ns, +0.097 ns
+   * - ``core_clk`` register skew
+     - tree builder's bound 0.4 ns
+     - 0.311 ns (``make measure``), 0.321 ns on timed paths
+     - 0.320 ns on timed paths
+   * - power, logic power
+     - at most 115.0 and 50.0 mW
+     - 113.06 mW, 48.85 mW
+     - 113.07 mW, 48.86 mW
+   * - die area
+     - at most 7,310,000 um2
+     - 7,309,930 um2
+     - 7,309,930 um2
+   * - static IR drop
+     - 3%
+     - 0.40%
+     - 0.40%
+   * - group interval, latency
+     - at most 28 and 80 cycles
+     - 28, 53
+     - 28, 53
+   * - cells changed by the ECO
+     - at most 300
+     -
+     - 178
+
+Closed in release 1.4:
+
+- The derivative's ``core_clk`` tree is built on the kit's nominal
+  extraction rules, from which the tree builder's estimates foretell the
+  routed arrivals (correlation 0.89, against 0.36 on the platform's wire
+  values). Register skew fell from 0.716 to 0.311 ns (sign-off's figure
+  0.773 to 0.321 ns), within the builder's bound of 0.4 ns, with setup
+  +0.527 to +0.999 ns, hold +0.071 to +0.097 ns and 71 fewer buffers
+  (``runs/derivative-closure.rst``).
+- Each SRAM's read data register is measured against its read pins; the
+  banks' lie 33 to 132 um away and the corner turn's 317 um, every path
+  with more than 4.5 ns of slack. Placing them by their macros was built,
+  gained nothing that the paths need and moved the band's congestion, so
+  the flow leaves them to the placer and the specification states the
+  placement as built.
+- Written mutants of the SRAM wrapper's port gates that the eight-lane
+  banks use, caught by 12 runs each at eight lanes and in CI; ``make
+  eco-mutants`` for the ECO revisions' written mutants, caught at all
+  three grades in the release run.
+- The cell count: synthesis counts 40,243 cells with the nine SRAM macros
+  and sign-off 40,234 standard cells, which the specification gives.
+- ``make handoff GRADE=l8`` builds both derivative revisions' GDS, LEF,
+  Liberty views by corner, netlist, SPEF and SDC.
+- ``make signoff`` runs the two four-lane grades and the derivative side by
+  side at four threads each, with one whole sign-off run at a time.
+
+The release run was one ``make signoff`` on a fresh clone with an empty
+build folder. It gave SIGNOFF PASS at all eight configurations with every
+own check passing, in 249 minutes, and every final DEF equals the
+development build's. Commits after e4f1778 add documents and records.
+
+Open after release 1.4: the four-lane trees keep their skew (0.503 and 0.563
+ns on timed paths), whose cause, the platform's wire values, the derivative
+removed; design review M15 at every layout; the typical-only SRAM model.
 
 Release 1.3
 -----------

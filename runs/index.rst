@@ -503,6 +503,21 @@ Records
      - 0
      - not run
      - 621,029
+   * - ``release-1.4``
+     - e4f1778
+     - clean checkout, eight configurations (base, ECO, metal revision of
+       each four-lane grade; base and ECO of the derivative), ``make
+       signoff``: PASS at all eight with every own check, exit 0 in 249
+       minutes; final DEFs equal to the development builds'; release 1.4
+     - +1.114 / +1.114 / +1.114 / +0.991 / +0.975 / +0.980 / +0.999 /
+       +1.002 (worst)
+     - 0
+     - +0.092 / +0.092 / +0.092 / +0.067 / +0.071 / +0.067 / +0.097 /
+       +0.097
+     - 0
+     - 0
+     - 442,591 / 443,077 / 442,591 / 447,927 / 448,521 / 447,927 /
+       620,309 / 621,029
 
 .. toctree::
 
@@ -523,3 +538,4 @@ Records
    release-1.3
    derivative
    derivative-closure
+   release-1.4

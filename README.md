@@ -17,13 +17,13 @@ south edges, and the logic between them.
 ## Targets and results
 
 Figures are from sign-off of each grade's base (ECO and metal revision where marked) in the release
-run of commit b46a561 (layouts equal to commit f1299b7's), at ss_100C_1v60 for setup and
-ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV (`runs/release-1.3.rst`,
-`runs/metal-eco.rst`).
+run of commit e4f1778, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted
+parasitics and 5% OCV (`runs/release-1.4.rst`, `runs/metal-eco.rst`). The eight-lane derivative's
+figures, against its own limits, follow under its heading.
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.114 ns, hold +0.092 ns (all three revisions) | setup +0.991 ns, hold +0.067 ns (ECO +0.975 / +0.071, metal +0.980 / +0.068) | sign-off slack |
+| core clock | 82.5 MHz (12.121 ns) or 100 MHz (10.0 ns), 3% setup uncertainty | setup +1.114 ns, hold +0.092 ns (all three revisions) | setup +0.991 ns, hold +0.067 ns (ECO +0.975 / +0.071, metal +0.980 / +0.067) | sign-off slack |
 | link clock | 100 MHz (10.0 ns), asynchronous | met, crossings bounded to 10 ns | met, crossings bounded to 10 ns | sign-off slack, crossings |
 | port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met; port skew 0.340 ns | met; port skew 0.395 ns | sign-off clocks, sdc |
 | modes | functional, scan shift at 20 MHz | both timed at three corners | both timed at three corners | sign-off slack |
@@ -37,7 +37,7 @@ ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV (`runs/release-1.3.r
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs of each of the three revisions | the same | `make cycle-check` |
 | function against release 1.3 | the same, cycle for cycle | 892 of 892 points proved for the generalized RTL at four lanes, SRAM wrappers as black boxes (commit a153592) | the same RTL | `make release-equivalence` |
 | size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
-| power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.6 mW, logic 29.87 mW (ECO 72.7 / 29.88, metal 72.6 / 29.88) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.95) | sign-off power and goals (estimate) |
+| power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.6 mW, logic 29.87 mW (ECO 72.7 / 29.88, metal 72.6 / 29.87) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.94) | sign-off power and goals (estimate) |
 | DRC and LVS | clean | no marker, LVS clean, density deck passes, at all three revisions | the same | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 136 changed (sign-off), 0 moved, no spare taken; 1,002 of 1,002 points proved | 152 changed, 0 moved, no spare taken; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
 | spare cells | modules from the data flow, every placed cell within about 200 um of one, at least two in each control unit | 106 modules, 30 `core_clk` and 4 `link_clk` spare flops; farthest cell 190.4 um | 111 modules, the same flops; farthest cell 196.3 um | `make fpcheck` |
@@ -50,11 +50,14 @@ macros.
 
 ## Status
 
-Release 1.3 is closed at commit b46a561: one clean `make signoff` gave SIGNOFF PASS at all six
-configurations (base, issue-loop ECO and metal revision of each grade) with DRC, LVS, IR and every
-own check (`runs/release-1.3.rst`). CI passes on a clean checkout of commit d82b69b with an empty
-HOME in 762 s (21 passed, 0 failed), the eight-lane derivative's steps included. The design review
-findings are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to D6 of
+Release 1.4 is closed at commit e4f1778: one clean `make signoff`, the three grades side by side,
+gave SIGNOFF PASS at all eight configurations (base, issue-loop ECO and metal revision of each
+four-lane grade, base and ECO of the eight-lane derivative) with DRC, LVS, IR and every own check,
+in 249 minutes, and `signoff run --only lock` passes at all eight in the working tree
+(`runs/release-1.4.rst`). The four-lane final DEFs equal release 1.3's bases and ECOs and the
+M12-fixed metal revisions. CI passes on a clean checkout of commit 8017456 with an empty HOME in
+818 s (22 passed, 0 failed), the eight-lane derivative's steps included. The design review findings
+are rows R1 to R23, S1 to S3, C1 to C6, P1 to P10, M1 to M15 and D1 to D9 of
 `doc/design_review.rst`. What each release closed is in `doc/release.rst`. Open:
 
 - Clock skew. `core_clk` register skew reads 0.452 ns at 82.5 MHz and 0.569 ns at 100 MHz on the
@@ -88,11 +91,12 @@ banks and its own outline, at 82.5 MHz (`designs/vpc_slice_l8.json`, `signoff/vp
 die of 3,812.0 x 1,917.6 um and a core of 3,791.8 x 1,895.8 um, placed at 45.3%. Its `core_clk`
 tree is built on the kit's nominal extraction rules, from which the tree builder's estimates foretell
 the routed arrivals (`runs/derivative-closure.rst`, with the first pass in `runs/derivative.rst`).
-Figures of the adopted layout (final DEFs 94857be6 and 78b5b5b5) from sign-off runs with `--record`
-of the checks that give them (build of commit b718d6f):
+Figures of the adopted layout (final DEFs 94857be6 and 78b5b5b5) from the release run of commit
+e4f1778 (`runs/release-1.4.rst`), with the first pass's from `runs/derivative.rst`:
 
 | figure | limit | first pass | `vpc_slice_l8` | `vpc_slice_l8_eco` |
 |---|---|---|---|---|
+| sign-off | | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `core_clk` register skew | tree builder's bound 0.4 ns | 0.716 ns (sign-off 0.773) | 0.311 ns (sign-off 0.321) | sign-off 0.320 ns |
 | setup, hold | met | +0.527 ns, +0.071 ns | +0.999 ns, +0.097 ns | +1.002 ns, +0.097 ns |
 | power, logic power | at most 115.0 and 50.0 mW | 113.08 mW, 48.87 mW | 113.06 mW, 48.85 mW | 113.07 mW, 48.86 mW |
@@ -100,6 +104,8 @@ of the checks that give them (build of commit b718d6f):
 | group interval, latency | at most 28 and 80 cycles | 28, 53 | 28, 53 | 28, 53 |
 | synthesized cells | at most 78,000 | 40,234 (11,326 registers) | 40,234 | 40,164 (11,328 registers) |
 | ECO | at most 300 cells changed | 180 | | 178 |
+| static IR drop | at most 3% | 0.40% | 0.40% | 0.40% |
+| DRC, LVS | clean | clean | clean | clean |
 
 The SRAM read data registers lie 33 to 132 um (mean) from their banks' read pins and 317 um from the
 corner turn's, each path with more than 4.5 ns of slack; placing them by their macros was tried and
