@@ -15,6 +15,8 @@ synthesis_summary = grep -E 'FLOW-040' $(1)
 
 # place and route
 layout = $(PNR)
+# the wire model that a grade with clock_tree_wires nominal builds its tree on (tools/tree_wires.tcl says why)
+TREE_WIRES := tools/tree_wires.tcl
 # a constraint that matches nothing is only a warning of the timer, so a stage log that holds one fails the stage
 unmatched = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 # global routing reports gcell edges over their adjusted capacity as information only; the last route of a stage counts
