@@ -137,11 +137,19 @@ $(BLD)/placed.odb: $(BLD)/placed.md5
 	$(call run_stage,$(BLD)/stitched.odb,detail_place)
 $(BLD)/placed.def $(BLD)/placed.v: $(BLD)/placed.odb
 
+# the wire model of the kit's nominal extraction rules as per-layer values, for a grade that builds its tree on them
+NOMINAL_RC := $(KIT)/nominal_rc.tcl
+$(NOMINAL_RC): $(RULES_NOM) $(TECH_LEF) scripts/nominal_rc.py
+	@mkdir -p $(@D)
+	python3 scripts/nominal_rc.py $(RULES_NOM) $(TECH_LEF) $@
+# the wire model that a grade with clock_tree_wires nominal builds its tree on; tools/tools.mk may name another
+TREE_WIRES ?= $(NOMINAL_RC)
+
 cts: $(BLD)/cts.odb
-$(BLD)/cts.md5: $(BLD)/placed.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+$(BLD)/cts.md5: $(BLD)/placed.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) $(TREE_WIRES) FORCE
 	$(call stamp,$(LAYOUT_DONT_USE) $(CELL_LIB) $(FAST_LIB) $(TECH_LEF) $(CELL_LEF) $(RULES_NOM))
 $(BLD)/cts.odb: $(BLD)/cts.md5
-	$(call run_stage,$(BLD)/placed.odb,cts,$(CORNER_ENV) RULES_NOM=$(RULES_NOM))
+	$(call run_stage,$(BLD)/placed.odb,cts,$(CORNER_ENV) TREE_WIRES=$(TREE_WIRES) RULES_NOM=$(RULES_NOM))
 
 groute: $(BLD)/groute.odb
 $(BLD)/groute.md5: $(BLD)/cts.odb flow/groute.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
@@ -352,19 +360,22 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # every clock sink and tree cell with its place and slow-corner arrival, and the tree's tables by sink class, place and
 # clock gate, on the latest layout; a database before routing is timed on the estimate that TREE_ESTIMATE names
-# (placement or global_routing), from the extraction rules TREE_ESTIMATE_RULES if given
+# (placement or global_routing), on the wire model of the Tcl file TREE_ESTIMATE_WIRES if given (such as
+# $(NOMINAL_RC), or $(TREE_WIRES), the one that the tree is built on); TREE_AGAINST names the folder of another analysis
+# of the same tree, such as a copy of the routed one's, whose register arrivals the report correlates with these
 TREE_ESTIMATE ?= placement
-TREE_ESTIMATE_RULES ?=
+TREE_ESTIMATE_WIRES ?=
 .PHONY: tree-analysis
-tree-analysis: $(MACRO_LIBS) $(MACRO_LEFS)
+tree-analysis: $(MACRO_LIBS) $(MACRO_LEFS) $(TREE_ESTIMATE_WIRES)
 	@test -f "$(CHECK_DB)" || { echo "FAIL tree-analysis: no layout '$(CHECK_DB)'"; exit 1; }
 	@rm -rf $(OWN)/tree_analysis; mkdir -p $(OWN)/tree_analysis
-	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) ESTIMATE=$(TREE_ESTIMATE) ESTIMATE_RULES=$(TREE_ESTIMATE_RULES) \
+	@THREADS=$(CHECK_THREADS) IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) ESTIMATE=$(TREE_ESTIMATE) ESTIMATE_WIRES=$(TREE_ESTIMATE_WIRES) RULES_NOM=$(RULES_NOM) \
 	  LIBS="$(CELL_LIB) $(MACRO_LIBS)" LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  OUT_DIR=$(OWN)/tree_analysis \
 	  $(layout) scripts/clock_sinks.tcl > $(OWN)/tree_analysis/sinks.log 2>&1 \
 	  || { tail -5 $(OWN)/tree_analysis/sinks.log; echo "FAIL tree-analysis: see $(OWN)/tree_analysis/sinks.log"; exit 1; }
-	@python3 scripts/tree_report.py --layout $(CHECK_DB) $(OWN)/tree_analysis > $(OWN)/tree_analysis/report.txt; \
+	@python3 scripts/tree_report.py --layout $(CHECK_DB) $(if $(TREE_AGAINST),--against $(TREE_AGAINST)) $(OWN)/tree_analysis \
+	  > $(OWN)/tree_analysis/report.txt; \
 	  status=$$?; cat $(OWN)/tree_analysis/report.txt; test $$status -eq 0
 
 # power of the clock buffers after the tree and before routing, at the typical corner on the placement estimate

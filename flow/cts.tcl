@@ -7,12 +7,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # free clock drives (flow/settings.tcl)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$clock_tree_wires eq "nominal"} {
-  set_extraction_rules_file $::env(RULES_NOM)
+  source $::env(TREE_WIRES)
 }
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
+
+# repairs after the tree: on the wire values that the tree was built on, or on each corner's own values
+if {$clock_tree_wires eq "nominal" && $cts_repair_wires eq "corner"} {
+  corner_wire_values
+}
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -26,6 +31,10 @@ report_clock_skew -hold
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$power_recovery_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

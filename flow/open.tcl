@@ -32,12 +32,11 @@ if {[file extension $::env(IN)] eq ".v"} {
   read_db $::env(IN)
 }
 
-if {![info exists untimed]} {
-  read_sdc $::env(SDC)
-  set_dont_use $::env(LAYOUT_DONT_USE)
+# the platform's wire values, which are nominal; with both corners loaded, each corner takes them scaled as the kit's
+# max and min extraction rules differ from its nominal ones; the clock tree stage calls this again after building the
+# tree on other values
+proc corner_wire_values {} {
   if {[info exists ::env(FAST_LIBS)]} {
-    # the platform's wire values are nominal; each corner takes them scaled as the kit's max and min extraction rules
-    # differ from its nominal ones
     rename set_layer_rc nominal_layer_rc
     rename set_wire_rc nominal_wire_rc
     proc set_layer_rc {args} {
@@ -65,6 +64,12 @@ if {![info exists untimed]} {
   } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   }
+}
+
+if {![info exists untimed]} {
+  read_sdc $::env(SDC)
+  set_dont_use $::env(LAYOUT_DONT_USE)
+  corner_wire_values
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

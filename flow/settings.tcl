@@ -59,8 +59,15 @@ set clock_cluster_size 30
 set clock_cluster_diameter 100
 set clock_sink_slew 0.25
 # wire values that the tree is built on: empty for the platform's values scaled by corner, or nominal for the kit's
-# nominal extraction rules, from which the estimates foretell the router's extraction
+# nominal extraction rules (the file that TREE_WIRES names), from which the estimates foretell the router's extraction;
+# the four-lane grades keep the platform's values, since their trees on the rules missed the power, setup or hold of
+# release 1.4 in every attempt (runs/four-lane-tree.rst)
 set clock_tree_wires ""
+# for trees on the rules, the wire values that the repairs after the tree work on: tree, those of the tree, or corner,
+# each corner's own, as the later stages use
+set cts_repair_wires tree
+# setup slack on the estimate down to which the repairs after the tree give slack back for power, or empty for none
+set power_recovery_margin {}
 set cts_setup_margin 0.3
 set hold_margin 0.12
 

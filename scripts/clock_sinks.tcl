@@ -25,8 +25,8 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ne ""} {
-  if {[info exists ::env(ESTIMATE_RULES)] && $::env(ESTIMATE_RULES) ne ""} {
-    set_extraction_rules_file $::env(ESTIMATE_RULES)
+  if {[info exists ::env(ESTIMATE_WIRES)] && $::env(ESTIMATE_WIRES) ne ""} {
+    source $::env(ESTIMATE_WIRES)
   }
   estimate_parasitics -$::env(ESTIMATE)
 } else {

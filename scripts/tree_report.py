@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--bins", default="8x4", help="columns x rows of the place table")
     parser.add_argument("--gates", type=int, default=20, help="gates listed, farthest from their registers first")
+    parser.add_argument("--against", default="",
+                        help="folder of another analysis of the same tree, such as the routed one, to compare with")
     arguments = parser.parse_args()
 
     cells = read_table(f"{arguments.folder}/tree_cells.tsv",
@@ -82,6 +84,28 @@ def main():
     print(f"clock tree of {arguments.clock}{' on ' + arguments.layout if arguments.layout else ''}")
     print(f"slow corner without derates; register skew {high - low:.3f} ns ({low:.3f} to {high:.3f} ns)")
     print()
+
+    if arguments.against:
+        # register by register against the other analysis: correlation, and the residual's mean and deviation
+        other = read_table(f"{arguments.against}/sinks.tsv", ["clock", "pin", "master", "x", "y", "driver", "arrival"])
+        other = {row["pin"]: row["arrival"] for row in other if row["clock"] == arguments.clock}
+        pairs = [(sink["arrival"], other[sink["pin"]]) for sink in registers if sink["pin"] in other]
+        if len(pairs) < len(registers) or len(pairs) < 2:
+            sys.exit(f"FAIL tree-analysis: {len(registers) - len(pairs)} of {len(registers)} registers are not in "
+                     f"{arguments.against}/sinks.tsv")
+        mean_x = sum(x for x, _ in pairs) / len(pairs)
+        mean_y = sum(y for _, y in pairs) / len(pairs)
+        sxx = sum((x - mean_x) ** 2 for x, _ in pairs)
+        syy = sum((y - mean_y) ** 2 for _, y in pairs)
+        if sxx == 0 or syy == 0:
+            sys.exit("FAIL tree-analysis: no spread of arrivals to correlate")
+        correlation = sum((x - mean_x) * (y - mean_y) for x, y in pairs) / math.sqrt(sxx * syy)
+        residuals = [y - x for x, y in pairs]
+        offset = sum(residuals) / len(residuals)
+        deviation = math.sqrt(sum((value - offset) ** 2 for value in residuals) / len(residuals))
+        print(f"against {arguments.against}: {len(pairs)} registers, correlation {correlation:.3f}, "
+              f"other minus this {offset:+.3f} ns on average, residual deviation {deviation:.3f} ns")
+        print()
 
     print("insertion by sink class (ns)")
     line(f"{'class':<18}", f"{'sinks':>6}", f"{'min':>6}", f"{'mean':>6}", f"{'max':>6}", f"{'spread':>6}")
