@@ -261,7 +261,7 @@ clean:
 # gates' mutants, the flow through placement and its own checks; the directed cases run with the cycle check
 # the 100 MHz grade adds its bench and its flow through placement, and the eight-lane derivative its function checks,
 # its cycle check, its port gates' mutants and its flow through placement
-CI_STEPS := signoff-function cycle-check directed release-equivalence power-mutants place equivalence fpcheck early
+CI_STEPS := command-check signoff-function cycle-check directed release-equivalence power-mutants place equivalence fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
 CI_L8_STEPS := signoff-function cycle-check directed power-mutants place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
@@ -357,6 +357,18 @@ measure: $(MACRO_LIBS) $(MACRO_LEFS)
 	  $(layout) scripts/measure.tcl > $(OWN)/measure/measure.log 2>&1; status=$$?; \
 	sed -n '/^measured on/,$$p; /^FAIL measure could not run/p' $(OWN)/measure/measure.log; \
 	if [ $$status -ne 0 ]; then echo "see $(OWN)/measure/measure.log"; exit 1; fi
+
+# commands of the router's own in the layout scripts outside tools/, which call OpenROAD's commands only
+# (tools/README.rst); COMMAND_FILES may name other files
+COMMAND_FILES ?= $(wildcard flow/*.tcl scripts/*.tcl eco/*.tcl constraints/*.sdc)
+.PHONY: command-check
+command-check:
+	@mkdir -p $(OWN)/commands
+	@$(layout) scripts/commands.tcl > $(OWN)/commands/router.log 2>&1 \
+	  || { tail -3 $(OWN)/commands/router.log; echo "FAIL command-check: the router did not list its commands"; exit 1; }
+	@openroad -no_init -exit scripts/commands.tcl > $(OWN)/commands/openroad.log 2>&1 \
+	  || { tail -3 $(OWN)/commands/openroad.log; echo "FAIL command-check: OpenROAD did not list its commands"; exit 1; }
+	@python3 scripts/command_check.py $(OWN)/commands/router.log $(OWN)/commands/openroad.log $(COMMAND_FILES)
 
 # every clock sink and tree cell with its place and slow-corner arrival, and the tree's tables by sink class, place and
 # clock gate, on the latest layout; a database before routing is timed on the estimate that TREE_ESTIMATE names

@@ -1,0 +1,2 @@
+# the commands that the running tool knows, on one line, for make command-check
+puts "commands: [lsort [info commands]]"
