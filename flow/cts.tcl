@@ -31,10 +31,6 @@ report_clock_skew -hold
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-if {$power_recovery_margin ne ""} {
-  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-  repair_timing -hold -hold_margin $hold_margin
-}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -50,24 +50,24 @@ set setup_margin 0.5
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# leaf clusters of up to 30 registers within 100 um, and a skew bound that lets the builder balance the gated branches
+# leaf clusters of up to 35 registers within 100 um, and a skew bound that lets the builder balance the gated branches
 # without padding the free ones: with the stock clusters and a bound of 0.15 ns it padded the free branches to the depth
 # of the gated ones, 409 buffers on the free clock at 82.5 MHz (7.8 mW by the placement estimate), against 377 (5.9 mW)
-# with these (runs/power-recovery.rst)
+# with clusters of 30 (runs/power-recovery.rst); clusters of 35 saved more but raised the skew on the platform's wire
+# values, and on the rules they take 0.58 mW off the tree of clusters of 30 at the same skew (runs/four-lane-tree.rst)
 set clock_max_skew 0.4
-set clock_cluster_size 30
+set clock_cluster_size 35
 set clock_cluster_diameter 100
 set clock_sink_slew 0.25
 # wire values that the tree is built on: empty for the platform's values scaled by corner, or nominal for the kit's
 # nominal extraction rules (the file that TREE_WIRES names), from which the estimates foretell the router's extraction;
-# the four-lane grades keep the platform's values, since their trees on the rules missed the power, setup or hold of
-# release 1.4 in every attempt (runs/four-lane-tree.rst)
-set clock_tree_wires ""
-# for trees on the rules, the wire values that the repairs after the tree work on: tree, those of the tree, or corner,
-# each corner's own, as the later stages use
-set cts_repair_wires tree
-# setup slack on the estimate down to which the repairs after the tree give slack back for power, or empty for none
-set power_recovery_margin {}
+# on the platform's values the placement estimate foretold the routed core_clk arrivals poorly (correlation 0.50) and
+# the routed tree read 0.452 ns of register skew against the builder's bound of 0.4 (runs/four-lane-tree.rst)
+set clock_tree_wires nominal
+# for a tree on the rules, the wire values that the repairs after the tree work on: tree, those of the tree, or corner,
+# each corner's own, as the later stages use; on the nominal rules the slow corner's wires read faster than their
+# extraction, and the repairs left 0.33 ns less setup slack at sign-off (runs/four-lane-tree.rst, Attempts)
+set cts_repair_wires corner
 set cts_setup_margin 0.3
 set hold_margin 0.12
 

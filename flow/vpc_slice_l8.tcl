@@ -15,3 +15,7 @@ set pins_scaled 1
 # the kit's nominal extraction rules, it reads 0.311 ns once routed, with 71 fewer buffers, where the maximum rules read
 # 0.279 ns but cost 0.85 mW in larger buffers (runs/derivative-closure.rst, Attempts)
 set clock_tree_wires nominal
+# with the clusters and the repairs of release 1.4 (runs/four-lane-tree.rst: with the repairs on the corners' values the
+# flow's setup slack after routing fell from +0.836 to +0.445 ns)
+set clock_cluster_size 30
+set cts_repair_wires tree
