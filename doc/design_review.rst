@@ -687,7 +687,19 @@ M15 are faults and open weaknesses that the work itself showed
        finds 163 nets with 728 shapes, 158 of them at clock cell pins
        (met1 127 nets), and five others on met2 to met4 within 2.3 um of a
        clock buffer's output, beside its TAPER wire
-       (``runs/derivative-closure.rst``, Sign-off).
+       (``runs/derivative-closure.rst``, Sign-off). On the 82.5 MHz base of
+       release 1.5 (tree on the rules, final DEF 392fbe23) it finds 69 nets
+       with 334 shapes, 68 at clock cell pins (met1 59 nets) and one,
+       ``net11253`` on met2 and met3, 1.53 um from a clock gate's output,
+       all beside TAPER wire. The count follows the TAPER segments of the
+       clock nets under the rule: 0.20 to 0.23 counted nets a segment on
+       all four layouts read (82.5 MHz 96 of 433 and 69 of 348, 100 MHz 81
+       of 352, eight lanes 163 of 726); the adopted eight-lane tree has 78
+       clock nets under the rule against 24 to 31 at four lanes, and so
+       more tapers. The nets off the 1 um reach are the same case: the
+       router's taper runs further than 1 um from the pin it reaches
+       (``runs/four-lane-tree.rst``, M15). The eight-lane first pass's
+       layout was not rebuilt, so its taper count is not measured.
 
 Sound on the readings: throughput (56 products a lane, 1,344 of 1,716 cycles
 a symbol), anchor packing (25 anchors in 13 words), bank read bandwidth,

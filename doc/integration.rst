@@ -412,6 +412,13 @@ each layout step (8 by default).
        ``doc/metal_layout.png``
    * - ``ci``
      - the steps of continuous integration (``README.md``)
+   * - ``command-check``
+     - the layout scripts outside ``tools/`` against the commands that the
+       router has and OpenROAD lacks (``tools/README.rst``)
+   * - ``tree-analysis``
+     - every clock sink and tree cell with its arrival, on the routed layout
+       or a stage's estimate (``TREE_ESTIMATE``, ``TREE_ESTIMATE_WIRES``),
+       correlated with another analysis with ``TREE_AGAINST``
    * - ``equivalence``, ``fpcheck``, ``early``
      - the placed netlist proved against the RTL, the floorplan and scan
        check, and sign-off's early run on the placed design

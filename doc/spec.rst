@@ -562,8 +562,25 @@ the estimate that the builder balances against foretold the routed arrivals
 poorly (correlation 0.36 over the registers) and a tree of 0.345 ns of skew
 read 0.716 ns once routed. On the rules' estimate the routed ``core_clk``
 registers arrive at 3.401 to 3.712 ns (0.311 ns of skew, mean 3.58 ns, 9 to
-10 levels) with 1,612 buffers (``runs/derivative-closure.rst``). The
-four-lane trees have the same cause and stay as released.
+10 levels) with 1,612 buffers (``runs/derivative-closure.rst``).
+
+Release 1.5 builds the 82.5 MHz grade's trees on the same rules, with leaf
+clusters of 35 registers within 100 um and the repairs after the tree on
+each corner's wire values (``flow/settings.tcl``). On the platform's values
+the estimate had foretold the grade's routed ``core_clk`` arrivals at a
+correlation of 0.50, and its release 1.4 tree read 0.452 ns of register
+skew. The new tree's routed registers arrive at 3.469 to 3.780 ns (0.310
+ns, mean 3.66 ns) with 1,256 buffers on ``core_clk`` and 254 on
+``link_clk``; sign-off reads 0.368 ns of skew, setup slack of +1.265 ns and
+hold slack of +0.095 ns, and clusters of 35, which the platform's values had
+made too skewed in release 1.2, take 0.58 mW off the clock network against
+clusters of 30 on the rules. The 100 MHz grade keeps release 1.4's tree:
+its trees on the rules halved the register skew (0.29 to 0.35 ns) but left
+the ingress parser's beat gate enable 0.15 to 0.69 ns short of release
+1.4's setup slack of +0.991 ns in every attempt (``runs/four-lane-tree.rst``).
+The wire model is set by ``tools/tree_wires.tcl``, since OpenROAD's
+per-layer values from the same rules foretell the routed arrivals little
+better than the platform's (``tools/README.rst``).
 
 Speed grades
 ------------
@@ -765,7 +782,10 @@ stock clusters and a bound of 0.15 ns it padded the free branches to the
 depth of the gated ones, which put 409 buffers on the free clock at 82.5
 MHz; with these it puts 378. Register skew is 0.49 ns (82.5 MHz) and 0.52
 ns (100 MHz) on the router's extraction, against 0.30 and 0.32 ns in
-release 1.1, and every timing check of sign-off passes with it.
+release 1.1, and every timing check of sign-off passes with it. Release 1.5
+builds the 82.5 MHz grade's tree on the kit's nominal extraction rules with
+clusters of 35, at 7.61 mW of clock network power by sign-off against 7.93
+mW in release 1.4 (see Clocks).
 
 Equivalence with the released RTL. ``make release-equivalence`` proves the
 RTL at the design file's lane count against rtl/ of release 1.3 (commit

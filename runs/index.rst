@@ -519,6 +519,40 @@ Records
      - 442,591 / 443,077 / 442,591 / 447,927 / 448,521 / 447,927 /
        620,309 / 621,029
 
+   * - ``tree-825-1`` to ``tree-825-4``
+     - e53469f
+     - 82.5 MHz core and link trees on the kit's nominal rules from release
+       1.4's placement, four attempts (``runs/four-lane-tree.rst``); 4,
+       leaf clusters of 35 and repairs on the corners' values, adopted
+       (final DEF 392fbe23)
+     - +1.049 / +1.375 / +0.780 / +1.265 (sign-off)
+     - 0
+     - +0.099 / +0.088 / +0.083 / +0.095
+     - 0
+     - not run
+     - 436,821 (4)
+   * - ``tree-100-1`` to ``tree-100-5``
+     - e53469f
+     - 100 MHz trees on the nominal rules, five attempts; none kept
+       release 1.4's setup slack, so the grade keeps its tree
+     - +0.301 / +0.786 / +0.845 / +0.751 / +0.659 (sign-off)
+     - 0
+     - +0.088 / +0.086 / +0.081 / +0.084 / +0.086
+     - 0
+     - not run
+     -
+   * - ``eco-825-5``, ``metal-825-5``
+     - e53469f
+     - issue-loop ECO and metal-only change F1 on the new 82.5 MHz base,
+       sign-off with ``--record`` (final DEFs 916413f3, 0b661e51): 134
+       cells changed, 0 moved; metal 0 cells, 49 nets
+     - +1.265 / +1.265
+     - 0
+     - +0.095 / +0.095
+     - 0
+     - not run
+     - 437,301 / 436,821
+
 .. toctree::
 
    synth-size
@@ -539,3 +573,4 @@ Records
    derivative
    derivative-closure
    release-1.4
+   four-lane-tree

@@ -507,3 +507,27 @@ final netlists equal release 1.3's, which passed), sign-off's DRC, LVS,
 antenna, power and bench checks, and the hand-off views. The global
 route of the scratch session still derates no capacity for the held
 wiring.
+
+Release 1.5: the 82.5 MHz metal revision on the new base
+--------------------------------------------------------
+
+Release 1.5 rebuilds the 82.5 MHz base with a new clock tree
+(``runs/four-lane-tree.rst``), and ``make metal`` ran F1 by its script on
+that base (final DEF 392fbe23; revision final DEF 0b661e51). The change
+report gives::
+
+    register u_ingress_parser.window_restarted is spare flop spare04_flop at (561.4, 556.2)
+    status bit 87 spliced at rebuffer10893 (inv_2) on net10662, bit 107 from net7829
+    flag wire hops: spare05_buf_1 (881, 578), spare19_buf_1 (988, 611), spare37_buf_1 (1152, 815), spare38_buf_1 (1473, 815), spare39_buf_1 (1794, 815), spare14_buf_1 (2073, 796), spare41_buf_1 (2436, 815)
+    spares used: 26 (1 sdfrtp, 4 nor2, 3 nand2, 12 buf, 3 inv, 1 o21ai, 1 dlygate4sd3, 1 a21oi)
+
+49 nets were rerouted (53 on release 1.4's base), and no cell was added or
+moved. The M12 check of ``make metal`` passed: the nearest clock wire
+under the rule lies 1.040 um from a changed wire on met3 (rule 0.705 um),
+0.671 um on met2 (rule 0.640 um), 2.203 um on met1 and 2.905 um on li1.
+``make metal-equivalence`` proved 1,002 of 1,002 points, ``make
+metal-masks`` found only mcon, met1, via, met2, via2 and met3 changed, and
+sign-off's frozen check (in the record run, ``runs/four-lane-tree.rst``,
+Sign-off) read no cell added, removed, resized or moved and met4, via3,
+via4 and met5 unchanged. ``doc/metal_layout.png`` is redrawn from this
+revision. The 100 MHz metal revision is that of release 1.4.

@@ -2,20 +2,20 @@ name,figure,value
 vpc_slice,bench_burst_latency_cycles,69
 vpc_slice,bench_group_interval_cycles,56
 vpc_slice,bench_latency_cycles,53
-vpc_slice,cell_area_um2,442591
+vpc_slice,cell_area_um2,436821
 vpc_slice,core_area_um2,5.15048e+06
 vpc_slice,die_area_um2,5.25324e+06
 vpc_slice,excepted_endpoints,956
 vpc_slice,exceptions,14
-vpc_slice,hold_slack_ns,0.091879
-vpc_slice,logic_power_mw,29.8714
+vpc_slice,hold_slack_ns,0.094561
+vpc_slice,logic_power_mw,29.2737
 vpc_slice,max_delays_ns,10
 vpc_slice,period_ns,12.121
-vpc_slice,power_mw,72.6397
-vpc_slice,setup_slack_ns,1.11381
+vpc_slice,power_mw,72.0403
+vpc_slice,setup_slack_ns,1.26456
 vpc_slice,synth_cells,26019
 vpc_slice,timed_endpoints,38227
-vpc_slice,wire_length_um,2.30665e+06
+vpc_slice,wire_length_um,2.30751e+06
 vpc_slice_100mhz,bench_burst_latency_cycles,68
 vpc_slice_100mhz,bench_group_interval_cycles,56
 vpc_slice_100mhz,bench_latency_cycles,54
@@ -72,21 +72,21 @@ vpc_slice_100mhz_metal,wire_length_um,2.33469e+06
 vpc_slice_eco,bench_burst_latency_cycles,69
 vpc_slice_eco,bench_group_interval_cycles,56
 vpc_slice_eco,bench_latency_cycles,53
-vpc_slice_eco,cell_area_um2,443077
+vpc_slice_eco,cell_area_um2,437301
 vpc_slice_eco,core_area_um2,5.15048e+06
 vpc_slice_eco,die_area_um2,5.25324e+06
-vpc_slice_eco,eco_cells_changed,136
+vpc_slice_eco,eco_cells_changed,134
 vpc_slice_eco,excepted_endpoints,956
 vpc_slice_eco,exceptions,14
-vpc_slice_eco,hold_slack_ns,0.091879
-vpc_slice_eco,logic_power_mw,29.8832
+vpc_slice_eco,hold_slack_ns,0.094561
+vpc_slice_eco,logic_power_mw,29.2839
 vpc_slice_eco,max_delays_ns,10
 vpc_slice_eco,period_ns,12.121
-vpc_slice_eco,power_mw,72.6515
-vpc_slice_eco,setup_slack_ns,1.11381
+vpc_slice_eco,power_mw,72.0506
+vpc_slice_eco,setup_slack_ns,1.26453
 vpc_slice_eco,synth_cells,26104
 vpc_slice_eco,timed_endpoints,38235
-vpc_slice_eco,wire_length_um,2.31258e+06
+vpc_slice_eco,wire_length_um,2.31326e+06
 vpc_slice_l8,bench_burst_latency_cycles,68
 vpc_slice_l8,bench_group_interval_cycles,28
 vpc_slice_l8,bench_latency_cycles,53
@@ -125,18 +125,18 @@ vpc_slice_l8_eco,wire_length_um,3.32012e+06
 vpc_slice_metal,bench_burst_latency_cycles,69
 vpc_slice_metal,bench_group_interval_cycles,56
 vpc_slice_metal,bench_latency_cycles,53
-vpc_slice_metal,cell_area_um2,442591
+vpc_slice_metal,cell_area_um2,436821
 vpc_slice_metal,core_area_um2,5.15048e+06
 vpc_slice_metal,die_area_um2,5.25324e+06
 vpc_slice_metal,excepted_endpoints,956
 vpc_slice_metal,exceptions,14
-vpc_slice_metal,hold_slack_ns,0.091822
-vpc_slice_metal,logic_power_mw,29.8753
+vpc_slice_metal,hold_slack_ns,0.094684
+vpc_slice_metal,logic_power_mw,29.2786
 vpc_slice_metal,max_delays_ns,10
 vpc_slice_metal,metal_cells_changed,0
 vpc_slice_metal,period_ns,12.121
-vpc_slice_metal,power_mw,72.6436
-vpc_slice_metal,setup_slack_ns,1.11381
+vpc_slice_metal,power_mw,72.0453
+vpc_slice_metal,setup_slack_ns,1.26456
 vpc_slice_metal,synth_cells,25931
 vpc_slice_metal,timed_endpoints,38229
-vpc_slice_metal,wire_length_um,2.31175e+06
+vpc_slice_metal,wire_length_um,2.31213e+06
