@@ -172,6 +172,43 @@ worst path, outside the loop, at +0.177 ns and one net over the slew limit
 (``doc/design_review.rst``, P8); the figures above are from the script as
 corrected at commits 29ccf84 and b000b74 (P10).
 
+Release 1.5 at 82.5 MHz
+-----------------------
+
+Release 1.5 rebuilds the 82.5 MHz grade's clock tree and, on that base,
+its ECO (``runs/four-lane-tree.rst``). ``make issue-loop`` and ``make
+eco-issue-loop`` in the sign-off run of commit 25d8e2c on a fresh clone
+(base final DEF 392fbe23, ECO 916413f3) read, at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and stage
+     - setup into the decision
+     - setup out of it
+     - hold into it
+     - hold out of it
+   * - base, placed (the placement of release 1.4)
+     - +5.063 ns
+     - +3.899 ns
+     -
+     -
+   * - base, routed
+     - +5.174 ns
+     - +2.711 ns
+     - +0.552 ns
+     - +0.220 ns
+   * - ECO, routed
+     - +4.212 ns
+     - +2.556 ns
+     - +0.931 ns
+     - +0.273 ns
+
+The decision drives 98 loads behind 21 buffers and inverters in 12 levels
+in the base, and 99 loads behind 22 in 12 levels in the ECO, and the loop
+closes in one cycle in both.
+
 Eight-lane derivative
 ---------------------
 

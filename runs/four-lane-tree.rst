@@ -602,3 +602,34 @@ eight configurations is the release run of release 1.5.
 
 The logic power margin at 82.5 MHz is now 0.73 mW (0.12 mW in release 1.4).
 
+Whole sign-off of the 82.5 MHz configurations
+---------------------------------------------
+
+``make signoff-grade THREADS=8 CHECK_THREADS=8`` ran on a fresh clone of
+commit 25d8e2c with an empty build folder, from 18:33 to 19:48 UTC (75
+minutes; the three whole sign-off runs of the grade with its hand-off views
+and own checks). It is not the release run of release 1.5, which signs off
+all eight configurations at once. It ended with exit 0, and the clone's
+final DEFs equal the development build's (392fbe23, 916413f3, 0b661e51).
+
+::
+
+   SIGNOFF PASS vpc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS vpc_slice_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS vpc_slice_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+DRC took 1,249 to 1,318 s a configuration with no marker, LVS 657 to 740 s
+and was clean, and the static IR drop is 0.27% (4.78 mV) at all three. The
+record check compared every figure with ``runs/signoff.csv`` and passed.
+Lock is not applicable in a clone; ``signoff run --only lock`` passes at
+the three configurations in the working tree. Own checks of the same run,
+all passing: the cycle check (12 runs at each of the base, the ECO and the
+metal revision), the directed cases, ``SCAN PASS: 16 chains`` at the base
+and the metal revision, the four-state check, ``make measure`` (``core_clk``
+register skew 0.310 ns), ``make density``, the issue loop
+(``doc/issue_loop.rst``), the proof against release 1.3's RTL (892 of 892
+points), the port-gate mutants (12 runs failed each), the ECO's and the
+metal revision's proofs (1,002 of 1,002 points each), the ECO mutants, the
+metal mutants (``clear_ignored`` by 4 runs, ``set_late`` by 1), ``make
+metal-masks``, the M12 check and ``make pin-release`` (304 pins equal at all
+three revisions).

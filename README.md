@@ -19,10 +19,10 @@ south edges, and the logic between them.
 Figures are from sign-off of each grade's base (ECO and metal revision where marked), at
 ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with extracted parasitics and 5% OCV. The 100 MHz
 grade's are from the release run of commit e4f1778 (`runs/release-1.4.rst`, `runs/metal-eco.rst`).
-The 82.5 MHz grade's timing, power, ECO and metal figures are from the record runs of its release 1.5
-layouts (`runs/four-lane-tree.rst`, Sign-off), which left DRC, LVS, IR and the bench out; those
-rows and the rest come from release 1.4's run, whose outline, pins, placement and function the new
-layouts keep. The eight-lane derivative's figures, against its own limits, follow under its heading.
+The 82.5 MHz grade's are from the whole sign-off of its three release 1.5 layouts on a fresh clone
+of commit 25d8e2c (`runs/four-lane-tree.rst`, Whole sign-off), where the 1.4 run gave the same
+figure, and otherwise from release 1.4's run, whose outline, pins and placement the new layouts
+keep. The eight-lane derivative's figures, against its own limits, follow under its heading.
 
 | target | specification | 82.5 MHz grade | 100 MHz grade | source |
 |---|---|---|---|---|
@@ -31,17 +31,17 @@ layouts keep. The eight-lane derivative's figures, against its own limits, follo
 | port budgets | ingress 4.0 ns, egress 4.5 ns, strobe 5.5 ns | met; port skew 0.198 ns | met; port skew 0.395 ns | sign-off clocks, sdc |
 | modes | functional, scan shift at 20 MHz | both timed at three corners | both timed at three corners | sign-off slack |
 | scan and clock gating | full scan, gating throughout | 8,823 scan flops and 34 spare flops in 16 chains; 119 clock gates, 18 of them on SRAM ports | the same | `make scan-sim`, synthesis |
-| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core; die 5,253,236 um2; 106 spare modules; release 1.4: utilization 44.8%, 36,911 placed cells | the same outline; 44.9%, 38,069 placed cells with 111 spare modules | sign-off placement and goals |
+| floorplan | about 2:1 at 45%, die at most 5,260,000 um2 | 3,209.4 x 1,604.8 um core; die 5,253,236 um2; utilization 44.7%, 36,604 placed cells with 106 spare modules | the same outline; 44.9%, 38,069 placed cells with 111 spare modules | sign-off placement and goals |
 | pins | ingress west, egress east, rest south; as in release 1.1 | 304 pins equal to release 1.1's, at all three revisions | the same | `make pin-release` |
 | layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | sign-off routing, `make fpcheck` |
-| static IR drop | 3% per rail | 0.27% (4.8 mV, release 1.4) | 0.31% (5.5 mV) | sign-off ir (estimate: typical SRAM model) |
+| static IR drop | 3% per rail | 0.27% (4.8 mV) | 0.31% (5.5 mV) | sign-off ir (estimate: typical SRAM model) |
 | latency | at most 80 core cycles | 53, 69 with the group's beats back to back | 54 with the link drifting, 68 back to back | bench |
 | throughput | one group every 56 core cycles | 56 | 56 | bench workload |
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs of each of the three revisions | the same | `make cycle-check` |
 | function against release 1.3 | the same, cycle for cycle | 892 of 892 points proved for the generalized RTL at four lanes, SRAM wrappers as black boxes (commit a153592) | the same RTL | `make release-equivalence` |
 | size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
 | power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.0 mW, logic 29.27 mW (ECO 72.1 / 29.28, metal 72.0 / 29.28) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.94) | sign-off power and goals (estimate) |
-| DRC and LVS | clean | release 1.4: no marker, LVS clean, density deck passes, at all three revisions; release 1.5 layouts not yet run | the same | sign-off drc, lvs, `make density` |
+| DRC and LVS | clean | no marker, LVS clean, density deck passes, at all three revisions | the same | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 134 changed (sign-off), 0 moved, no spare taken; 1,002 of 1,002 points proved | 152 changed, 0 moved, no spare taken; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
 | spare cells | modules from the data flow, every placed cell within about 200 um of one, at least two in each control unit | 106 modules, 30 `core_clk` and 4 `link_clk` spare flops; farthest cell 190.4 um | 111 modules, the same flops; farthest cell 196.3 um | `make fpcheck` |
 | metal-only change | F1 by rewiring spares alone: no cell added or moved, met4 to met5 and the base layers unchanged | 0 cells changed, 26 spares and 49 nets; 1,002 of 1,002 points proved against the patched RTL | 0 cells changed, 31 spares and 56 nets; 1,002 of 1,002 points proved | sign-off frozen and goals, `make metal-equivalence`, `make metal-masks` |
@@ -53,8 +53,10 @@ macros.
 
 ## Status
 
-Release 1.5 is open: its layouts are built and recorded, and its release run, one clean
-`make signoff` of all eight configurations, is still to come (`doc/release.rst`). It is an
+Release 1.5 is open: its layouts are built and recorded, and the three 82.5 MHz configurations
+signed off whole (SIGNOFF PASS 29, 30 and 30 checks, with every own check, on a fresh clone of
+commit 25d8e2c), but its release run, one clean `make signoff` of all eight configurations, is
+still to come (`doc/release.rst`). It is an
 all-layer revision of the 82.5 MHz grade: the clock trees are built on the kit's nominal extraction
 rules with leaf clusters of 35, and the issue-loop ECO and F1 are regenerated by their scripts
 (`runs/four-lane-tree.rst`). `core_clk` register skew there is 0.310 ns (`make measure`, was 0.452)
@@ -70,8 +72,7 @@ derivative are unchanged in release 1.5. CI passes on a clean checkout of commit
 empty HOME in 818 s (22 passed, 0 failed). The design review findings are rows R1 to R23, S1 to S3,
 C1 to C6, P1 to P10, M1 to M15 and D1 to D9 of `doc/design_review.rst`. Open:
 
-- Release 1.5's release run: DRC, LVS, IR, the bench and every own check on the new 82.5 MHz
-  layouts are still to run in one clean `make signoff`.
+- Release 1.5's release run, one clean `make signoff` of all eight configurations.
 - Clock skew at 100 MHz. `core_clk` register skew reads 0.569 ns on the router's extraction (`make
   measure`, release 1.4) against the tree builder's bound of 0.4 ns; sign-off reads 0.563 ns, and
   every timing check passes. The grade keeps release 1.4's tree: on the nominal rules the skew fell
