@@ -68,8 +68,8 @@ platform's (`tools/README.rst`).
 Release 1.4 is closed at commit e4f1778: one clean `make signoff`, the three grades side by side,
 gave SIGNOFF PASS at all eight configurations with DRC, LVS, IR and every own check, in 249 minutes
 (`runs/release-1.4.rst`); its layouts rebuild from that commit. The 100 MHz configurations and the
-derivative are unchanged in release 1.5. CI passes on a clean checkout of commit 8017456 with an
-empty HOME in 818 s (22 passed, 0 failed). The design review findings are rows R1 to R23, S1 to S3,
+derivative are unchanged in release 1.5. CI passes on a clean checkout of commit 25d8e2c with an
+empty HOME in 750 s (23 passed, 0 failed, the command check included). The design review findings are rows R1 to R23, S1 to S3,
 C1 to C6, P1 to P10, M1 to M15 and D1 to D9 of `doc/design_review.rst`. Open:
 
 - Release 1.5's release run, one clean `make signoff` of all eight configurations.
