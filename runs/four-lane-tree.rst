@@ -481,7 +481,11 @@ Both ran by their scripts on the new base (final DEF 392fbe23):
   ``exp_queue`` (2 runs at each grade).
 
 The 100 MHz grade's ECO and metal revisions are those of release 1.4,
-since its base is unchanged.
+since its base is unchanged. With the flow of this revision the five
+unchanged configurations rebuild to release 1.4's final DEFs (22281dc3,
+844ec688, 7121fc62 at 100 MHz, 94857be6 and 78b5b5b5 at eight lanes, by
+``make final eco metal GRADE=100mhz`` and ``make final eco GRADE=l8`` in the
+working tree).
 
 M15
 ---
