@@ -71,7 +71,10 @@ cells and 11,000 registers were estimated at eight lanes. The derivative
 synthesizes to 40,234 standard cells, 11,326 of them registers, and its nine
 SRAM macros, about 3,550 cells for each added lane, so its planned size is
 about 40,000 cells (``runs/derivative.rst``, First synthesis). The
-synthesis report's count of 40,243 takes in the macros.
+synthesis report's count of 40,243 takes in the macros. The locked limits
+give the planned size as 35,000 cells at four lanes, the requirements'
+figure, and 40,000 at eight; sign-off's size check allows a synthesized
+netlist of at most 1.5 times that, 52,500 and 60,000 cells.
 
 Units
 -----
@@ -654,7 +657,7 @@ function, netlists and layouts.
    * - build folders
      - ``build/vpc_slice_l8``, ``build/vpc_slice_l8_eco``
 
-The locked limits allow 78,000 cells, twice the estimate, and hold the
+The locked limits give its planned size (Parameters above) and hold the
 group interval to at most 28 cycles and the latency to at most 80. The
 four-lane power goals do not apply. The derivative's outline and power
 goals join its limits at its RTL freeze, from its first routed layout.

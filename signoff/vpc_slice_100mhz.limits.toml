@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 70000    # ceiling: twice the planned 35,000
+cells = 35000    # the specification's planned size
 
 [limits]
 ir_drop_pct = 3.0

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 78000    # ceiling: twice the planned 39,000
+cells = 40000    # the specification's planned size of the derivative
 
 [limits]
 ir_drop_pct = 3.0

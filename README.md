@@ -39,7 +39,7 @@ keep. The eight-lane derivative's figures, against its own limits, follow under 
 | throughput | one group every 56 core cycles | 56 | 56 | bench workload |
 | cycle-exact model | every issue, drop and egress write on the model's cycle | equal in all 12 runs of each of the three revisions | the same | `make cycle-check` |
 | function against release 1.3 | the same, cycle for cycle | 892 of 892 points proved for the generalized RTL at four lanes, SRAM wrappers as black boxes (commit a153592) | the same RTL | `make release-equivalence` |
-| size | about 35,000 cells planned | 26,019 synthesized | 26,832 synthesized | sign-off size |
+| size | about 35,000 cells planned; sign-off allows 52,500 synthesized | 26,019 synthesized | 26,832 synthesized | sign-off size |
 | power, release 1.2 goals | at most 74.0 mW, logic at most 30.0 mW (82.5 MHz); 83.0 and 37.5 mW (100 MHz) | 72.0 mW, logic 29.27 mW (ECO 72.1 / 29.28, metal 72.0 / 29.28) | 79.7 mW, logic 35.94 mW (ECO 79.7 / 35.96, metal 79.7 / 35.94) | sign-off power and goals (estimate) |
 | DRC and LVS | clean | no marker, LVS clean, density deck passes, at all three revisions | the same | sign-off drc, lvs, `make density` |
 | ECO | functional change by script on the routed base, at most 300 cells | 134 changed (sign-off), 0 moved, no spare taken; 1,002 of 1,002 points proved | 152 changed, 0 moved, no spare taken; 1,002 of 1,002 points proved | sign-off frozen and goals, `make eco-equivalence` |
@@ -115,7 +115,7 @@ e4f1778 (`runs/release-1.4.rst`), with the first pass's from `runs/derivative.rs
 | power, logic power | at most 115.0 and 50.0 mW | 113.08 mW, 48.87 mW | 113.06 mW, 48.85 mW | 113.07 mW, 48.86 mW |
 | die area | at most 7,310,000 um2 | 7,309,930 um2 | 7,309,930 um2 | 7,309,930 um2 |
 | group interval, latency | at most 28 and 80 cycles | 28, 53 | 28, 53 | 28, 53 |
-| synthesized cells | at most 78,000 | 40,234 (11,326 registers) | 40,234 | 40,164 (11,328 registers) |
+| synthesized cells | planned 40,000, at most 60,000 | 40,234 (11,326 registers) | 40,234 | 40,164 (11,328 registers) |
 | ECO | at most 300 cells changed | 180 | | 178 |
 | static IR drop | at most 3% | 0.40% | 0.40% | 0.40% |
 | DRC, LVS | clean | clean | clean | clean |
