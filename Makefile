@@ -261,9 +261,10 @@ clean:
 # gates' mutants, the flow through placement and its own checks; the directed cases run with the cycle check
 # the 100 MHz grade adds its bench and its flow through placement, and the eight-lane derivative its function checks,
 # its cycle check, its port gates' mutants and its flow through placement
-CI_STEPS := command-check signoff-function cycle-check directed release-equivalence power-mutants place equivalence fpcheck early
+CI_STEPS := command-check signoff-function cycle-check directed repair-mutants release-equivalence power-mutants place equivalence \
+  fpcheck early
 CI_GRADE_STEPS := signoff-bench place equivalence fpcheck early
-CI_L8_STEPS := signoff-function cycle-check directed power-mutants place equivalence fpcheck early
+CI_L8_STEPS := signoff-function cycle-check directed repair-mutants power-mutants place equivalence fpcheck early
 .PHONY: ci signoff-function signoff-bench
 signoff-function:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$(NAME)
@@ -505,13 +506,14 @@ eco: $(ECO_BLD)/final/final.gds $(ECO_BLD)/except.ok
 eco-rtl: $(ECO_BLD)/rtl/.patched
 eco-synth: $(ECO_BLD)/synth/netlist.v
 
-# the copy is made anew whenever the RTL or a patch changes, and a patch that does not apply stops the build
+# the copy is made anew whenever the RTL or a patch changes, and a patch that does not apply stops the build; the
+# marker holds the checksum of the patched files, so that the stamps behind it follow their content
 $(ECO_BLD)/rtl.md5: $(RTL_FILES) $(ECO_PATCHES) FORCE
 	$(call stamp,$(RTL_FILES) $(ECO_PATCHES))
 $(ECO_BLD)/rtl/.patched: $(ECO_BLD)/rtl.md5
 	rm -rf $(ECO_BLD)/rtl; mkdir -p $(ECO_BLD); cp -r rtl $(ECO_BLD)/rtl
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_BLD) --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	cat $(ECO_RTL_FILES) | md5sum > $@
 $(ECO_RTL_FILES): $(ECO_BLD)/rtl/.patched
 
 $(ECO_BLD)/synth.md5: $(ECO_BLD)/rtl/.patched tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) FORCE
@@ -595,7 +597,7 @@ $(METAL_BLD)/src.md5: $(RTL_FILES) $(BENCH_FILES) $(METAL_PATCHES) FORCE
 $(METAL_BLD)/src.patched: $(METAL_BLD)/src.md5
 	rm -rf $(METAL_BLD)/rtl $(METAL_BLD)/model $(METAL_BLD)/tb; cp -r rtl model tb $(METAL_BLD)/
 	for patch in $(METAL_PATCHES); do patch -p1 -d $(METAL_BLD) --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	cat $(METAL_RTL_FILES) $(METAL_BENCH_FILES) | md5sum > $@
 $(METAL_RTL_FILES) $(METAL_BENCH_FILES): $(METAL_BLD)/src.patched
 
 # the patched RTL synthesized alone, which sign-off's equivalence takes as the revision's reference
@@ -727,7 +729,7 @@ whole_signoff = @mkdir -p $(dir $(SIGNOFF_LOCK)); flock $(SIGNOFF_LOCK) signoff 
 signoff-grade: final handoff
 	$(call whole_signoff,signoff/$(NAME).toml)
 	$(MAKE) --no-print-directory cycle-check directed scan-sim xcheck measure density issue-loop release-equivalence \
-	  $(if $(GRADE),,power-mutants)
+	  $(if $(GRADE),,power-mutants repair-mutants)
 	$(MAKE) --no-print-directory eco eco-handoff eco-equivalence
 	$(call whole_signoff,signoff/$(NAME)_eco.toml)
 	$(MAKE) --no-print-directory eco-own
@@ -788,7 +790,7 @@ signoff-run:
 signoff-run-eco:
 	$(call whole_signoff,signoff/$(NAME)_eco.toml)
 L8_STEPS := final handoff signoff-run cycle-check directed scan-sim xcheck measure density issue-loop fpcheck equivalence \
-  power-mutants eco eco-handoff eco-equivalence signoff-run-eco eco-own eco-mutants
+  power-mutants repair-mutants eco eco-handoff eco-equivalence signoff-run-eco eco-own eco-mutants
 signoff-l8:
 	@failed=""; for step in $(L8_STEPS); do \
 	  echo "== l8 $$step"; \
@@ -834,9 +836,11 @@ mutant-cycle-check:
 mutant-cycle-runs:
 	$(call cycle_check_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)/%),$(DESIGN_FILE))
 
-# directed bench cases that no design file lists, run as the cycle check runs the bench: the probe bound in, the
-# design file's macros and core period; a run passes with BENCH PASS and core cycles compared
-DIRECTED_RUNS := +test=exp_queue +test=exp_queue,+seed=2,+link_phase_ns=8.3
+# directed bench cases that no design file lists, since sign-off takes at most 12 runs, run as the cycle check runs
+# the bench: the probe bound in, the design file's macros and core period; a run passes with BENCH PASS and core
+# cycles compared. write_other_direction judges the ECO revision alone, and sets both clocks to 10.0 ns
+DIRECTED_RUNS := +test=exp_queue +test=exp_queue,+seed=2,+link_phase_ns=8.3 +test=status_room +test=strobe_flush \
+  +test=write_other_direction,+period_ns=10.0
 # $(1) folder, $(2) RTL files, $(3) plusargs of the revision
 define directed_revision
 @mkdir -p $(OWN)/directed/$(1)
@@ -872,6 +876,12 @@ mutant-directed:
 mutant-directed-runs:
 	$(call directed_revision,mutant,$(RTL_FILES:%=$(MUTANT_BLD)_directed/%))
 
+# the port repairs undone one at a time, each of which the directed cases have to catch
+REPAIR_MUTANTS := tests/mutants/egress_status_without_issue.patch tests/mutants/flush_mask_replaced.patch
+.PHONY: repair-mutants
+repair-mutants:
+	@for mutant in $(REPAIR_MUTANTS); do $(MAKE) --no-print-directory mutant-directed MUTANT=$$mutant || exit 1; done
+
 # the written mutants of the SRAM port gates, each of which has to be caught
 # every bank of the eight-lane derivative takes the 512-word wrapper, so its mutants are those of sram_ct
 POWER_MUTANTS := $(if $(filter l8,$(GRADE)),tests/mutants/sram_ct_write_gate_late.patch tests/mutants/sram_ct_read_gate_no_after.patch,\
@@ -884,7 +894,7 @@ power-mutants:
 # a mutant is caught when an ECO run of its check (ECO_CHECK) ends with a bench failure or an assertion of the mutant's
 # RTL; the base runs come first and stop the check when one fails, and a mutant whose ECO runs never started fails
 ECO_CYCLE_MUTANTS := tests/mutants/eco/hazard_any_direction.patch
-ECO_DIRECTED_MUTANTS := tests/mutants/eco/tail_exp_stuck_low.patch
+ECO_DIRECTED_MUTANTS := tests/mutants/eco/tail_exp_stuck_low.patch tests/mutants/eco/commit_any_direction.patch
 ECO_CHECK ?= cycle-check
 ECO_MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/eco_$(basename $(notdir $(MUTANT)))
 .PHONY: eco-mutants eco-mutant

@@ -328,6 +328,21 @@ flush ends in the first cycle where the writer is idle, no staging drop
 occurs and the head's symbol is not in the mask. Empty groups are
 discarded in the same way, without being counted. The parser's sample beats wait during this flush.
 
+A strobe that arrives while a flush is under way is applied after it. In
+the strobe's cycle the rest of the flush is turned into a count of symbol
+starts still to pass (``flush_count``): none when the head's symbol is out
+of the old mask, one or two when it is in it, or the count already held.
+The new mask then adds the starts that it passes from the symbol at which
+that count ends, and it becomes the mask that judges the head once the
+count is spent. While the count is not zero every head group is discarded
+and no group completes, and the count falls by one as the last group of a
+symbol is discarded. A mask names at most two counts in a row, so the count
+stays below six: a sum of six or seven is reduced by four, because after two
+symbol starts every held group has been passed and a further lap would pass
+only empty groups. In the strobe's cycle staging is judged by the old mask
+and the new one together, so that a staged group that the old mask drops is
+not kept by the new one.
+
 Issue sequencer
 ---------------
 
@@ -355,7 +370,11 @@ parser's, each entry behind its own clock gate. It allows the head entry to
 be written (``commit_ok``) unless a group is in its decision cycle or in the
 224 / ``LANES`` - 1 cycles after it and reads that entry's word: the
 block-exponent word, or an anchor word of pair k / 2 or (k+1) / 2, in either
-direction.
+direction. In the ECO revision the entry is held only by a group in flight
+of its own direction (``issue_dir``), since a group never reads a word of
+the other direction. ``commit_ok`` is kept as a net of its own through
+synthesis, so that an ECO of the write rule drives it anew at its source
+and leaves the banks' and the parser's logic behind it in place.
 
 The counter is at zero from D+55 (D+27 at eight lanes), and a second flop
 (``interval_tail``) keeps the group in flight for that one cycle, so a group
@@ -408,7 +427,11 @@ the sum of used, reserved and waiting status entries, the room flag is
 loaded with ``committed`` = 0 and no new status request in a cycle of
 ``issue``, and otherwise with ``committed`` plus a new status request being
 at most eight. The flag that admits a status beat is loaded with used plus
-reserved entries, plus eight in a cycle of ``issue``, being below 16.
+reserved entries, plus eight in a cycle of ``issue``, being below 16. That
+flag cannot count a group decided in its own cycle, so a second flag is
+loaded with the same sum being below eight, and in a cycle of ``issue`` the
+status beat is written only on that one. A status request and a group
+decision in the same cycle therefore never take the last places together.
 
 Reference model boundary
 ------------------------

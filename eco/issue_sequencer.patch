@@ -35,7 +35,18 @@
  
    // issue decision
    // every term comes straight from a register, so issue drives its fanout with no logic in front
-@@ -198,6 +198,7 @@
+@@ -170,7 +170,9 @@
+ 
+   // the lanes read their words from the decision cycle to INTERVAL - 1 cycles after it
+   assign in_flight = issue || interval != '0 || interval_tail;
+-  assign commit_ok = !(entry_valid[0] && in_flight && reads_word(head_pair, head_exp, head_anchor, issue_group));
++  // a write waits only for a group in flight of its own direction that reads its word
++  assign commit_ok = !(entry_valid[0] && in_flight && head_dir == issue_dir
++                       && reads_word(head_pair, head_exp, head_anchor, issue_group));
+ 
+   // hazard copy of the write queue
+   assign commit = entry_valid[0] && commit_ok;
+@@ -198,6 +200,7 @@
      head_pair <= enq_head ? enq_pair : tail_pair;
      head_exp <= enq_head ? enq_exp : tail_exp;
      head_anchor <= enq_head ? enq_anchor : tail_anchor;
@@ -43,7 +54,7 @@
    end
  
    clock_gate u_tail_gate (
-@@ -211,6 +212,7 @@
+@@ -211,6 +214,7 @@
      tail_pair <= enq_pair;
      tail_exp <= enq_exp;
      tail_anchor <= enq_anchor;

@@ -796,6 +796,7 @@ package vpc_model;
     bit discard_pending;
     bit flush_active;
     bit [3:0] flush_mask;
+    int flush_count;
     bit load_busy;
     int load_line;
     int load_word;
@@ -820,6 +821,7 @@ package vpc_model;
     bit [3:0] drop_mask;
     bit issue;
     int issue_group;
+    bit issue_upstream;
     int interval;
     bit interval_tail;
 
@@ -830,6 +832,7 @@ package vpc_model;
     int write_pointer;
     int used;
     bit status_room;
+    bit status_room_issue;
     bit egress_room;
     longint decisions [$];
     longint cycle;
@@ -855,6 +858,7 @@ package vpc_model;
       discard_pending = 0;
       flush_active = 0;
       flush_mask = '0;
+      flush_count = 0;
       load_busy = 0;
       load_word = 0;
       requested = '0;
@@ -873,6 +877,7 @@ package vpc_model;
       drop_mask = '0;
       issue = 0;
       issue_group = 0;
+      issue_upstream = 0;
       interval = 0;
       interval_tail = 0;
       line = 0;
@@ -882,6 +887,7 @@ package vpc_model;
       write_pointer = 0;
       used = 0;
       status_room = 0;
+      status_room_issue = 0;
       egress_room = 0;
       decisions.delete();
     endfunction
@@ -903,6 +909,10 @@ package vpc_model;
       return !eco || address_upstream(entry_address[i]) == direction;
     endfunction
 
+    function int passed(bit [3:0] mask, int symbol);
+      return mask[symbol] ? (mask[(symbol + 1) % 4] ? 2 : 1) : 0;
+    endfunction
+
     function int lowest(bit [7:0] lines);
       for (int l = 0; l < LINES; l++)
         if (lines[l])
@@ -917,7 +927,7 @@ package vpc_model;
       bit current, previous, eligible, stage_upstream, hazard, decide, in_flight, commit;
       bit near, in_range, mid, ahead, restart, flushing, beat_new, store;
       bit [3:0] active_mask;
-      bit discard, complete, advance, write_last, load_start;
+      bit discard, complete, advance, write_last, load_start, head_last;
       bit [7:0] head_row, candidates;
       bit [VICTIMS-1:0] done;
       bit write, status_new, finish;
@@ -942,7 +952,8 @@ package vpc_model;
       hazard = holds(0, stage_group, stage_upstream) || holds(1, stage_group, stage_upstream);
       decide = stage_full && eligible && egress_room && interval == 0 && !hazard && !issue;
       in_flight = issue || interval != 0 || interval_tail;
-      commit = entry_valid[0] && !(in_flight && reads(0, issue_group));
+      commit = entry_valid[0] && !(in_flight && reads(0, issue_group)
+                                   && (!eco || address_upstream(entry_address[0]) == issue_upstream));
 
       // window rules
       n = beat_symbol * GROUPS + beat_group;
@@ -974,11 +985,14 @@ package vpc_model;
 
       // strobe flush and loader
       head_symbol = head / GROUPS;
-      active_mask = drop_valid ? drop_mask : flush_mask;
+      head_last = head % GROUPS == GROUPS - 1;
+      active_mask = drop_valid ? drop_mask | (flush_active ? flush_mask : 4'd0) : flush_mask;
       e.staging_drop = flushing && stage_full && active_mask[stage_symbol] && !issue && !discard_pending;
-      e.flush_discard = flush_active && !drop_valid && !write_busy && !e.staging_drop && flush_mask[head_symbol];
+      e.flush_discard = flush_active && !drop_valid && !write_busy && !e.staging_drop
+                        && (flush_count != 0 || flush_mask[head_symbol]);
       discard = discard_pending || e.flush_discard;
-      complete = land_valid && land_word == 2 && (staged | (8'd1 << land_line)) == 8'hff && !discard;
+      complete = land_valid && land_word == 2 && (staged | (8'd1 << land_line)) == 8'hff && !discard
+                 && flush_count == 0;
       advance = discard || complete;
       write_last = write_busy && write_word == 2;
       candidates = head_row & ~requested;
@@ -997,7 +1011,7 @@ package vpc_model;
             done[victim] = 1;
       e.line = line;
       e.write_line = visible[line % VICTIMS] || done[line % VICTIMS];
-      e.write_status = status_pending && status_room && line == 0 && !done[0];
+      e.write_status = status_pending && (issue ? status_room_issue : status_room) && line == 0 && !done[0];
       finish = e.write_line && line == LINES - 1;
       write = e.write_line || e.write_status;
       status_new = status_request && !status_pending;
@@ -1012,6 +1026,7 @@ package vpc_model;
       else
         egress_room = committed + int'(status_new) <= 8;
       status_room = used + reserved + (issue ? 8 : 0) < 16;
+      status_room_issue = used + reserved + (issue ? 8 : 0) < 8;
       used = (next_pointer - read_pointer + 32) % 32;
       write_pointer = next_pointer;
       status_pending = status_pending ? !e.write_status : status_request;
@@ -1020,8 +1035,10 @@ package vpc_model;
       line = (line + int'(e.write_line)) % LINES;
 
       // corner turn
-      if (decide)
+      if (decide) begin
         issue_group = stage_group;
+        issue_upstream = stage_upstream;
+      end
       if (complete) begin
         stage_symbol = head_symbol;
         stage_group = head % GROUPS;
@@ -1064,10 +1081,23 @@ package vpc_model;
       end else if (advance) begin
         head = (head + 1) % SEQUENCE;
       end
+      // a strobe during a flush: the symbol starts still to pass, then those of its own mask
       if (drop_valid) begin
+        if (flush_active) begin
+          int turn_symbol, turn_count, turn_target, sum;
+          turn_symbol = (head_symbol + int'(complete && head_last)) % 4;
+          turn_count = flush_count != 0 ? flush_count : passed(flush_mask, turn_symbol);
+          turn_target = flush_count != 0 ? (head_symbol + flush_count) % 4 : (turn_symbol + turn_count) % 4;
+          sum = turn_count + passed(drop_mask, turn_target);
+          flush_count = sum >= 6 ? sum - 4 : sum;
+        end else begin
+          flush_count = 0;
+        end
         flush_active = 1;
         flush_mask = drop_mask;
-      end else if (flush_active && !write_busy && !e.staging_drop && !flush_mask[head_symbol]) begin
+      end else if (e.flush_discard && flush_count != 0 && head_last) begin
+        flush_count--;
+      end else if (flush_active && !write_busy && !e.staging_drop && flush_count == 0 && !flush_mask[head_symbol]) begin
         flush_active = 0;
       end
       if (store) begin

@@ -58,6 +58,14 @@ module corner_turn #(
 
   logic                   flush_active;
   logic [3:0]             flush_mask;
+  logic [2:0]             flush_count;
+  logic                   flush_skip;
+  logic                   head_last;
+  logic [1:0]             turn_symbol;
+  logic [1:0]             turn_target;
+  logic [2:0]             turn_count;
+  logic [1:0]             strobe_count;
+  logic [3:0]             flush_sum;
 
   logic                   load_busy;
   logic [2:0]             load_line;
@@ -192,18 +200,46 @@ module corner_turn #(
   end
 
   // strobe flush
-  assign active_mask = drop_valid ? drop_mask : flush_mask;
+  // a flush discards while the head's symbol is in its mask. A strobe during a flush turns the rest of it into a
+  // count of symbol starts to pass (flush_count), adds the starts that its own mask passes from there, and leaves its
+  // mask to judge the head at the end, so that every strobe takes effect in order
+  function automatic logic [1:0] passed(input logic [3:0] mask, input logic [1:0] symbol);
+    return mask[symbol] ? (mask[symbol + 2'd1] ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
+  assign flush_skip = flush_count != '0;
+  assign head_last = head_group == GROUP_BITS'(GROUPS - 1);
+  assign active_mask = drop_valid ? drop_mask | (flush_active ? flush_mask : 4'd0) : flush_mask;
   assign staging_drop = flushing && stage_full && active_mask[stage_symbol] && !issue && !discard_pending;
-  assign flush_discard = flush_active && !drop_valid && !write_busy && !staging_drop && flush_mask[head_symbol];
+  assign flush_discard = flush_active && !drop_valid && !write_busy && !staging_drop
+                         && (flush_skip || flush_mask[head_symbol]);
+
+  // a group completing now moves the head, and only then, since no discard or restart acts in a strobe's cycle
+  assign turn_symbol = head_symbol + 2'(complete && head_last);
+  assign turn_count = flush_skip ? flush_count : 3'(passed(flush_mask, turn_symbol));
+  assign turn_target = flush_skip ? head_symbol + flush_count[1:0] : turn_symbol + turn_count[1:0];
+  assign strobe_count = passed(drop_mask, turn_target);
+  assign flush_sum = 4'(turn_count) + 4'(strobe_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
       flush_mask <= '0;
+      flush_count <= '0;
     end else if (drop_valid) begin
       flush_active <= 1'b1;
       flush_mask <= drop_mask;
-    end else if (flush_active && !write_busy && !staging_drop && !flush_mask[head_symbol]) begin
+      // a whole lap past empty groups is not walked
+      if (!flush_active) begin
+        flush_count <= '0;
+      end else if (flush_sum >= 4'd6) begin
+        flush_count <= 3'(flush_sum - 4'd4);
+      end else begin
+        flush_count <= 3'(flush_sum);
+      end
+    end else if (flush_discard && flush_skip && head_last) begin
+      flush_count <= flush_count - 3'd1;
+    end else if (flush_active && !write_busy && !staging_drop && !flush_skip && !flush_mask[head_symbol]) begin
       flush_active <= 1'b0;
     end
   end
@@ -420,7 +456,7 @@ module corner_turn #(
     end
   end
 
-  assign complete = land_valid && land_word == 2'd2 && (staged | (8'd1 << land_line)) == 8'hff && !discard;
+  assign complete = land_valid && land_word == 2'd2 && (staged | (8'd1 << land_line)) == 8'hff && !discard && !flush_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -496,6 +532,8 @@ module corner_turn #(
       assert (!issue || !land_valid);
       assert (!(wr_en && rd_en && wr_addr == rd_addr));
       assert (32'(late_drop) + 32'(window_drop) + 32'(group_drop) <= 32'd1);
+      assert (flush_count <= 3'd5);
+      assert (!flush_skip || (flush_active && !write_busy));
     end
   end
 `endif

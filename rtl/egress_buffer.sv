@@ -50,6 +50,7 @@ module egress_buffer #(
   logic                        status_new;
   logic [5:0]                  committed;
   logic                        status_room;
+  logic                        status_room_issue;
 
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -72,7 +73,8 @@ module egress_buffer #(
 
   assign write_line = line_visible[line];
   assign finish = write_line && line == 3'd7;
-  assign write_status = status_pending && status_room && line == 3'd0 && !done[0];
+  // an issue in this cycle reserves eight entries that status_room did not count
+  assign write_status = status_pending && (issue ? status_room_issue : status_room) && line == 3'd0 && !done[0];
   assign write = write_line || write_status;
 
   // write word
@@ -165,10 +167,12 @@ module egress_buffer #(
     if (!core_rst_n) begin
       used <= '0;
       status_room <= 1'b0;
+      status_room_issue <= 1'b0;
       egress_room <= 1'b0;
     end else begin
       used <= write_binary_next - read_binary_sync;
       status_room <= 6'(used) + 6'(reserved) + (issue ? 6'd8 : 6'd0) < 6'd16;
+      status_room_issue <= 6'(used) + 6'(reserved) + (issue ? 6'd8 : 6'd0) < 6'd8;
 
       // a line write moves an entry from reserved to used and a status
       // write fills the pending beat's entry, so only new claims change

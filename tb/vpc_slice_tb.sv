@@ -52,6 +52,7 @@ class vpc_bench;
   longint core_cycle = 0;
   longint link_cycle = 0;
   realtime last_link_edge = 0.0;
+  realtime last_core_edge = 0.0;
 
   // cycle model of the core domain
 
@@ -198,6 +199,9 @@ class vpc_bench;
   bit hold_engaged = 0;
   int hold_beats = 0;
 
+  // out_ready falls for good once this many more beats are taken, never while negative
+  int ready_beats = -1;
+
   // frame strobes
 
   bit frame_request = 0;
@@ -285,6 +289,54 @@ class vpc_bench;
     for (int t = 0; t < TONES; t++)
       text = {text, $sformatf(" (%0d,%0d)", tones[t].i, tones[t].q)};
     return text;
+  endfunction
+
+  // a directed test's own account of the egress: the result beats that must leave, in order, and the counters that
+  // the next status report must hold
+  bit beats_expected = 0;
+  logic [127:0] expected_beats [$];
+  bit report_expected = 0;
+  status_t expected_report;
+
+  function string beat_text(logic [127:0] beat);
+    tone_set_t tones;
+    if (int'(beat[127:126]) != SAMPLE_BEAT)
+      return $sformatf("beat of type %0d", int'(beat[127:126]));
+    for (int t = 0; t < TONES; t++)
+      tones[t] = beat[24*t +: 24];
+    return $sformatf("group %0d symbol %0d direction %0d line %0d%s", group_field(beat), symbol_field(beat),
+                     beat[DIRECTION_BIT], int'(beat[125:123]), tones_text(tones));
+  endfunction
+
+  function string counters_text(status_t s);
+    return $sformatf("late_drops %0d, window_drops %0d, group_drops %0d, groups_issued %0d", s.late_drops,
+                     s.window_drops, s.group_drops, s.groups_issued);
+  endfunction
+
+  function void expect_egress(logic [127:0] beat);
+    if (int'(beat[127:126]) == STATUS_BEAT) begin
+      status_t seen = unpack_status(beat);
+      if (report_expected && (seen.late_drops != expected_report.late_drops
+                              || seen.window_drops != expected_report.window_drops
+                              || seen.group_drops != expected_report.group_drops
+                              || seen.groups_issued != expected_report.groups_issued))
+        fail($sformatf("status report with %s, expected %s", counters_text(seen), counters_text(expected_report)));
+      report_expected = 0;
+      return;
+    end
+    if (!beats_expected)
+      return;
+    if (expected_beats.size() == 0)
+      fail($sformatf("result beat of %s at the egress, none expected", beat_text(beat)));
+    if (beat !== expected_beats[0])
+      fail($sformatf("result beat of %s at the egress, expected %s", beat_text(beat), beat_text(expected_beats[0])));
+    void'(expected_beats.pop_front());
+  endfunction
+
+  function void expect_all_left(string what);
+    if (expected_beats.size() > 0)
+      fail($sformatf("%0d result beats never left %s, the first of them %s", expected_beats.size(), what,
+                     beat_text(expected_beats[0])));
   endfunction
 
   task egress(logic [127:0] beat, realtime offered_at);
@@ -472,6 +524,18 @@ class vpc_bench;
   task wait_until_core(real at_ns);
     while ($realtime < at_ns)
       @(posedge ports.core_clk);
+  endtask
+
+  // a rising link edge at the given time after a rising core edge, so that the cases of a sweep meet the clock
+  // crossings alike; clocks of one period keep the phase they have, and the wait gives up after 2000 link cycles
+  task wait_link_phase(real phase_ns);
+    for (int i = 0; i < 2000; i++) begin
+      realtime phase;
+      @(posedge ports.link_clk);
+      phase = $realtime - last_core_edge;
+      if (phase > phase_ns - 0.05 && phase < phase_ns + 0.05)
+        return;
+    end
   endtask
 
   function bit egress_owed();
@@ -1642,6 +1706,172 @@ class vpc_bench;
     check_status();
   endtask
 
+  // a group whose results equal its samples while CONTROL is 0, expected at the egress in line order
+  task send_plain_group(int symbol, int k, bit upstream, int gap = 1);
+    for (int line = 0; line < LINES; line++) begin
+      tone_set_t tones = random_tones(2047);
+      send(sample_beat(line, k, symbol, tones, filler20()), gap);
+      expected_beats.push_back(result_beat(line, k, symbol, upstream, tones));
+    end
+  endtask
+
+  // A status request against the issue of a group that waits for egress room. Groups 0 and 1 fill the buffer while
+  // out_ready is low, and group 2 waits complete. Seven beats are then taken, which leaves the eight free entries
+  // that raise the room flag, and out_ready stays low until group 2's results are due. The request is swept over
+  // the link cycles around the seventh beat, so that one case has it decoded in the cycle in which the flag rises.
+  task test_status_room();
+    int symbol = 0;
+    start(1, 1);
+    send_config(CONTROL_REGISTER, 32'h0);
+    for (int half = 0; half < 2; half++)
+      for (int offset = -8; offset <= 8; offset++) begin
+        status_room_case(symbol, random_direction(), offset, core_period * (0.25 + 0.5 * half));
+        symbol = (symbol + 1) % 4;
+      end
+    send_config(CONTROL_REGISTER, 32'h3);
+    check_status();
+  endtask
+
+  // offset is in link cycles from the seventh beat taken to the request's transfer
+  task status_room_case(int symbol, bit upstream, int offset, real phase_ns);
+    int taken = 7;
+    int ready_at = offset < 1 - taken ? 1 - taken - offset : 0;
+    int request_at = ready_at + taken - 1 + offset;
+    int reports = status_beats;
+    longint delivered = groups_delivered;
+
+    ready_hold_low = 1;
+    strobe(symbol, upstream);
+    expected_beats.delete();
+    beats_expected = 1;
+    for (int k = 0; k < 3; k++)
+      send_plain_group(symbol, k, upstream);
+    wait_sent();
+    wait_core(400);
+    if (ports.out_valid !== 1'b1 || groups_delivered != delivered)
+      fail($sformatf("groups 0 and 1 of symbol %0d not held in the egress buffer", symbol));
+    $display("%s status request %0d link cycles after the seventh beat of symbol %0d", where(), offset, symbol);
+
+    // out_ready rises at the falling edge after ready_at, and the request transfers at the edge after request_at
+    wait_link_phase(phase_ns);
+    for (int cycle = 0; cycle <= ready_at || cycle <= request_at; cycle++) begin
+      @(posedge ports.link_clk);
+      if (cycle == ready_at) begin
+        ready_beats = taken;
+        ready_hold_low = 0;
+      end
+      if (cycle == request_at)
+        send_status_request();
+    end
+    wait_core(300);
+    ready_beats = -1;
+    drain();
+    expect_all_left($sformatf("of groups 0 to 2 of symbol %0d, request %0d link cycles after the seventh beat",
+                              symbol, offset));
+    if (status_beats - reports != 1)
+      fail($sformatf("%0d status beats for one request %0d link cycles after the seventh beat",
+                     status_beats - reports, offset));
+    beats_expected = 0;
+  endtask
+
+  // The strobe for symbol 2 makes symbol 0 stale while the window holds line 0 of 21 of its groups, and the strobe
+  // for symbol 3 follows while those are still being discarded. Every group of symbol 0 has to go, and later groups
+  // have to leave with their own samples.
+  task test_strobe_flush();
+    int spacing;
+    start(1, 1);
+    if ($value$plusargs("strobe_spacing=%d", spacing)) begin
+      strobe_flush_case(spacing);
+    end else begin
+      strobe_flush_case(5);
+      strobe_flush_case(15);
+    end
+  endtask
+
+  task strobe_flush_case(int spacing);
+    bit upstream = random_direction();
+    power_on_reset();
+    send_config(CONTROL_REGISTER, 32'h0);
+    for (int k = 0; k < SLOTS; k++)
+      send_sample(0, k, 0, 2047, 1);
+    wait_sent();
+    wait_core(100);
+    if (model.held_groups() != SLOTS)
+      fail($sformatf("bench: %0d groups of symbol 0 held before the strobes", model.held_groups()));
+
+    strobe(2, upstream);
+    wait_core(spacing - 1);
+    strobe(3, !upstream);
+    expected_beats.delete();
+    beats_expected = 1;
+    for (int k = 0; k < 2; k++)
+      send_plain_group(3, k, !upstream);
+    wait_sent();
+    wait_core(60);
+    strobe(0, upstream);
+    send_plain_group(0, 5, upstream);
+    wait_sent();
+    wait_core(5 * INTERVAL + 200);
+    expect_all_left($sformatf("with the strobes %0d core cycles apart", spacing));
+
+    // the counters since the reset
+    expected_report.late_drops = 0;
+    expected_report.window_drops = 0;
+    expected_report.group_drops = SLOTS;
+    expected_report.groups_issued = 3;
+    report_expected = 1;
+    send_status_request();
+    drain();
+    if (report_expected)
+      fail("no status report after the strobes");
+    beats_expected = 0;
+    check_status();
+  endtask
+
+  // Downstream writes in the middle of an upstream symbol sent at full rate, to words that no upstream group reads:
+  // the exponent word of bank 1 and anchor pair 1 of banks 2 and 3. The base revision holds issue for a write of
+  // either direction by design, so its runs leave the spacing of the groups and the ingress to the model comparison
+  // and the scoreboard. In the ECO revision the writes must hold neither issue nor the ingress.
+  task test_write_other_direction();
+    longint earlier;
+    realtime pause = 0.0;
+    start(1, 1);
+    strobe(0, 1);
+    earlier = transfers;
+    for (int k = 0; k < GROUPS; k++) begin
+      group_first_beat[k] = -1.0;
+      send_group(0, k, 0);
+      if (k == 2) begin
+        send_coef(1, coef_address(0, 1, 0), random_exponents());
+        send_coef(2, coef_address(0, 3, 1), random32());
+        send_coef(3, coef_address(0, 4, 1), random32());
+      end
+    end
+
+    // the longest time without an ingress transfer while beats wait
+    wait_transfers(earlier + 1);
+    while (ingress_beats.size() > 0) begin
+      @(posedge ports.link_clk);
+      if ($realtime - last_transfer_at > pause)
+        pause = $realtime - last_transfer_at;
+    end
+    drain();
+
+    for (int k = 1; k < GROUPS; k++) begin
+      realtime spacing = group_first_beat[k] - group_first_beat[k - 1];
+      if (group_first_beat[k - 1] < 0.0 || group_first_beat[k] < 0.0)
+        fail($sformatf("group %0d or %0d of symbol 0 never left", k - 1, k));
+      if (revision == "eco" && spacing > INTERVAL * core_period + link_period + 0.01)
+        fail($sformatf("first beats of groups %0d and %0d of symbol 0 are %0.1f core cycles apart, %0d due, with downstream writes queued",
+                       k - 1, k, spacing / core_period, INTERVAL));
+    end
+    // a beat waits at most three core cycles for the parser, and a write beat briefly for a queue entry
+    if (revision == "eco" && pause > 10 * core_period)
+      fail($sformatf("the ingress took no beat for %0.1f core cycles with downstream writes queued", pause / core_period));
+    $display("%s longest ingress pause %0.1f core cycles", where(), pause / core_period);
+    check_status();
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
@@ -1724,6 +1954,9 @@ class vpc_bench;
       "reset_link": test_reset_traffic(0, 1);
       "reset_min": test_reset_min();
       "skew": test_skew();
+      "status_room": test_status_room();
+      "strobe_flush": test_strobe_flush();
+      "write_other_direction": test_write_other_direction();
       "strobes": test_strobes();
       "counters": test_counters();
       "egress_hold": test_egress_hold();
@@ -1764,7 +1997,7 @@ class vpc_bench;
   endfunction
 
   function logic ready_value();
-    if (ready_hold_low)
+    if (ready_hold_low || ready_beats == 0)
       return 1'b0;
     if (hold_line >= 0 && ports.out_valid === 1'b1 && ports.out_data[127:126] === 2'(SAMPLE_BEAT)
         && ports.out_data[125:123] === 3'(hold_line) && ports.out_data[122:GROUP_LOW] === GROUP_BITS'(hold_group)
@@ -1819,6 +2052,9 @@ class vpc_bench;
         offered_data = ports.out_data;
       end
       if (ports.out_ready === 1'b1) begin
+        if (ready_beats > 0)
+          ready_beats--;
+        expect_egress(ports.out_data);
         egress(ports.out_data, offered_since);
         offered = 0;
       end else begin
@@ -2000,8 +2236,10 @@ module vpc_slice_tb;
 
   // clocks and cycle counts
 
-  always @(posedge ports.core_clk)
+  always @(posedge ports.core_clk) begin
     bench.core_cycle++;
+    bench.last_core_edge = $realtime;
+  end
 
   always @(posedge ports.link_clk) begin
     bench.link_cycle++;

@@ -11,7 +11,7 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
  );
  
    localparam int GROUPS = 6 * LANES;
-@@ -318,6 +319,9 @@
+@@ -354,6 +355,9 @@
      end
    end
  
@@ -74,7 +74,7 @@ diff -ruN a/rtl/ingress_parser.sv b/rtl/ingress_parser.sv
 diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
 --- a/rtl/vpc_slice.sv
 +++ b/rtl/vpc_slice.sv
-@@ -61,6 +61,7 @@
+@@ -62,6 +62,7 @@
    logic         late_drop;
    logic         window_drop;
    logic         group_drop;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
    logic         strobe_seen;
    logic [1:0]   cur_symbol;
    logic         cur_dir;
-@@ -148,6 +149,7 @@
+@@ -149,6 +150,7 @@
      .late_drop(late_drop),
      .window_drop(window_drop),
      .group_drop(group_drop),
@@ -90,7 +90,7 @@ diff -ruN a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
      .group_issued(issue),
      .strobe_seen(strobe_seen),
      .cur_symbol(cur_symbol),
-@@ -174,7 +176,8 @@
+@@ -175,7 +177,8 @@
      .stage_data(stage_data),
      .late_drop(late_drop),
      .window_drop(window_drop),
