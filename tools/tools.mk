@@ -101,17 +101,21 @@ bench_sim = timeout 120 $(SIM) sim --top $(1) --seed 1 --threads $(CHECK_THREADS
 # RELEASED_RTL), with the two SRAM wrappers as black boxes on both sides: a black box's clock pin can't be proved
 # against a gated copy of its clock, so the wrappers' inside is left to the bench, the cycle check and the mutants of
 # the port gates. The job takes clock gates as enables, and every compare point has to be proved.
+# The released copy takes RELEASED_REPAIRS first, the later repairs of the egress status write and of the strobe
+# flush, written against release 1.3.
 RELEASED_RTL := b46a561
+RELEASED_REPAIRS := tests/equivalence/released_repairs.patch
 RELEASE_EQUIVALENCE := $(BLD)/release_equivalence/pass
 RELEASE_EQ_DIR = $(shell realpath -m $(BLD))/release_equivalence
 .PHONY: release-equivalence
 release-equivalence: $(RELEASE_EQUIVALENCE)
-$(BLD)/release_equivalence.md5: $(RTL_FILES) tools/synth.tcl tools/eqcheck_release.yaml tools/eq_points.py \
-  $(MACRO_LIBS) $(SDC_FILES) FORCE
+$(BLD)/release_equivalence.md5: $(RTL_FILES) $(RELEASED_REPAIRS) tools/synth.tcl tools/eqcheck_release.yaml \
+  tools/eq_points.py $(MACRO_LIBS) $(SDC_FILES) FORCE
 	$(call stamp,$(RTL_FILES) $(CELL_LIB) $(DONT_USE) $(DEFINES) $(RELEASED_RTL))
 $(RELEASE_EQUIVALENCE): $(BLD)/release_equivalence.md5
 	rm -rf $(RELEASE_EQ_DIR); mkdir -p $(RELEASE_EQ_DIR)/in $(RELEASE_EQ_DIR)/golden $(RELEASE_EQ_DIR)/synth
 	git archive $(RELEASED_RTL) rtl | tar -x -C $(RELEASE_EQ_DIR)/golden
+	patch -p1 --batch --forward -d $(RELEASE_EQ_DIR)/golden < $(RELEASED_REPAIRS)
 	$(SYNTH) ref --top $(DESIGN) $(DEFINES:%=-D %) --threads $(THREADS) --lib $(CELL_LIB) $(MACRO_LIBS:%=--lib %) \
 	  --blackbox sram_bank --blackbox sram_ct -o $(RELEASE_EQ_DIR)/in/golden.v $(RELEASE_EQ_DIR)/golden/rtl/*.sv \
 	  > $(RELEASE_EQ_DIR)/golden.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/golden.log; exit 1; }
