@@ -693,10 +693,12 @@ core, macros and taps included (``make measure`` on the first routed
 layout). The first routed layout draws 113.1 mW, of which 48.9 mW is logic
 (sign-off's power check, with the 54 mW of IR budgets).
 
-At four lanes the RTL must keep the released function. It is proved equal
-to the released RTL (``make release-equivalence``), the issue-loop ECO and
-metal patches are made on its text, and every four-lane run of the bench
-must print the same lines as in release 1.3. The derivative's bench holds at
+At four lanes the RTL must keep the released function, apart from the two
+port repairs of release 1.5 in the egress buffer and the corner turn. It is
+proved equal to the released RTL with those repairs (``make
+release-equivalence``), the issue-loop ECO and metal patches are made on its
+text, and every four-lane run of the bench that release 1.3 had must print
+the same lines as there. The derivative's bench holds at
 most twelve runs.
 
 Metal revision
@@ -815,7 +817,9 @@ mW in release 1.4 (see Clocks).
 
 Equivalence with the released RTL. ``make release-equivalence`` proves the
 RTL at the design file's lane count against rtl/ of release 1.3 (commit
-b46a561), with the two SRAM wrappers as black boxes on both sides, since a
+b46a561) with the port repairs of release 1.5 applied to it
+(``tests/equivalence/released_repairs.patch``, written against that text),
+with the two SRAM wrappers as black boxes on both sides, since a
 black box's clock pin can't be proved against a gated copy of its clock.
 Release 1.2 was proved against release 1.1 (commit 5995c9b) in the same
 way, with the one change at the boxes' pins applied to the reference first
