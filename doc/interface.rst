@@ -120,10 +120,11 @@ Beat format
 
 Every beat has a 32-bit header in bits 127 to 96 and a 96-bit payload in bits
 95 to 0. The type in bits 127 to 126 selects the layout. Header bits not
-listed are ignored on ingress and zero on egress. The four-lane format is
-that of release 1.3, bit for bit. At eight lanes the group field needs six
-bits and the word address nine, so the fields below them move down by one
-bit, and bits 113 to 96 are reserved.
+listed are ignored on ingress and zero on egress, and payload bits that no
+field uses are ignored on ingress. The four-lane format is that of release
+1.3, bit for bit. At eight lanes the group field needs six bits and the word
+address nine, so the fields below them move down by one bit, and bits 113 to
+96 are reserved.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +228,15 @@ successive groups of a symbol are one group interval apart (the figure
      - 54 core cycles
      - 54 core cycles
 
-For an uncontended group (the slice idle, the strobe seen, coefficients
-settled, the group's last beat entering an empty ingress FIFO) the latency
-is the time from that beat's transfer to the group's first egress beat with
-``out_valid`` high. Each earlier beat of the same group that is still in the
-ingress FIFO adds three core cycles, because the corner-turn buffer takes a
-beat in three 32-bit writes. The latency is the same at both lane counts,
-because the first victim's 28 products set it.
+A group is uncontended when the slice is idle, its strobe has been seen,
+its coefficients are settled and no strobe's discards are under way. The
+limit counts from the group's last beat leaving the ingress FIFO to the
+group's first egress beat with ``out_valid`` high. The figure
+``latency_cycles`` is taken at the ports from the last beat's transfer, so
+it also holds the ingress crossing, and each earlier beat of the group that
+is still in the ingress FIFO adds three core cycles to it, because the
+corner-turn buffer takes a beat in three 32-bit writes. The latency is the
+same at both lane counts, because the first victim's 28 products set it.
 
 The slice stores at most one sample beat every three core cycles. At full
 load sample beats take 576 of the 1,716 core cycles of a symbol at four
@@ -257,8 +260,8 @@ anchors 2j and 2j+1 of the anchors of that victim, disturber and direction.
      - 256
      - 512
    * - word address
-     - direction [7], disturber [6:4], pair [3:0]
-     - direction [8], disturber [7:5], pair [4:0]
+     - direction [7] (1 = upstream), disturber [6:4], pair [3:0]
+     - direction [8] (1 = upstream), disturber [7:5], pair [4:0]
    * - anchors of a victim, disturber and direction
      - 25 (0 to 24)
      - 49 (0 to 48)
@@ -335,8 +338,9 @@ beat (egress type 3). Requests that arrive while one is still waiting, up
 to the cycle in which the waiting beat enters the egress buffer, give one
 beat. The report holds the counters and flags as they stand when the status
 beat enters the egress buffer, so groups that issue after the request may
-be counted in it. Counters saturate at 65,535, except ``groups_issued``, which
-wraps.
+be counted in it. A report counts every drop and bad beat caused by the
+beats ahead of its request on the ingress stream. Counters saturate at
+65,535, except ``groups_issued``, which wraps.
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +372,10 @@ wraps.
      - a frame strobe has arrived since reset
    * - 83:82
      - ``symbol``
-     - symbol count of the last strobe
+     - symbol count of the last strobe, 0 until the first strobe after reset
    * - 84
      - ``upstream``
-     - direction of the last strobe
+     - direction of the last strobe, 0 until the first strobe after reset
    * - 86:85
      - ``CONTROL``
      - the register's two enables
@@ -397,8 +401,8 @@ later shows it.
 
    * - event
      - cycles after the decision
-   * - late drop, window drop, a group discarded at a strobe or in staging,
-       window restart (``window_restarted``)
+   * - late drop, window drop, window restart (``window_restarted``), a
+       group discarded at a strobe (from the cycle of its own discard)
      - 2
    * - group discarded for a lost line
      - 3
@@ -423,8 +427,8 @@ behind the window. When a sample beat reaches the parser:
 
    * - case
      - outcome
-   * - first sample beat after reset, or no line of any group held and
-       21 <= d < 2G
+   * - first sample beat after reset, or no line held in the slots (the
+       group waiting for issue does not count) and 21 <= d < 2G
      - the window restarts at the beat's group (h = n) and the beat is
        stored
    * - d < 21 and the beat's line is already held for that group
@@ -445,9 +449,10 @@ behind the window. When a sample beat reaches the parser:
 
 A skew of up to 16 groups between lines is therefore absorbed without a stall
 or a drop (17 to 20 are too), and a line that runs further ahead loses its
-beats without blocking the other lines or the control beats behind it. A
-group that is complete waits for issue in its slot. When all 21 slots hold
-complete groups, the next beat beyond them waits instead of being dropped.
+beats without blocking the other lines or the control beats behind it while
+group h is incomplete. A group that is complete waits for issue in its slot.
+When all 21 slots hold complete groups, the next beat beyond them waits
+instead of being dropped.
 
 Frame strobes
 -------------
@@ -455,18 +460,36 @@ Frame strobes
 A strobe with count s and direction u makes s the current symbol. If the
 previous strobe's count was s - 1, that symbol stays known with its own
 direction, otherwise only s is known. Groups issue only when their symbol is
-known, with that symbol's direction, oldest first. At the strobe the group
-waiting for issue, and the held groups from the oldest one on, are
-discarded while their symbol is s + 2, or is s - 1 when s - 1 is not known.
-Each discarded group that held at least one line counts in
-``group_drops``; the window moves past empty ones without counting them.
-The discarding stops at the first group of a kept symbol, so a group of a
-dropped symbol behind it (which only a fault of the stream can give) stays
-until a later rule removes it. Groups
-of s + 1 (lines that run ahead of the strobe) are kept. A group that has
-issued is always delivered, so after a lost, doubled or late strobe, or a
-reset in mid-symbol, at most the groups already issued of the old symbol
-leave, and the output realigns at the next strobe.
+known, with that symbol's direction, oldest first. Groups of s + 1 (lines
+that run ahead of the strobe) are kept. A group that has issued is always
+delivered, so after a lost, doubled or late strobe, or a reset in
+mid-symbol, at most the groups already issued of the old symbol leave, and
+the output realigns at the next strobe.
+
+At the strobe the group waiting for issue is discarded if its symbol is
+s + 2, or is s - 1 when s - 1 is not known, and the held groups are
+discarded from the oldest one on while their symbol is one of those. Each
+discarded group that held at least one line counts in ``group_drops``, and
+the window moves past empty ones without counting them. The discarding of
+held groups stops at the first held group of a kept symbol, so a held group
+of a dropped symbol behind it (which only a fault of the stream can give)
+stays until a later rule removes it.
+
+The discards and the moves past empty groups take one core cycle a group,
+from two core cycles after the strobe, and sample beats wait until they end
+(``in_ready`` can fall). After a reset or symbols without traffic a strobe
+passes up to 2G empty groups (48, or 96 at eight lanes). A
+``clear_counters`` or a status beat that falls among the discards sees only
+the earlier ones.
+
+A strobe that arrives while the discards of an earlier strobe are under way
+takes effect after them, in order, as if they had ended at once. Its own
+rule is then applied from the group at which they stop, so the window stops
+at the first group that the later strobe keeps. When strobes follow each
+other faster than the discards, a whole lap of the 4G group numbers that
+would pass only empty groups is not walked, which changes only how long
+sample beats wait. The group waiting for issue is judged by each strobe's
+rule at that strobe.
 
 Where requests meet
 -------------------
@@ -476,12 +499,20 @@ Where requests meet
 
    * - case
      - outcome
-   * - a coefficient write to a word that a group in flight will still read
-     - the write waits in the queue until that group's schedule ends; the
-       group uses the old word
-   * - a queued write to anchor k or k+1 of group k's direction or the other
-       one, or to a block-exponent word, when group k is next to issue
-     - group k waits until the write is done, then issues with the new word
+   * - a queued coefficient write while a group is in flight
+     - in the base and metal revisions an anchor-word write waits in the
+       queue until no group in flight of either direction reads the same
+       pair, and a block-exponent write until no group is in flight. In the
+       ECO revisions (``vpc_slice_eco``, ``vpc_slice_100mhz_eco``,
+       ``vpc_slice_l8_eco``) a write waits only until no group in flight of
+       its own direction reads its word. A group is in flight for the group
+       interval that follows its issue decision, and uses the old word.
+   * - a queued write that group k reads, when group k is next to issue
+     - group k waits until the write is done, then issues with the new word.
+       In the base and metal revisions a write to anchor k or k+1 in either
+       direction, or to any block-exponent word, holds group k. In the ECO
+       revisions only a write of group k's direction holds it, a
+       block-exponent word included.
    * - a coefficient write taken by the parser in the cycle before group k's
        decision
      - it does not hold that decision; it is written after group k's reads,
@@ -500,7 +531,9 @@ Where requests meet
        inside a group's eight beats
    * - a status request while the egress buffer is full
      - the status beat waits for room, and groups then wait for the status
-       beat's entry
+       beat's entry. When a group issues in the cycle in which a waiting
+       status beat would be written and the buffer has no room for both, the
+       status beat waits until there is room.
    * - a window restart and a ``COMMAND`` write with ``clear_counters``
        (metal revisions)
      - they never fall in the same cycle. The sample beat that restarts the
@@ -539,7 +572,8 @@ Resets
 
 Either reset resets the whole slice, both clock domains. Assertion is
 asynchronous. Each domain leaves reset three edges of its own clock after
-both reset inputs are high, and the ports do not accept or offer beats until
+both reset inputs are high, the third edge being the first at which the
+domain registers its inputs, and the ports do not accept or offer beats until
 both domains are out of reset: ``in_ready`` and ``out_valid`` are low while
 either reset is asserted and for up to six edges of ``link_clk`` after the
 later domain leaves reset. A reset clears the ingress FIFO, the slots, the
