@@ -108,14 +108,38 @@ proc inputs_of {name} {
   return $inputs
 }
 
-# leaves of the cone behind a net of the new netlist
-proc cone_leaves {net} {
+# kept nets
+# a net that the RTL keeps is named alike in both netlists, and bounds the cones as a register does; where its own
+# cone changes, the ECO drives the base's net anew and leaves its loads as they are
+set kept_nets [dict create]
+set base_nets [dict create]
+foreach name $eco_kept_nets {
+  set net [expr {[dict exists $driver $name] ? $name : "\\$name"}]
+  if {![dict exists $driver $net] || [is_leaf [lindex [dict get $driver $net] 0]]} {
+    error "no kept net $name, driven by a gate, in the new netlist"
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    error "no kept net $name in the base"
+  }
+  dict set kept_nets $net 1
+  dict set base_nets $net $name
+}
+puts "kept nets: [join $eco_kept_nets {, }]"
+
+# leaves of the cone behind a net of the new netlist, with a kept net on the way as net:NAME; a kept net's own cone
+# starts behind its driver
+proc cone_leaves {net {through 0}} {
   set leaves {}
   set seen [dict create]
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
+    if {[dict exists $::kept_nets $net] && !$through} {
+      lappend leaves net:$net
+      continue
+    }
+    set through 0
     if {![dict exists $::driver $net]} continue
     set name [lindex [dict get $::driver $net] 0]
     if {[dict exists $seen $name]} continue
@@ -142,24 +166,87 @@ dict for {name master} $masters {
     lappend added $name
   }
 }
+proc reads_change {leaves} {
+  foreach leaf $leaves {
+    if {$leaf in $::added} {
+      return 1
+    }
+  }
+  return 0
+}
+set changed_kept [dict create]
+dict for {net -} $kept_nets {
+  if {[reads_change [cone_leaves $net 1]]} {
+    dict set changed_kept net:$net 1
+  }
+}
+
+# leaves of the cone behind a pin of the base, with the kept nets named as the new netlist names them
+set kept_by_base [dict create]
+dict for {net name} $base_nets {
+  dict set kept_by_base $name net:$net
+}
+proc base_leaves {iterm} {
+  set leaves {}
+  set seen [dict create]
+  set pending [list [$iterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[dict exists $::kept_by_base [$net getName]]} {
+      lappend leaves [dict get $::kept_by_base [$net getName]]
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set inst [$source getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        lappend leaves [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  lsort -unique $leaves
+}
+
+# a register input changes where its cone reads a new register; one that reads a changed kept net is left as it is
+# where the base's cone reads the same registers and kept nets, since that net is driven anew in place, and changes
+# where the base built the same value another way, such as from the kept net's own inputs
 set changed {}
 dict for {name master} $masters {
   if {![is_leaf $name] || $name in $added} continue
   foreach {pin net} [inputs_of $name] {
     if {$pin eq "CLK"} continue
-    foreach leaf [cone_leaves $net] {
-      if {$leaf in $added} {
-        lappend changed $name $pin
+    set leaves [cone_leaves $net]
+    if {[reads_change $leaves]} {
+      lappend changed $name $pin
+      continue
+    }
+    foreach leaf $leaves {
+      if {[dict exists $changed_kept $leaf]} {
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[base_leaves $iterm] ne [lsort -unique $leaves]} {
+          lappend changed $name $pin
+        }
         break
       }
     }
   }
 }
-if {![llength $added] && ![llength $changed]} {
+if {![llength $added] && ![llength $changed] && ![dict size $changed_kept]} {
   error "the new netlist adds no register and changes none"
 }
 puts "new registers: [join $added {, }]"
 puts "changed register inputs: [join [lmap {name pin} $changed { string cat $name/$pin }] {, }]"
+puts "changed kept nets: [join [lmap leaf [dict keys $changed_kept] { string range $leaf 4 end }] {, }]"
 
 # cone copy
 # each gate of the new netlist is copied once, and its leaves join the nets that the base's registers and ports drive
@@ -189,8 +276,11 @@ proc leaf_net {name pin} {
   return [$iterm getNet]
 }
 
-proc copy_net {net} {
+proc copy_net {net {through 0}} {
   global block
+  if {[dict exists $::kept_nets $net] && !$through} {
+    return [$block findNet [dict get $::base_nets $net]]
+  }
   if {![dict exists $::driver $net]} {
     if {![dict exists $::ports $net]} {
       error "net $net of the new netlist has no driver"
@@ -252,6 +342,30 @@ foreach name $added {
   foreach {pin net} [inputs_of $name] {
     connect [$inst findITerm $pin] [copy_net $net]
   }
+}
+
+# a changed kept net takes its new driver, and the base's driver is cut off onto a net of its own, to be swept
+dict for {leaf -} $changed_kept {
+  set name [string range $leaf 4 end]
+  set net [$block findNet [dict get $base_nets $name]]
+  set source [copy_net $name 1]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set old [odb::dbNet_create $block "eco_cut_[$net getName]"]
+      $iterm disconnect
+      connect $iterm $old
+      lappend cut [$old getName]
+    }
+  }
+  foreach iterm [$source getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      $iterm disconnect
+      connect $iterm $net
+    }
+  }
+  dict set touched [$net getName] 1
+  dict unset touched [$source getName]
+  odb::dbNet_destroy $source
 }
 puts "copied [dict size $copies] gates"
 
@@ -735,6 +849,13 @@ estimate_parasitics -placement
 set eco_slew_margin 40
 set eco_cap_margin 30
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# the new gates have the sizes of the patched RTL's own synthesis, so setup is repaired on what the ECO made; the
+# placement estimate of the routed base reads its paths about 0.5 ns faster than their extraction (on the 100 MHz
+# base the new write rule's path to the banks' write gates: 0.70 ns on the estimate, 0.22 ns once routed), so the
+# margin is the flow's and that much more
+set eco_setup_margin [expr {$setup_margin + 0.5}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 foreach object $kept {
   $object setDoNotTouch 0
 }
@@ -756,7 +877,56 @@ foreach name [moved_cells] {
 }
 puts "repair added [llength $buffers] cells"
 take_room $buffers
-lappend created {*}$buffers
+# setup repair can take out a buffer that the ECO or repair made, so the new cells are listed again by name
+set created {}
+dict for {name -} $made {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend created $inst
+  }
+}
+
+# slow drivers
+# repair buffers the loads of a slow gate but leaves the gate's size, so a new gate whose output stays over the slew
+# limit less the ECO's margin on the estimate takes the next drive strength of its family, and a run of fill wide
+# enough for it: on the 100 MHz base an o41ai_1, four transistors in series, came out at 0.80 ns with one load
+set slow_slew [expr {0.75 * (100 - $eco_slew_margin) / 100.0}]
+set resized [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $slow_slew} {
+        lappend slow $inst
+      }
+    }
+  }
+  set grown 0
+  foreach inst [lsort -unique $slow] {
+    if {![regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
+    foreach larger {2 4 8 12 16} {
+      set master [[ord::get_db] findMaster $family$larger]
+      set usable [expr {$master ne "NULL"}]
+      foreach pattern $::env(LAYOUT_DONT_USE) {
+        if {[string match $pattern $family$larger]} {
+          set usable 0
+        }
+      }
+      if {$larger > $strength && $usable} {
+        $inst swapMaster $master
+        dict set resized $inst 1
+        incr grown
+        break
+      }
+    }
+  }
+  if {!$grown} break
+}
+take_room [dict keys $resized]
+puts "sized up [dict size $resized] slow gates"
 puts "took out [llength $removed] decoupling and fill cells"
 
 # placement of the new cells alone

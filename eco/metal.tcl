@@ -276,6 +276,13 @@ foreach {name value} $clear_terms {
 }
 set flop [take [regsub {_\d+$} $spare_flop {}] [mean [concat $term_points [list [centre [register u_corner_turn.write_restart]]]]]]
 set flop_point [centre $flop]
+# the flag leaves the single-strength flop through a buffer of its own module, taken before the clear's gates take
+# the module's buffers: on the 82.5 MHz base of release 1.5 the flop drove the OR gate and the first buffer of the
+# chain to the splice, 270 and 160 um away, and its output broke the slew limit by 0.30 ns
+set flag [[$flop findITerm Q] getNet]
+set flag_buffer [take buf $flop_point]
+wire $flag_buffer A $flag
+dict set fed [$flag getName] [output $flag_buffer X]
 
 # the clear as an AND of its terms, built from NAND2, NOR2 and inverters
 # an item is a net and whether it carries the term's complement; two items of one polarity join in a NAND2 (true
@@ -387,14 +394,19 @@ foreach step [lindex [dict values $paths] 0] {
 if {![llength $common]} {
   error "the entries' bit 87 has no common root"
 }
+# a net with wiring on met4 or above can't be taken, since the change routes its nets again on the lower layers
 set best ""
 foreach step $common {
+  if {[upper_wired [lindex $step 0]]} continue
   set here [centre [driver [lindex $step 0]]]
   set d [distance $here [centre [nearest_free a21oi $here]]]
   if {$best eq "" || $d < $best_distance} {
     set best $step
     set best_distance $d
   }
+}
+if {$best eq ""} {
+  error "every common root of the entries' bit 87 has wiring on $upper_layers"
 }
 lassign $best root_net root_inverted
 set root_gate [driver $root_net]
@@ -428,51 +440,54 @@ foreach net [lsort -unique $status_taps] {
   }
 }
 
-# the flag's wire to the splice, broken by spare buffers no farther apart than an antenna allows
+# long wires to the splice, broken by spare buffers no farther apart than an antenna allows
 # the chain with fewest buffers is found by a breadth-first search over the free buffers
-set aoi_point [centre $aoi]
-set flag_drive [feed $flag $aoi_point]
-set nodes [dict create start [centre [driver $flag_drive]]]
-foreach inst [dict get $free buf] {
-  dict set nodes $inst [centre $inst]
-}
-set previous [dict create start ""]
-set frontier {start}
-set last ""
-while {[llength $frontier] && $last eq ""} {
-  set next_frontier {}
-  foreach node $frontier {
-    set here [dict get $nodes $node]
-    if {[distance $here $aoi_point] <= $spare_hop} {
-      set last $node
-      break
-    }
-    dict for {other point} $nodes {
-      if {[dict exists $previous $other] || [distance $here $point] > $spare_hop} continue
-      dict set previous $other $node
-      lappend next_frontier $other
-    }
-  }
-  set frontier $next_frontier
-}
-if {$last eq ""} {
-  error [format "no chain of free spare buffers at most %.0f um apart reaches the splice" $spare_hop]
-}
-set chain {}
-for {set node $last} {$node ne "start"} {set node [dict get $previous $node]} {
-  set chain [linsert $chain 0 $node]
-}
 set hops {}
-set from $flag_drive
-foreach buffer $chain {
-  take buf [centre $buffer]
-  wire $buffer A $from
-  set from [gate_output $buffer]
-  lappend hops [format "%s (%.0f, %.0f)" [$buffer getName] {*}[centre $buffer]]
+proc hop_chain {net point} {
+  global free spare_hop hops
+  set nodes [dict create start [centre [driver $net]]]
+  foreach inst [dict get $free buf] {
+    dict set nodes $inst [centre $inst]
+  }
+  set previous [dict create start ""]
+  set frontier {start}
+  set last ""
+  while {[llength $frontier] && $last eq ""} {
+    set next_frontier {}
+    foreach node $frontier {
+      set here [dict get $nodes $node]
+      if {[distance $here $point] <= $spare_hop} {
+        set last $node
+        break
+      }
+      dict for {other place} $nodes {
+        if {[dict exists $previous $other] || [distance $here $place] > $spare_hop} continue
+        dict set previous $other $node
+        lappend next_frontier $other
+      }
+    }
+    set frontier $next_frontier
+  }
+  if {$last eq ""} {
+    error [format "no chain of free spare buffers at most %.0f um apart reaches the splice" $spare_hop]
+  }
+  set chain {}
+  for {set node $last} {$node ne "start"} {set node [dict get $previous $node]} {
+    set chain [linsert $chain 0 $node]
+  }
+  set from $net
+  foreach buffer $chain {
+    take buf [centre $buffer]
+    wire $buffer A $from
+    set from [gate_output $buffer]
+    lappend hops [format "%s (%.0f, %.0f)" [$buffer getName] {*}[centre $buffer]]
+  }
+  return $from
 }
-
-wire $aoi A1 $from
-wire $aoi A2 [feed $status [centre $aoi]]
+set aoi_point [centre $aoi]
+wire $aoi A1 [hop_chain [feed $flag $aoi_point] $aoi_point]
+# bit 107's tap lies by the entries in the east, as far from the splice as the flag can be
+wire $aoi A2 [hop_chain [feed $status $aoi_point] $aoi_point]
 wire $aoi B1 $old_bit
 # a tree that carries the complement takes the AOI21's output as it is
 # the AOI21 and the inverter are single-strength, so a buffer of the module drives the tree where the AOI21 is far
@@ -520,7 +535,7 @@ if {[llength $problems]} {
 set record [open $::env(REPORTS)/metal_change.txt w]
 puts $record "register $flag_register is spare flop [$flop getName] at [format "(%.1f, %.1f)" {*}$flop_point]"
 puts $record "status bit 87 spliced at [$root_gate getName] ([kind $root_gate]) on [$root_net getName], bit 107 from [$status getName]"
-puts $record "flag wire hops: [join $hops {, }]"
+puts $record "wire hops to the splice: [join $hops {, }]"
 set counts [dict create]
 foreach inst $used {
   dict incr counts [regsub {_\d+$} [kind $inst] {}]

@@ -18,8 +18,11 @@ timing_table groute_before "global route, before repair"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# hold repair puts weak delay cells on input nets, so limits are repaired once more behind it
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# hold repair puts weak delay cells on input nets, so limits are repaired once more behind it, and the buffers of that
+# repair take back some of the delay, which a last hold repair restores (on the 82.5 and 100 MHz bases of the port
+# repairs it left two ingress FIFO entries 0.003 and 0.015 ns short of hold at sign-off)
+repair_design -slew_margin $hold_slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -79,6 +79,10 @@ set hold_margin 0.12
 set layer_adjustments {met1 0.05 met2 0.05 met3 0.0 met4 0.0}
 set groute_setup_margin 0.1
 set slew_margin 15
+# behind hold repair, whose delay cells at the ingress pins drive the FIFO's eight entries some 300 um away: one such
+# net read 0.64 ns on the global routes and 0.80 ns at sign-off (limit 0.75 ns) on the 82.5 MHz base of the port
+# repairs, so the limits are repaired there to a wider margin
+set hold_slew_margin 30
 set cap_margin 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -111,6 +115,12 @@ set spare_bin 20.0
 set spare_hop 400.0
 # a spliced single-strength gate farther than this from its loads drives them through a spare buffer
 set spare_local 60.0
+
+# functional ECO
+# nets that the RTL keeps, by their names in the netlist; the ECO takes them as the bounds of its cones and drives a
+# changed one anew in place: the write rule of the banks and the parser's queue (commit_ok); keeping the rule's hold
+# term as well slowed the lanes' products by 0.5 to 0.7 ns in synthesis at all three grades, so it is not kept
+set eco_kept_nets {commit_ok}
 
 # scan
 set scan_chains {link_clk {0 1 2} core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}}

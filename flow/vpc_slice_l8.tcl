@@ -19,3 +19,8 @@ set clock_tree_wires nominal
 # flow's setup slack after routing fell from +0.836 to +0.445 ns)
 set clock_cluster_size 30
 set cts_repair_wires tree
+
+# routing
+# with the strobe and egress repairs one vertical gcell edge over the sample register file (x 1990 um, y 845 um) ended
+# one track over its adjusted capacity on met2, with free tracks, so met2 keeps its whole capacity here
+set layer_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}

@@ -47,7 +47,8 @@ module vpc_slice #(
   logic [2:0]              wr_bank;
   logic [ADDRESS_BITS-1:0] wr_addr;
   logic [31:0]             wr_data;
-  logic                    commit_ok;
+  // kept as a net of its own, so that a change of the write rule can be made at its driver alone
+  (* keep *) logic         commit_ok;
   logic                    enq;
   logic [PAIR_BITS-1:0]    enq_pair;
   logic                    enq_exp;
