@@ -840,7 +840,7 @@ mutant-cycle-runs:
 # the bench: the probe bound in, the design file's macros and core period; a run passes with BENCH PASS and core
 # cycles compared. write_other_direction judges the ECO revision alone, and sets both clocks to 10.0 ns
 DIRECTED_RUNS := +test=exp_queue +test=exp_queue,+seed=2,+link_phase_ns=8.3 +test=status_room +test=strobe_flush \
-  +test=write_other_direction,+period_ns=10.0
+  +test=write_other_direction,+period_ns=10.0 +test=strobe_storm,+seed=1 +test=strobe_storm,+seed=2
 # $(1) folder, $(2) RTL files, $(3) plusargs of the revision
 define directed_revision
 @mkdir -p $(OWN)/directed/$(1)

@@ -488,8 +488,12 @@ rule is then applied from the group at which they stop, so the window stops
 at the first group that the later strobe keeps. When strobes follow each
 other faster than the discards, a whole lap of the 4G group numbers that
 would pass only empty groups is not walked, which changes only how long
-sample beats wait. The group waiting for issue is judged by each strobe's
-rule at that strobe.
+sample beats wait. A run of strobes can leave up to five symbol starts to
+pass, so sample beats can then wait up to about 5G core cycles after the
+last strobe. The group waiting for issue is judged by each strobe's rule at
+that strobe. Each core cycle with ``frame_strobe`` high is a strobe of its
+own, so a strobe held high for two cycles repeats its count, and the
+second makes s - 1 unknown.
 
 Where requests meet
 -------------------

@@ -213,7 +213,7 @@ Eight-lane derivative
 ---------------------
 
 In ``vpc_slice_l8`` the decision is the same flop with the same conditions,
-elaborated at ``LANES`` = 8 from the RTL of commit a153592, and the loop has
+elaborated at ``LANES`` = 8 from the same RTL as at four lanes, and the loop has
 to close in one cycle at 12.121 ns. The staged group and the hazard compare
 take a six-bit group and a five-bit pair. At issue the interval counter
 loads 26, so decisions are at least 28 cycles apart, and the decision
@@ -231,8 +231,8 @@ to release 1.3 at four lanes (``make release-equivalence``, 892 of 892
 points), and the ECO's netlist at eight lanes is proved equal to the
 patched RTL (``make eco-equivalence GRADE=l8``, 1,066 of 1,066 points,
 ``runs/derivative.rst``). A later restructuring at eight lanes has to be
-proved equal, cycle for cycle, to ``rtl/issue_sequencer.sv`` of commit
-a153592 at ``VPC_LANES=8``, in the way given under Structure.
+proved equal, cycle for cycle, to ``rtl/issue_sequencer.sv`` as it stands
+at ``VPC_LANES=8``, in the way given under Structure.
 
 ``make issue-loop GRADE=l8`` and ``make eco-issue-loop GRADE=l8`` report the
 loop as at four lanes, on ``build/vpc_slice_l8`` and

@@ -685,8 +685,9 @@ group interval to at most 28 cycles and the latency to at most 80. The
 four-lane power goals do not apply. The derivative's outline and power
 goals join its limits at its RTL freeze, from its first routed layout.
 
-The derivative's RTL is frozen at commit a153592, after its first pass
-through sign-off (``runs/derivative.rst``). Its outline is the one that 45%
+The derivative's RTL was frozen at commit a153592, after its first pass
+through sign-off (``runs/derivative.rst``), and takes the port repairs of
+release 1.5 with the four-lane grades (commit c403f2f). Its outline is the one that 45%
 utilization gives at 2:1: a die of 3,812.02 x 1,917.60 um (7,309,930 um2)
 and a core of 3,791.78 x 1,895.84 um, with the cells placed at 45.2% of the
 core, macros and taps included (``make measure`` on the first routed

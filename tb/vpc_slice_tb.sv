@@ -64,6 +64,54 @@ class vpc_bench;
                    core_cycle, what, seen, expected, cycle_model.state_text()));
   endfunction
 
+  // what the cycle model shows of the strobe flushes, for the figures of the storm test
+  int flush_strobes = 0;
+  int flush_inside = 0;
+  int flush_chain = 0;
+  int flush_chain_most = 0;
+  int flush_chains_two = 0;
+  int flush_chains_three = 0;
+  int flush_count_most = 0;
+  int flush_laps = 0;
+  longint flush_start = 0;
+  longint flush_last = 0;
+  longint flush_longest = 0;
+  longint flush_tail_longest = 0;
+
+  function void flush_figures();
+    int head_symbol = cycle_model.head / GROUPS;
+    int turn_count, turn_target;
+    if (!cycle_model.flush_active && flush_chain > 0) begin
+      flush_chains_two += flush_chain >= 2;
+      flush_chains_three += flush_chain >= 3;
+      flush_chain = 0;
+      if (core_cycle - flush_start > flush_longest)
+        flush_longest = core_cycle - flush_start;
+      if (core_cycle - flush_last > flush_tail_longest)
+        flush_tail_longest = core_cycle - flush_last;
+    end
+    if (cycle_model.flush_count > flush_count_most)
+      flush_count_most = cycle_model.flush_count;
+    if (!cycle_model.drop_valid)
+      return;
+    flush_strobes++;
+    flush_last = core_cycle;
+    if (!cycle_model.flush_active) begin
+      flush_chain = 1;
+      flush_start = core_cycle;
+      return;
+    end
+    flush_inside++;
+    flush_chain++;
+    if (flush_chain > flush_chain_most)
+      flush_chain_most = flush_chain;
+    turn_count = cycle_model.flush_count != 0 ? cycle_model.flush_count
+                                              : cycle_model.passed(cycle_model.flush_mask, head_symbol);
+    turn_target = (head_symbol + turn_count) % 4;
+    if (turn_count + cycle_model.passed(cycle_model.drop_mask, turn_target) >= 6)
+      flush_laps++;
+  endfunction
+
   function void core_step(logic reset_n, logic fifo_valid, logic fifo_ready, logic [127:0] fifo_data,
                           logic strobe, logic [1:0] strobe_symbol, logic strobe_upstream, logic [4:0] read_pointer,
                           logic issue, logic late, logic window, logic discard, logic flush_discard,
@@ -74,6 +122,8 @@ class vpc_bench;
       return;
     end
     cycle_model.cycle = core_cycle;
+    if (rule_strobes)
+      flush_figures();
     cycle_model.step(fifo_valid === 1'b1, fifo_data, strobe === 1'b1, int'(strobe_symbol), strobe_upstream === 1'b1,
                      int'(read_pointer), e);
     if (fifo_valid === 1'b1 && fifo_ready !== e.ready)
@@ -204,21 +254,129 @@ class vpc_bench;
 
   // frame strobes
 
+  // Strobes applied to the transaction model by the interface rule: the held groups are discarded from the oldest
+  // one on and the discarding stops at the first group of a kept symbol. The model's own strobe drops every held
+  // group of a dropped symbol, wherever it lies in the window.
+  bit rule_strobes = 0;
+  int rule_kept_groups = 0;
+  int rule_kept_strobes = 0;
+  group_record settled_staged = null;
+  int storm_drop_floor = -1;
+  int storm_holds_cut = 0;
+
   bit frame_request = 0;
   bit frame_on_pins = 0;
   int frame_request_symbol = 0;
   bit frame_request_upstream = 0;
+  int frame_request_cycles = 0;
 
-  // the module drives the pins at the next falling edge, the slice samples them at the rising one
-  task strobe(int symbol, bit upstream);
+  // The module drives the pins at the next falling edge and the slice samples them at the rising one. A strobe
+  // held high for several cycles is a strobe in each of them.
+  task strobe(int symbol, bit upstream, int cycles = 1);
     frame_request_symbol = symbol;
     frame_request_upstream = upstream;
+    frame_request_cycles = cycles;
     frame_request = 1;
-    do
-      @(posedge ports.core_clk);
-    while (frame_request || !frame_on_pins);
-    model.strobe(symbol, upstream);
+    for (int left = cycles - 1; left >= 0; left--) begin
+      do
+        @(posedge ports.core_clk);
+      while (frame_request_cycles > left || !frame_on_pins);
+      apply_strobe(symbol, upstream);
+      // a repeat that the transaction model cannot judge ends the hold at the next falling edge
+      if (left > 0 && rule_strobes && strobe_unsafe(symbol)) begin
+        frame_request = 0;
+        frame_request_cycles = 0;
+        storm_holds_cut++;
+        break;
+      end
+    end
   endtask
+
+  function void apply_strobe(int symbol, bit upstream);
+    if (rule_strobes)
+      rule_strobe(symbol, upstream);
+    else
+      model.strobe(symbol, upstream);
+  endfunction
+
+  function bit [3:0] strobe_mask(int s);
+    bit follows = model.strobe_seen && s == (model.symbol + 1) % 4;
+    return (4'b0001 << ((s + 2) % 4)) | (follows ? 4'b0000 : 4'b0001 << ((s + 3) % 4));
+  endfunction
+
+  function void rule_strobe(int s, bit u);
+    bit [3:0] mask = strobe_mask(s);
+    int walked = 0;
+    int kept = 0;
+    model.previous_known = model.strobe_seen && s == (model.symbol + 1) % 4;
+    model.previous_upstream = model.upstream;
+    model.symbol = s;
+    model.upstream = u;
+    model.strobe_seen = 1;
+    foreach (model.requests[r])
+      model.requests[r].strobe_states.push_back(model.strobe_state());
+
+    foreach (model.issued[i]) begin
+      if (mask[model.issued[i].symbol])
+        model.issued[i].maybe_dropped = 1;
+      else if (model.issued[i].symbol == s)
+        model.issued[i].directions |= 2'b01 << u;
+    end
+    if (model.staged != null && mask[model.staged.symbol]) begin
+      model.group_drops++;
+      model.staged = null;
+    end
+
+    // a mask names two symbols at most, so the walk ends within two of them
+    if (model.window_open) begin
+      while (mask[model.head / GROUPS] && walked < BEHIND) begin
+        if (model.slot[model.head] != null) begin
+          model.group_drops++;
+          model.slot[model.head] = null;
+        end
+        model.head = (model.head + 1) % SEQUENCE;
+        walked++;
+      end
+      foreach (model.slot[n])
+        if (model.slot[n] != null && mask[model.slot[n].symbol])
+          kept++;
+      if (kept > 0) begin
+        rule_kept_groups += kept;
+        rule_kept_strobes++;
+        $display("%s strobe %0d keeps %0d held groups of a dropped symbol behind group %0d of symbol %0d",
+                 where(), s, kept, model.head % GROUPS, model.head / GROUPS);
+      end
+    end
+    model.advance();
+    model.drain_waiting();
+  endfunction
+
+  // Whether the transaction model can judge a strobe with count s. The model moves a complete group to staging
+  // and issues it at once, while the slice still holds it in its slot for a load and the group interval. A strobe
+  // that would stop at such a group (kept) in the slice but walk on from the model's head (dropped), or that leaves
+  // an issued group of s + 1 waiting unknown, is therefore not sent while those groups are on their way.
+  function bit strobe_unsafe(int s);
+    bit [3:0] mask = strobe_mask(s);
+    bit kept = 0;
+    int symbols [$];
+    foreach (model.issued[i])
+      if (!model.issued[i].maybe_dropped) begin
+        if (model.issued[i].symbol == (s + 1) % 4)
+          return 1;
+        symbols.push_back(model.issued[i].symbol);
+      end
+    if (model.staged != null && model.staged != settled_staged)
+      symbols.push_back(model.staged.symbol);
+    if (model.window_open)
+      symbols.push_back(model.head / GROUPS);
+    foreach (symbols[i]) begin
+      if (!mask[symbols[i]])
+        kept = 1;
+      else if (kept)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   // a strobe that drops groups must not meet beats still on their way to the parser
   task quiet_strobe(int symbol, bit upstream);
@@ -232,7 +390,8 @@ class vpc_bench;
       strobe_value = 1'b1;
       symbol_value = 2'(frame_request_symbol);
       upstream_value = frame_request_upstream;
-      frame_request = 0;
+      frame_request_cycles--;
+      frame_request = frame_request_cycles > 0;
       frame_on_pins = 1;
     end else begin
       strobe_value = 1'b0;
@@ -259,6 +418,8 @@ class vpc_bench;
   result_set first_candidate;
   longint groups_delivered = 0;
   realtime group_first_beat [SEQUENCE];
+  // stream index of the beat that completed the last delivered group of each number
+  int delivered_index [SEQUENCE];
   realtime previous_first_beat = -1.0;
   int previous_first_n = -1;
   int status_beats = 0;
@@ -384,6 +545,7 @@ class vpc_bench;
       end
       current_group = model.issued[position];
       model.deliver(position);
+      delivered_index[n] = current_group.done_index;
       if (!current_group.directions[upstream])
         fail($sformatf("group %0d of symbol %0d carries direction %0d, expected %b", group, symbol, upstream,
                        current_group.directions));
@@ -1872,6 +2034,306 @@ class vpc_bench;
     check_status();
   endtask
 
+  // Bursts of strobes that follow each other faster than the discards they start, between stretches of traffic with
+  // strobes on time. A burst meets held groups of several symbols from aligned or skewed lines, the coefficient
+  // writes, status requests and malformed beats sent during it, and the sample beats sent after its last strobe,
+  // which wait for the discards. Sample beats are not sent across a burst strobe, because the order of a strobe and
+  // a beat still in the ingress FIFO is not visible at the ports.
+
+  int storm_strobes = 0;
+  int storm_bursts = 0;
+  int storm_held = 0;
+  int storm_deferred = 0;
+  int storm_offsets [4];
+  int storm_mark = 0;
+  bit storm_side = 0;
+
+  task test_strobe_storm();
+    int bursts = 8;
+    void'($value$plusargs("bursts=%d", bursts));
+    start(1, 1);
+    rule_strobes = 1;
+    // every third burst alternates
+    for (int phase = 0; phase <= bursts; phase++)
+      storm_phase(phase < bursts, phase % 3 == 1);
+    $display("%s storm: %0d strobe requests in %0d bursts (%0d in order, %0d repeated, %0d skipped, %0d backwards), %0d held high for 2 to 6 cycles (%0d cut short), %0d picks deferred",
+             where(), storm_strobes, storm_bursts, storm_offsets[1], storm_offsets[0], storm_offsets[2],
+             storm_offsets[3], storm_held, storm_holds_cut, storm_deferred);
+    $display("%s storm: the interface rule kept %0d held groups of a dropped symbol at %0d strobes, which the transaction model's own strobe would drop",
+             where(), rule_kept_groups, rule_kept_strobes);
+    if (flush_strobes > 0)
+      $display("%s storm, cycle model: %0d strobes, %0d while a flush was under way, %0d flushes took two strobes or more and %0d three or more (at most %0d), flush_count reached %0d, %0d strobes saved a lap, longest flush %0d cycles, %0d after its last strobe",
+               where(), flush_strobes, flush_inside, flush_chains_two, flush_chains_three, flush_chain_most,
+               flush_count_most, flush_laps, flush_longest, flush_tail_longest);
+  endtask
+
+  task storm_phase(bit burst, bit alternate);
+    int symbols = burst ? random_range(3, 4) : 2;
+    bit upstream [] = new[symbols];
+    int kind = alternate ? 9 : random_range(0, 9);
+    bit alternating = burst && kind >= 7;
+    int first;
+    int steps;
+    int max_lag = 0;
+
+    send_config(CONTROL_REGISTER, 32'h3);
+    clear_lags();
+    if (alternating || chance(67)) begin
+      foreach (lag[l])
+        lag[l] = random_range(0, 12);
+      lag[random_range(0, 7)] = random_range(alternating ? 12 : 0, 16);
+    end
+    foreach (lag[l])
+      if (lag[l] > max_lag)
+        max_lag = lag[l];
+    foreach (upstream[i])
+      upstream[i] = random_direction();
+    ready_percent = random_range(50, 100);
+    traffic_gap = random_range(1, 3);
+
+    // a repeated strobe drops both symbols that the window can hold, so the stream starts at group 0
+    settled_staged = model.staged;
+    storm_drop_floor = model.group_drops;
+    first = model.window_open ? (model.head / GROUPS + 2) % 4 : random_range(0, 3);
+    if (model.window_open) begin
+      storm_safe_strobe(first, random_direction());
+      wait_core(random_range(0, 7));
+      storm_safe_strobe(first, random_direction());
+    end
+
+    // Strobes on time, with the last strobed symbol cut short or run into the next one without its strobe. An
+    // alternating burst meets the last groups of the head's symbol with a few groups of the next one held.
+    traffic_coef_percent = 10;
+    traffic_status_percent = 5;
+    if (!burst)
+      steps = symbols * GROUPS + max_lag;
+    else if (alternating)
+      steps = symbols * GROUPS + random_range(1, 4);
+    else if (chance(50))
+      steps = random_range(symbols * GROUPS + 1, symbols * GROUPS + 16);
+    else
+      steps = random_range((symbols - 1) * GROUPS + max_lag + 1, symbols * GROUPS);
+    $display("%s storm traffic from symbol %0d, %0d steps, %0d strobed symbols, lags %p", where(), first, steps,
+             symbols, lag);
+    storm_steps(first, 0, steps, symbols, upstream);
+    traffic_coef_percent = 0;
+    traffic_status_percent = 0;
+    if (burst)
+      storm_settle();
+    else
+      drain();
+    check_symbol_left((first + 1) % 4);
+    if (!burst) begin
+      check_status();
+      storm_drop_floor = -1;
+      return;
+    end
+
+    settled_staged = model.staged;
+    storm_drop_floor = model.group_drops;
+    storm_burst(kind);
+    storm_steps(first, steps, steps + max_lag + random_range(0, GROUPS / 2), 0, upstream);
+    storm_release();
+    check_status();
+    storm_drop_floor = -1;
+  endtask
+
+  // Once the slice is idle after a burst, a strobe with the head's count lets the groups that the burst kept issue.
+  // The window can also be full of complete groups of a symbol that no strobe has made known, with beats waiting
+  // behind them, and the strobe is repeated until they have gone on. No other strobe follows while it works.
+  task storm_release();
+    for (int releases = 0; ; releases++) begin
+      longint start = core_cycle;
+      longint quiet_since = core_cycle;
+      longint seen = transfers;
+      while (core_cycle - quiet_since < 200 || model.expected_groups() > 0 || current_group != null) begin
+        @(posedge ports.core_clk);
+        if (transfers != seen) begin
+          seen = transfers;
+          quiet_since = core_cycle;
+        end
+        if (core_cycle - start > 40000)
+          fail($sformatf("the slice did not settle after a burst: %0d groups owed, %0d beats waiting",
+                         model.expected_groups(), model.waiting.size() + ingress_beats.size()));
+      end
+      if (releases > 0 && ingress_beats.size() == 0 && model.waiting.size() == 0)
+        return;
+      if (releases > 8)
+        fail($sformatf("%0d beats still wait after %0d strobes for the head's symbol",
+                       model.waiting.size() + ingress_beats.size(), releases));
+      $display("%s strobe %0d for the head's symbol, %0d beats waiting", where(), model.head / GROUPS,
+               model.waiting.size() + ingress_beats.size());
+      settled_staged = model.staged;
+      storm_safe_strobe(model.head / GROUPS, random_direction());
+    end
+  endtask
+
+  // line L sends position p at step p + lag[L], 1,716 / G core cycles apart, and strobes open the first symbols
+  task storm_steps(int first, int from, int to, int strobed, bit upstream []);
+    int order [LINES];
+    real step_cycles = 1716.0 / GROUPS;
+    realtime origin;
+    for (int l = 0; l < LINES; l++)
+      order[l] = l;
+    for (int i = 0; i < LINES; i++)
+      for (int j = 0; j < LINES - 1 - i; j++)
+        if (lag[order[j]] > lag[order[j + 1]]) begin
+          int swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+    @(posedge ports.core_clk);
+    origin = $realtime - core_period * step_cycles * from;
+    for (int step = from; step < to; step++) begin
+      int symbol = step / GROUPS < upstream.size() ? step / GROUPS : upstream.size() - 1;
+      wait_until_core(origin + core_period * step_cycles * step);
+      if (step % GROUPS == 0 && step / GROUPS < strobed) begin
+        strobe((first + step / GROUPS) % 4, upstream[symbol]);
+        if (step / GROUPS == 1)
+          storm_mark = model.stream_index;
+      end
+      for (int i = 0; i < LINES; i++) begin
+        int position = step - lag[order[i]];
+        if (position >= 0)
+          send_sample(order[i], position % GROUPS, (first + position / GROUPS) % 4, random_amplitude(), traffic_gap);
+      end
+      // writes of either direction, which only the base revision holds issue for alike
+      if (chance(traffic_coef_percent))
+        random_coef_write(step % GROUPS, chance(50) ? upstream[symbol] : !upstream[symbol], traffic_gap);
+      if (chance(traffic_status_percent))
+        send_status_request(traffic_gap);
+    end
+  endtask
+
+  // every beat taken, every issued group delivered, no beat waiting for the window, and time for the slice to load
+  // the group that waits for its strobe into staging
+  task storm_settle();
+    longint start = core_cycle;
+    wait_sent();
+    wait_core(60);
+    while (model.expected_groups() > 0 || current_group != null || model.waiting.size() > 0) begin
+      @(posedge ports.core_clk);
+      if (core_cycle - start > 30000)
+        fail($sformatf("traffic did not settle before the burst: %0d groups owed, %0d beats waiting",
+                       model.expected_groups(), model.waiting.size()));
+    end
+    wait_core(100);
+  endtask
+
+  function void check_symbol_left(int symbol);
+    int missing [$];
+    for (int k = 0; k < GROUPS; k++)
+      if (delivered_index[symbol * GROUPS + k] < storm_mark)
+        missing.push_back(k);
+    if (missing.size() > 0)
+      fail($sformatf("%0d groups of symbol %0d, sent whole after its strobe on time, never left: %p", missing.size(),
+                     symbol, missing));
+    $display("%s all %0d groups of symbol %0d left after its strobe on time", where(), GROUPS, symbol);
+  endfunction
+
+  task storm_safe_strobe(int s, bit upstream);
+    int tries = 0;
+    while (strobe_unsafe(s)) begin
+      storm_deferred++;
+      wait_core(4);
+      if (++tries > 1000)
+        fail($sformatf("bench: strobe %0d stays beyond what the transaction model can judge", s));
+    end
+    strobe(s, upstream);
+  endtask
+
+  // A count from the last one, in order, repeated, skipped or backwards, whichever the model can judge first. A
+  // chained pick first tries the counts that drop the head's symbol, alone or with the next, so that the discards
+  // keep going and the symbol starts still to pass add up, and a preferred count comes before all of them.
+  function bit storm_pick(bit chained, int preferred, output int s);
+    int candidates [$];
+    int steps [4] = '{0, 1, 2, 3};
+    if (preferred >= 0)
+      candidates.push_back(preferred);
+    for (int i = 3; i > 0; i--) begin
+      int j = random_range(0, i);
+      int swap = steps[i];
+      steps[i] = steps[j];
+      steps[j] = swap;
+    end
+    if (model.window_open && (chained || chance(25))) begin
+      int both = (model.head / GROUPS + 2) % 4;
+      int alone = (model.head / GROUPS + 1) % 4;
+      if (chance(50)) begin
+        candidates.push_back(both);
+        candidates.push_back(alone);
+      end else begin
+        candidates.push_back(alone);
+        candidates.push_back(both);
+      end
+    end
+    foreach (steps[i])
+      candidates.push_back((model.symbol + steps[i]) % 4);
+    foreach (candidates[i])
+      if (!strobe_unsafe(candidates[i])) begin
+        s = candidates[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Three kinds of burst: counts at random, counts that keep the discards going, and counts that alternate between
+  // two symbols two apart, each of which drops two symbols, starting one behind the last count.
+  task storm_burst(int kind);
+    int strobes = random_range(2, 7);
+    bit chained = kind >= 4;
+    int alternate = (model.symbol + 3) % 4;
+    longint last = core_cycle;
+    storm_bursts++;
+    if (kind >= 7)
+      strobes = chance(50) ? 4 : random_range(5, 7);
+    storm_side = 1;
+    fork
+      storm_side_traffic();
+    join_none
+    for (int i = 0; i < strobes; i++) begin
+      int s;
+      int cycles = chance(20) ? random_range(2, 6) : 1;
+      bit upstream = random_direction();
+      int tries = 0;
+      if (i > 0 && kind >= 7)
+        wait_core(random_range(1, 4) - 1);
+      else if (i > 0)
+        wait_core((chance(chained ? 80 : 50) ? random_range(1, 12) : random_range(1, 60)) - 1);
+      while (!storm_pick(chained, kind >= 7 ? (alternate + 2 * (i % 2)) % 4 : -1, s)) begin
+        storm_deferred++;
+        wait_core(4);
+        if (++tries > 1000)
+          fail("bench: no strobe count that the transaction model can judge");
+      end
+      storm_strobes++;
+      storm_held += cycles > 1;
+      storm_offsets[(s - model.symbol + 4) % 4]++;
+      $display("%s storm strobe %0d of %sburst %0d: count %0d (last %0d) direction %0d, %0d cycles after the last, held %0d cycles, head at group %0d of symbol %0d",
+               where(), i, kind >= 7 ? "alternating " : chained ? "chained " : "", storm_bursts, s, model.symbol, upstream,
+               core_cycle + 1 - last, cycles, model.head % GROUPS, model.head / GROUPS);
+      strobe(s, upstream, cycles);
+      last = core_cycle;
+    end
+    storm_side = 0;
+  endtask
+
+  // beats that no strobe reorders: status requests, coefficient and register writes and malformed samples
+  task storm_side_traffic();
+    while (storm_side) begin
+      wait_core(random_range(4, 30));
+      if (!storm_side)
+        break;
+      case (random_range(0, 9))
+        0, 1, 2: send_status_request(1);
+        3, 4, 5: random_coef_write(random_range(0, GROUPS - 1), random_direction(), 1);
+        6, 7: send_sample(random_range(0, 7), random_range(GROUPS, (1 << GROUP_BITS) - 1), random_range(0, 3), 2047, 1);
+        8: send_config(random_range(2, 15), random32(), 1);
+        default: send_config(CONTROL_REGISTER, {30'(random32()), chance(80) ? 2'b11 : 2'(random32())}, 1);
+      endcase
+    end
+  endtask
+
   // malformed and dropped beats, clear and saturation of the counters
 
   task test_counters();
@@ -1957,6 +2419,7 @@ class vpc_bench;
       "status_room": test_status_room();
       "strobe_flush": test_strobe_flush();
       "write_other_direction": test_write_other_direction();
+      "strobe_storm": test_strobe_storm();
       "strobes": test_strobes();
       "counters": test_counters();
       "egress_hold": test_egress_hold();
@@ -1973,9 +2436,15 @@ class vpc_bench;
 
   function void ingress_edge();
     if (ports.in_valid === 1'b1 && ports.in_ready === 1'b1) begin
+      int requests = model.requests.size();
       if (any_reset())
         fail("ingress beat taken during reset");
       model.beat(ports.in_data, $realtime);
+      // a status beat may overtake the discards of a strobe that the model has already counted
+      if (storm_drop_floor >= 0)
+        for (int r = requests; r < model.requests.size(); r++)
+          if (model.requests[r].low.group_drops > storm_drop_floor)
+            model.requests[r].low.group_drops = storm_drop_floor;
       transfers++;
       last_transfer_at = $realtime;
       void'(ingress_beats.pop_front());
@@ -2095,6 +2564,8 @@ class vpc_bench;
     clear_lags();
     foreach (group_first_beat[n])
       group_first_beat[n] = -1.0;
+    foreach (delivered_index[n])
+      delivered_index[n] = -1;
     $display("%s core %0.3f ns, link %0.3f ns, link phase %0.3f ns, seed %0d", where(), core_period, link_period,
              link_phase, seed);
   endfunction

@@ -126,7 +126,7 @@
      // victim i of a lane has its result in D + first_result + 28 i
      int first_result;
  
-@@ -834,6 +855,25 @@
+@@ -837,6 +858,25 @@
      longint decisions [$];
      longint cycle;
  
@@ -152,8 +152,8 @@
      function new(bit eco_revision);
        eco = eco_revision;
        first_result = 37;
-@@ -884,6 +924,35 @@
-       status_room = 0;
+@@ -890,6 +930,35 @@
+       status_room_issue = 0;
        egress_room = 0;
        decisions.delete();
 +      late_drops = 0;
@@ -188,7 +188,7 @@
      endfunction
  
      // whether a queued write changes a word that group k reads
-@@ -911,7 +980,7 @@
+@@ -921,7 +990,7 @@
      endfunction
  
      function void step(bit fifo_valid, logic [127:0] fifo_data, bit strobe, int strobe_symbol, bit strobe_upstream,
@@ -197,7 +197,7 @@
        int kind, beat_line, beat_group, beat_symbol, n, d, head_symbol;
        bit sample, smp_valid, coefficient, status_request, enq, enq_head, enq_tail;
        bit current, previous, eligible, stage_upstream, hazard, decide, in_flight, commit;
-@@ -921,6 +990,7 @@
+@@ -931,6 +1000,7 @@
        bit [7:0] head_row, candidates;
        bit [VICTIMS-1:0] done;
        bit write, status_new, finish;
@@ -205,7 +205,7 @@
        int committed, next_pointer;
  
        // parser
-@@ -933,6 +1003,9 @@
+@@ -943,6 +1013,9 @@
        coefficient = beat_valid && kind == COEF_BEAT;
        status_request = beat_valid && kind == STATUS_BEAT;
        enq = coefficient && !entry_valid[1];
@@ -215,7 +215,7 @@
  
        // decision and write commit
        current = stage_symbol == symbol;
-@@ -1003,6 +1076,46 @@
+@@ -1017,6 +1090,46 @@
        status_new = status_request && !status_pending;
        committed = used + reserved + int'(status_pending);
  
@@ -275,7 +275,7 @@
  endmodule
 --- a/tb/vpc_slice_tb.sv
 +++ b/tb/vpc_slice_tb.sv
-@@ -58,6 +58,15 @@
+@@ -59,6 +59,15 @@
    core_model cycle_model;
    string revision = "base";
  
@@ -291,7 +291,7 @@
    function void cycle_miss(string what, int seen, int expected);
      fail($sformatf("cycle model, %s revision, core cycle %0d: %s, DUT %0d model %0d (model state: %s)", revision,
                     core_cycle, what, seen, expected, cycle_model.state_text()));
-@@ -68,13 +77,18 @@
+@@ -117,15 +126,20 @@
                            logic issue, logic late, logic window, logic discard, logic flush_discard,
                            logic staging_drop, logic write_line, logic [2:0] line, logic write_status);
      core_events_t e;
@@ -305,13 +305,15 @@
        return;
      end
      cycle_model.cycle = core_cycle;
+     if (rule_strobes)
+       flush_figures();
      cycle_model.step(fifo_valid === 1'b1, fifo_data, strobe === 1'b1, int'(strobe_symbol), strobe_upstream === 1'b1,
 -                     int'(read_pointer), e);
 +                     int'(read_pointer), e, word);
      if (fifo_valid === 1'b1 && fifo_ready !== e.ready)
        cycle_miss("beat read from the ingress FIFO", fifo_ready, e.ready);
      if (issue !== e.issue)
-@@ -95,6 +109,40 @@
+@@ -146,6 +160,40 @@
        cycle_miss("line of the egress write", int'(line), e.line);
      if (write_status !== e.write_status)
        cycle_miss("egress write of the status beat", write_status, e.write_status);
@@ -352,7 +354,7 @@
    endfunction
  
    // failures
-@@ -259,6 +307,7 @@
+@@ -424,6 +472,7 @@
    int previous_first_n = -1;
    int status_beats = 0;
    int later_matches = 0;
@@ -360,7 +362,7 @@
  
    // words that a group must read as given, for writes whose timing against the schedule the bench controls
    typedef struct {
-@@ -289,6 +338,7 @@
+@@ -502,6 +551,7 @@
  
    task egress(logic [127:0] beat, realtime offered_at);
      int kind = int'(beat[127:126]);
@@ -368,7 +370,7 @@
      if (kind == SAMPLE_BEAT)
        egress_sample(beat, offered_at);
      else if (kind == STATUS_BEAT)
-@@ -431,12 +481,13 @@
+@@ -645,12 +695,13 @@
      status_request r;
      if (current_group != null)
        fail($sformatf("status beat inside group %0d after line %0d", current_group.k, current_line - 1));
@@ -383,7 +385,7 @@
      now = model.status();
      low = r.low;
      status_beats++;
-@@ -453,6 +504,7 @@
+@@ -667,6 +718,7 @@
            || seen.groups_issued < low.groups_issued % 65536 || seen.groups_issued > issued_high % 65536
            || !control_in(r.controls, seen.control)
            || !flag_in(r.unconfirmed, seen.coef_unconfirmed)
@@ -391,7 +393,7 @@
            || !state_in(r.strobe_states, {seen.strobe_seen, seen.upstream, 2'(seen.symbol)}))
          fail($sformatf("status report out of range\n  seen  %s\n  from  %s\n  to    %s (issued up to %0d, group drops up to %0d)",
                         status_text(seen), status_text(low), status_text(now), issued_high, drops_high));
-@@ -508,6 +560,9 @@
+@@ -734,6 +786,9 @@
      model.settle();
      while (model.requests.size() > 0 && model.requests[0].optional)
        void'(model.requests.pop_front());
@@ -401,7 +403,7 @@
    endtask
  
    task check_status();
-@@ -554,6 +609,9 @@
+@@ -780,6 +835,9 @@
      reset_asserted_at = $realtime;
      release_watch = 0;
      model.reset($realtime);
@@ -411,7 +413,7 @@
      current_group = null;
      candidates.delete();
      required_words.delete();
-@@ -1715,6 +1773,299 @@
+@@ -2407,6 +2465,299 @@
      check_status();
    endtask
  
@@ -711,7 +713,7 @@
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1727,6 +2078,16 @@
+@@ -2423,6 +2774,16 @@
        "strobes": test_strobes();
        "counters": test_counters();
        "egress_hold": test_egress_hold();
@@ -728,7 +730,7 @@
        "exp_queue": test_exp_queue();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -1851,10 +2212,12 @@
+@@ -2556,10 +2917,12 @@
      for (int i = 0; i < 8; i++)
        void'(random32());
      void'($value$plusargs("revision=%s", revision));
@@ -742,7 +744,7 @@
      void'($value$plusargs("first_result=%d", cycle_model.first_result));
      clear_lags();
      foreach (group_first_beat[n])
-@@ -1874,6 +2237,8 @@
+@@ -2581,6 +2944,8 @@
          drain();
          if (model.empty_discards > 0)
            $display("%s note: %0d empty groups discarded by the window", where(), model.empty_discards);
