@@ -552,6 +552,21 @@ Records
      - 0
      - not run
      - 437,301 / 436,821
+   * - ``port-repairs``
+     - 5f5c4a6
+     - the port repairs laid out anew at all eight configurations from
+       synthesis, with the kept write-rule net for the ECO and the hold
+       path's slew repair (``runs/port-repairs.rst``); flow figures, base /
+       ECO / metal at 82.5 MHz, the same at 100 MHz, base / ECO at eight
+       lanes
+     - +1.264 / +1.260 / +1.261 / +0.679 / +0.520 / +0.671 / +0.907 /
+       +0.907
+     - 0
+     - +0.098 / +0.099 / +0.100 / +0.100 / +0.100 / +0.101 / +0.103 /
+       +0.103
+     - 0
+     - 0
+     -
 
 .. toctree::
 
@@ -574,3 +589,4 @@ Records
    derivative-closure
    release-1.4
    four-lane-tree
+   port-repairs
