@@ -840,7 +840,8 @@ mutant-cycle-runs:
 # the bench: the probe bound in, the design file's macros and core period; a run passes with BENCH PASS and core
 # cycles compared. write_other_direction judges the ECO revision alone, and sets both clocks to 10.0 ns
 DIRECTED_RUNS := +test=exp_queue +test=exp_queue,+seed=2,+link_phase_ns=8.3 +test=status_room +test=strobe_flush \
-  +test=write_other_direction,+period_ns=10.0 +test=strobe_storm,+seed=1 +test=strobe_storm,+seed=2
+  +test=write_other_direction,+period_ns=10.0 +test=write_hazard_direction +test=strobe_storm,+seed=1 \
+  +test=strobe_storm,+seed=2
 # $(1) folder, $(2) RTL files, $(3) plusargs of the revision
 define directed_revision
 @mkdir -p $(OWN)/directed/$(1)
@@ -893,8 +894,11 @@ power-mutants:
 # the written mutants of the ECO revision, each patched into its own copy of the ECO's RTL, the base RTL unchanged
 # a mutant is caught when an ECO run of its check (ECO_CHECK) ends with a bench failure or an assertion of the mutant's
 # RTL; the base runs come first and stop the check when one fails, and a mutant whose ECO runs never started fails
-ECO_CYCLE_MUTANTS := tests/mutants/eco/hazard_any_direction.patch
-ECO_DIRECTED_MUTANTS := tests/mutants/eco/tail_exp_stuck_low.patch tests/mutants/eco/commit_any_direction.patch
+ECO_CYCLE_MUTANTS :=
+# hazard_any_direction survived the design files' runs at 100 MHz once the write rule took the direction, and the
+# directed case write_hazard_direction catches it at every grade
+ECO_DIRECTED_MUTANTS := tests/mutants/eco/hazard_any_direction.patch tests/mutants/eco/tail_exp_stuck_low.patch \
+  tests/mutants/eco/commit_any_direction.patch
 ECO_CHECK ?= cycle-check
 ECO_MUTANT_BLD = build/mutants$(GRADE_SUFFIX)/eco_$(basename $(notdir $(MUTANT)))
 .PHONY: eco-mutants eco-mutant

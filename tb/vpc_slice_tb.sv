@@ -2034,6 +2034,75 @@ class vpc_bench;
     check_status();
   endtask
 
+  // A write of the direction in flight, queued when the first group of the other direction decides. The last two
+  // groups of a symbol of direction d wait complete for their strobe, and group 0 of the next symbol, of the other
+  // direction, waits behind them. In the flight of the last group an exponent word of direction d is written. The
+  // lanes read it until the flight ends, so the write stays queued in the cycle in which group 0 decides. Only the
+  // base revision holds group 0 for it. The next strobe comes in the flight of the last group, or in the flight of
+  // the group before, so that the last group issues as a group of the previous symbol.
+  task test_write_hazard_direction();
+    bit upstream = random_direction();
+    start(1, 1);
+    hazard_direction_case(0, upstream, 0);
+    hazard_direction_case(2, !upstream, 1);
+  endtask
+
+  task hazard_direction_case(int symbol, bit upstream, bit early_strobe);
+    int base = symbol * GROUPS;
+    int next = ((symbol + 1) % 4) * GROUPS;
+    int last = GROUPS - 1;
+    int bank = random_range(0, LINES - 1);
+    int address = coef_address(upstream, bank, 0);
+    logic [31:0] exponents = model.coef.word[bank][address];
+    realtime released;
+    realtime spacing [2];
+
+    for (int k = last - 1; k <= last; k++) begin
+      group_first_beat[base + k] = -1.0;
+      send_group(symbol, k, 1);
+    end
+    group_first_beat[next] = -1.0;
+    send_group((symbol + 1) % 4, 0, 1);
+    wait_sent();
+    wait_core(60);
+    strobe(symbol, upstream);
+    released = $realtime;
+
+    // group last - 1 issues two cycles after the strobe and the last group INTERVAL cycles later
+    if (early_strobe) begin
+      wait_until_core(released + core_period * (INTERVAL / 2));
+      strobe((symbol + 1) % 4, !upstream);
+    end
+    wait_until_core(released + core_period * (INTERVAL + 6));
+    require_word(base + last, bank, address, exponents, "written in the group's flight, so the old word");
+    send_coef(bank, address, exponents ^ 32'h2222_2222);
+    if (!early_strobe) begin
+      wait_until_core(released + core_period * (INTERVAL + INTERVAL / 2));
+      strobe((symbol + 1) % 4, !upstream);
+    end
+    drain();
+    if (required_words.size() > 0)
+      fail($sformatf("bench: %0d required words left unchecked", required_words.size()));
+
+    if (group_first_beat[base + last - 1] < 0.0 || group_first_beat[base + last] < 0.0 || group_first_beat[next] < 0.0)
+      fail($sformatf("group %0d or %0d of symbol %0d or group 0 of symbol %0d never left",
+                     last - 1, last, symbol, (symbol + 1) % 4));
+    spacing[0] = group_first_beat[base + last] - group_first_beat[base + last - 1];
+    spacing[1] = group_first_beat[next] - group_first_beat[base + last];
+
+    // The base revision holds group 0 for a write of either direction by design, so its runs leave the spacing to
+    // the model comparison.
+    if (revision == "eco")
+      for (int i = 0; i < 2; i++)
+        if (spacing[i] < INTERVAL * core_period - link_period - 0.01
+            || spacing[i] > INTERVAL * core_period + link_period + 0.01)
+          fail($sformatf("first beats of group %0d of symbol %0d and the group after are %0.1f core cycles apart, %0d due, with a write of direction %0d queued",
+                         last - 1 + i, symbol, spacing[i] / core_period, INTERVAL, upstream));
+    $display("%s symbol %0d (direction %0d) to %0d, first beats %0.1f and %0.1f core cycles apart", where(), symbol,
+             upstream, (symbol + 1) % 4, spacing[0] / core_period, spacing[1] / core_period);
+    check_status();
+  endtask
+
   // Bursts of strobes that follow each other faster than the discards they start, between stretches of traffic with
   // strobes on time. A burst meets held groups of several symbols from aligned or skewed lines, the coefficient
   // writes, status requests and malformed beats sent during it, and the sample beats sent after its last strobe,
@@ -2419,6 +2488,7 @@ class vpc_bench;
       "status_room": test_status_room();
       "strobe_flush": test_strobe_flush();
       "write_other_direction": test_write_other_direction();
+      "write_hazard_direction": test_write_hazard_direction();
       "strobe_storm": test_strobe_storm();
       "strobes": test_strobes();
       "counters": test_counters();
