@@ -260,11 +260,10 @@ Group interval and latency
 
 The line DSPs schedule against the cycle-exact reference model, and every
 issue, drop and egress write of both revisions falls on the model's cycle
-(``make cycle-check GRADE=l8``, 24 of 24 runs, ``runs/derivative.rst``). The
-bench figures below are those of sign-off's bench in ``runs/signoff.csv``,
-the same for ``vpc_slice_l8`` and ``vpc_slice_l8_eco`` (runs of commits
-f5e91a0 and e04dbdf with ``--record``). They rest on the RTL, which is
-frozen at commit a153592, so the new clock tree leaves them as they are.
+(``make cycle-check GRADE=l8`` and ``make directed GRADE=l8``). The bench
+figures below are those of sign-off's bench on the RTL with the port repairs
+of release 1.5, in the release run of commit 5f5c4a6
+(``runs/release-1.5.rst``), the same as on the RTL of commit a153592.
 
 .. list-table::
    :header-rows: 1

@@ -172,42 +172,49 @@ worst path, outside the loop, at +0.177 ns and one net over the slew limit
 (``doc/design_review.rst``, P8); the figures above are from the script as
 corrected at commits 29ccf84 and b000b74 (P10).
 
-Release 1.5 at 82.5 MHz
------------------------
+Release 1.5
+-----------
 
-Release 1.5 rebuilds the 82.5 MHz grade's clock tree and, on that base,
-its ECO (``runs/four-lane-tree.rst``). ``make issue-loop`` and ``make
-eco-issue-loop`` in the sign-off run of commit 25d8e2c on a fresh clone
-(base final DEF 392fbe23, ECO 916413f3) read, at ss_100C_1v60 for setup and
-ff_n40C_1v95 for hold:
+Release 1.5 lays out every configuration anew for the port repairs, and the
+ECOs' patch also gives ``commit_ok`` the direction compare, which is not in
+the loop (``runs/port-repairs.rst``). ``make issue-loop`` in the release run
+of commit 5f5c4a6 and ``make eco-issue-loop`` on the same layouts in its
+working tree read, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold
+(into / out of the decision, ns):
 
 .. list-table::
    :header-rows: 1
 
    * - revision and stage
-     - setup into the decision
-     - setup out of it
-     - hold into it
-     - hold out of it
-   * - base, placed (the placement of release 1.4)
-     - +5.063 ns
-     - +3.899 ns
-     -
-     -
-   * - base, routed
-     - +5.174 ns
-     - +2.711 ns
-     - +0.552 ns
-     - +0.220 ns
-   * - ECO, routed
-     - +4.212 ns
-     - +2.556 ns
-     - +0.931 ns
-     - +0.273 ns
+     - 82.5 MHz
+     - 100 MHz
+     - eight lanes
+   * - base, placed, setup
+     - +6.613 / +2.604
+     - +3.473 / +1.818
+     - +5.824 / +2.440
+   * - base, routed, setup
+     - +4.854 / +1.699
+     - +2.982 / +1.719
+     - +5.577 / +1.838
+   * - base, routed, hold
+     - +0.591 / +0.278
+     - +0.632 / +0.301
+     - +0.596 / +0.265
+   * - ECO, routed, setup
+     - +4.300 / +1.607
+     - +1.744 / +1.651
+     - +4.491 / +1.500
+   * - ECO, routed, hold
+     - +0.804 / +0.300
+     - +0.784 / +0.319
+     - +0.580 / +0.386
 
-The decision drives 98 loads behind 21 buffers and inverters in 12 levels
-in the base, and 99 loads behind 22 in 12 levels in the ECO, and the loop
-closes in one cycle in both.
+The decision drives 102 loads behind 19 buffers and inverters in 9 levels
+in the 82.5 MHz base, 103 behind 19 in 10 levels at 100 MHz and 152 behind
+45 in 15 levels at eight lanes; the ECOs add one or two loads. Every loop
+closes in one cycle. At 100 MHz the ECO's direction compare takes 1.24 ns
+off the path into the decision.
 
 Eight-lane derivative
 ---------------------
@@ -223,11 +230,12 @@ D+27, decides in D+27 and issues in D+28 (``doc/spec.rst``, Corner-turn
 buffer). The ECO revision ``vpc_slice_l8_eco`` takes the same patch as at
 four lanes (``eco/issue_sequencer.patch``), with its two direction flops
 ``head_dir`` and ``tail_dir``. On the first pass's base it added 180 cells
-and swept 72 (``runs/derivative.rst``), and on the adopted base it changes
-178 cells, against the limit of 300.
+and swept 72 (``runs/derivative.rst``), on the base adopted in release 1.4
+it changed 178 cells, and on the base of release 1.5, with the direction
+compare of ``commit_ok``, 223, against the limit of 300.
 
 The decision cone was not restructured. The generalized RTL is proved equal
-to release 1.3 at four lanes (``make release-equivalence``, 892 of 892
+to release 1.3 with the port repairs at four lanes (``make release-equivalence``, 892 of 892
 points), and the ECO's netlist at eight lanes is proved equal to the
 patched RTL (``make eco-equivalence GRADE=l8``, 1,066 of 1,066 points,
 ``runs/derivative.rst``). A later restructuring at eight lanes has to be
@@ -238,9 +246,9 @@ at ``VPC_LANES=8``, in the way given under Structure.
 loop as at four lanes, on ``build/vpc_slice_l8`` and
 ``build/vpc_slice_l8_eco``, and ``make signoff-l8`` runs both. The first
 pass is the layout of the build of commit f5e91a0 (final DEFs 206a3990 and,
-for the ECO, 2a15b9ec), recorded in ``runs/derivative.rst``. The adopted
-layout has the tree built on the kit's nominal extraction rules (final DEFs
-94857be6 and 78b5b5b5), and its figures come from ``make issue-loop
+for the ECO, 2a15b9ec), recorded in ``runs/derivative.rst``. The layout
+adopted in release 1.4 has the tree built on the kit's nominal extraction
+rules (final DEFs 94857be6 and 78b5b5b5), and its figures come from ``make issue-loop
 GRADE=l8`` and ``make eco-issue-loop GRADE=l8`` on the build of commit
 b718d6f.
 

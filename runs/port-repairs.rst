@@ -239,11 +239,20 @@ list), ``make directed`` passes its ten runs at four and eight lanes, and
 ``make metal-cycle-check`` its 14. ``make repair-mutants`` undoes each RTL
 repair, and ``status_room`` and ``strobe_flush`` fail on them; ``make
 eco-mutants`` adds the old write rule, which ``write_other_direction``
-catches. Sign-off's bench takes at most 12 runs, which the design files
+catches. On the repaired RTL the ECO mutant ``hazard_any_direction`` (the
+head entry holds issue whatever its direction) survived every run at 100
+MHz, since a write of the other direction no longer waits in the queue while
+a group is staged. The directed case ``write_hazard_direction`` (commit
+cd06353) holds a write of one direction behind the last group of that
+direction in flight while the other direction's first group is staged, and
+catches the mutant at all three grades (a decision two cycles late). Sign-off's bench takes at most 12 runs, which the design files
 already hold, so the new tests run as the project's directed cases, in CI
 and in each grade's own checks, and not in sign-off's bench.
 
 Sign-off with ``--only`` on the layouts above: ``lock`` and ``size`` pass
 at all eight, ``frozen`` passes at the three ECO and the 82.5 MHz metal
 revision, ``slack`` and ``electrical`` at the bases and at
-``vpc_slice_l8_eco``. The whole sign-off of all eight is the release run.
+``vpc_slice_l8_eco``. The whole sign-off of all eight is recorded in
+``runs/release-1.5.rst``: SIGNOFF PASS at the three bases in the release run
+of commit 5f5c4a6 and at the five ECO and metal revisions in its working
+tree.
