@@ -567,6 +567,23 @@ Records
      - 0
      - 0
      -
+   * - ``release-1.5``
+     - 5f5c4a6
+     - release run on a fresh clone: SIGNOFF PASS at the three bases, then
+       FAIL at ``vpc_slice_eco``'s record check (changed cells 151 against
+       134 recorded) and stopped; the five ECO and metal revisions signed
+       off whole with ``--record`` in the working tree, SIGNOFF PASS at
+       each (``runs/release-1.5.rst``); base / ECO / metal at 82.5 MHz, the
+       same at 100 MHz, base / ECO at eight lanes
+     - +1.383 / +1.363 / +1.382 / +0.839 / +0.841 / +0.839 / +1.074 /
+       +1.074
+     - 0
+     - +0.067 / +0.074 / +0.067 / +0.083 / +0.084 / +0.083 / +0.091 /
+       +0.091
+     - 0
+     - 0
+     - 443,042 / 443,404 / 443,042 / 449,824 / 450,237 / 449,824 /
+       620,941 / 621,745
 
 .. toctree::
 
@@ -590,3 +607,4 @@ Records
    release-1.4
    four-lane-tree
    port-repairs
+   release-1.5
