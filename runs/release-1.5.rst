@@ -242,4 +242,5 @@ Checks).
 
 CI (``make ci``) passed on clean checkouts with an empty HOME: commit
 5f5c4a6 in 1,108 s and commit 22c29a6 in 1,160 s, each beside sign-off runs,
-and commit cd06353 in 913 s, 25 passed and 0 failed each.
+commit cd06353 in 913 s and commit 14731d5 in 1,131 s, 25 passed and 0
+failed each.

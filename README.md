@@ -68,8 +68,8 @@ kept write-rule net `commit_ok` anew in place, so it changes 151, 134 and 223 ce
 extraction rules with leaf clusters of 35 (`runs/four-lane-tree.rst`); its `core_clk` register skew
 is 0.356 ns (`make measure`). The layout scripts outside `tools/` call OpenROAD's commands only
 (`make command-check`). Sign-off's `size` check reads the locked `cells` as the planned size and
-allows 1.5 times it. CI passes on a clean checkout of commit cd06353 with an empty HOME in
-913 s (25 passed, 0 failed). The design review findings are rows R1 to R23, S1 to
+allows 1.5 times it. CI passes on a clean checkout of commit 14731d5 with an empty HOME in
+1,131 s (25 passed, 0 failed). The design review findings are rows R1 to R23, S1 to
 S3, C1 to C6, P1 to P10, M1 to M15 and D1 to D9 of `doc/design_review.rst`. Open:
 
 - The release run of release 1.5: one clean `make signoff` of all eight configurations.
